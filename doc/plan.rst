@@ -1,0 +1,828 @@
+==========================
+Gaultheria-HRC design plan
+==========================
+
+Gaultheria-HRC classifies hotspot clips against a library of 32 template
+classes. A clip names a position on the design grid and a class. The block
+maps the position into the current swath, gathers the 16 x 16 pixel window
+whose top-left pixel it names from a rolling band of frame lines, and hands
+the window to one of four identical matcher partitions. The partition
+correlates the window with the class's nominal and known-failure templates,
+normalizes both scores by the window's deviation and compares them with the
+class thresholds. One 64-bit result per clip comes back, carrying the clip's
+tag.
+
+The ports, record formats, registers and ordering rules are in the interface
+specification. This plan covers the units, the arithmetic, the error outcomes,
+resets, throughput, and the floorplan, clocking, timing and power figures
+behind them.
+
+
+How a clip flows through the block
+==================================
+
+The detector front end writes pixels into the frame band at eight pixels per
+core cycle, with no way to stall. The host sends clips and configuration as
+64-bit records on a valid/ready stream in the fabric clock.
+
+A clip record crosses into the core clock through the clip FIFO and reaches
+the decoder. The decoder attaches the full 16-bit swath number and passes the
+clip to the mapper, which turns (x, y) into a window column and row with an
+affine transform and checks the range. The mapped clip waits at the head of
+the in-order issue queue until its 16 lines are complete in the band, and is
+then issued to a free window slot. Slot i always feeds partition u_match i.
+
+The gather reads the window as 48 word reads (16 rows of three 64-bit words)
+from eight frame banks, aligns each row to the window column, and sends it
+over the partition's 128-bit window bus. The partition reads the matching
+template rows from its own template macros, forms 32 products a cycle, and
+after row 15 computes the variance, the reciprocal deviation and the two
+scores. The merge pairs each score with the tag and class it reserved at
+issue and pushes the result into the result FIFO, which crosses back to the
+fabric clock and leaves on ``res_*``.
+
+For example, a clip of class 3 at a position that maps to column 37 and row
+120 of swath 5 waits until line 135 of swath 5 is complete. Its window reads
+words 4, 5 and 6 of lines 120 to 135 of that swath and takes bytes 5 to 20 of
+each three-word row.
+
+
+Levels and clocks
+=================
+
+The top level is ``hrc_top``. The partition ``hrc_match`` is hardened once and
+placed four times as ``u_match0`` to ``u_match3``. ``core_clk`` runs at
+1.05 GHz (952 ps) and clocks everything except the fabric side of the two
+clock-domain crossing FIFOs and the fabric port registers, which run on
+``fab_clk`` at 400 MHz. The two clocks are asynchronous.
+
+There are two modes. ``func`` is normal operation. In ``shift`` both clocks
+run at 100 MHz with ``scan_en`` high. The package ``hrc_pkg`` holds the
+constants that every unit shares, among them ``NUM_PRODUCTS`` = 32 (16 is
+also legal), the record opcodes, the status codes and the field widths.
+
+In the RTL the top is split into the clip side (clip port register, clip FIFO,
+decoder with the configuration registers, mapper), ``hrc_band`` (frame writer,
+banks, issue, gather, window buses, template-write path and merge), the four
+partitions and the result side (result FIFO and the output register on
+``res_*``).
+
+
+Units
+=====
+
+Decoder
+-------
+
+The decoder takes at most one record per cycle from the clip FIFO, in stream
+order. It holds the configuration registers, ``swath_hi`` and the template
+packet being assembled. A CLIP goes to the mapper with its full swath number
+``{swath_hi, swath_lo}``. A SWATH_BASE record sets ``swath_hi`` at once for
+every later clip. CONFIG records, template rows and FLUSH records each wait
+for their own drain condition, and while one waits every later record waits
+behind it. The drain conditions are given in the interface specification
+under the ordering rules.
+
+A template row arrives as three records (HEAD, DATA1, DATA2) and is assembled
+into a 128-bit word. When it is complete and drained, the write goes to
+``hrc_band``, which puts it on all four window buses in one cycle as
+``win_tmpl_write``.
+
+Mapper
+------
+
+The mapper computes ``col`` and ``row`` as described under Arithmetic. It has
+one pipelined signed multiplier (32 x 23 bits) that forms ``map_a*x``,
+``map_b*y``, ``map_c*x`` and ``map_d*y`` on four successive cycles, so it
+accepts a clip at most every four cycles. That is faster than the gather can
+serve windows. The range check uses the full 28-bit results. Each mapped clip
+enters the issue queue with its tag, class, swath number, column, row,
+out-of-range flag and the two thresholds of its class.
+
+Frame writer and band
+---------------------
+
+Eight two-port ``fakeregfile_128x64`` macros, each behind ``hrc_frame_bank``,
+hold 32 lines of 256 pixels (32 words). A line is counted as a running line
+``L``, the number of lines started since the core reset. Word ``W`` of running
+line ``L`` is stored in bank ``(W + 3*L) mod 8`` at address
+``4*(L mod 32) + W/8``. For example, word 10 of running line 5 is in bank 1 at
+address 21.
+
+With this mapping a window of 16 consecutive lines and three consecutive words
+reads every bank exactly six times. The factor 3 makes eight consecutive lines
+start in eight different banks, and the three words of one line, or of two
+neighbouring lines, always lie in different banks. The wrap from word 31 to
+word 0 keeps this, because 32 is a multiple of 8.
+
+The pixel port registers are followed by enough pipeline stages that the word
+offered in the first cycle after a core reset is written. The interface
+specification gives the exact edge. Its state
+after a core reset is ``wr_swath`` = 0xFFFF (no swath yet), ``lines_cur`` = 0,
+``prev_lines`` = 0, ``prev_span`` = 0 and word counter 0, and it ignores words
+until the first ``pix_sof``. Then:
+
+* A word with ``pix_sof`` closes the current line if it holds any words (a
+  partial line). It sets ``prev_lines`` to ``lines_cur`` (full lines of the
+  closing swath), ``prev_span`` to ``lines_cur`` plus one if a partial line
+  was closed, increments ``wr_swath`` modulo 2^16 and clears ``lines_cur``.
+  The word becomes word 0 of row 0 in a new running line.
+* A word without ``pix_sof`` is the next word of the current line. After word
+  31 the line is complete and ``lines_cur`` increments, saturating at 65535.
+* The running line advances at every completed line and at every partial
+  close. Words of the line in progress are never read.
+
+The first ``pix_sof`` after a core reset therefore starts swath 0. The writer
+only uses the write ports, so pixels never wait for reads. Bank write clocks
+are gated by the write enable and read clocks by the read enable, both
+through ``hrc_clock_gate``. ``wmask_in`` is tied high, because the writer
+writes whole words.
+
+Issue
+-----
+
+The issue queue holds at least eight mapped clips in order. Its head is
+evaluated every cycle, and at most one clip leaves per cycle. With
+``d = (clip_swath - wr_swath) mod 2^16`` read as a signed 16-bit number, the
+rules are taken in this order:
+
+#. Discarded (a fabric reset came after the clip entered the core): dropped
+   with no result.
+#. Out of range: an OUT_OF_RANGE result.
+#. Flushed by a FLUSH record, or ``clip_flush`` high: LATE.
+#. ``d > 0`` (a future swath): wait.
+#. ``d < -1`` (older than the previous swath): LATE.
+#. ``d == 0`` (current swath): wait while ``lines_cur < row + 16``. Otherwise
+   LATE if ``lines_cur - row > 28``, else ready.
+#. ``d == -1`` (previous swath): LATE if ``row + 16 > prev_lines``. Otherwise
+   LATE if ``prev_span + lines_cur - row > 28``, else ready.
+#. A ready clip is issued to the lowest-numbered free slot whose partition
+   holds fewer than four outstanding windows. If there is none it waits.
+
+A LATE or OUT_OF_RANGE result needs a free entry in the issue result queue
+(four entries), otherwise the head waits. An issued window's first running
+line is the running line of its swath's row 0 plus ``row``. The threshold
+values travel with the window from here.
+
+The distance limit of 28 lines keeps a margin against overwriting. The band
+holds the line in progress and the 31 complete lines before it. A window
+issued at the limit still has at least three complete lines plus the rest of
+the current line before the writer reaches its first line again, which is at
+least 97 core cycles at the full pixel rate. Its row 0 is read first and needs
+only three reads, so the margin is large. The previous-swath rule counts only
+full lines of that swath (``prev_lines``). A swath cut short by ``pix_sof``
+never lends lines of the next swath, or the stale end of a partial line, to
+its clips.
+
+Gather
+------
+
+A window at column ``col`` and first running line ``Lc`` reads, for each row
+``r``, words ``W0``, ``W0 + 1`` and ``(W0 + 2) mod 32`` of running line
+``Lc + r``, where ``W0 = col >> 3``. Pixel ``c`` (0 to 15) of the row is byte
+``(col mod 8) + c`` of the 24 bytes formed by those three words in order, each
+word contributing its bytes 0 to 7. For ``col mod 8 = 0`` the third word is
+read and discarded, so every window costs 48 reads.
+
+There are four slots. A slot holds one window from issue until its last read
+is granted, and keeps two rows open at a time. The younger open row holds back
+its last word while the older one is open, so rows complete in order and at
+most one per cycle per slot (one per two cycles at ``NUM_PRODUCTS`` = 16).
+
+Each of the eight bank arbiters grants one read per cycle. Older rows go
+before younger rows, and among rows of the same age the slots take turns in
+round-robin order. The arbitration and the read address into the bank settle
+in one cycle. Counting from the cycle in which a row's last read is granted
+(cycle 0), the row moves as follows:
+
+============  ===========================================================
+cycle         step
+============  ===========================================================
+0             arbitration and bank read address
+1             bank read into the slot's capture register
+2             word order and byte shift into the row register at the
+              spine edge
+3             window bus into the partition's input register
+4             fan-out into the product input registers
+============  ===========================================================
+
+``win_ahead_valid`` and ``win_ahead_row`` leave the gather registered with the
+grant, so they reach the partition pin two cycles before the row. The window's
+descriptor (class and thresholds) goes out with row 0's ahead. No stage can be
+added on the crossing without breaking this alignment.
+
+Partition datapath
+------------------
+
+All partition inputs are registered at the pins. The descriptor enters a
+four-entry class and threshold queue, popped when the window's score leaves.
+When ``win_ahead_valid`` arrives with row ``r``, the partition reads word
+``{class[3:0], r}`` from two of its four template macros, the nominal macro
+``{0, class[4]}`` and the failure macro ``{1, class[4]}``. The template words
+are registered at the end of cycle 3, in step with the pixels in the input
+register.
+
+The macros are four ``fakeram_256x128``, each behind ``hrc_template_ram``.
+Macro 0 holds nominal classes 0 to 15, macro 1 nominal classes 16 to 31,
+macro 2 failure classes 0 to 15 and macro 3 failure classes 16 to 31. Each
+word is one template row, with column ``c`` as an int8 in bits ``8c+7:8c``.
+The macro clock is gated by ``ce`` through ``hrc_clock_gate``, and ``ce_in``
+and ``we_in`` are forced low while ``scan_en`` is high.
+
+Per row, 16 pixels meet 16 nominal and 16 failure template bytes, which is
+the 32 products of ``NUM_PRODUCTS`` = 32. At 16 the row takes two cycles and
+the gather paces rows to match. The products and the two adder trees stay in
+carry-save form over two or three stages and end in one carry-propagate adder
+per accumulator. A moments unit accumulates S1 and S2 from the raw pixels in
+parallel.
+
+After row 15 the partition forms V and hands the window to the normalizer,
+and it accepts the next window's rows at once. It accepts a new window every
+16 cycles indefinitely with rows at full rate. The score leaves at most 48
+cycles after the last row reaches the pin, as a one-cycle ``score_valid``
+pulse. Scores leave in window order.
+
+Normalizer
+----------
+
+The normalizer is one iterative unit per partition with a single multiplier.
+It computes the normalization shift, the table seed, two Newton steps for
+the reciprocal square root, scales both dot products and compares them with
+the thresholds, all in at most 16 cycles per window. Since a window arrives
+at most every 16 cycles, one unit is enough. The arithmetic is given below.
+
+Merge
+-----
+
+The merge keeps a four-entry result queue per partition. An entry (tag, class,
+discard flag) is reserved when a window is issued to that slot and is paired
+with the partition's ``score_valid`` in window order. Because the slot takes a
+window only while its partition has fewer than four outstanding, a score
+always finds its entry, and the partition never has more than four
+descriptors queued. LATE and OUT_OF_RANGE results come from the issue result
+queue.
+
+The five sources (four partitions and the issue result queue) are served in
+round-robin order into the 16-entry result FIFO. Results therefore leave in
+completion order, not clip order. Discarded results are dropped here. When
+``res_ready`` stays low, the result FIFO fills, the merge stops, the credits
+stop issue, the issue queue and mapper fill, the decoder stops, and finally
+``clip_ready`` falls. Nothing is lost on the way.
+
+Clock-domain crossing FIFOs
+---------------------------
+
+The clip FIFO (fabric to core) and the result FIFO (core to fabric) are each
+16 entries of 64 bits. Pointers cross in Gray code through ``hrc_sync``
+two-flop synchronizers. The storage is written in the write domain and read
+through a multiplexer whose select follows the synchronized pointer, so the
+data path is a qualified crossing. ``clip_ready`` comes from a flop, and the
+clip FIFO keeps two entries of slack behind it, so a record accepted while
+``clip_ready`` is high always fits.
+
+Each FIFO resets as a whole by handshake. A reset seen on either side forces
+that side at once to empty (reader) or full (writer) and holds it there until
+the other side has cleared its pointer and its synchronizer copies and has
+acknowledged. Both sides then restart together. Records or results in a FIFO
+at a reset are lost. This needs both clocks running during either reset.
+
+
+Arithmetic
+==========
+
+Everything here is exact integer arithmetic. The reference model and the RTL
+must agree bit for bit.
+
+Mapper
+------
+
+The coefficients ``map_a`` to ``map_d`` are signed 32-bit numbers with 28
+fractional bits. The offsets are signed 32-bit numbers with 8 fractional
+bits. x and y are unsigned 22-bit numbers. In 56-bit signed arithmetic::
+
+    sum_col = map_a*x + map_b*y + (col_offset << 20)
+    sum_row = map_c*x + map_d*y + (row_offset << 20)
+    col     = (sum_col + 2^27) >>> 28
+    row     = (sum_row + 2^27) >>> 28
+
+The shift is arithmetic, so the rounding is to nearest with ties toward plus
+infinity, and ``col`` and ``row`` are 28-bit signed results. The window is in
+range when ``0 <= col <= 240`` and ``0 <= row <= swath_lines - 16``, compared
+as signed numbers on the full widths. A ``swath_lines`` below 16 therefore
+puts every row out of range. For example, with ``map_a`` = 0x08000000 (0.5)
+and x = 3 the column is 1.5 and rounds to 2. With ``col_offset`` = -2.0
+(0xFFFFFE00) it becomes -0.5 and rounds to 0.
+
+Pixels, products and moments
+----------------------------
+
+Pixels ``p[r][c]`` are unsigned 8-bit (row ``r`` and column ``c`` from 0 to
+15). Templates ``Tn`` and ``Tf`` are int8. Before the multipliers bit 7 of
+each pixel is inverted, which gives ``q = p - 128`` as an int8. Over all 256
+positions::
+
+    Dn = sum q*Tn            24-bit signed, exact
+    Df = sum q*Tf            24-bit signed, exact
+    S1 = sum p               16 bits, at most 65,280
+    S2 = sum p*p             24 bits, at most 16,646,400
+    V  = 256*S2 - S1*S1      exact, never negative
+
+V fits 32 bits unsigned (33 bits signed in the hardware). Its largest value
+is 1,065,369,600, for a window that is half 0 and half 255, so V is always
+below 2^30. Because the templates are meant to sum to zero, using ``p - 128``
+instead of ``p - mean`` does not change the dot products, while S1 and S2 use
+the raw pixels.
+
+Flat floor
+----------
+
+A window with ``V < 65536`` is flat. Its result has the FLAT status, and every
+``score_data`` bit other than the flat flag is zero. V is 256 times the sum
+of squared deviations, so the floor means a root-mean-square deviation below
+one grey level over the window. For example, a window of 255 pixels of value
+100 and one of 101 has V = 255 and is flat, and so is any uniform window.
+
+Reciprocal square root
+----------------------
+
+For a window that is not flat, the normalizer first scales V into
+``[2^30, 2^32)``::
+
+    lz = count of leading zeros of V as a 32-bit number   (0 to 15)
+    k  = lz >> 1                                          (0 to 7)
+    Vn = V << (2*k)
+
+The seed comes from ``i = Vn[31:27]`` (8 to 31) as ``y0 = SEED[i - 8]``. Each
+entry is ``round(2^16 / sqrt((2i + 1) / 16))``, an unsigned Q1.16 value of 17
+bits:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+i      +0      +1      +2      +3      +4      +5      +6      +7
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+8      63579   60140   57205   54661   52429   50450   48679   47082
+16     45633   44310   43096   41977   40940   39977   39078   38238
+24     37449   36708   36008   35347   34722   34128   33564   33027
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+Two Newton steps follow, each in unsigned integer arithmetic with truncating
+shifts::
+
+    t = (y*y) >> 16
+    m = (Vn*t) >> 30
+    h = 3*65536 - m
+    y = (y*h) >> 17
+
+For these seeds ``m`` stays below 3*65536 (the largest value is 69,389), so
+``h`` is never negative. After the second step ``y`` is within 4e-5 of
+``2^31 / sqrt(Vn)`` and never above 65,536, and ``y * 2^k`` approximates
+``2^31 / sqrt(V)``.
+
+Scaling, guard bits and saturation
+----------------------------------
+
+For ``D = Dn`` and ``D = Df`` in turn, in at least 48-bit signed
+arithmetic::
+
+    s     = (D * y * 2^k) >>> 22
+    score = s saturated to [-32768, 32767]
+
+The shift is arithmetic, which is a floor. The product can reach about
+2^46 in magnitude, and ``s`` is kept wide until the saturation. These guard
+bits let a perfect match read 0x7FFF instead of wrapping.
+
+With ``sum(T^2) = 2^20`` (a template norm of 1024) the score is the
+normalized correlation in signed Q1.15, because ``sqrt(V)`` is 16 times the
+window's deviation norm and ``D * 2^9 / sqrt(V)`` is then the correlation
+times 2^15. The templates are meant to be stored zero-mean with
+``sum(T^2)`` close to 2^20, but the arithmetic does not depend on it.
+
+Threshold compare
+-----------------
+
+``nominal_match = (score_nominal >= thr_nominal)`` and
+``failure_match = (score_failure >= thr_failure)``, both as signed 16-bit
+compares with the thresholds of the window's class, as they were when the
+clip was mapped.
+
+Worked examples
+---------------
+
+Take a checkerboard template of +64 and -64 (zero sum, ``sum(T^2)`` exactly
+2^20) and a window that is 192 where the template is +64 and 64 elsewhere:
+
+==========================  ========================================
+quantity                    value
+==========================  ========================================
+D                           1,048,576
+S1, S2                      32,768 and 5,242,880
+V                           268,435,456 (2^28)
+lz, k, Vn, i                3, 1, 2^30, 8
+y0                          63,579
+first step (t, m, y)        61,680, 61,680, 65,449
+second step (t, m, y)       65,362, 65,362, 65,535
+s                           32,767 (0x7FFF)
+==========================  ========================================
+
+Halving the contrast (160 and 96) gives the same 0x7FFF, and the inverted
+window (64 where the template is +64) gives -32,768 (0x8000). With a
+checkerboard of +72 and -72, whose ``sum(T^2)`` is 1,327,104, the matching
+window (200 and 56) gives ``s`` = 36,863, which saturates to 0x7FFF.
+
+
+Error outcomes
+==============
+
+Every accepted clip ends in exactly one of the outcomes below. The status
+codes and the fields that each status carries are given in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - outcome
+     - cause
+   * - MATCHED
+     - The window was gathered and V is at least 65536.
+   * - FLAT
+     - The window was gathered and V is below 65536.
+   * - OUT_OF_RANGE
+     - The mapped column or row fails the range check. No window is read.
+   * - LATE
+     - Issue rule 3, 5, 6 or 7. The clip was flushed (FLUSH record or
+       ``clip_flush``), or its swath is older than the previous one, or its
+       first line is more than 28 lines behind the writer, or it belongs to
+       the previous swath and its rows are not all full lines of that swath.
+       No window is read.
+   * - discarded
+     - A fabric reset came after the clip was accepted. A waiting clip is
+       dropped, and a window in flight finishes and its result is dropped.
+       No result.
+   * - dropped
+     - A core reset came before the result was taken at ``res_*``. No
+       result.
+
+A flushed clip is one marked by a FLUSH record. It returns LATE when it
+reaches the issue stage, unless it is out of range or discarded, which take
+priority. A discard is a mark on the clip, not an epoch count, so any number
+of fabric resets cannot let an old result escape under a reused tag.
+
+
+Reset of each domain
+====================
+
+``core_rst_n`` and ``fab_rst_n`` are synchronized in their own domains by
+``hrc_reset_sync`` (two plain flops on the pin level) and used as synchronous
+resets. No functional flop has an asynchronous reset, since the ASAP7 scan
+flops have none. The internal reset is not stretched. Instead the pin must
+stay low for at least eight cycles of its own clock. The partition registers
+the top's synchronized core reset once more before fanning it out, so with
+the minimum pulse the two overlap for at least seven cycles and the merge
+never loses its pairing with the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - state
+     - core reset alone
+     - fabric reset alone
+   * - frame band and writer
+     - empty, writer as after reset
+     - kept, writing goes on
+   * - mapper coefficients, ``swath_lines``, thresholds, ``swath_hi``
+     - zero
+     - kept
+   * - template macros
+     - kept (undefined after a scan shift)
+     - kept
+   * - partial template packet
+     - dropped
+     - dropped
+   * - decoder
+     - cleared
+     - a complete CONFIG or template row that it holds is still written
+   * - issue queue, slots, partitions, merge
+     - emptied, windows in flight dropped
+     - every clip marked discarded, windows in flight finish and their
+       results are dropped
+   * - both FIFOs
+     - flushed by handshake
+     - flushed by handshake
+   * - fabric output register
+     - cleared
+     - cleared
+
+What the ports show during and after each reset is given in the interface
+specification.
+
+
+Throughput
+==========
+
+The target is at most 7.0 core cycles per window on the workload run, with
+``NUM_PRODUCTS`` = 32. The limits of the units are:
+
+==================  ======================================================
+unit                cycles per window
+==================  ======================================================
+mapper              4 (one clip every four cycles)
+gather              6 at best (48 reads over eight banks)
+partitions          4 (16 cycles per window each, four partitions)
+==================  ======================================================
+
+Bank conflicts between slots therefore set the rate. With older rows first
+and round robin among equal rows we expect about 6.3 cycles on random windows
+and at most 6.5 on regular hotspot arrays at pitches of 48, 68 and 128
+pixels. Plain round robin gives 7.1 to 7.4 on such arrays, which is why the
+arbiters rank by age.
+
+At ``NUM_PRODUCTS`` = 16 a partition needs 32 cycles per window, so four
+partitions limit the block to 8.0 cycles per window. The target holds only
+for 32 and would be restated if 16 were chosen.
+
+The workload run measures the figure. It writes pixels at one word every core
+cycle and keeps ``res_ready`` high. It keeps ``clip_valid`` high and chooses
+each clip's row when it offers the clip, from lines that will be complete and
+well inside the 28-line limit by the time the clip reaches the issue stage,
+so the issue queue always holds a ready clip and no clip returns LATE. The
+clips mix random windows with regular arrays at the pitches above. The figure
+is the number of core cycles between the first and the last window result
+(MATCHED or FLAT) divided by the number of such results less one. The run
+prints it as ``FIGURE cycles_per_window N``. It also gives the switching
+activity for the power analysis.
+
+
+Floorplan
+=========
+
+The figures here are first estimates and are recomputed at the first
+synthesis, from the real cell counts and areas. Figures that rest on the
+macros' LEF abstracts or their typical-only Liberty are estimates throughout.
+
+Grid
+----
+
+The kit's technology LEF gives these routing pitches, and its standard-cell
+site is 0.054 x 0.270 um:
+
+=====  ===========  ==========
+layer  direction    pitch (um)
+=====  ===========  ==========
+M1     vertical     0.036
+M2     horizontal   0.036 (within each 0.270 um row)
+M3     vertical     0.036
+M4     horizontal   0.048
+M5     vertical     0.048
+M6     horizontal   0.064
+M7     vertical     0.064
+M8/M9  both         0.080
+=====  ===========  ==========
+
+A partition's width is a multiple of 1.728 um, the least common multiple of
+the site width and the vertical pitches (0.054, 0.036, 0.048 and 0.064). Its
+height is a multiple of 8.64 um, the least common multiple of the row height
+and the horizontal pitches (0.270, 0.048 and 0.064). Mirrored copies then keep
+every M4 and M6 pin on the top's tracks. Vertical offsets between partitions
+are kept to multiples of 0.192 um, the common multiple of the M4 and M6
+pitches.
+
+Partition
+---------
+
+==========================  =================================================
+item                        figure
+==========================  =================================================
+template macros             4 x 16.72 x 84.0 um = 5,618 um2 (LEF abstract)
+standard cells              about 27,000 at about 0.12 um2 = 3,240 um2
+area needed at 56%          (5,618 + 3,240) / 0.56 = 15,818 um2
+height                      84.0 (macros) + 28.32 (pin strip) = 112.32 um,
+                            13 x 8.64
+width                       15,818 / 112.32 = 140.8, rounded up to
+                            141.696 um (82 x 1.728)
+outline                     141.696 x 112.32 um = 15,915 um2, 55.7% used
+==========================  =================================================
+
+The average cell area assumes about 3,500 scan flops at 0.36 um2
+(``SDFHx1``, 1.35 x 0.27 um) and about 23,500 other cells at 0.084 um2 on
+average. Utilization counts standard cells, taps and macros over the core
+area at global placement, before timing repair. Both numbers are recomputed
+at the first synthesis, and the outline follows them.
+
+In its own R0 view, which is the south-west copy, the partition's pin edge
+is east, facing the spine. The pins sit in the 28.32 um strip above the
+macros, next to the channel. The four template macros stand on the south
+edge, the nominal pair at the west end and the failure pair at the east end.
+Each pair has its pins facing the datapath in the middle, with a 5 um
+channel between its two macros. The macros block M1 to M4 only, so the
+partition's M5 and M6 straps and clock trunk pass over them. The nominal
+array sits beside the nominal pair and the failure array beside the failure
+pair. The pixel row enters from the pin strip and fans out to both arrays and
+to the moments unit.
+
+The copies are placed R0 (south-west), MX (north-west), MY (south-east) and
+R180 (north-east), so every pin strip faces the spine next to the channel.
+
+Die, spine and channels
+-----------------------
+
+=========================  ==================================================
+item                       figure
+=========================  ==================================================
+spine width                57.024 um (33 x 1.728), at least the 56 um that
+                           the top's cells and banks need
+channel height             7.872 um (41 x 0.192), within the 8 um limit
+die width                  2 x 141.696 + 57.024 = 340.416 um
+die height                 2 x 112.32 + 7.872 = 232.512 um
+aspect ratio               1.46 : 1
+die area                   0.0792 mm2
+=========================  ==================================================
+
+The spine runs north to south through the middle and holds the top logic. The
+channel separates the northern and southern partitions on each side of the
+spine. No other gap, between partitions or between a partition and the die
+edge, is wider than the channel.
+
+The eight frame banks (8.36 x 33.6 um each, 2,247 um2 in all) stand in two
+columns back to back with their pins facing outward, four north and four
+south of a middle band. The middle band spans the two pin strips and the
+channel, 64.5 um in all, and holds the gather's slots, aligners and row
+registers right next to the partitions' pins. The farthest bank pin is then
+about 67 um from the middle band and about 100 um from the spine's centre.
+Both FIFOs, the decoder, the mapper and the merge fill the spine outside the
+bank groups.
+
+The top is planned at 14,000 cells. The banks' 50 ps hold time calls for hold
+buffers on about 640 bank inputs, and the first synthesis and placement will
+correct the count. With many flops at the top (FIFO storage, configuration
+registers, slots) we estimate about 0.2 um2 per cell, so 14,000 to 28,000
+cells take 3,000 to 4,400 um2. With the banks that fills 34 to 43% of the
+spine and channels (15,489 um2). The middle band is the densest part, and the
+utilization check reads it at every placement.
+
+Pin slots
+---------
+
+Pins on the east and west edges use the horizontal layers M4 and M6 at
+one-track spacing, placed by the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - edge
+     - length
+     - slots (M4 + M6)
+     - pins
+   * - partition pin strip
+     - 28.32 um
+     - 590 + 442 = 1,032
+     - 230
+   * - channel mouth, east
+     - 7.872 um
+     - 164 + 123 = 287
+     - 135
+   * - channel mouth, west
+     - 7.872 um
+     - 164 + 123 = 287
+     - 66
+
+A partition has 190 inputs and 40 outputs. The east mouth carries the clip,
+result, ``clip_flush``, ``fab_clk`` and ``fab_rst_n`` pins. Only the port
+registers sit at the mouths, and the channels carry the buses into the spine.
+The south end of the spine takes ``core_clk``, ``core_rst_n``, ``scan_en`` and
+the 20 scan inputs, and the north end the 20 scan outputs, on M5 and M7.
+
+
+Clocking
+========
+
+``core_clk`` enters at the south end of the spine. Its trunk runs on M7 up the
+spine to the die centre and branches on M6 to the four partition clock pins
+and to the top's registers, including the pixel port registers at the west
+mouth. Inside a partition the trunk is on M5 and M6 from the clock pin, which
+is on M6 in the pin strip. ``fab_clk`` enters at the east mouth and runs on M6
+and M7 to the fabric port registers and the fabric side of the two FIFOs.
+Every clock net above the final buffer level stays on these layers, and only
+leaf nets use M2 to M4.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``hrc_clock_gate``, with
+the test enable on ``scan_en``. Each gate drives a buffer tree, because an
+ICGx1 alone breaks the 60 ps clock transition limit beyond about 5 fF. The
+banks' clock pins hang on the top's register tree.
+
+A partition clock pin is not an ordinary sink. The top's tree delivers it
+earlier than the top's registers by the partition's own insertion delay, read
+from the partition's timing model at each corner (roughly 200 ps at SS, an
+estimate until the partition's tree is built). Balanced as an ordinary sink,
+the partition flops would run late by that delay and every boundary input
+would miss hold at FF by more than 100 ps. The flat timing script reports the
+skew between the top's registers and the partition's input registers, which
+should stay within 30 ps.
+
+
+Timing budget
+=============
+
+All figures are at SS (0.63 V, 100 C), where the long-life grade applies.
+
+==========================  ==========================  ==============
+view                        late derate (setup)         early derate
+==========================  ==========================  ==============
+cells, data and clock       1.05 x 1.07 = 1.1235        0.95
+nets                        1.05                        0.95
+macros (typical view only)  1.10 x 1.07 = 1.177         0.90
+==========================  ==========================  ==============
+
+The 7% aging factor applies at SS only. On a full 952 ps path it costs about
+67 ps (0.07 x 952). Hold is checked at every corner, FF included, with 8 ps
+uncertainty. Maximum transition is 100 ps on data nets and 60 ps on clock
+nets.
+
+A register-to-register stage keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 952
+   * - setup uncertainty
+     - -30
+   * - flop clock-to-output and setup, 75 x 1.1235
+     - -84
+   * - skew and derate on the uncommon clock path
+     - -40
+   * - left for logic and wire, derated
+     - 798
+   * - the same, underated (798 / 1.1235)
+     - 710
+
+The 75 ps flop overhead is from the kit's SS Liberty (about 60 ps
+clock-to-output at a moderate load plus 15 ps setup). The 40 ps for skew and
+the clock path's derate is an estimate that the first clock tree replaces.
+Without the aging factor the same stage would keep about 750 ps underated.
+
+The tight stages are those of the window path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - stage
+     - main contents and estimate (underated)
+   * - arbitration (cycle 0)
+     - Request ranking and round robin over eight requests per bank, grant
+       to the address multiplexer, wire to the bank and 50 ps macro setup.
+       About 450 ps. This is the tightest logic stage and the first path
+       read at every placement.
+   * - bank read (cycle 1)
+     - 218 ps macro clock-to-output (257 ps with the macro derate), up to
+       100 um of wire and the 8:1 word selection into the capture register.
+       About 400 ps.
+   * - align (cycle 2)
+     - Word order and the 8:1 byte shift into the row register at the spine
+       edge. About 250 ps.
+   * - crossing (cycle 3)
+     - Row register to the partition input register next to the pin. A
+       short wire.
+   * - fan-out (cycle 4)
+     - 128 pixel bits and 256 template bits to 32 multipliers and the
+       moments unit across the 142 um partition. About 350 ps of buffered
+       wire, the other tight stage.
+   * - ``res_ready`` to the output register
+     - The 1.25 ns input budget less 75 ps uncertainty and setup leaves
+       about 1.1 ns for the load enable of 65 flops.
+
+The macro figures come from typical-only views and are estimates. The
+partition SDC starts with 60% of the period as input and output delay on its
+boundary, and the flat timing script checks the real split. SLVT is at most
+25% of the cells of each level. LVT is the first choice for flops and clock
+buffers, and SLVT is used only by timing repair.
+
+
+Power and IR drop
+=================
+
+The static IR drop may be at most 3% per rail. Because the drops of the two
+levels add, the budget is split as 0.5% inside a partition and 2.5% at the
+top, which at the typical 0.7 V is 3.5 mV and 17.5 mV.
+
+Macro power counts at least the estimates of 2 mW per frame bank and 3 mW per
+template macro, 16 mW and 48 mW in all. The template macro's Liberty gives
+about 2.95 mW when clocked every cycle at 1.05 GHz (2 x 1.345 pJ per cycle
+plus 0.13 mW leakage), and a frame bank up to 2.8 mW per clocked port. The
+clocks are gated, so the workload draws less. Where Liberty on the workload
+gives less than the estimate, the power analysis adds the difference for
+each macro. These figures rest on typical-only macro views and are
+estimates.
+
+The whole block comes to roughly 110 to 140 mW, about 1.5 W/mm2, and the
+spine with its eight banks is the densest region. The partition grid has M1
+rails, M2 followpins and M5/M6 straps, with its power pins on the M6 straps.
+The top adds an M8/M9 mesh over the die and drops onto the partitions' M6
+straps through M7 vias. Over the spine the M8/M9 straps are widened and the
+M7 drops are placed densely. The drop is judged at the typical corner from
+feed points at the bump sites that the integration notes assume.
