@@ -1,0 +1,41 @@
+// Fabric-side clip port register and ready
+module hrc_clip_port (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+
+  input  logic        clip_valid,
+  output logic        clip_ready,
+  input  logic [63:0] clip_data,
+
+  output logic        fifo_valid,
+  output logic [63:0] fifo_data,
+  input  logic [4:0]  fifo_used,
+  input  logic        fifo_running
+);
+
+  logic accept;
+  logic [5:0] committed;
+
+  assign accept = clip_valid && clip_ready;
+
+  // Entries taken or promised before the next ready cycle
+  assign committed = {1'b0, fifo_used} + 6'(fifo_valid) + 6'(accept);
+
+  // Ready needs two free entries beyond every committed record, so the record accepted in the
+  // next cycle always fits even though the synchronized read pointer lags.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fifo_valid <= 1'b0;
+      clip_ready <= 1'b0;
+    end else begin
+      fifo_valid <= accept;
+      clip_ready <= fifo_running && committed <= 6'd14;
+    end
+    fifo_data <= clip_data;
+  end
+
+  // Overflow
+  assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+    !(fifo_valid && fifo_running && fifo_used >= 5'd16));
+
+endmodule

@@ -1,0 +1,32 @@
+// Fabric-side result output register
+module hrc_result_port (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+
+  input  logic        fifo_valid,
+  input  logic [63:0] fifo_data,
+  output logic        fifo_ready,
+  input  logic        fifo_running,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [63:0] res_data
+);
+
+  // res_ready is the one port taken without a register, so a result leaves every cycle it is
+  // taken and is never offered twice.
+  assign fifo_ready = !res_valid || res_ready;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n || !fifo_running)
+      res_valid <= 1'b0;
+    else if (fifo_ready)
+      res_valid <= fifo_valid;
+
+    if (!fab_rst_n)
+      res_data <= '0;
+    else if (fifo_ready && fifo_valid)
+      res_data <= fifo_data;
+  end
+
+endmodule
