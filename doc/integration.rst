@@ -1,0 +1,204 @@
+================================
+Gaultheria-HRC integration notes
+================================
+
+Gaultheria-HRC is delivered as one hard block, ``hrc_top``, of about
+340.4 x 232.5 um on ASAP7. It contains four hardened copies of ``hrc_match``,
+eight frame banks and sixteen template macros. It has two clock domains, a
+single supply pair, and its pins on all four edges. These notes cover what
+the chip around it must provide and what it receives.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - clock
+     - functional
+     - scan shift
+     - notes
+   * - ``core_clk``
+     - 1.05 GHz (952 ps)
+     - 100 MHz
+     - Setup uncertainty 30 ps, hold 8 ps. Also the pixel port's clock.
+   * - ``fab_clk``
+     - 400 MHz (2.5 ns)
+     - 100 MHz
+     - Uncertainty 75 ps. Asynchronous to ``core_clk``.
+
+The two clocks have no phase relation, and every crossing between them is
+inside the block. Both clocks must run whenever either reset is asserted,
+because the clock-domain crossing FIFOs reset by a handshake between the two
+sides.
+
+The chip's clock tree should deliver the block's ``core_clk`` and ``fab_clk``
+pins early by the block's own insertion delay, which its timing model gives
+at each corner, in the same way the block treats its partitions. The port
+budgets below are measured against the mean clock arrival at the port
+registers.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ports
+     - budget outside the block
+   * - ``pix_*``
+     - 380 ps input delay. The front end's launching registers must sit
+       next to the west edge.
+   * - ``clip_*`` inputs and outputs
+     - 1.25 ns input and output delay in ``fab_clk``.
+   * - ``res_*`` inputs and outputs
+     - 1.25 ns input and output delay in ``fab_clk``. ``res_ready`` goes to
+       the output register's load enable without a port register, so the
+       host must launch it from a flop within this budget.
+
+The block's constraints assume ports driven by ``BUFx4_ASAP7_75t_R`` and
+loaded with 5 fF.
+
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are active low. They may be asserted and
+released at any time relative to their clocks, because each is synchronized
+inside the block by two flops in its own domain. The internal resets are
+synchronous and are not stretched.
+
+The minimum reset pulse is eight cycles of the pin's own clock, which is
+7.6 ns for ``core_rst_n`` and 20 ns for ``fab_rst_n`` in functional mode. A
+shorter pulse is outside the specification, and can leave the partitions'
+registered reset apart from the top's. Each reset may be used alone. What
+each one clears, and what the ports show around it, is in the interface
+specification.
+
+At power-up both resets are held low for at least eight cycles of each clock
+with both clocks running. They may be released in either order. The host then
+waits for ``clip_ready`` and loads the configuration registers and the
+template library before it sends clips. After a scan shift both resets are
+applied again and the templates reloaded, because the template macros'
+contents are undefined after a shift.
+
+
+Scan
+====
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
+numbered as in the interface specification, each within one clock domain.
+``scan_en`` is a static mode pin. It must be low in functional operation. When
+high it selects shift, enables every clock gate and holds the macro enables
+off, so a shift cannot write the template macros or the frame banks.
+
+
+Pin sides
+=========
+
+East and west pins are on M4 and M6, north and south pins on M5 and M7, all
+at one-track spacing. The east and west pins sit in the mouth of the 7.872 um
+channel between the northern and southern partitions, centred 116.256 um
+above the south edge. The north and south pins sit at the ends of the spine,
+between 141.696 and 198.720 um from the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - pins
+   * - west
+     - ``pix_valid``, ``pix_sof``, ``pix_data[63:0]`` (66 pins)
+   * - east
+     - ``clip_valid``, ``clip_ready``, ``clip_data[63:0]``, ``clip_flush``,
+       ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``fab_clk``,
+       ``fab_rst_n`` (135 pins)
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[19:0]``
+       (23 pins)
+   * - north
+     - ``scan_out[19:0]`` (20 pins)
+
+The floorplan check in the flow verifies that every pin is on its edge and on
+track.
+
+
+Partition clock latency
+=======================
+
+Inside the block, each partition's clock pin is fed early by the partition's
+own insertion delay, taken from the partition's timing model at each corner.
+This is roughly 200 ps at SS and 130 to 160 ps at FF, estimates that the
+partition's built clock tree replaces. The partition's timing model carries
+the real figure, and the block's flat timing keeps the skew between the top's
+registers and the partitions' input registers within 30 ps. Nothing outside
+the block depends on this, but a chip that re-times the block hierarchically
+must use the partition's timing model with its insertion delay rather than
+treat the partition clock pins as balanced sinks.
+
+
+Power and IR drop
+=================
+
+The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the
+slow corner). The top's M8/M9 mesh covers the whole die. The partitions have
+their own grid up to M6 and are fed from the top's mesh.
+
+The static IR drop limit is 3% per rail from the bumps to the cells, shared as
+0.5% inside a partition and 2.5% at the top. It is judged at the typical
+corner with feed points at assumed bump sites:
+
+* one VDD and one VSS bump in every 50 x 50 um square of the die,
+* each bump a 16 um square pad on the top's M9 straps,
+* a feed point on every M9 strap under each pad.
+
+This gives about 30 bumps of each net over the block. The chip's bump map
+must give at least this density over the block, or the IR figures no longer
+hold. Drop in the package and the bumps themselves is outside this budget.
+The block draws roughly 110 to 140 mW (an estimate until the routed power
+analysis), with the spine the densest region.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - view
+     - ``hrc_top``
+     - ``hrc_match``
+   * - GDS
+     - merged with the four partitions and the kit's macro layouts
+     - the partition alone
+   * - LEF abstract
+     - for placement in the chip
+     - as used by the top
+   * - Liberty timing model
+     - slow and fast corners
+     - slow and fast corners, with the clock insertion delay
+   * - Verilog netlist
+     - partitions as instances
+     - the partition
+   * - SPEF
+     - each extraction corner
+     - each extraction corner
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+Two reports come with the views. One gives the setup slack of each mode with
+and without the aging derate. The other gives the clock wire length by layer
+and shows that trunk wire lies only on its assigned layers, apart from pin
+access.
+
+The frame banks and template macros are the kit's ``fakeregfile_128x64`` and
+``fakeram_256x128``. Their views have only a typical corner, so every timing
+and power figure that rests on them is an estimate.
