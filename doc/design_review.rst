@@ -1,0 +1,275 @@
+=============================
+Gaultheria-HRC design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Findings O1 to O7 concern ordinary
+operation, R1 to R8 limits, errors and mode changes, and B1 to B7 the
+budgets. A second review of the revised plan added cases S1 to S5. Every
+finding led to the fix shown, which the plan and the interface specification
+now contain. The last column names the testbench run or the flow run that
+covers it. These runs are listed at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Whether a clip sent near a swath change is served depends on timing
+       the host cannot see, and a clip past the last line never returns and
+       blocks every later record.
+     - serious
+     - Swath number in every clip, the previous swath served while its full
+       lines are in the band, a FLUSH record and the ``clip_flush`` port.
+     - test=swath
+   * - O2
+     - With ``res_ready`` registered, the block sees a taken result a cycle
+       late and either offers it twice or drops ``res_valid`` every other
+       cycle.
+     - serious
+     - ``res_ready`` drives the output register's load enable directly, as
+       the one unregistered input.
+     - test=backpressure
+   * - O3
+     - Window n is classified about 26 cycles after its last grant, when
+       window n+1's descriptor has already replaced its class and
+       thresholds.
+     - serious
+     - The descriptor comes with row 0's ``win_ahead_valid`` and waits in a
+       queue in the partition (four entries since S3).
+     - test=partition_burst
+   * - O4
+     - With 16 fractional bits a scale of 0.1 drifts 61 lines over 10 mm,
+       and a 50 urad rotation rounds to zero.
+     - serious
+     - 32-bit coefficients with 28 fractional bits, offsets with 8, rounding
+       to nearest, one shared pipelined multiplier.
+     - test=limits
+   * - O5
+     - Regular hotspot arrays at 48, 68 and 128 pixel pitch need 7.08 to
+       7.37 cycles per window with plain round robin.
+     - serious
+     - Each bank grants older rows before younger ones, then round robin
+       among slots.
+     - test=workload
+   * - O6
+     - Raw pixels read as int8 turn 200 into -56.
+     - minor
+     - Bit 7 is inverted before the multipliers, which is exact because the
+       templates sum to zero.
+     - test=workload, test=limits
+   * - O7
+     - The kit's model of the frame bank has one address port, so a read
+       and a write in the same cycle cannot be simulated.
+     - minor
+     - The project's own model with the LEF's two ports.
+     - test=workload on RTL and netlist
+   * - R1
+     - A core reset alone clears the core's FIFO pointers while the fabric
+       side keeps its own, so old records are read again and stale results
+       come out.
+     - serious
+     - Each FIFO resets as a whole by handshake, with both clocks running.
+     - test=core_reset, test=fab_reset
+   * - R2
+     - A template header decoded before a fabric reset takes the next
+       clips' bits as template data, and two fabric resets wrap a one-bit
+       epoch so an old result escapes under a reused tag.
+     - serious
+     - Every record carries its opcode, a row is written only when complete,
+       any reset drops a partial packet, and a fabric reset marks every clip
+       in the core discarded.
+     - test=fab_reset
+   * - R3
+     - A clip held back by backpressure across a ``pix_sof`` is matched
+       against the next swath's pixels with normal status.
+     - serious
+     - A swath number in every clip, compared with the writer's swath
+       count (16 bits since S1).
+     - test=swath, test=backpressure
+   * - R4
+     - Row -3 reads lines of two swaths with normal status, and a row beyond
+       the swath waits forever and blocks the stream.
+     - serious
+     - The ``swath_lines`` register and a full-width check
+       ``0 <= row <= swath_lines - 16``.
+     - test=limits
+   * - R5
+     - A ``pix_sof`` offered in the first cycle after a core reset is
+       captured while the writer is still in reset, so a whole swath is
+       ignored.
+     - serious
+     - The pixel path is delayed to match the reset synchronizer, so that
+       word is written.
+     - test=core_reset
+   * - R6
+     - Scan shift toggles the macro enable flops and writes random words
+       into the template macros.
+     - minor
+     - Macro enables held low while ``scan_en`` is high. Templates are
+       undefined after a shift until loaded again.
+     - scan shift simulation
+   * - R7
+     - A one-cycle reset reaches the top and the partitions in different
+       cycles, and the merge loses its pairing with the partitions.
+     - minor
+     - The pin must stay low for at least eight cycles, so the partition's
+       registered reset overlaps the top's. The first fix stretched the
+       reset inside, which S5 replaced.
+     - test=core_reset
+   * - R8
+     - A score of exactly 1.0 wraps to -0.9998 in Q1.15 and fails every
+       threshold.
+     - minor
+     - Guard bits and saturation before the compare.
+     - test=limits
+   * - B1
+     - At about 1.5 W/mm2, single feed points at 50 um bumps give 2.7% at
+       the top and leave nothing for the partition, and the spine with the
+       banks reaches 4 to 7 W/mm2.
+     - serious
+     - Split of 0.5% partition and 2.5% top, bumps modeled as 16 um pads,
+       wider M8/M9 over the spine, gated bank clocks, macro estimates added
+       to Liberty only where it gives less.
+     - signoff run --only power,ir
+   * - B2
+     - A 36 um spine puts the gather region at 82 to 90% and has no room
+       for the top's hold buffers.
+     - serious
+     - A spine of about 57 um in a die of about 340 x 233 um, FIFOs outside
+       the channels, ``wmask_in`` tied high.
+     - floorplan check
+   * - B3
+     - Partition clock pins balanced as ordinary sinks make the partition
+       flops late by their own insertion delay, and all 736 boundary inputs
+       miss hold at FF by over 100 ps.
+     - serious
+     - The top delivers each partition clock pin early by the partition's
+       insertion delay from its timing model at each corner.
+     - flat timing script
+   * - B4
+     - With pins on M4 only at two-track spacing, the east mouth has 83
+       slots for 134 pins.
+     - serious
+     - Pins on M4 and M6 at one-track spacing, placed by script, which
+       gives 287 slots at the 7.872 um mouth.
+     - floorplan check
+   * - B5
+     - A 105 um partition edge is not a whole number of rows or tracks, so
+       mirrored copies cannot keep their M4 and M6 pins on track.
+     - minor
+     - Width a multiple of 1.728 um, height a multiple of 8.64 um, matched
+       track offsets.
+     - floorplan check
+   * - B6
+     - An ICGx1 alone breaks the 60 ps clock transition limit beyond about
+       5 fF.
+     - minor
+     - A buffer tree behind every clock gate.
+     - electrical check
+   * - B7
+     - With 16 products a partition takes 32 cycles a window, so the block
+       needs 8.0 cycles per window against the 7.0 target.
+     - minor
+     - The target is stated for 32 products, and a choice of 16 would
+       restate it.
+     - test=workload
+   * - S1
+     - With a two-bit swath number, a swath-0 clip held through three
+       ``pix_sof`` reads as the next swath and is matched against swath 4's
+       pixels, and a swath-2 clip seen during swath 0 returns LATE before its
+       pixels arrive.
+     - serious
+     - The SWATH_BASE record sets the upper 14 bits, the core compares full
+       16-bit numbers, and any future swath waits.
+     - test=swath
+   * - S2
+     - A FLUSH sent after a CONFIG that waits behind a clip whose lines never
+       come is never decoded, so the block hangs until pixels or a reset
+       arrive.
+     - serious
+     - The ``clip_flush`` port works outside the record stream. While it is
+       high, every clip at the issue stage returns LATE and the stream
+       drains.
+     - test=swath
+   * - S3
+     - When one partition takes back-to-back windows, the third descriptor
+       arrives while the first two still fill a two-entry queue, and its
+       thresholds are lost.
+     - serious
+     - A four-entry queue, and issue credits that allow at most four windows
+       per partition between descriptor and score.
+     - test=partition_burst
+   * - S4
+     - A swath cut short at 90 lines lets a row-80 clip be served with rows
+       0 to 5 of the next swath in its window, with normal status.
+     - serious
+     - At ``pix_sof`` the full lines of the closing swath are kept, and a
+       previous-swath clip whose last row is not below that count returns
+       LATE.
+     - test=swath
+   * - S5
+     - A three-cycle core reset stretched to eight cycles inside ends later
+       than the pixel path expects, so the ``pix_sof`` offered in the first
+       cycle after it is lost and every swath number shifts by one.
+     - serious
+     - The internal reset is not stretched, and the pin's low time must be
+       at least eight cycles.
+     - test=core_reset
+
+Runs
+====
+
+The testbench runs are selected by plusarg. The flow runs are part of the
+sign-off build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it drives
+   * - test=workload
+     - Sustained pixels and clips over random windows and regular arrays,
+       checked against the reference model. Prints
+       ``FIGURE cycles_per_window``.
+   * - test=config
+     - Configuration and template rows against earlier and later clips, and
+       broken template packets.
+   * - test=core_reset
+     - A core reset alone in mid-traffic with both FIFOs partly full, an
+       eight-cycle pulse, and ``pix_sof`` in the first cycle after it.
+   * - test=fab_reset
+     - A fabric reset alone in mid-traffic, a reset between a template
+       header and its data, two resets with a clip waiting, and a record
+       offered in the first cycle after.
+   * - test=backpressure
+     - ``res_ready`` low for long stretches and toggling every cycle, with
+       every tag returned exactly once.
+   * - test=limits
+     - Mapper extremes, rows and columns at and beyond the range limits,
+       extreme pixels and templates, saturation and flat windows.
+   * - test=swath
+     - Short swaths with clips on both sides of each boundary, a swath cut
+       short, clips delayed across several swaths, FLUSH and ``clip_flush``.
+   * - test=partition_burst
+     - Back-to-back windows into one partition with classes whose
+       thresholds differ.
+   * - signoff run --only power,ir
+     - Power on the workload and static IR drop on both levels.
+   * - flat timing script
+     - Timing across the hierarchy at SS and FF in both modes, with the
+       skew at the partition boundary.
+   * - floorplan check
+     - Utilization, channels, pin sides and tracks, macro orientation and
+       routing layers on the placed design.
+   * - scan shift simulation
+     - Shift through every chain, with no macro enable rising.
+   * - electrical check
+     - Slew, capacitance and fanout against the limits.
