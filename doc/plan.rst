@@ -117,8 +117,8 @@ word 0 keeps this, because 32 is a multiple of 8.
 
 The pixel port registers are followed by enough pipeline stages that the word
 offered in the first cycle after a core reset is written. The interface
-specification gives the exact edge. Its state
-after a core reset is ``wr_swath`` = 0xFFFF (no swath yet), ``lines_cur`` = 0,
+specification gives the exact edge. The writer's state after a core reset is
+``wr_swath`` = 0xFFFF (no swath yet), ``lines_cur`` = 0,
 ``prev_lines`` = 0, ``prev_span`` = 0 and word counter 0, and it ignores words
 until the first ``pix_sof``. Then:
 
@@ -146,29 +146,32 @@ evaluated every cycle, and at most one clip leaves per cycle. With
 ``d = (clip_swath - wr_swath) mod 2^16`` read as a signed 16-bit number, the
 rules are taken in this order:
 
-#. Discarded (a fabric reset came after the clip entered the core): dropped
-   with no result.
-#. Out of range: an OUT_OF_RANGE result.
-#. Flushed by a FLUSH record, or ``clip_flush`` high: LATE.
-#. ``d > 0`` (a future swath): wait.
-#. ``d < -1`` (older than the previous swath): LATE.
-#. ``d == 0`` (current swath): wait while ``lines_cur < row + 16``. Otherwise
-   LATE if ``lines_cur - row > 28``, else ready.
-#. ``d == -1`` (previous swath): LATE if ``row + 16 > prev_lines``. Otherwise
-   LATE if ``prev_span + lines_cur - row > 28``, else ready.
+#. A discarded clip (a fabric reset came after it entered the core) is
+   dropped with no result.
+#. An out-of-range clip returns OUT_OF_RANGE.
+#. A clip flushed by a FLUSH record, or any clip while ``clip_flush`` is high,
+   returns LATE.
+#. A clip of a future swath (``d > 0``) waits.
+#. A clip older than the previous swath (``d < -1``) returns LATE.
+#. A clip of the current swath (``d == 0``) waits while
+   ``lines_cur < row + 16``. After that it returns LATE if
+   ``lines_cur - row > 28`` and is ready otherwise.
+#. A clip of the previous swath (``d == -1``) returns LATE if
+   ``row + 16 > prev_lines``. Otherwise it returns LATE if
+   ``prev_span + lines_cur - row > 28`` and is ready if not.
 #. A ready clip is issued to the lowest-numbered free slot whose partition
    holds fewer than four outstanding windows. If there is none it waits.
 
 A LATE or OUT_OF_RANGE result needs a free entry in the issue result queue
-(four entries), otherwise the head waits. An issued window's first running
+(at least four entries), otherwise the head waits. An issued window's first running
 line is the running line of its swath's row 0 plus ``row``. The threshold
 values travel with the window from here.
 
 The distance limit of 28 lines keeps a margin against overwriting. The band
 holds the line in progress and the 31 complete lines before it. A window
 issued at the limit still has at least three complete lines plus the rest of
-the current line before the writer reaches its first line again, which is at
-least 97 core cycles at the full pixel rate. Its row 0 is read first and needs
+the current line before the writer reaches its first line again. That is at
+least 97 more pixel words, so at least 97 core cycles. Its row 0 is read first and needs
 only three reads, so the margin is large. The previous-swath rule counts only
 full lines of that swath (``prev_lines``). A swath cut short by ``pix_sof``
 never lends lines of the next swath, or the stale end of a partial line, to
@@ -629,8 +632,8 @@ Die, spine and channels
 =========================  ==================================================
 item                       figure
 =========================  ==================================================
-spine width                57.024 um (33 x 1.728), at least the 56 um that
-                           the top's cells and banks need
+spine width                57.024 um (33 x 1.728), the first grid step
+                           above 56 um (design review, B2)
 channel height             7.872 um (41 x 0.192), within the 8 um limit
 die width                  2 x 141.696 + 57.024 = 340.416 um
 die height                 2 x 112.32 + 7.872 = 232.512 um
@@ -652,12 +655,13 @@ about 67 um from the middle band and about 100 um from the spine's centre.
 Both FIFOs, the decoder, the mapper and the merge fill the spine outside the
 bank groups.
 
-The top is planned at 14,000 cells. The banks' 50 ps hold time calls for hold
-buffers on about 640 bank inputs, and the first synthesis and placement will
-correct the count. With many flops at the top (FIFO storage, configuration
-registers, slots) we estimate about 0.2 um2 per cell, so 14,000 to 28,000
-cells take 3,000 to 4,400 um2. With the banks that fills 34 to 43% of the
-spine and channels (15,489 um2). The middle band is the densest part, and the
+The top is planned at 14,000 cells, of which about 6,500 are flops (FIFO
+storage, configuration registers, issue queue, slots), so we estimate
+3,000 um2. The banks' 50 ps hold time calls for hold buffers on about 640
+bank inputs, and the first synthesis and placement will correct the count.
+Even at the ceiling of 28,000 cells, with the extra cells at 0.084 um2, the
+top takes about 4,200 um2. With the banks that fills 34 to 42% of the spine
+and channels (15,489 um2). The middle band is the densest part, and the
 utilization check reads it at every placement.
 
 Pin slots
@@ -763,7 +767,7 @@ A register-to-register stage keeps:
 The 75 ps flop overhead is from the kit's SS Liberty (about 60 ps
 clock-to-output at a moderate load plus 15 ps setup). The 40 ps for skew and
 the clock path's derate is an estimate that the first clock tree replaces.
-Without the aging factor the same stage would keep about 750 ps underated.
+Without the aging factor the same stage would keep about 765 ps underated.
 
 The tight stages are those of the window path:
 
@@ -819,7 +823,7 @@ gives less than the estimate, the power analysis adds the difference for
 each macro. These figures rest on typical-only macro views and are
 estimates.
 
-The whole block comes to roughly 110 to 140 mW, about 1.5 W/mm2, and the
+The whole block comes to roughly 110 to 140 mW, 1.4 to 1.8 W/mm2, and the
 spine with its eight banks is the densest region. The partition grid has M1
 rails, M2 followpins and M5/M6 straps, with its power pins on the M6 straps.
 The top adds an M8/M9 mesh over the die and drops onto the partitions' M6
