@@ -1,0 +1,22 @@
+# Tools and their options, included by the root Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Thread counts stay pinned so that runs repeat and share the machine
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+
+# Synthesis runs a script that reads its inputs from the environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_EFFORT ?= high
+SYNTH_GOAL ?= speed
+
+# Place and route runs one flow script a stage and stops on a Tcl error
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -no_init -exit
+
+# Pictures and DEF reading stay with the open tools
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -no_init -exit -gui
