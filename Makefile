@@ -1,0 +1,145 @@
+# Gaultheria-HRC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/kit.mk
+include flow/hrc_match.mk
+include flow/hrc_top.mk
+
+BUILD ?= build
+SIGNOFF_HELPER_DIR ?= /opt/signoff
+LEVELS := hrc_match hrc_top
+STAGES := floorplan pdn tap scan global place
+RTL_FILES ?= rtl/hrc_pkg.sv $(filter-out rtl/hrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: help FORCE ci-flow
+FORCE:
+
+help:
+	@echo "make synth-LEVEL | floorplan-LEVEL | ... | place-LEVEL | views-hrc_match | check-LEVEL | image-LEVEL | clean-LEVEL"
+	@echo "make ci-flow      the partition through global placement, with the floorplan check"
+	@echo "LEVEL is one of: $(LEVELS)"
+
+# Content stamps
+# A stamp holds the hash of every input and the settings of one step. It is rewritten only
+# when that content changes, so a step reruns on a real change and never on a new timestamp.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Settings that every step of a level sees
+level_env = DESIGN=$(1) \
+	BUILD_DIR=$(BUILD)/$(1) \
+	SDC_FILE=constraints/$(1).sdc \
+	SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
+	TECH_LEF=$(TECH_LEF) \
+	'CELL_LEFS=$(CELL_LEFS)' \
+	'LIBS_SS=$(LIBS_SS)' \
+	'MACRO_LEFS=$(foreach m,$($(1).macros),$(call MACRO_LEF,$(m))) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b).lef)' \
+	'MACRO_LIBS=$(foreach m,$($(1).macros),$(call MACRO_LIB,$(m)))' \
+	'BLOCK_LIBS=$(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b)_SS.lib)' \
+	'BLOCKS=$($(1).blocks)' \
+	'DONT_USE=$(DONT_USE)' \
+	'DONT_USE_BEFORE_REPAIR=$(DONT_USE_BEFORE_REPAIR)' \
+	RC_TCL=$(RC_TCL) \
+	SITE=$(SITE) \
+	TAP_CELL=$(TAP_CELL)
+
+block_views = $(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b).lef $(BUILD)/$(b)/views/$(b)_SS.lib)
+
+# Synthesis of one level
+define synth_rules
+$(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) tools/synth.tcl constraints/$(1).sdc $(call block_views,$(1)) FORCE
+	$$(call write_stamp,$(RTL_FILES) tools/synth.tcl constraints/$(1).sdc $(call block_views,$(1)),$(call level_env,$(1)) $($(1).synth) $(SYNTH_LIBS) $(SYNTH_GOAL) $(SYNTH_EFFORT))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	env $(call level_env,$(1)) $($(1).synth) SYNTH_DIR=$$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+		SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		'SYNTH_LIBS=$(SYNTH_LIBS)' 'RTL_FILES=$(RTL_FILES)' 'BLACKBOXES=$($(1).blocks)' \
+		'MACRO_LIBS=$(foreach m,$($(1).macros),$(call MACRO_LIB,$(m))) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b)_SS.lib)' \
+		$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+
+# One layout stage: $(1) level, $(2) stage, $(3) the previous stage's result
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sha: flow/$(2).tcl flow/common.tcl constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
+	$$(call write_stamp,flow/$(2).tcl flow/common.tcl constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2).sha
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	env $(call level_env,$(1)) $($(1).$(2)) STAGE=$(2) STAGE_IN=$(3) STAGE_DIR=$$(@D) \
+		$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+# Floorplan and scan check on the globally placed design
+define check_rules
+.PHONY: check-$(1) image-$(1) clean-$(1)
+check-$(1): $(BUILD)/$(1)/global/$(1).odb
+	env $(call level_env,$(1)) $($(1).floorplan) $($(1).global) 'CHECK_DEF=$(BUILD)/$(1)/global/$(1).def' \
+		$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
+
+image-$(1): $(BUILD)/$(1)/place/$(1).odb
+	@mkdir -p $(BUILD)/$(1)/images
+	env $(call level_env,$(1)) 'IMAGE_DEF=$(BUILD)/$(1)/place/$(1).def' 'IMAGE_FILE=$(BUILD)/$(1)/images/$(1)_place.png' \
+		$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/$(1)/logs/image.log
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+# Each stage reads the result of the one before it
+previous.pdn := floorplan
+previous.tap := pdn
+previous.scan := tap
+previous.global := scan
+previous.place := global
+stage_input = $(if $(previous.$(2)),$(BUILD)/$(1)/$(previous.$(2))/$(1).odb,$(BUILD)/$(1)/synth/$(1).v)
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# Abstract of the placed partition for the top: LEF once, Liberty one corner a session
+VIEW_CORNERS := SS TT FF
+views_dir := $(BUILD)/hrc_match/views
+
+$(views_dir)/hrc_match.lef: $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl
+	@mkdir -p $(@D)
+	env $(call level_env,hrc_match) STAGE_IN=$< STAGE_DIR=$(@D) VIEW=lef \
+		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_lef.log
+
+$(views_dir)/hrc_match_%.lib: $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl constraints/hrc_match.sdc
+	@mkdir -p $(@D)
+	env $(call level_env,hrc_match) STAGE_IN=$< STAGE_DIR=$(@D) VIEW=$* 'LIBS_$*=$(LIBS_$*)' PORT_DRIVERS=0 \
+		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_$*.log
+
+.PHONY: views-hrc_match
+views-hrc_match: $(views_dir)/hrc_match.lef $(foreach c,$(VIEW_CORNERS),$(views_dir)/hrc_match_$(c).lib)
+
+# Continuous integration: the partition through global placement, its floorplan check,
+# and the check seen failing on a known bad floorplan
+ci-flow: global-hrc_match check-hrc_match check-case
+
+.PHONY: check-case
+check-case:
+	@mkdir -p $(BUILD)/flow-cases
+	@if env $(call level_env,hrc_match) $(hrc_match.floorplan) $(hrc_match.global) CHECK_DEF=tests/cases/floorplan_bad.def \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/flow-cases/floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+		grep FAIL $(BUILD)/flow-cases/floorplan_bad.log; echo "check_floorplan rejects the bad case as expected"; \
+	fi

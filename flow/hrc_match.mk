@@ -1,0 +1,60 @@
+# Matcher partition settings by stage
+
+# Synthesis
+hrc_match.macros := $(TEMPLATE_MACRO)
+hrc_match.blocks :=
+hrc_match.synth :=
+
+# Routing layers for signals, clock trunks on M5 and M6
+hrc_match.layers := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6
+
+# Macro keep-outs, shared by the floorplan and the taps
+hrc_match.halo := MACRO_HALO_X=2.5 MACRO_HALO_Y=2.0
+
+# Floorplan
+# The height holds the 84 um template macros and the 28 um pin strip above them, in whole
+# 8.64 um steps (32 rows, 180 M4 and 135 M6 tracks). The width follows from the utilization.
+# M4 and M6 tracks sit half a pitch in, so that mirrored copies keep every pin on track.
+hrc_match.floorplan := \
+	CORE_UTILIZATION=56 \
+	DIE_HEIGHT=112.32 \
+	WIDTH_STEP=1.728 \
+	HEIGHT_STEP=8.64 \
+	MACRO_GAP=5 \
+	$(hrc_match.halo) \
+	'TRACK_OFFSETS=M4 0.024 M6 0.032' \
+	PIN_EDGE=east \
+	PIN_STRIP=28 \
+	'PIN_LAYERS=M4 M6' \
+	$(hrc_match.layers) \
+	CLOCK_PORT=core_clk \
+	CLOCK_PIN_LAYER=M6
+
+# Power grid
+# M1 rails and M2 followpins, M5 and M6 straps; the M6 straps are the block's supply pins.
+hrc_match.pdn := \
+	PDN_PIN_LAYER=M6 \
+	'STRAP_M5=0.12 0.072 5.4 0.300' \
+	'STRAP_M6=0.288 0.096 5.4 0.513'
+
+# Taps
+hrc_match.tap := \
+	$(hrc_match.halo) \
+	TAP_DISTANCE=25
+
+# Scan swap
+hrc_match.scan := \
+	SCAN_ENABLE=scan_en
+
+# Global placement and scan stitching
+# Four chains on core_clk; the partition has no synchronizer and no asynchronous port.
+hrc_match.global := \
+	$(hrc_match.layers) \
+	PLACE_DENSITY=0.62 \
+	'SCAN_CHAINS=core_clk {0 1 2 3}' \
+	ASYNC_PORTS=
+
+# Placement and repair
+hrc_match.place := \
+	$(hrc_match.layers) \
+	SETUP_MARGIN=0

@@ -1,0 +1,41 @@
+# ASAP7 views shared by both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Liberty by threshold flavour and corner
+# LVT is the working flavour, SLVT is for timing repair, and RVT only gives the port driver.
+kit_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+driver_lib = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+LIBS_SS := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS) $(call driver_lib,SS)
+LIBS_TT := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(call driver_lib,TT)
+LIBS_FF := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF) $(call driver_lib,FF)
+SYNTH_LIBS := $(call kit_libs,LVT,SS) $(call driver_lib,SS)
+
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Kit macros (typical view only)
+TEMPLATE_MACRO := fakeram_256x128
+BANK_MACRO := fakeregfile_128x64
+MACRO_LEF = $(LEF_DIR)/$(1).lef
+MACRO_LIB = $(LIB_DIR)/$(1).lib
+
+SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_L
+
+# Cells kept out of every netlist
+# DFFHQx4 has no scan twin, scan flops and clock gates come in by hand, and the half-drive cells crowd the pins.
+DONT_USE := DFFHQx4_* SDF* ICG* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+# Timing repair may take SLVT, everything before it may not
+DONT_USE_BEFORE_REPAIR := *_ASAP7_75t_SL
