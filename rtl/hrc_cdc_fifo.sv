@@ -141,7 +141,7 @@ module hrc_cdc_fifo (
   end
 
   // Pointer hazards
-  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) wr_used <= 5'd16 || !wr_running);
-  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(read && !rd_running));
+  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) wr_used <= 5'd16 || !wr_running);
+  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1) !(read && !rd_running));
 
 endmodule

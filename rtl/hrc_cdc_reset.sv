@@ -38,7 +38,7 @@ module hrc_cdc_reset (
       WAIT:    if (!remote_request && !remote_ack && !ack && settled) state_next = RUN;
       default: state_next = ARM;
     endcase
-    if (!rst_n && state != REQUEST) state_next = ARM;
+    if (!rst_n && (state == RUN || state == WAIT)) state_next = ARM;
   end
 
   // Pointer clear at the same edge as the request falls, so the other side sees both together
@@ -64,8 +64,8 @@ module hrc_cdc_reset (
   assign running = state[0];
 
   // Handshake order
-  assert property (@(posedge clk) disable iff (!rst_n) !ack || state == REQUEST || state == WAIT);
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == ARM && state_next == WAIT));
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == RUN && remote_ack && !remote_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ack || state == REQUEST || state == WAIT);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == ARM && state_next == WAIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == RUN && remote_ack && !remote_request));
 
 endmodule

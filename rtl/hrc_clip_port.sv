@@ -35,7 +35,7 @@ module hrc_clip_port (
   end
 
   // Overflow
-  assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+  assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
     !(fifo_valid && fifo_running && fifo_used >= 5'd16));
 
 endmodule

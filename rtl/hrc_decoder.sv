@@ -250,9 +250,9 @@ module hrc_decoder
   assign record_kind = {is_clip, is_swath_base, is_config, is_head, is_data1, is_data2, is_flush};
   assign record_action = {clip_valid && clip_ready, config_write, is_flush && drained, tmpl_pending};
 
-  assert property (@(posedge clk) disable iff (!rst_n) (record_kind & (record_kind - 7'd1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (record_action & (record_action - 4'd1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(tmpl_pending && !completes_packet));
-  assert property (@(posedge clk) disable iff (!rst_n) !(config_write && !mapper_empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (record_kind & (record_kind - 7'd1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (record_action & (record_action - 4'd1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tmpl_pending && !completes_packet));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(config_write && !mapper_empty));
 
 endmodule

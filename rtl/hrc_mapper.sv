@@ -243,8 +243,8 @@ module hrc_mapper (
   assign empty = credit_count == '0;
 
   // Queue bounds and operand spacing
-  assert property (@(posedge clk) disable iff (!rst_n) !(sum_valid && queue_count == 3'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= credit_count);
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && sequence_active && sequence_phase != 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sum_valid && queue_count == 3'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= credit_count);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && sequence_active && sequence_phase != 2'd3));
 
 endmodule
