@@ -1,0 +1,273 @@
+// Scales a window's two dot products by the reciprocal deviation and classifies them.
+// A three-stage front end forms V = 256*S2 - S1^2, tests the flat floor and normalizes V into
+// [2^30, 2^32) by an even shift, with a table seed for 1/sqrt. The core then runs a fixed
+// schedule of sixteen steps on one shared multiplier (33 x 16 bits, carry-save register, then
+// the carry-propagate add): two Newton steps of three products each and the two scalings,
+// followed by saturation and the threshold compare. The schedule is as long as the shortest
+// window, so the front end never hands over a window while the core is busy.
+module hrc_normalizer (
+  input  logic clk,
+  input  logic reset,
+  input  logic window_done,
+  input  logic [23:0] dot_nominal,
+  input  logic [23:0] dot_failure,
+  input  logic [15:0] sum_pixels,
+  input  logic [23:0] sum_squares,
+  input  logic [15:0] thr_nominal,
+  input  logic [15:0] thr_failure,
+  output logic score_valid,
+  output logic [34:0] score_data
+);
+
+  // Seed for 1/sqrt from the top five bits of the normalized variance
+  function automatic logic [15:0] seed_of(logic [4:0] index);
+    case (index)
+      5'd8: return 16'd63579;
+      5'd9: return 16'd60140;
+      5'd10: return 16'd57205;
+      5'd11: return 16'd54661;
+      5'd12: return 16'd52429;
+      5'd13: return 16'd50450;
+      5'd14: return 16'd48679;
+      5'd15: return 16'd47082;
+      5'd16: return 16'd45633;
+      5'd17: return 16'd44310;
+      5'd18: return 16'd43096;
+      5'd19: return 16'd41977;
+      5'd20: return 16'd40940;
+      5'd21: return 16'd39977;
+      5'd22: return 16'd39078;
+      5'd23: return 16'd38238;
+      5'd24: return 16'd37449;
+      5'd25: return 16'd36708;
+      5'd26: return 16'd36008;
+      5'd27: return 16'd35347;
+      5'd28: return 16'd34722;
+      5'd29: return 16'd34128;
+      5'd30: return 16'd33564;
+      5'd31: return 16'd33027;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  // Score = product >>> (22 - shift), saturated to Q1.15
+  function automatic logic [15:0] saturate(logic [39:0] product, logic [2:0] shift);
+    logic [39:0] scaled;
+    scaled = $signed(product) >>> (5'd22 - 5'(shift));
+    if (scaled[39:15] == '0 || scaled[39:15] == '1)
+      return scaled[15:0];
+    return scaled[39] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // Dot products, held until the core scales them
+  logic [23:0] held_nominal;
+  logic [23:0] held_failure;
+
+  always_ff @(posedge clk)
+    if (window_done) begin
+      held_nominal <= dot_nominal;
+      held_failure <= dot_failure;
+    end
+
+  // Front stage 1: S1 squared in carry-save form
+  logic [15:0][31:0] square_rows;
+  logic [31:0] square_sum;
+  logic [31:1] square_carry;
+
+  for (genvar j = 0; j < 15; j++) begin : g_square_row
+    assign square_rows[j] = 32'({sum_pixels[15:j+1], 2'b01} & {(17-j){sum_pixels[j]}}) << (2 * j);
+  end
+  assign square_rows[15] = 32'(sum_pixels[15]) << 30;
+
+  hrc_csa_tree #(
+    .ROWS(16),
+    .WIDTH(32)
+  ) u_square_tree (
+    .rows(square_rows),
+    .sum(square_sum),
+    .carry(square_carry)
+  );
+
+  logic [2:0] front_valid;
+  logic [31:0] front_square_sum;
+  logic [31:1] front_square_carry;
+  logic [23:0] front_sum_squares;
+
+  always_ff @(posedge clk)
+    if (window_done) begin
+      front_square_sum <= square_sum;
+      front_square_carry <= square_carry;
+      front_sum_squares <= sum_squares;
+    end
+
+  always_ff @(posedge clk)
+    if (reset)
+      front_valid <= '0;
+    else
+      front_valid <= {front_valid[1:0], window_done};
+
+  // Front stage 2: variance, exact in 32 bits because 0 <= V < 2^32
+  logic [31:0] variance;
+
+  always_ff @(posedge clk)
+    if (front_valid[0])
+      variance <= {front_sum_squares, 8'd0} - front_square_sum - {front_square_carry, 1'b0};
+
+  // Front stage 3: flat floor, even normalization shift and seed
+  logic [2:0] pair_shift;
+  logic [31:0] shifted_variance;
+
+  always_comb begin
+    pair_shift = 3'd7;
+    for (int pair = 9; pair < 16; pair++)
+      if (variance[2*pair +: 2] != 2'b00)
+        pair_shift = 3'(15 - pair);
+  end
+
+  assign shifted_variance = variance << (2 * pair_shift);
+
+  logic flat;
+  logic [2:0] shift;
+  logic [31:0] normalized;
+  logic [15:0] root;
+
+  always_ff @(posedge clk)
+    if (front_valid[1]) begin
+      flat <= variance < hrc_pkg::FLAT_FLOOR;
+      shift <= pair_shift;
+      normalized <= shifted_variance;
+    end
+
+  // Core schedule
+  logic start;
+  logic running;
+  logic [3:0] step;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] at_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign start = front_valid[2];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      running <= 1'b0;
+      step <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      step <= 4'd1;
+    end else if (running) begin
+      step <= step + 4'd1;
+      if (step == 4'd15)
+        running <= 1'b0;
+    end
+
+  always_comb begin
+    at_step = '0;
+    at_step[0] = start;
+    for (int index = 1; index < 16; index++)
+      at_step[index] = running && step == 4'(index);
+  end
+
+  // Multiplier operands
+  // step 0: y0*y0, 2/8: Vn*t, 4/10: h*y, 6: y1*y1, 12: Dn*y2, 13: Df*y2
+  logic [39:0] product;
+  logic [17:0] half_three;
+  logic [32:0] operand_x;
+  logic [15:0] operand_y;
+
+  always_comb begin
+    operand_x = 33'(root);
+    operand_y = root;
+    if (at_step[2] || at_step[8]) begin
+      operand_x = 33'(normalized);
+      operand_y = product[31:16];
+    end
+    if (at_step[4] || at_step[10])
+      operand_x = 33'(half_three);
+    if (at_step[6]) begin
+      operand_x = 33'(product[32:17]);
+      operand_y = product[32:17];
+    end
+    if (at_step[12]) begin
+      operand_x = 33'($signed(held_nominal));
+      operand_y = product[32:17];
+    end
+    if (at_step[13])
+      operand_x = 33'($signed(held_failure));
+  end
+
+  // Multiplier stage 1: sixteen rows of x[31:0], and the sign of x as -(y << 32)
+  logic [16:0][47:0] product_rows;
+  logic [47:0] product_sum;
+  logic [47:1] product_carry;
+
+  for (genvar j = 0; j < 16; j++) begin : g_product_row
+    if (j == 0) begin : g_low
+      assign product_rows[j] = 48'({operand_x[32], operand_x[31:0] & {32{operand_y[0]}}});
+    end else begin : g_high
+      assign product_rows[j] = 48'(operand_x[31:0] & {32{operand_y[j]}}) << j;
+    end
+  end
+  assign product_rows[16] = {~operand_y & {16{operand_x[32]}}, 32'd0};
+
+  hrc_csa_tree #(
+    .ROWS(17),
+    .WIDTH(48)
+  ) u_product_tree (
+    .rows(product_rows),
+    .sum(product_sum),
+    .carry(product_carry)
+  );
+
+  logic [47:0] stage_sum;
+  logic [47:1] stage_carry;
+
+  always_ff @(posedge clk) begin
+    stage_sum <= product_sum;
+    stage_carry <= product_carry;
+  end
+
+  // Multiplier stage 2: carry-propagate add, and h = 3*2^16 - (Vn*t >> 30) for the Newton step
+  logic [47:0] total;
+
+  assign total = stage_sum + {stage_carry, 1'b0};
+
+  always_ff @(posedge clk) begin
+    product <= total[39:0];
+    half_three <= 18'h30000 - total[47:30];
+  end
+
+  // Current estimate of 1/sqrt(Vn)
+  always_ff @(posedge clk)
+    if (front_valid[1])
+      root <= seed_of(shifted_variance[31:27]);
+    else if (at_step[6] || at_step[12])
+      root <= product[32:17];
+
+  // Saturation and compare
+  logic [15:0] score_nominal;
+  logic [15:0] score_failure;
+
+  always_ff @(posedge clk)
+    if (at_step[14])
+      score_nominal <= saturate(product[39:0], shift);
+
+  assign score_failure = saturate(product[39:0], shift);
+
+  always_ff @(posedge clk)
+    if (reset)
+      score_valid <= 1'b0;
+    else
+      score_valid <= at_step[15];
+
+  always_ff @(posedge clk)
+    if (at_step[15]) begin
+      if (flat)
+        score_data <= {1'b1, 34'd0};
+      else
+        score_data <= {1'b0, $signed(score_failure) >= $signed(thr_failure), $signed(score_nominal) >= $signed(thr_nominal), score_nominal, score_failure};
+    end
+
+  assert property (@(posedge clk) disable iff (reset) !(start && running));
+
+endmodule
