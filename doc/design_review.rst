@@ -6,9 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Findings O1 to O7 concern ordinary
 operation, R1 to R8 limits, errors and mode changes, and B1 to B7 the
-budgets. A second review of the revised plan added cases S1 to S5. Every
-finding led to the fix shown, which the plan and the interface specification
-now contain. The last column names the testbench run or the flow run that
+budgets. A second review of the plan added cases S1 to S5. Each finding led
+to the fix shown, which the plan and the interface specification now
+contain. The last column names the testbench run or the flow run that
 covers it. These runs are listed at the end.
 
 .. list-table::
@@ -22,10 +22,10 @@ covers it. These runs are listed at the end.
      - covered by
    * - O1
      - Whether a clip sent near a swath change is served depends on timing
-       the host cannot see, and a clip past the last line never returns and
-       blocks every later record.
+       the host cannot see, and a clip past the last line does not return and
+       blocks all later records.
      - serious
-     - Swath number in every clip, the previous swath served while its full
+     - Swath number in each clip, the previous swath served while its full
        lines are in the band, a FLUSH record and the ``clip_flush`` port.
      - test=swath
    * - O2
@@ -65,15 +65,15 @@ covers it. These runs are listed at the end.
        templates sum to zero.
      - test=workload, test=limits
    * - O7
-     - The kit's model of the frame bank has one address port, so a read
-       and a write in the same cycle cannot be simulated.
+     - The kit model of the frame bank has one address port, and a read and
+       a write in the same cycle cannot be simulated with it.
      - minor
-     - The project's own model with the LEF's two ports.
+     - A project model with the two ports of the LEF.
      - test=workload on RTL and netlist
    * - R1
-     - A core reset alone clears the core's FIFO pointers while the fabric
-       side keeps its own, so old records are read again and stale results
-       come out.
+     - A core reset alone clears the FIFO pointers in the core while the
+       fabric side keeps its pointers. Old records are read again and stale
+       results come out.
      - serious
      - Each FIFO resets as a whole by handshake, with both clocks running.
      - test=core_reset, test=fab_reset
@@ -82,15 +82,15 @@ covers it. These runs are listed at the end.
        clips' bits as template data, and two fabric resets wrap a one-bit
        epoch so an old result escapes under a reused tag.
      - serious
-     - Every record carries its opcode, a row is written only when complete,
-       any reset drops a partial packet, and a fabric reset marks every clip
+     - Each record carries its opcode, a row is written only when complete,
+       any reset drops a partial packet, and a fabric reset marks all clips
        in the core discarded.
      - test=fab_reset
    * - R3
      - A clip held back by backpressure across a ``pix_sof`` is matched
        against the next swath's pixels with normal status.
      - serious
-     - A swath number in every clip, compared with the writer's swath
+     - A swath number in each clip, compared with the writer's swath
        count (16 bits since S1).
      - test=swath, test=backpressure
    * - R4
@@ -102,10 +102,10 @@ covers it. These runs are listed at the end.
      - test=limits
    * - R5
      - A ``pix_sof`` offered in the first cycle after a core reset is
-       captured while the writer is still in reset, so a whole swath is
+       captured while the writer is still in reset, and the whole swath is
        ignored.
      - serious
-     - The pixel path is delayed to match the reset synchronizer, so that
+     - The pixel path is delayed to match the reset synchronizer, and that
        word is written.
      - test=core_reset
    * - R6
@@ -119,13 +119,12 @@ covers it. These runs are listed at the end.
      - A one-cycle reset reaches the top and the partitions in different
        cycles, and the merge loses its pairing with the partitions.
      - minor
-     - The pin must stay low for at least eight cycles, so the partition's
-       registered reset overlaps the top's. The first fix stretched the
+     - The pin must stay low for at least eight cycles. The registered reset
+       in the partition then overlaps the reset of the top. The first fix stretched the
        reset inside, which S5 replaced.
      - test=core_reset
    * - R8
-     - A score of exactly 1.0 wraps to -0.9998 in Q1.15 and fails every
-       threshold.
+     - A score of 1.0 wraps to -0.9998 in Q1.15 and fails all thresholds.
      - minor
      - Guard bits and saturation before the compare.
      - test=limits
@@ -147,7 +146,7 @@ covers it. These runs are listed at the end.
      - floorplan check
    * - B3
      - Partition clock pins balanced as ordinary sinks make the partition
-       flops late by their own insertion delay, and all 736 boundary inputs
+       flops late by their insertion delay, and all 736 boundary inputs
        miss hold at FF by over 100 ps.
      - serious
      - The top delivers each partition clock pin early by the partition's
@@ -174,7 +173,7 @@ covers it. These runs are listed at the end.
      - A buffer tree behind every clock gate.
      - electrical check
    * - B7
-     - With 16 products a partition takes 32 cycles a window, so the block
+     - With 16 products a partition takes 32 cycles a window, and the block
        needs 8.0 cycles per window against the 7.0 target.
      - minor
      - The target is stated for 32 products, and a choice of 16 would
@@ -190,13 +189,12 @@ covers it. These runs are listed at the end.
        16-bit numbers, and any future swath waits.
      - test=swath
    * - S2
-     - A FLUSH sent after a CONFIG that waits behind a clip whose lines never
-       come is never decoded, so the block hangs until pixels or a reset
+     - A FLUSH sent after a CONFIG that waits behind a clip whose lines do
+       not come is not decoded, and the block hangs until pixels or a reset
        arrive.
      - serious
      - The ``clip_flush`` port works outside the record stream. While it is
-       high, every clip at the issue stage returns LATE and the stream
-       drains.
+       high, clips at the issue stage return LATE and the stream drains.
      - test=swath
    * - S3
      - When one partition takes back-to-back windows, the third descriptor
@@ -216,8 +214,8 @@ covers it. These runs are listed at the end.
      - test=swath
    * - S5
      - A three-cycle core reset stretched to eight cycles inside ends later
-       than the pixel path expects, so the ``pix_sof`` offered in the first
-       cycle after it is lost and every swath number shifts by one.
+       than the pixel path expects. The ``pix_sof`` offered in the first
+       cycle after it is lost, and all swath numbers shift by one.
      - serious
      - The internal reset is not stretched, and the pin's low time must be
        at least eight cycles.
@@ -250,8 +248,8 @@ sign-off build.
        header and its data, two resets with a clip waiting, and a record
        offered in the first cycle after.
    * - test=backpressure
-     - ``res_ready`` low for long stretches and toggling every cycle, with
-       every tag returned exactly once.
+     - ``res_ready`` low for long stretches and toggling each cycle, with
+       each tag returned once.
    * - test=limits
      - Mapper extremes, rows and columns at and beyond the range limits,
        extreme pixels and templates, saturation and flat windows.
@@ -270,6 +268,6 @@ sign-off build.
      - Utilization, channels, pin sides and tracks, macro orientation and
        routing layers on the placed design.
    * - scan shift simulation
-     - Shift through every chain, with no macro enable rising.
+     - Shift through all chains, with no macro enable rising.
    * - electrical check
      - Slew, capacitance and fanout against the limits.

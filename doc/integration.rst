@@ -5,8 +5,7 @@ Gaultheria-HRC integration notes
 Gaultheria-HRC is delivered as one hard block, ``hrc_top``, of about
 340.4 x 232.5 um on ASAP7. It contains four hardened copies of ``hrc_match``,
 eight frame banks and sixteen template macros. It has two clock domains, a
-single supply pair, and its pins on all four edges. These notes cover what
-the chip around it must provide and what it receives.
+single supply pair, and pins on all four edges.
 
 
 Clocks
@@ -29,14 +28,14 @@ Clocks
      - 100 MHz
      - Uncertainty 75 ps. Asynchronous to ``core_clk``.
 
-The two clocks have no phase relation, and every crossing between them is
+The two clocks have no phase relation, and all crossings between them are
 inside the block. Both clocks must run whenever either reset is asserted,
 because the clock-domain crossing FIFOs reset by a handshake between the two
 sides.
 
 The chip's clock tree should deliver the block's ``core_clk`` and ``fab_clk``
-pins early by the block's own insertion delay, which its timing model gives
-at each corner, in the same way the block treats its partitions. The port
+pins early by the insertion delay of the block, which its timing model gives
+at each corner. The block treats its partitions in the same way. The port
 budgets below are measured against the mean clock arrival at the port
 registers.
 
@@ -56,7 +55,7 @@ Port budgets
      - 1.25 ns input and output delay in ``fab_clk``.
    * - ``res_*`` inputs and outputs
      - 1.25 ns input and output delay in ``fab_clk``. ``res_ready`` goes to
-       the output register's load enable without a port register, so the
+       the load enable of the output register without a port register. The
        host must launch it from a flop within this budget.
 
 The block's constraints assume ports driven by ``BUFx4_ASAP7_75t_R`` and
@@ -68,10 +67,10 @@ Resets
 
 ``core_rst_n`` and ``fab_rst_n`` are active low. They may be asserted and
 released at any time relative to their clocks, because each is synchronized
-inside the block by two flops in its own domain. The internal resets are
+inside the block by two flops in its domain. The internal resets are
 synchronous and are not stretched.
 
-The minimum reset pulse is eight cycles of the pin's own clock, which is
+The minimum reset pulse is eight cycles of the clock of that pin, which is
 7.6 ns for ``core_rst_n`` and 20 ns for ``fab_rst_n`` in functional mode. A
 shorter pulse is outside the specification, and can leave the partitions'
 registered reset apart from the top's. Each reset may be used alone. What
@@ -92,8 +91,8 @@ Scan
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
 numbered as in the interface specification, each within one clock domain.
 ``scan_en`` is a static mode pin. It must be low in functional operation. When
-high it selects shift, enables every clock gate and holds the macro enables
-off, so a shift cannot write the template macros or the frame banks.
+high it selects shift, enables all clock gates and holds the macro enables
+off. A shift therefore cannot write the template macros or the frame banks.
 
 
 Pin sides
@@ -123,22 +122,21 @@ between 141.696 and 198.720 um from the west edge.
    * - north
      - ``scan_out[19:0]`` (20 pins)
 
-The floorplan check in the flow verifies that every pin is on its edge and on
+The floorplan check in the flow verifies that each pin is on its edge and on
 track.
 
 
 Partition clock latency
 =======================
 
-Inside the block, each partition's clock pin is fed early by the partition's
-own insertion delay, taken from the partition's timing model at each corner.
-This is roughly 200 ps at SS and 130 to 160 ps at FF, estimates that the
-partition's built clock tree replaces. The partition's timing model carries
-the real figure, and the block's flat timing keeps the skew between the top's
-registers and the partitions' input registers within 30 ps. Nothing outside
-the block depends on this, but a chip that re-times the block hierarchically
-must use the partition's timing model with its insertion delay rather than
-treat the partition clock pins as balanced sinks.
+Inside the block, each partition clock pin is fed early by the insertion
+delay of that partition, as the plan describes under Clocking. The figure is
+roughly 200 ps at SS and 130 to 160 ps at FF. These are estimates until the
+partition clock tree is built, and from then on the partition timing model
+carries the real value at each corner. Nothing outside the block depends on
+this. A chip flow that times the block hierarchically must use the partition
+timing model with its insertion delay, and must not treat the partition clock
+pins as balanced sinks.
 
 
 Power and IR drop
@@ -146,7 +144,7 @@ Power and IR drop
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the
 slow corner). The top's M8/M9 mesh covers the whole die. The partitions have
-their own grid up to M6 and are fed from the top's mesh.
+a grid up to M6 and are fed from the mesh of the top.
 
 The static IR drop limit is 3% per rail from the bumps to the cells, shared as
 0.5% inside a partition and 2.5% at the top. It is judged at the typical
@@ -166,7 +164,7 @@ analysis), with the spine the densest region.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds these views from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -200,5 +198,5 @@ and shows that trunk wire lies only on its assigned layers, apart from pin
 access.
 
 The frame banks and template macros are the kit's ``fakeregfile_128x64`` and
-``fakeram_256x128``. Their views have only a typical corner, so every timing
-and power figure that rests on them is an estimate.
+``fakeram_256x128``. Their views have only a typical corner, and the timing
+and power figures that rest on them are estimates.

@@ -5,18 +5,16 @@ Gaultheria-HRC interface
 The block has a pixel port in the core clock and a record stream and a result
 stream in the fabric clock. The detector front end writes pixel words into the
 frame band. The host sends clips and configuration as 64-bit records and takes
-one 64-bit result per clip. This document gives every port of the top and of
-the partition, the record, register and result formats, and the outcome
-wherever two requests meet on one address or resource. The units and the
-arithmetic behind the results are in the design plan.
+one 64-bit result per clip. The units and the arithmetic behind the results
+are in the design plan.
 
 
 Top-level ports
 ===============
 
-All signals are sampled on the rising edge of their clock. Every functional
-input except ``res_ready`` is registered at the port, and every output leaves
-a flop.
+All signals are sampled on the rising edge of their clock. The functional
+inputs other than ``res_ready`` are registered at the port, and all outputs
+leave flops.
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +118,14 @@ a flop.
 Handshakes
 ----------
 
-The record stream is a valid/ready stream. ``clip_ready`` comes from a flop
-and the clip FIFO keeps two entries of slack behind it, so a record offered
-while ``clip_ready`` is high is always taken. The block puts no rule on
+The record stream is a valid/ready stream. ``clip_ready`` comes from a flop,
+and a record offered while ``clip_ready`` is high is taken. The block puts no rule on
 ``clip_valid`` or ``clip_data`` between transfers, and the host may withdraw a
 record that was not taken.
 
 ``res_ready`` is the one functional input that is not registered. It drives
-the load enable of the output register directly, so results can leave on
-every fabric cycle and are never offered twice. Once ``res_valid`` is high,
+the load enable of the output register directly. Results can then leave on
+consecutive fabric cycles, and none is offered twice. Once ``res_valid`` is high,
 ``res_valid`` and ``res_data`` hold until the result is taken, unless a reset
 withdraws it.
 
@@ -259,7 +256,7 @@ A template row is sent as three consecutive records, TEMPLATE_HEAD,
 TEMPLATE_DATA1 and TEMPLATE_DATA2. Together they give bytes 0 to 15 of row
 ``row`` (0 to 15) of the nominal or failure template of class ``class``. Byte
 c is the int8 template value at column c. When TEMPLATE_DATA2 completes the
-packet, the row is written into every partition. A row keeps its value until
+packet, the row is written into all four partitions. A row keeps its value until
 it is written again, over core and fabric resets, and is undefined after a
 scan shift until it is loaded again.
 
@@ -280,8 +277,8 @@ HEAD, DATA1, DATA2 writes the row of the second HEAD.
 Flush
 -----
 
-A FLUSH record ends a scan. Every clip sent before it that has not been issued
-when it takes effect returns LATE. See Flush under Where requests meet.
+A FLUSH record ends a scan. Clips sent before it that have not been issued
+when it takes effect return LATE. See Flush under Where requests meet.
 
 
 Results
@@ -331,7 +328,7 @@ Results
      - The clip's lines could not be served or the clip was flushed. No
        window was read.
 
-Status codes 4 to 7 never occur. The causes of each status are listed under
+Status codes 4 to 7 are not used. The causes of each status are listed under
 Error outcomes in the design plan. For example, 0x0151E0007FFF6000 is a
 MATCHED result for tag 0x15, class 3, with both matches set, a nominal score
 of 0x7FFF and a failure score of 0x6000.
@@ -442,21 +439,21 @@ the pins and all its outputs leave flops.
      - ``score_failure``, signed Q1.15
 
 For a flat window bits 33:0 are zero. The template macro is
-``{template, class[4]}`` and the word ``{class[3:0], row}``, so a write of
-row 3 of the failure template of class 18 uses ``win_tmpl_addr`` = 0x323.
+``{template, class[4]}`` and the word ``{class[3:0], row}``. For example, a
+write of row 3 of the failure template of class 18 uses ``win_tmpl_addr`` = 0x323.
 Template byte c goes in bits ``8c+7:8c`` of ``win_row_data``.
 
 The top guarantees the following, and the partition may assume and assert
 them:
 
-* Rows 0 to 15 of a window are announced in order, each exactly once, with
+* Rows 0 to 15 of a window are announced in order, each once, with
   at most one ``win_ahead_valid`` per cycle (one per two cycles at
   ``NUM_PRODUCTS`` = 16).
 * Row 0 of the next window is announced only after row 15 of the previous
   one.
 * At most four windows are outstanding between ``win_desc_valid`` and
   ``score_valid``.
-* A template write never happens while a window is partly announced, nor
+* A template write does not happen while a window is partly announced, nor
   within four cycles after any ``win_ahead_valid``.
 
 The partition in turn accepts a new window every 16 cycles with rows at full
@@ -496,18 +493,18 @@ Windows in the frame banks
 --------------------------
 
 Up to four windows share the eight frame banks, and each bank grants one read
-per cycle. The arbitration decides only when a window finishes, never what it
+per cycle. The arbitration decides only when a window finishes, not what it
 reads. The order in which windows of different slots finish is therefore
 free, and it shows only in the order of results.
 
 Pixel writes against window reads
 ---------------------------------
 
-The writer has its own write port on every bank and never waits for reads. A
-window is issued only when all 16 of its lines are complete, and only while
-its first line is at most 28 lines behind the writer, so no word that a window
-reads is written between its issue and its read. A MATCHED or FLAT result is
-computed exactly from the 16 lines of the clip's own swath as the front end
+The writer uses a separate write port on each bank and does not wait for
+reads. A window is issued only when all 16 of its lines are complete, and
+only while its first line is at most 28 lines behind the writer. No word that
+a window reads is written between its issue and its read. A MATCHED or FLAT
+result is computed from the 16 lines of the clip's swath as the front end
 sent them. A read and a write of the same bank address in one cycle cannot
 occur.
 
@@ -521,7 +518,7 @@ those of the Issue section in the design plan. A result is correct when:
 * a LATE result is given by those rules at some cycle between the clip's
   acceptance and its result,
 * a MATCHED or FLAT result has the clip ready by those rules at some such
-  cycle, and carries the scores of the clip's own 16 lines,
+  cycle, and carries the scores of the clip's 16 lines,
 * a clip that the rules hold waiting throughout gets no result.
 
 For clips sent well ahead of their lines and long before the 28-line limit,
@@ -531,19 +528,19 @@ Configuration against clips
 ---------------------------
 
 A CONFIG record waits in the decoder until no earlier clip is in the mapper,
-the issue queue or a window slot. It is then written, and applies to every
-later clip and to no earlier one. Records behind it wait, so ``clip_ready``
-falls once the clip FIFO is full. If an earlier clip waits for lines that
-never come, the CONFIG waits until the clip leaves, by its lines arriving, by
+the issue queue or a window slot. It is then written, and applies to all
+later clips and to no earlier one. Records behind it wait, and ``clip_ready``
+falls once the clip FIFO is full. If an earlier clip waits for lines that do
+not come, the CONFIG waits until the clip leaves, by its lines arriving, by
 ``clip_flush`` or by a reset.
 
 Because of this wait, the mapper settings, ``swath_lines`` and thresholds that
 a clip uses are always those written before it in the stream. The thresholds
-travel with the window, so a threshold write never changes a window already
+travel with the window, and a threshold write cannot change a window already
 in a partition. Two CONFIG records to one register take effect in stream
 order, and the later value stays.
 
-A SWATH_BASE record does not wait. It applies at once to every later clip, and
+A SWATH_BASE record does not wait. It applies at once to all later clips, and
 earlier clips keep their swath numbers.
 
 Template writes against template reads
@@ -552,9 +549,9 @@ Template writes against template reads
 A completed template row waits like a CONFIG record, and also until no window
 slot is busy and at least four cycles have passed since the last
 ``win_ahead_valid`` to any partition. It is then written into all four
-partitions in one cycle. While it waits, no new window is issued. Every clip
-sent before the packet is scored with the old row, and every clip sent after
-it with the new row. A later packet for the same row replaces the earlier
+partitions in one cycle. While it waits, no new window is issued. Clips sent
+before the packet are scored with the old row, and clips sent after it with
+the new row. A later packet for the same row replaces the earlier
 one.
 
 Result order
@@ -564,8 +561,8 @@ Results leave in completion order, not in clip order. A partition returns its
 windows in the order they were issued to it, and LATE and OUT_OF_RANGE results
 leave the issue stage in queue order, but the merge serves these five sources
 in round-robin order. The order between clips is therefore free, and the host
-matches results by tag. Every accepted clip gets exactly one result, unless a
-reset removes it as described below.
+matches results by tag. An accepted clip gets one result, unless a reset
+removes it as described below.
 
 If ``res_ready`` stays low, the result FIFO fills and the block stops issuing,
 mapping and decoding in turn until ``clip_ready`` falls. No clip or result is
@@ -586,23 +583,23 @@ A ``pix_sof`` closes the current swath and starts the next. With the distance
 
 For example, if ``swath_lines`` is 100 but the front end sends ``pix_sof``
 after 90 full lines, a clip at row 80 of that swath returns LATE, because its
-rows 90 to 95 were never written. A clip of swath 0 held back by backpressure
+rows 90 to 95 were not written in that swath. A clip of swath 0 held back by backpressure
 while swaths 1, 2 and 3 start returns LATE, and a clip of swath 2 that arrives
 during swath 0 waits until swath 2 starts.
 
 Flush
 -----
 
-A FLUSH record waits until the mapper is empty and then marks every clip in
+A FLUSH record waits until the mapper is empty and then marks all clips in
 the issue queue as flushed. Those clips return LATE when they reach the issue
 stage. Clips already issued to a slot finish normally, and clips after the
 FLUSH are not affected. For a clip that could be issued at about the time the
 FLUSH takes effect, either outcome is correct.
 
-The ``clip_flush`` port works outside the record stream, so it can release a
-stream that is stuck behind a waiting CONFIG or a full clip FIFO. After the
-core's synchronizer, while it is high, every clip evaluated at the issue stage
-returns LATE, whether or not it is ready. A discarded clip is still dropped
+The ``clip_flush`` port works outside the record stream. It can therefore
+release a stream that is stuck behind a waiting CONFIG or a full clip FIFO.
+While its synchronized copy in the core is high, each clip evaluated at the
+issue stage returns LATE, whether or not it is ready. A discarded clip is still dropped
 and an out-of-range clip still returns OUT_OF_RANGE. Windows already issued
 finish normally. For a clip evaluated within a few core cycles of a
 ``clip_flush`` edge, either outcome is correct. To abort a scan, the host
@@ -618,8 +615,8 @@ the fabric side sees it through the FIFO handshake, and stay low until both
 sides of both FIFOs are out of reset and the handshakes are done. A result
 offered on ``res_*`` is withdrawn.
 
-Every clip accepted before ``clip_ready`` returns high and not yet answered
-gets no result, and records accepted in the last cycles before
+A clip accepted before ``clip_ready`` returns high and not yet answered gets
+no result, and records accepted in the last cycles before
 ``clip_ready`` fell are lost with it. Results taken before ``res_valid`` fell
 stand. The configuration registers and ``swath_hi`` return to zero, the frame
 band is empty, and the first ``pix_sof`` after the reset starts swath 0
@@ -646,12 +643,12 @@ Tags of discarded clips may be reused at once after ``clip_ready`` returns.
 First cycle after a reset
 -------------------------
 
-The reset pins must stay low for at least eight cycles of their own clock,
-with both clocks running. A shorter pulse is outside this specification.
+Each reset pin must stay low for at least eight cycles of its clock, with
+both clocks running. A shorter pulse is outside this specification.
 
 Let E0 be the first ``core_clk`` edge at which ``core_rst_n`` is sampled high,
-and E1 the next edge. A pixel word captured at E1 is written, so a ``pix_sof``
-offered in the first cycle after the reset starts swath 0. Words captured
+and E1 the next edge. A pixel word captured at E1 is written. A ``pix_sof``
+offered in the first cycle after the reset thus starts swath 0. Words captured
 while ``core_rst_n`` is sampled low are ignored. Whether a word captured at E0
 itself is written is not specified, and the front end must not rely on it.
 

@@ -10,12 +10,7 @@ the window to one of four identical matcher partitions. The partition
 correlates the window with the class's nominal and known-failure templates,
 normalizes both scores by the window's deviation and compares them with the
 class thresholds. One 64-bit result per clip comes back, carrying the clip's
-tag.
-
-The ports, record formats, registers and ordering rules are in the interface
-specification. This plan covers the units, the arithmetic, the error outcomes,
-resets, throughput, and the floorplan, clocking, timing and power figures
-behind them.
+tag. Ports, formats and ordering rules are in the interface specification.
 
 
 How a clip flows through the block
@@ -35,7 +30,7 @@ then issued to a free window slot. Slot i always feeds partition u_match i.
 The gather reads the window as 48 word reads (16 rows of three 64-bit words)
 from eight frame banks, aligns each row to the window column, and sends it
 over the partition's 128-bit window bus. The partition reads the matching
-template rows from its own template macros, forms 32 products a cycle, and
+template rows from its local template macros, forms 32 products a cycle, and
 after row 15 computes the variance, the reciprocal deviation and the two
 scores. The merge pairs each score with the tag and class it reserved at
 issue and pushes the result into the result FIFO, which crosses back to the
@@ -58,7 +53,7 @@ clock-domain crossing FIFOs and the fabric port registers, which run on
 
 There are two modes. ``func`` is normal operation. In ``shift`` both clocks
 run at 100 MHz with ``scan_en`` high. The package ``hrc_pkg`` holds the
-constants that every unit shares, among them ``NUM_PRODUCTS`` = 32 (16 is
+shared constants, among them ``NUM_PRODUCTS`` = 32 (16 is
 also legal), the record opcodes, the status codes and the field widths.
 
 In the RTL the top is split into the clip side (clip port register, clip FIFO,
@@ -78,9 +73,8 @@ The decoder takes at most one record per cycle from the clip FIFO, in stream
 order. It holds the configuration registers, ``swath_hi`` and the template
 packet being assembled. A CLIP goes to the mapper with its full swath number
 ``{swath_hi, swath_lo}``. A SWATH_BASE record sets ``swath_hi`` at once for
-every later clip. CONFIG records, template rows and FLUSH records each wait
-for their own drain condition, and while one waits every later record waits
-behind it. The drain conditions are given in the interface specification
+all later clips. CONFIG records, template rows and FLUSH records each wait
+for a drain condition, and while one waits the records behind it wait too. The drain conditions are given in the interface specification
 under the ordering rules.
 
 A template row arrives as three records (HEAD, DATA1, DATA2) and is assembled
@@ -93,9 +87,9 @@ Mapper
 
 The mapper computes ``col`` and ``row`` as described under Arithmetic. It has
 one pipelined signed multiplier (32 x 23 bits) that forms ``map_a*x``,
-``map_b*y``, ``map_c*x`` and ``map_d*y`` on four successive cycles, so it
-accepts a clip at most every four cycles. That is faster than the gather can
-serve windows. The range check uses the full 28-bit results. Each mapped clip
+``map_b*y``, ``map_c*x`` and ``map_d*y`` on four successive cycles. It
+accepts a clip at most once in four cycles, which is faster than the gather
+can serve windows. The range check uses the full 28-bit results. Each mapped clip
 enters the issue queue with its tag, class, swath number, column, row,
 out-of-range flag and the two thresholds of its class.
 
@@ -110,7 +104,7 @@ line ``L`` is stored in bank ``(W + 3*L) mod 8`` at address
 address 21.
 
 With this mapping a window of 16 consecutive lines and three consecutive words
-reads every bank exactly six times. The factor 3 makes eight consecutive lines
+reads each bank six times. The factor 3 makes eight consecutive lines
 start in eight different banks, and the three words of one line, or of two
 neighbouring lines, always lie in different banks. The wrap from word 31 to
 word 0 keeps this, because 32 is a multiple of 8.
@@ -129,11 +123,11 @@ until the first ``pix_sof``. Then:
   The word becomes word 0 of row 0 in a new running line.
 * A word without ``pix_sof`` is the next word of the current line. After word
   31 the line is complete and ``lines_cur`` increments, saturating at 65535.
-* The running line advances at every completed line and at every partial
-  close. Words of the line in progress are never read.
+* The running line advances with each completed line and with each partial
+  close. Words of the line in progress are not read.
 
 The first ``pix_sof`` after a core reset therefore starts swath 0. The writer
-only uses the write ports, so pixels never wait for reads. Bank write clocks
+uses only the write ports and does not wait for reads. Bank write clocks
 are gated by the write enable and read clocks by the read enable, both
 through ``hrc_clock_gate``. ``wmask_in`` is tied high, because the writer
 writes whole words.
@@ -171,10 +165,10 @@ The distance limit of 28 lines keeps a margin against overwriting. The band
 holds the line in progress and the 31 complete lines before it. A window
 issued at the limit still has at least three complete lines plus the rest of
 the current line before the writer reaches its first line again. That is at
-least 97 more pixel words, so at least 97 core cycles. Its row 0 is read first and needs
-only three reads, so the margin is large. The previous-swath rule counts only
+least 97 more pixel words and 97 core cycles. Its row 0 is read first and
+needs only three reads, which leaves a large margin. The previous-swath rule counts only
 full lines of that swath (``prev_lines``). A swath cut short by ``pix_sof``
-never lends lines of the next swath, or the stale end of a partial line, to
+cannot lend lines of the next swath, or the stale end of a partial line, to
 its clips.
 
 Gather
@@ -185,11 +179,11 @@ A window at column ``col`` and first running line ``Lc`` reads, for each row
 ``Lc + r``, where ``W0 = col >> 3``. Pixel ``c`` (0 to 15) of the row is byte
 ``(col mod 8) + c`` of the 24 bytes formed by those three words in order, each
 word contributing its bytes 0 to 7. For ``col mod 8 = 0`` the third word is
-read and discarded, so every window costs 48 reads.
+read and discarded, and a window always costs 48 reads.
 
 There are four slots. A slot holds one window from issue until its last read
 is granted, and keeps two rows open at a time. The younger open row holds back
-its last word while the older one is open, so rows complete in order and at
+its last word while the older one is open. Rows thus complete in order, at
 most one per cycle per slot (one per two cycles at ``NUM_PRODUCTS`` = 16).
 
 Each of the eight bank arbiters grants one read per cycle. Older rows go
@@ -210,7 +204,7 @@ cycle         step
 ============  ===========================================================
 
 ``win_ahead_valid`` and ``win_ahead_row`` leave the gather registered with the
-grant, so they reach the partition pin two cycles before the row. The window's
+grant and reach the partition pin two cycles before the row. The window
 descriptor (class and thresholds) goes out with row 0's ahead. No stage can be
 added on the crossing without breaking this alignment.
 
@@ -261,8 +255,8 @@ The merge keeps a four-entry result queue per partition. An entry (tag, class,
 discard flag) is reserved when a window is issued to that slot and is paired
 with the partition's ``score_valid`` in window order. Because the slot takes a
 window only while its partition has fewer than four outstanding, a score
-always finds its entry, and the partition never has more than four
-descriptors queued. LATE and OUT_OF_RANGE results come from the issue result
+always finds its entry, and the partition has at most four descriptors
+queued. LATE and OUT_OF_RANGE results come from the issue result
 queue.
 
 The five sources (four partitions and the issue result queue) are served in
@@ -278,10 +272,10 @@ Clock-domain crossing FIFOs
 The clip FIFO (fabric to core) and the result FIFO (core to fabric) are each
 16 entries of 64 bits. Pointers cross in Gray code through ``hrc_sync``
 two-flop synchronizers. The storage is written in the write domain and read
-through a multiplexer whose select follows the synchronized pointer, so the
-data path is a qualified crossing. ``clip_ready`` comes from a flop, and the
-clip FIFO keeps two entries of slack behind it, so a record accepted while
-``clip_ready`` is high always fits.
+through a multiplexer whose select follows the synchronized pointer, which
+makes the data path a qualified crossing. ``clip_ready`` comes from a flop,
+and the clip FIFO keeps two entries of slack behind it for the records that
+arrive while the registered ready catches up.
 
 Each FIFO resets as a whole by handshake. A reset seen on either side forces
 that side at once to empty (reader) or full (writer) and holds it there until
@@ -293,7 +287,7 @@ at a reset are lost. This needs both clocks running during either reset.
 Arithmetic
 ==========
 
-Everything here is exact integer arithmetic. The reference model and the RTL
+All of this is exact integer arithmetic, and the reference model and the RTL
 must agree bit for bit.
 
 Mapper
@@ -308,11 +302,11 @@ bits. x and y are unsigned 22-bit numbers. In 56-bit signed arithmetic::
     col     = (sum_col + 2^27) >>> 28
     row     = (sum_row + 2^27) >>> 28
 
-The shift is arithmetic, so the rounding is to nearest with ties toward plus
-infinity, and ``col`` and ``row`` are 28-bit signed results. The window is in
+With the arithmetic shift the rounding is to nearest with ties toward plus
+infinity. ``col`` and ``row`` are 28-bit signed results. The window is in
 range when ``0 <= col <= 240`` and ``0 <= row <= swath_lines - 16``, compared
 as signed numbers on the full widths. A ``swath_lines`` below 16 therefore
-puts every row out of range. For example, with ``map_a`` = 0x08000000 (0.5)
+puts all rows out of range. For example, with ``map_a`` = 0x08000000 (0.5)
 and x = 3 the column is 1.5 and rounds to 2. With ``col_offset`` = -2.0
 (0xFFFFFE00) it becomes -0.5 and rounds to 0.
 
@@ -328,20 +322,20 @@ positions::
     Df = sum q*Tf            24-bit signed, exact
     S1 = sum p               16 bits, at most 65,280
     S2 = sum p*p             24 bits, at most 16,646,400
-    V  = 256*S2 - S1*S1      exact, never negative
+    V  = 256*S2 - S1*S1      exact, not negative
 
 V fits 32 bits unsigned (33 bits signed in the hardware). Its largest value
-is 1,065,369,600, for a window that is half 0 and half 255, so V is always
-below 2^30. Because the templates are meant to sum to zero, using ``p - 128``
+is 1,065,369,600, for a window that is half 0 and half 255, which is below
+2^30. Because the templates are meant to sum to zero, using ``p - 128``
 instead of ``p - mean`` does not change the dot products, while S1 and S2 use
 the raw pixels.
 
 Flat floor
 ----------
 
-A window with ``V < 65536`` is flat. Its result has the FLAT status, and every
-``score_data`` bit other than the flat flag is zero. V is 256 times the sum
-of squared deviations, so the floor means a root-mean-square deviation below
+A window with ``V < 65536`` is flat. Its result has the FLAT status, and all
+``score_data`` bits other than the flat flag are zero. V is 256 times the sum
+of squared deviations, and the floor therefore means a root-mean-square deviation below
 one grey level over the window. For example, a window of 255 pixels of value
 100 and one of 101 has V = 255 and is flat, and so is any uniform window.
 
@@ -376,8 +370,8 @@ shifts::
     y = (y*h) >> 17
 
 For these seeds ``m`` stays below 3*65536 (the largest value is 69,389), so
-``h`` is never negative. After the second step ``y`` is within 4e-5 of
-``2^31 / sqrt(Vn)`` and never above 65,536, and ``y * 2^k`` approximates
+``h`` stays positive. After the second step ``y`` is within 4e-5 of
+``2^31 / sqrt(Vn)`` and at most 65,535, and ``y * 2^k`` approximates
 ``2^31 / sqrt(V)``.
 
 Scaling, guard bits and saturation
@@ -410,7 +404,7 @@ clip was mapped.
 Worked examples
 ---------------
 
-Take a checkerboard template of +64 and -64 (zero sum, ``sum(T^2)`` exactly
+Take a checkerboard template of +64 and -64 (zero sum, ``sum(T^2)`` equal to
 2^20) and a window that is 192 where the template is +64 and 64 elsewhere:
 
 ==========================  ========================================
@@ -435,7 +429,7 @@ window (200 and 56) gives ``s`` = 36,863, which saturates to 0x7FFF.
 Error outcomes
 ==============
 
-Every accepted clip ends in exactly one of the outcomes below. The status
+An accepted clip ends in one of the outcomes below. The status
 codes and the fields that each status carries are given in the interface
 specification.
 
@@ -467,21 +461,21 @@ specification.
 
 A flushed clip is one marked by a FLUSH record. It returns LATE when it
 reaches the issue stage, unless it is out of range or discarded, which take
-priority. A discard is a mark on the clip, not an epoch count, so any number
-of fabric resets cannot let an old result escape under a reused tag.
+priority. A discard is a mark on the clip, not an epoch count, and no number
+of fabric resets can let an old result escape under a reused tag.
 
 
 Reset of each domain
 ====================
 
-``core_rst_n`` and ``fab_rst_n`` are synchronized in their own domains by
+``core_rst_n`` and ``fab_rst_n`` are synchronized in their domains by
 ``hrc_reset_sync`` (two plain flops on the pin level) and used as synchronous
 resets. No functional flop has an asynchronous reset, since the ASAP7 scan
 flops have none. The internal reset is not stretched. Instead the pin must
-stay low for at least eight cycles of its own clock. The partition registers
-the top's synchronized core reset once more before fanning it out, so with
-the minimum pulse the two overlap for at least seven cycles and the merge
-never loses its pairing with the partitions.
+stay low for at least eight cycles of its clock. The partition registers the
+synchronized core reset once more before fanning it out. With the minimum
+pulse the two resets overlap for at least seven cycles, and the merge keeps
+its pairing with the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +501,7 @@ never loses its pairing with the partitions.
      - a complete CONFIG or template row that it holds is still written
    * - issue queue, slots, partitions, merge
      - emptied, windows in flight dropped
-     - every clip marked discarded, windows in flight finish and their
+     - all clips marked discarded, windows in flight finish and their
        results are dropped
    * - both FIFOs
      - flushed by handshake
@@ -540,7 +534,7 @@ and at most 6.5 on regular hotspot arrays at pitches of 48, 68 and 128
 pixels. Plain round robin gives 7.1 to 7.4 on such arrays, which is why the
 arbiters rank by age.
 
-At ``NUM_PRODUCTS`` = 16 a partition needs 32 cycles per window, so four
+At ``NUM_PRODUCTS`` = 16 a partition needs 32 cycles per window, and four
 partitions limit the block to 8.0 cycles per window. The target holds only
 for 32 and would be restated if 16 were chosen.
 
@@ -585,8 +579,8 @@ M8/M9  both         0.080
 A partition's width is a multiple of 1.728 um, the least common multiple of
 the site width and the vertical pitches (0.054, 0.036, 0.048 and 0.064). Its
 height is a multiple of 8.64 um, the least common multiple of the row height
-and the horizontal pitches (0.270, 0.048 and 0.064). Mirrored copies then keep
-every M4 and M6 pin on the top's tracks. Vertical offsets between partitions
+and the horizontal pitches (0.270, 0.048 and 0.064). With matching track
+offsets, mirrored copies then keep their M4 and M6 pins on the top tracks. Vertical offsets between partitions
 are kept to multiples of 0.192 um, the common multiple of the M4 and M6
 pitches.
 
@@ -612,19 +606,19 @@ average. Utilization counts standard cells, taps and macros over the core
 area at global placement, before timing repair. Both numbers are recomputed
 at the first synthesis, and the outline follows them.
 
-In its own R0 view, which is the south-west copy, the partition's pin edge
-is east, facing the spine. The pins sit in the 28.32 um strip above the
+In the R0 view, which is the south-west copy, the partition has its pin edge
+on the east, facing the spine. The pins sit in the 28.32 um strip above the
 macros, next to the channel. The four template macros stand on the south
 edge, the nominal pair at the west end and the failure pair at the east end.
 Each pair has its pins facing the datapath in the middle, with a 5 um
-channel between its two macros. The macros block M1 to M4 only, so the
-partition's M5 and M6 straps and clock trunk pass over them. The nominal
+channel between its two macros. The macros block only M1 to M4, and the M5
+and M6 straps and the clock trunk pass over them. The nominal
 array sits beside the nominal pair and the failure array beside the failure
 pair. The pixel row enters from the pin strip and fans out to both arrays and
 to the moments unit.
 
 The copies are placed R0 (south-west), MX (north-west), MY (south-east) and
-R180 (north-east), so every pin strip faces the spine next to the channel.
+R180 (north-east). Each pin strip then faces the spine next to the channel.
 
 Die, spine and channels
 -----------------------
@@ -656,8 +650,8 @@ Both FIFOs, the decoder, the mapper and the merge fill the spine outside the
 bank groups.
 
 The top is planned at 14,000 cells, of which about 6,500 are flops (FIFO
-storage, configuration registers, issue queue, slots), so we estimate
-3,000 um2. The banks' 50 ps hold time calls for hold buffers on about 640
+storage, configuration registers, issue queue, slots). We estimate 3,000 um2
+for them. The banks' 50 ps hold time calls for hold buffers on about 640
 bank inputs, and the first synthesis and placement will correct the count.
 Even at the ceiling of 28,000 cells, with the extra cells at 0.084 um2, the
 top takes about 4,200 um2. With the banks that fills 34 to 42% of the spine
@@ -703,25 +697,24 @@ Clocking
 
 ``core_clk`` enters at the south end of the spine. Its trunk runs on M7 up the
 spine to the die centre and branches on M6 to the four partition clock pins
-and to the top's registers, including the pixel port registers at the west
+and to the top registers, including the pixel port registers at the west
 mouth. Inside a partition the trunk is on M5 and M6 from the clock pin, which
 is on M6 in the pin strip. ``fab_clk`` enters at the east mouth and runs on M6
 and M7 to the fabric port registers and the fabric side of the two FIFOs.
-Every clock net above the final buffer level stays on these layers, and only
-leaf nets use M2 to M4.
+Clock nets above the final buffer level stay on these layers, and only leaf
+nets use M2 to M4.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``hrc_clock_gate``, with
 the test enable on ``scan_en``. Each gate drives a buffer tree, because an
 ICGx1 alone breaks the 60 ps clock transition limit beyond about 5 fF. The
-banks' clock pins hang on the top's register tree.
+bank clock pins hang on the register tree of the top.
 
-A partition clock pin is not an ordinary sink. The top's tree delivers it
-earlier than the top's registers by the partition's own insertion delay, read
-from the partition's timing model at each corner (roughly 200 ps at SS, an
-estimate until the partition's tree is built). Balanced as an ordinary sink,
-the partition flops would run late by that delay and every boundary input
+A partition clock pin is not an ordinary sink. The top tree delivers it
+earlier than the top registers by the insertion delay of the partition, read
+from the partition timing model at each corner. Balanced as an ordinary sink,
+the partition flops would run late by that delay and the boundary inputs
 would miss hold at FF by more than 100 ps. The flat timing script reports the
-skew between the top's registers and the partition's input registers, which
+skew between the top registers and the partition input registers, which
 should stay within 30 ps.
 
 
@@ -818,7 +811,7 @@ Macro power counts at least the estimates of 2 mW per frame bank and 3 mW per
 template macro, 16 mW and 48 mW in all. The template macro's Liberty gives
 about 2.95 mW when clocked every cycle at 1.05 GHz (2 x 1.345 pJ per cycle
 plus 0.13 mW leakage), and a frame bank up to 2.8 mW per clocked port. The
-clocks are gated, so the workload draws less. Where Liberty on the workload
+clocks are gated, and the workload draws less. Where Liberty on the workload
 gives less than the estimate, the power analysis adds the difference for
 each macro. These figures rest on typical-only macro views and are
 estimates.
