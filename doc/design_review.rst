@@ -27,7 +27,7 @@ covers it. These runs are listed at the end.
      - serious
      - Swath number in each clip, the previous swath served while its full
        lines are in the band, a FLUSH record and the ``clip_flush`` port.
-     - test=swath
+     - test=swath, test=flush
    * - O2
      - With ``res_ready`` registered, the block sees a taken result a cycle
        late and either offers it twice or drops ``res_valid`` every other
@@ -43,14 +43,14 @@ covers it. These runs are listed at the end.
      - serious
      - The descriptor comes with row 0's ``win_ahead_valid`` and waits in a
        queue in the partition (four entries since S3).
-     - test=partition_burst
+     - test=config
    * - O4
      - With 16 fractional bits a scale of 0.1 drifts 61 lines over 10 mm,
        and a 50 urad rotation rounds to zero.
      - serious
      - 32-bit coefficients with 28 fractional bits, offsets with 8, rounding
        to nearest, one shared pipelined multiplier.
-     - test=limits
+     - test=config, test=limits
    * - O5
      - Regular hotspot arrays at 48, 68 and 128 pixel pitch need 7.08 to
        7.37 cycles per window with plain round robin.
@@ -63,7 +63,7 @@ covers it. These runs are listed at the end.
      - minor
      - Bit 7 is inverted before the multipliers, which is exact because the
        templates sum to zero.
-     - test=workload, test=limits
+     - test=config, test=workload
    * - O7
      - The kit model of the frame bank has one address port, and a read and
        a write in the same cycle cannot be simulated with it.
@@ -76,7 +76,7 @@ covers it. These runs are listed at the end.
        results come out.
      - serious
      - Each FIFO resets as a whole by handshake, with both clocks running.
-     - test=core_reset, test=fab_reset
+     - test=core_reset, test=fabric_reset
    * - R2
      - A template header decoded before a fabric reset takes the next
        clips' bits as template data, and two fabric resets wrap a one-bit
@@ -85,14 +85,14 @@ covers it. These runs are listed at the end.
      - Each record carries its opcode, a row is written only when complete,
        any reset drops a partial packet, and a fabric reset marks all clips
        in the core discarded.
-     - test=fab_reset
+     - test=fabric_reset
    * - R3
      - A clip held back by backpressure across a ``pix_sof`` is matched
        against the next swath's pixels with normal status.
      - serious
      - A swath number in each clip, compared with the writer's swath
        count (16 bits since S1).
-     - test=swath, test=backpressure
+     - test=swath
    * - R4
      - Row -3 reads lines of two swaths with normal status, and a row beyond
        the swath waits forever and blocks the stream.
@@ -120,9 +120,9 @@ covers it. These runs are listed at the end.
        cycles, and the merge loses its pairing with the partitions.
      - minor
      - The pin must stay low for at least eight cycles. The registered reset
-       in the partition then overlaps the reset of the top. The first fix stretched the
-       reset inside, which S5 replaced.
-     - test=core_reset
+       in the partition then overlaps the reset of the top. The first fix
+       stretched the reset inside, which S5 replaced.
+     - test=short_reset
    * - R8
      - A score of 1.0 wraps to -0.9998 in Q1.15 and fails all thresholds.
      - minor
@@ -195,7 +195,7 @@ covers it. These runs are listed at the end.
      - serious
      - The ``clip_flush`` port works outside the record stream. While it is
        high, clips at the issue stage return LATE and the stream drains.
-     - test=swath
+     - test=flush
    * - S3
      - When one partition takes back-to-back windows, the third descriptor
        arrives while the first two still fill a two-entry queue, and its
@@ -203,7 +203,7 @@ covers it. These runs are listed at the end.
      - serious
      - A four-entry queue, and issue credits that allow at most four windows
        per partition between descriptor and score.
-     - test=partition_burst
+     - test=config
    * - S4
      - A swath cut short at 90 lines lets a row-80 clip be served with rows
        0 to 5 of the next swath in its window, with normal status.
@@ -219,7 +219,7 @@ covers it. These runs are listed at the end.
      - serious
      - The internal reset is not stretched, and the pin's low time must be
        at least eight cycles.
-     - test=core_reset
+     - test=short_reset
 
 Runs
 ====
@@ -234,31 +234,35 @@ sign-off build.
    * - run
      - what it drives
    * - test=workload
-     - Sustained pixels and clips over random windows and regular arrays,
+     - Pixels throughout a long swath with random windows and regular arrays,
        checked against the reference model. Prints
        ``FIGURE cycles_per_window``.
    * - test=config
-     - Configuration and template rows against earlier and later clips, and
-       broken template packets.
-   * - test=core_reset
-     - A core reset alone in mid-traffic with both FIFOs partly full, an
-       eight-cycle pulse, and ``pix_sof`` in the first cycle after it.
-   * - test=fab_reset
-     - A fabric reset alone in mid-traffic, a reset between a template
-       header and its data, two resets with a clip waiting, and a record
-       offered in the first cycle after.
-   * - test=backpressure
-     - ``res_ready`` low for long stretches and toggling each cycle, with
-       each tag returned once.
+     - Configuration and template rows between clips, mapper settings,
+       bright pixels, and back-to-back windows into one partition with
+       classes whose thresholds differ.
    * - test=limits
-     - Mapper extremes, rows and columns at and beyond the range limits,
-       extreme pixels and templates, saturation and flat windows.
+     - Rows and columns at and beyond the range limits, rounding ties, small
+       ``swath_lines``, late clips, flat windows and saturation.
    * - test=swath
-     - Short swaths with clips on both sides of each boundary, a swath cut
-       short, clips delayed across several swaths, FLUSH and ``clip_flush``.
-   * - test=partition_burst
-     - Back-to-back windows into one partition with classes whose
-       thresholds differ.
+     - Clips on both sides of swath boundaries, swath numbers beyond two
+       bits, clips held back across several swaths and a swath that ends
+       early.
+   * - test=flush
+     - A FLUSH stuck behind a waiting clip and a CONFIG, and a full clip
+       FIFO, released by ``clip_flush``.
+   * - test=backpressure
+     - ``res_ready`` low for long stretches, high through bursts and
+       toggling each cycle, with each tag returned once.
+   * - test=core_reset
+     - A core reset alone in traffic with both FIFOs partly full, and
+       ``pix_sof`` in the first cycle after it.
+   * - test=fabric_reset
+     - A fabric reset alone in traffic, inside a template packet, and twice
+       over a waiting clip, with a record offered in the first cycle after.
+   * - test=short_reset
+     - Minimum-width pulses on each reset pin in traffic, and the swath
+       numbers after a short core reset.
    * - signoff run --only power,ir
      - Power on the workload and static IR drop on both levels.
    * - flat timing script

@@ -538,16 +538,16 @@ At ``NUM_PRODUCTS`` = 16 a partition needs 32 cycles per window, and four
 partitions limit the block to 8.0 cycles per window. The target holds only
 for 32 and would be restated if 16 were chosen.
 
-The workload run measures the figure. It writes pixels at one word every core
-cycle and keeps ``res_ready`` high. It keeps ``clip_valid`` high and chooses
-each clip's row when it offers the clip, from lines that will be complete and
-well inside the 28-line limit by the time the clip reaches the issue stage,
-so the issue queue always holds a ready clip and no clip returns LATE. The
-clips mix random windows with regular arrays at the pitches above. The figure
-is the number of core cycles between the first and the last window result
-(MATCHED or FLAT) divided by the number of such results less one. The run
-prints it as ``FIGURE cycles_per_window N``. It also gives the switching
-activity for the power analysis.
+The workload run measures the figure. It writes pixels throughout one long
+swath and keeps ``res_ready`` high. It keeps the clip port backpressured and
+chooses each clip's row when it offers the clip, from lines that are complete
+and well inside the 28-line limit, so the issue queue always holds a ready
+clip. The run has four phases, random windows and regular arrays at the three
+pitches above. The figure is the number of core cycles between the first and
+the last window result (MATCHED or FLAT) divided by the number of results less
+one, leaving out the first and last 20 results of the run. The run prints it
+as ``FIGURE cycles_per_window N``, and it also gives the switching activity
+for the power analysis.
 
 
 Floorplan
