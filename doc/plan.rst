@@ -86,7 +86,8 @@ Mapper
 ------
 
 The mapper computes ``col`` and ``row`` as described under Arithmetic. It has
-one pipelined signed multiplier (32 x 23 bits) that forms ``map_a*x``,
+one pipelined multiplier (32-bit signed coefficient by 22-bit unsigned
+coordinate) that forms ``map_a*x``,
 ``map_b*y``, ``map_c*x`` and ``map_d*y`` on four successive cycles. It
 accepts a clip at most once in four cycles, which is faster than the gather
 can serve windows. The range check uses the full 28-bit results. Each mapped clip
