@@ -49,7 +49,7 @@ covers it. These runs are listed at the end.
        and a 50 urad rotation rounds to zero.
      - serious
      - 32-bit coefficients with 28 fractional bits, offsets with 8, rounding
-       to nearest, one shared pipelined multiplier.
+       to nearest, one pipelined multiplier for all four products.
      - test=config, test=limits
    * - O5
      - Regular hotspot arrays at 48, 68 and 128 pixel pitch need 7.08 to

@@ -146,7 +146,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the
 slow corner). The top's M8/M9 mesh covers the whole die. The partitions have
 a grid up to M6 and are fed from the mesh of the top.
 
-The static IR drop limit is 3% per rail from the bumps to the cells, shared as
+The static IR drop limit is 3% per rail from the bumps to the cells, split as
 0.5% inside a partition and 2.5% at the top. It is judged at the typical
 corner with feed points at assumed bump sites:
 

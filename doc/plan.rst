@@ -53,7 +53,7 @@ clock-domain crossing FIFOs and the fabric port registers, which run on
 
 There are two modes. ``func`` is normal operation. In ``shift`` both clocks
 run at 100 MHz with ``scan_en`` high. The package ``hrc_pkg`` holds the
-shared constants, among them ``NUM_PRODUCTS`` = 32 (16 is
+common constants, among them ``NUM_PRODUCTS`` = 32 (16 is
 also legal), the record opcodes, the status codes and the field widths.
 
 In the RTL the top is split into the clip side (clip port register, clip FIFO,
