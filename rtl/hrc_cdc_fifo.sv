@@ -1,8 +1,9 @@
-// Asynchronous FIFO, 16 x 64, with Gray pointers and a whole-FIFO reset handshake.
-// A reset on either side blocks that side at once and raises its request; the other side then
-// blocks too, clears its pointer and acknowledges, and the requester clears its own pointer as it
-// drops the request. Each side runs again only when the other's request and acknowledge have been
-// low for three cycles, so both synchronized pointers read zero and no stale entry can be seen.
+// Asynchronous FIFO, 16 x 64, with Gray pointers and a reset handshake that empties it as a whole.
+// A reset on either side blocks that side at once and raises its request, once the acknowledge of
+// any earlier request has fallen. The other side then blocks too, clears its pointer and
+// acknowledges, and the requester clears its own pointer as it drops the request. We let a side run
+// again only after the other side's request and acknowledge have been low for three cycles, so both
+// synchronized pointers read zero and no stale entry can be seen.
 module hrc_cdc_fifo (
   input  logic        scan_en,
 

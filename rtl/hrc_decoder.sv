@@ -1,9 +1,8 @@
 // Record decoder and configuration registers.
-// One record at a time sits in the record register and leaves it when its rule is met: clips go to
+// One record at a time sits in the record register and leaves it when its rule is met. Clips go to
 // the mapper, CONFIG and completed template packets wait until no earlier clip is left in the
-// mapper or the band, and FLUSH waits for an empty mapper before it marks the issue queue.
-// A fabric reset (discard) drops a clip or a partial template packet held here, but a complete
-// CONFIG, FLUSH or template packet is still carried out.
+// mapper or the band, and FLUSH waits only for an empty mapper. A fabric reset drops a clip or a
+// partial template packet held here, but a complete CONFIG, FLUSH or template packet still goes on.
 module hrc_decoder
   import hrc_pkg::*;
 (

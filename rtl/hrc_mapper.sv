@@ -1,9 +1,8 @@
-// Affine mapper from design grid to swath pixel, with the range check.
-// One multiplier takes a*x, b*y, c*x and d*y of a clip in four consecutive cycles. The 32x22
-// product is split into two 32x11 partial products in one stage and summed in the next; each
-// 56-bit sum with the offset or the other product has its own stage. Rounding is folded into the
-// offset, (offset + 128) << 20 = (offset << 20) + 2^27, so the result is a plain bit slice.
-// Mapped clips wait in a four-entry queue, and a clip is taken only when its entry is free.
+// Affine mapper from the design grid to swath pixels, with the range check.
+// One multiplier takes a*x, b*y, c*x and d*y of a clip in four consecutive cycles, as two 32x11
+// partial products summed in the next stage, and each 56-bit sum has a stage of its own. We fold the
+// rounding into the offset, because (offset + 128) << 20 equals (offset << 20) + 2^27, so the result
+// is a bit slice. A clip is taken only when its entry in the four-entry output queue is free.
 module hrc_mapper (
   input  logic        clk,
   input  logic        rst_n,
