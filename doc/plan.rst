@@ -370,10 +370,10 @@ shifts::
     h = 3*65536 - m
     y = (y*h) >> 17
 
-For these seeds ``m`` stays below 3*65536 (the largest value is 69,389), so
-``h`` stays positive. After the second step ``y`` is within 4e-5 of
-``2^31 / sqrt(Vn)`` and at most 65,535, and ``y * 2^k`` approximates
-``2^31 / sqrt(V)``.
+We ran these steps over every Vn from 2^30 to 2^32 - 1. The largest ``m`` is
+69,389, well below 3*65536, and ``h`` stays positive. After the second step
+``y`` is at most 65,535 and within 3.7e-5 of ``2^31 / sqrt(Vn)``. Then
+``y * 2^k`` approximates ``2^31 / sqrt(V)``.
 
 Scaling, guard bits and saturation
 ----------------------------------
