@@ -551,8 +551,7 @@ slot is busy and at least four cycles have passed since the last
 ``win_ahead_valid`` to any partition. It is then written into all four
 partitions in one cycle. While it waits, no new window is issued. Clips sent
 before the packet are scored with the old row, and clips sent after it with
-the new row. A later packet for the same row replaces the earlier
-one.
+the new row. A later packet for the same row replaces the earlier one.
 
 Result order
 ------------
@@ -583,9 +582,9 @@ A ``pix_sof`` closes the current swath and starts the next. With the distance
 
 For example, if ``swath_lines`` is 100 but the front end sends ``pix_sof``
 after 90 full lines, a clip at row 80 of that swath returns LATE, because its
-rows 90 to 95 were not written in that swath. A clip of swath 0 held back by backpressure
-while swaths 1, 2 and 3 start returns LATE, and a clip of swath 2 that arrives
-during swath 0 waits until swath 2 starts.
+rows 90 to 95 were not written in that swath. A clip of swath 0 held back by
+backpressure while swaths 1, 2 and 3 start returns LATE, and a clip of swath 2
+that arrives during swath 0 waits until swath 2 starts.
 
 Flush
 -----
@@ -599,8 +598,8 @@ FLUSH takes effect, either outcome is correct.
 The ``clip_flush`` port works outside the record stream. It can therefore
 release a stream that is stuck behind a waiting CONFIG or a full clip FIFO.
 While its synchronized copy in the core is high, each clip evaluated at the
-issue stage returns LATE, whether or not it is ready. A discarded clip is still dropped
-and an out-of-range clip still returns OUT_OF_RANGE. Windows already issued
+issue stage returns LATE, whether or not it is ready. A discarded clip is
+still dropped and an out-of-range clip still returns OUT_OF_RANGE. Windows already issued
 finish normally. For a clip evaluated within a few core cycles of a
 ``clip_flush`` edge, either outcome is correct. To abort a scan, the host
 raises ``clip_flush``, waits for the results of all clips in flight, and
@@ -615,9 +614,9 @@ the fabric side sees it through the FIFO handshake, and stay low until both
 sides of both FIFOs are out of reset and the handshakes are done. A result
 offered on ``res_*`` is withdrawn.
 
-A clip accepted before ``clip_ready`` returns high and not yet answered gets
-no result, and records accepted in the last cycles before
-``clip_ready`` fell are lost with it. Results taken before ``res_valid`` fell
+No result comes for a clip that was accepted before the reset and not yet
+answered. Records accepted between the start of the reset and the fall of
+``clip_ready`` are lost as well. Results taken before ``res_valid`` fell
 stand. The configuration registers and ``swath_hi`` return to zero, the frame
 band is empty, and the first ``pix_sof`` after the reset starts swath 0
 again. The template rows are kept.
@@ -652,7 +651,7 @@ offered in the first cycle after the reset thus starts swath 0. Words captured
 while ``core_rst_n`` is sampled low are ignored. Whether a word captured at E0
 itself is written is not specified, and the front end must not rely on it.
 
-In the first fabric cycle after either reset, ``clip_ready`` is still low, so
+In the first fabric cycle after either reset, ``clip_ready`` is still low and
 a record offered then is not taken. The host offers it again when
 ``clip_ready`` is high. How long ``clip_ready`` stays low after a reset is not
 fixed, because the FIFO handshakes cross between the clocks.
