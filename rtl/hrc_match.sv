@@ -104,7 +104,7 @@ module hrc_match (
   logic accumulate_nominal;
   logic accumulate_failure;
   logic accumulate_moments;
-  logic first_row;
+  logic [2:0] first_row;
   logic window_done;
 
   hrc_match_control u_control (
@@ -206,7 +206,7 @@ module hrc_match (
   ) u_nominal_total (
     .clk(core_clk),
     .enable(accumulate_nominal),
-    .first(first_row),
+    .first(first_row[0]),
     .sum(nominal_sum),
     .carry(nominal_carry),
     .total(dot_nominal)
@@ -219,7 +219,7 @@ module hrc_match (
   ) u_failure_total (
     .clk(core_clk),
     .enable(accumulate_failure),
-    .first(first_row),
+    .first(first_row[1]),
     .sum(failure_sum),
     .carry(failure_carry),
     .total(dot_failure)
@@ -234,7 +234,7 @@ module hrc_match (
     .load_pixels(load_pixels),
     .pixels(row_data),
     .accumulate(accumulate_moments),
-    .first(first_row),
+    .first(first_row[2]),
     .sum_pixels(sum_pixels),
     .sum_squares(sum_squares)
   );

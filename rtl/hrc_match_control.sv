@@ -23,7 +23,7 @@ module hrc_match_control (
   output logic accumulate_nominal,
   output logic accumulate_failure,
   output logic accumulate_moments,
-  output logic first_row,
+  output logic [2:0] first_row,
   output logic window_done
 );
 
@@ -59,7 +59,7 @@ module hrc_match_control (
 
   // Pass flags, cycles 5 to 7
   logic [2:0] pass_valid;
-  logic [2:0] pass_first;
+  logic [1:0] pass_first;
   logic [2:0] pass_last;
 
   if (ROW_CYCLES == 1) begin : g_single_pass
@@ -110,13 +110,17 @@ module hrc_match_control (
       pass_valid[2:1] <= pass_valid[1:0];
 
   always_ff @(posedge clk) begin
-    pass_first[2:1] <= pass_first[1:0];
+    pass_first[1] <= pass_first[0];
     pass_last[2:1] <= pass_last[1:0];
   end
 
   // Accumulators, end of cycle 7 (cycle 8 for the failure pass of a two-pass row)
+  // The first-row flag is copied for the nominal, failure and moments accumulators, because it
+  // selects the start value of every accumulator bit ahead of the carry-propagate adders.
   assign accumulate_moments = accumulate_nominal;
-  assign first_row = pass_first[2];
+
+  always_ff @(posedge clk)
+    first_row <= {3{pass_first[1]}};
 
   always_ff @(posedge clk)
     if (reset)

@@ -64,19 +64,25 @@ module hrc_moments (
     .carry(pixel_carry)
   );
 
+  // Bits that the trees leave at zero are not registered
   logic [7:0][16:0] stage1_sum;
-  logic [7:0][16:1] stage1_carry;
-  logic [11:0] stage1_pixel_sum;
-  logic [11:1] stage1_pixel_carry;
+  logic [7:0][16:5] stage1_carry;
+  logic [10:0] stage1_pixel_sum;
+  logic [11:2] stage1_pixel_carry;
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 8; pair++) begin
       stage1_sum[pair] <= pair_sum[pair];
-      stage1_carry[pair] <= pair_carry[pair];
+      stage1_carry[pair] <= pair_carry[pair][16:5];
     end
-    stage1_pixel_sum <= pixel_sum;
-    stage1_pixel_carry <= pixel_carry;
+    stage1_pixel_sum <= pixel_sum[10:0];
+    stage1_pixel_carry <= pixel_carry[11:2];
   end
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_zero_bits
+    assert property (@(posedge clk) pair_carry[pair][4:1] == 4'd0);
+  end
+  assert property (@(posedge clk) pixel_sum[11] == 1'b0 && pixel_carry[1] == 1'b0);
 
   // Stage 2: the sixteen square rows; the pixel sum is completed here
   logic [15:0][19:0] pair_rows;
@@ -85,7 +91,7 @@ module hrc_moments (
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair_rows
     assign pair_rows[2*pair] = 20'(stage1_sum[pair]);
-    assign pair_rows[2*pair+1] = 20'({stage1_carry[pair], 1'b0});
+    assign pair_rows[2*pair+1] = 20'({stage1_carry[pair], 5'd0});
   end
 
   hrc_csa_tree #(
@@ -98,14 +104,16 @@ module hrc_moments (
   );
 
   logic [19:0] stage2_sum;
-  logic [19:1] stage2_carry;
+  logic [19:3] stage2_carry;
   logic [11:0] stage2_pixels;
 
   always_ff @(posedge clk) begin
     stage2_sum <= square_sum;
-    stage2_carry <= square_carry;
-    stage2_pixels <= stage1_pixel_sum + {stage1_pixel_carry, 1'b0};
+    stage2_carry <= square_carry[19:3];
+    stage2_pixels <= 12'(stage1_pixel_sum) + {stage1_pixel_carry, 2'd0};
   end
+
+  assert property (@(posedge clk) square_carry[2:1] == 2'd0);
 
   // Accumulators
   hrc_accumulator #(
@@ -128,7 +136,7 @@ module hrc_moments (
     .enable(accumulate),
     .first(first),
     .sum(stage2_sum),
-    .carry({stage2_carry, 1'b0}),
+    .carry({stage2_carry, 3'd0}),
     .total(sum_squares)
   );
 

@@ -1,10 +1,11 @@
 // Scales a window's two dot products by the reciprocal deviation and classifies them.
 // A three-stage front end forms V = 256*S2 - S1^2, tests the flat floor and normalizes V into
 // [2^30, 2^32) by an even shift, with a table seed for 1/sqrt. The core then runs a fixed
-// schedule of sixteen steps on one shared multiplier (33 x 16 bits, carry-save register, then
-// the carry-propagate add): two Newton steps of three products each and the two scalings,
-// followed by saturation and the threshold compare. The schedule is as long as the shortest
-// window, so the front end never hands over a window while the core is busy.
+// schedule of sixteen steps on one shared 33 x 16 multiplier (operand registers, a carry-save
+// register, then the add, which also picks the next operands): two Newton steps of three
+// products each and the two scalings, followed by saturation and the threshold compare. The
+// schedule is as long as the shortest window, so the front end never hands over a window while
+// the core is busy.
 module hrc_normalizer (
   input  logic clk,
   input  logic reset,
@@ -50,13 +51,13 @@ module hrc_normalizer (
     endcase
   endfunction
 
-  // Score = product >>> (22 - shift), saturated to Q1.15
-  function automatic logic [15:0] saturate(logic [39:0] product, logic [2:0] shift);
-    logic [39:0] scaled;
-    scaled = $signed(product) >>> (5'd22 - 5'(shift));
-    if (scaled[39:15] == '0 || scaled[39:15] == '1)
+  // Score = value >>> (22 - shift), saturated to Q1.15; bits 14:0 never reach the score
+  function automatic logic [15:0] saturate(logic [39:15] value, logic [2:0] shift);
+    logic [24:0] scaled;
+    scaled = $signed(value) >>> (3'd7 - shift);
+    if (scaled[24:15] == '0 || scaled[24:15] == '1)
       return scaled[15:0];
-    return scaled[39] ? 16'h8000 : 16'h7fff;
+    return scaled[24] ? 16'h8000 : 16'h7fff;
   endfunction
 
   // Dot products, held until the core scales them
@@ -138,65 +139,25 @@ module hrc_normalizer (
       normalized <= shifted_variance;
     end
 
-  // Core schedule
+  // Core schedule, one flop a step
   logic start;
   logic running;
-  logic [3:0] step;
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:1] phase;
   logic [15:0] at_step;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign start = front_valid[2];
+  assign at_step = {phase, start};
+  assign running = |phase;
 
   always_ff @(posedge clk)
-    if (reset) begin
-      running <= 1'b0;
-      step <= '0;
-    end else if (start) begin
-      running <= 1'b1;
-      step <= 4'd1;
-    end else if (running) begin
-      step <= step + 4'd1;
-      if (step == 4'd15)
-        running <= 1'b0;
-    end
-
-  always_comb begin
-    at_step = '0;
-    at_step[0] = start;
-    for (int index = 1; index < 16; index++)
-      at_step[index] = running && step == 4'(index);
-  end
-
-  // Multiplier operands
-  // step 0: y0*y0, 2/8: Vn*t, 4/10: h*y, 6: y1*y1, 12: Dn*y2, 13: Df*y2
-  logic [39:0] product;
-  logic [17:0] half_three;
-  logic [32:0] operand_x;
-  logic [15:0] operand_y;
-
-  always_comb begin
-    operand_x = 33'(root);
-    operand_y = root;
-    if (at_step[2] || at_step[8]) begin
-      operand_x = 33'(normalized);
-      operand_y = product[31:16];
-    end
-    if (at_step[4] || at_step[10])
-      operand_x = 33'(half_three);
-    if (at_step[6]) begin
-      operand_x = 33'(product[32:17]);
-      operand_y = product[32:17];
-    end
-    if (at_step[12]) begin
-      operand_x = 33'($signed(held_nominal));
-      operand_y = product[32:17];
-    end
-    if (at_step[13])
-      operand_x = 33'($signed(held_failure));
-  end
+    if (reset)
+      phase <= '0;
+    else
+      phase <= at_step[14:0];
 
   // Multiplier stage 1: sixteen rows of x[31:0], and the sign of x as -(y << 32)
+  logic [32:0] operand_x;
+  logic [15:0] operand_y;
   logic [16:0][47:0] product_rows;
   logic [47:0] product_sum;
   logic [47:1] product_carry;
@@ -219,30 +180,79 @@ module hrc_normalizer (
     .carry(product_carry)
   );
 
+  // Carry bits 6:1 stay zero and are not registered
   logic [47:0] stage_sum;
-  logic [47:1] stage_carry;
+  logic [47:7] stage_carry;
 
   always_ff @(posedge clk) begin
     stage_sum <= product_sum;
-    stage_carry <= product_carry;
+    stage_carry <= product_carry[47:7];
   end
 
-  // Multiplier stage 2: carry-propagate add, and h = 3*2^16 - (Vn*t >> 30) for the Newton step
-  logic [47:0] total;
+  assert property (@(posedge clk) product_carry[6:1] == 6'd0);
 
-  assign total = stage_sum + {stage_carry, 1'b0};
+  // Multiplier stage 2: carry-propagate add
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic low_carry;
+  logic [17:0] newton_factor;
+  logic [39:15] product;
+
+  assign total = stage_sum[39:0] + {stage_carry[39:7], 7'd0};
+
+  // h = 3*2^16 - (Vn*t >> 30), formed from the carry-save halves with the carry out of bit 29
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [29:0] low_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {low_carry, low_total} = {1'b0, stage_sum[29:0]} + {1'b0, stage_carry[29:7], 7'd0};
+  assign newton_factor = 18'h30000 - stage_sum[47:30] - stage_carry[47:30] - 18'(low_carry);
+
+  always_ff @(posedge clk)
+    product <= total[39:15];
+
+  // Operands of the next step, chosen while the previous product is added
+  // Step 0: y0*y0, 2 and 8: Vn*t, 4 and 10: h*y, 6: y1*y1, 12: Dn*y2, 13: Df*y2
+  logic [15:0] seed;
+
+  assign seed = seed_of(shifted_variance[31:27]);
 
   always_ff @(posedge clk) begin
-    product <= total[39:0];
-    half_three <= 18'h30000 - total[47:30];
+    operand_x <= '0;
+    operand_y <= '0;
+    if (front_valid[1]) begin
+      operand_x <= 33'(seed);
+      operand_y <= seed;
+    end
+    if (at_step[1] || at_step[7]) begin
+      operand_x <= 33'(normalized);
+      operand_y <= total[31:16];
+    end
+    if (at_step[3] || at_step[9]) begin
+      operand_x <= 33'(newton_factor);
+      operand_y <= root;
+    end
+    if (at_step[5]) begin
+      operand_x <= 33'(total[32:17]);
+      operand_y <= total[32:17];
+    end
+    if (at_step[11]) begin
+      operand_x <= 33'($signed(held_nominal));
+      operand_y <= total[32:17];
+    end
+    if (at_step[12]) begin
+      operand_x <= 33'($signed(held_failure));
+      operand_y <= root;
+    end
   end
 
   // Current estimate of 1/sqrt(Vn)
   always_ff @(posedge clk)
     if (front_valid[1])
-      root <= seed_of(shifted_variance[31:27]);
-    else if (at_step[6] || at_step[12])
-      root <= product[32:17];
+      root <= seed;
+    else if (at_step[5] || at_step[11])
+      root <= total[32:17];
 
   // Saturation and compare
   logic [15:0] score_nominal;
@@ -250,9 +260,9 @@ module hrc_normalizer (
 
   always_ff @(posedge clk)
     if (at_step[14])
-      score_nominal <= saturate(product[39:0], shift);
+      score_nominal <= saturate(product, shift);
 
-  assign score_failure = saturate(product[39:0], shift);
+  assign score_failure = saturate(product, shift);
 
   always_ff @(posedge clk)
     if (reset)

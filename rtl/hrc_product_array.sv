@@ -55,14 +55,19 @@ module hrc_product_array (
     );
   end
 
-  logic [7:0][16:0] stage1_sum;
-  logic [7:0][16:1] stage1_carry;
+  // The pair trees leave sum bit 16 and carry bits 3:1 at zero, so those bits are not registered
+  logic [7:0][15:0] stage1_sum;
+  logic [7:0][16:4] stage1_carry;
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 8; pair++) begin
-      stage1_sum[pair] <= pair_sum[pair];
-      stage1_carry[pair] <= pair_carry[pair];
+      stage1_sum[pair] <= pair_sum[pair][15:0];
+      stage1_carry[pair] <= pair_carry[pair][16:4];
     end
+  end
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_zero_bits
+    assert property (@(posedge clk) pair_sum[pair][16] == 1'b0 && pair_carry[pair][3:1] == 3'd0);
   end
 
   // Stage 2: the sixteen pair rows
@@ -72,7 +77,7 @@ module hrc_product_array (
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair_rows
     assign pair_rows[2*pair] = 20'(stage1_sum[pair]);
-    assign pair_rows[2*pair+1] = 20'({stage1_carry[pair], 1'b0});
+    assign pair_rows[2*pair+1] = 20'({stage1_carry[pair], 4'd0});
   end
 
   hrc_csa_tree #(
@@ -84,13 +89,15 @@ module hrc_product_array (
     .carry(row_carry)
   );
 
-  logic [19:1] stage2_carry;
+  logic [19:3] stage2_carry;
 
   always_ff @(posedge clk) begin
     sum <= row_sum;
-    stage2_carry <= row_carry;
+    stage2_carry <= row_carry[19:3];
   end
 
-  assign carry = {stage2_carry, 1'b0};
+  assert property (@(posedge clk) row_carry[2:1] == 2'd0);
+
+  assign carry = {stage2_carry, 3'd0};
 
 endmodule
