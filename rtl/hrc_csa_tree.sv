@@ -64,7 +64,7 @@ module hrc_csa_tree #(
     end
   end
 
-  // The last level reduces three rows, so the carry row has no bit 0
+  // Bit 0 of the last carry row is always zero
   assign sum = g_level[LEVELS-1].out_rows[0];
   assign carry = g_level[LEVELS-1].out_rows[1][WIDTH-1:1];
 

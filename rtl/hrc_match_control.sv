@@ -30,7 +30,7 @@ module hrc_match_control (
   localparam int ROW_CYCLES = hrc_pkg::ROW_CYCLES;
 
   // Template memories, cycle 2
-  // The descriptor comes with row 0, so row 0 takes its class from the pins and every later
+  // Row 0 takes its class from the pins, because the descriptor comes with it, and every later
   // row from the newest queue entry.
   logic [4:0] read_class;
 

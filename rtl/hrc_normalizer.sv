@@ -1,6 +1,6 @@
 // Scales a window's two dot products by the reciprocal deviation and classifies them.
-// A three-stage front end forms V = 256*S2 - S1^2, tests the flat floor and normalizes V into
-// [2^30, 2^32) by an even shift, with a table seed for 1/sqrt. The core then runs a fixed
+// A four-stage front end forms V = 256*S2 - S1^2, tests the flat floor, normalizes V into
+// [2^30, 2^32) by an even shift and looks up a seed for 1/sqrt. The core then runs a fixed
 // schedule of sixteen steps on one shared 33 x 16 multiplier (operand registers, a carry-save
 // register, then the add, which also picks the next operands): two Newton steps of three
 // products each and the two scalings, followed by saturation and the threshold compare. The
@@ -89,32 +89,39 @@ module hrc_normalizer (
     .carry(square_carry)
   );
 
-  logic [2:0] front_valid;
-  logic [31:0] front_square_sum;
-  logic [31:1] front_square_carry;
+  // Sum bit 1 and carry bits 7:1 and 9 stay zero and are not registered
+  logic [3:0] front_valid;
+  logic [31:2] front_square_sum;
+  logic front_square_sum_low;
+  logic [31:10] front_square_carry;
+  logic front_square_carry_low;
   logic [23:0] front_sum_squares;
 
   always_ff @(posedge clk)
     if (window_done) begin
-      front_square_sum <= square_sum;
-      front_square_carry <= square_carry;
+      front_square_sum <= square_sum[31:2];
+      front_square_sum_low <= square_sum[0];
+      front_square_carry <= square_carry[31:10];
+      front_square_carry_low <= square_carry[8];
       front_sum_squares <= sum_squares;
     end
+
+  assert property (@(posedge clk) square_sum[1] == 1'b0 && square_carry[7:1] == 7'd0 && square_carry[9] == 1'b0);
 
   always_ff @(posedge clk)
     if (reset)
       front_valid <= '0;
     else
-      front_valid <= {front_valid[1:0], window_done};
+      front_valid <= {front_valid[2:0], window_done};
 
   // Front stage 2: variance, exact in 32 bits because 0 <= V < 2^32
   logic [31:0] variance;
 
   always_ff @(posedge clk)
     if (front_valid[0])
-      variance <= {front_sum_squares, 8'd0} - front_square_sum - {front_square_carry, 1'b0};
+      variance <= {front_sum_squares, 8'd0} - {front_square_sum, 1'b0, front_square_sum_low} - {front_square_carry, 1'b0, front_square_carry_low, 8'd0};
 
-  // Front stage 3: flat floor, even normalization shift and seed
+  // Front stage 3: flat floor and even normalization shift
   logic [2:0] pair_shift;
   logic [31:0] shifted_variance;
 
@@ -127,17 +134,22 @@ module hrc_normalizer (
 
   assign shifted_variance = variance << (2 * pair_shift);
 
-  logic flat;
-  logic [2:0] shift;
+  logic front_flat;
+  logic [2:0] front_shift;
   logic [31:0] normalized;
-  logic [15:0] root;
 
   always_ff @(posedge clk)
     if (front_valid[1]) begin
-      flat <= variance < hrc_pkg::FLAT_FLOOR;
-      shift <= pair_shift;
+      front_flat <= variance < hrc_pkg::FLAT_FLOOR;
+      front_shift <= pair_shift;
       normalized <= shifted_variance;
     end
+
+  // Front stage 4: the seed, loaded into the operand registers for step 0 below
+  logic [15:0] seed;
+  logic [15:0] root;
+
+  assign seed = seed_of(normalized[31:27]);
 
   // Core schedule, one flop a step
   logic start;
@@ -145,7 +157,7 @@ module hrc_normalizer (
   logic [15:1] phase;
   logic [15:0] at_step;
 
-  assign start = front_valid[2];
+  assign start = front_valid[3];
   assign at_step = {phase, start};
   assign running = |phase;
 
@@ -159,7 +171,9 @@ module hrc_normalizer (
   logic [32:0] operand_x;
   logic [15:0] operand_y;
   logic [16:0][47:0] product_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] product_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:1] product_carry;
 
   for (genvar j = 0; j < 16; j++) begin : g_product_row
@@ -180,12 +194,12 @@ module hrc_normalizer (
     .carry(product_carry)
   );
 
-  // Carry bits 6:1 stay zero and are not registered
-  logic [47:0] stage_sum;
+  // Sum bits 6:0 never carry into the bits we use, because carry bits 6:1 stay zero
+  logic [47:7] stage_sum;
   logic [47:7] stage_carry;
 
   always_ff @(posedge clk) begin
-    stage_sum <= product_sum;
+    stage_sum <= product_sum[47:7];
     stage_carry <= product_carry[47:7];
   end
 
@@ -199,14 +213,14 @@ module hrc_normalizer (
   logic [17:0] newton_factor;
   logic [39:15] product;
 
-  assign total = stage_sum[39:0] + {stage_carry[39:7], 7'd0};
+  assign total = {stage_sum[39:7], 7'd0} + {stage_carry[39:7], 7'd0};
 
   // h = 3*2^16 - (Vn*t >> 30), formed from the carry-save halves with the carry out of bit 29
   /* verilator lint_off UNUSEDSIGNAL */
   logic [29:0] low_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign {low_carry, low_total} = {1'b0, stage_sum[29:0]} + {1'b0, stage_carry[29:7], 7'd0};
+  assign {low_carry, low_total} = {1'b0, stage_sum[29:7], 7'd0} + {1'b0, stage_carry[29:7], 7'd0};
   assign newton_factor = 18'h30000 - stage_sum[47:30] - stage_carry[47:30] - 18'(low_carry);
 
   always_ff @(posedge clk)
@@ -214,14 +228,10 @@ module hrc_normalizer (
 
   // Operands of the next step, chosen while the previous product is added
   // Step 0: y0*y0, 2 and 8: Vn*t, 4 and 10: h*y, 6: y1*y1, 12: Dn*y2, 13: Df*y2
-  logic [15:0] seed;
-
-  assign seed = seed_of(shifted_variance[31:27]);
-
   always_ff @(posedge clk) begin
     operand_x <= '0;
     operand_y <= '0;
-    if (front_valid[1]) begin
+    if (front_valid[2]) begin
       operand_x <= 33'(seed);
       operand_y <= seed;
     end
@@ -249,12 +259,23 @@ module hrc_normalizer (
 
   // Current estimate of 1/sqrt(Vn)
   always_ff @(posedge clk)
-    if (front_valid[1])
+    if (front_valid[2])
       root <= seed;
     else if (at_step[5] || at_step[11])
       root <= total[32:17];
 
   // Saturation and compare
+  // The core keeps its own shift and flat flag, because the front end loads the next window's
+  // before step 14.
+  logic flat;
+  logic [2:0] shift;
+
+  always_ff @(posedge clk)
+    if (start) begin
+      flat <= front_flat;
+      shift <= front_shift;
+    end
+
   logic [15:0] score_nominal;
   logic [15:0] score_failure;
 

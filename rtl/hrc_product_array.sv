@@ -1,9 +1,9 @@
 // Sixteen int8 products of a pixel row against a template row, summed in carry-save form.
-// Pixels enter unsigned and have bit 7 inverted, which makes them p - 128. Each product is
-// expanded into eight Baugh-Wooley rows of non-negative bits, so the trees need no sign
-// extension, and the constant that this leaves out (2^8 - 2^15 per product) is added once per
-// window by the accumulator. Pairs of products are reduced in the first stage and the sixteen
-// pairs in the second, so the output is the row's dot product as a sum and a carry row.
+// Pixels enter unsigned, and we invert bit 7, which makes them p - 128. Each product becomes
+// eight Baugh-Wooley rows of non-negative bits, which need no sign extension in the trees, and
+// the constant they leave out (2^8 - 2^15 per product) is added once per window by the
+// accumulator. Pairs of products are reduced in the first stage and the sixteen pair rows in the
+// second, which leaves the row's dot product as a sum and a carry row.
 module hrc_product_array (
   input  logic clk,
   input  logic load_pixels,
@@ -55,7 +55,7 @@ module hrc_product_array (
     );
   end
 
-  // The pair trees leave sum bit 16 and carry bits 3:1 at zero, so those bits are not registered
+  // Sum bit 16 and carry bits 3:1 of every pair tree stay zero and are not registered
   logic [7:0][15:0] stage1_sum;
   logic [7:0][16:4] stage1_carry;
 
