@@ -89,7 +89,8 @@
   "model": "model/hrc_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "hrc_match"
   ],
   "platform": "asap7",
   "flow": {
