@@ -128,6 +128,7 @@ module hrc_band (
   hrc_issue u_issue (
     .clk(clk),
     .rst_n(band_rst_n),
+    .scan_en(scan_en),
     .clip_valid(clip_valid),
     .clip_ready(clip_ready),
     .clip_tag(clip_tag),
@@ -174,6 +175,7 @@ module hrc_band (
   hrc_gather u_gather (
     .clk(clk),
     .rst_n(band_rst_n),
+    .scan_en(scan_en),
     .load(issue_valid),
     .load_line(issue_line),
     .load_bank(issue_bank),
@@ -208,6 +210,7 @@ module hrc_band (
   hrc_merge u_merge (
     .clk(clk),
     .rst_n(band_rst_n),
+    .scan_en(scan_en),
     .reserve(issue_valid),
     .head_tag(issue_tag),
     .head_class(issue_class),

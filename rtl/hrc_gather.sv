@@ -6,6 +6,7 @@
 module hrc_gather (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            load,
   input  logic [4:0]            load_line,
@@ -125,6 +126,7 @@ module hrc_gather (
     hrc_row_aligner u_aligner (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .read_grant(older_grant[s] | younger_grant[s]),
       .bank_read_data(bank_read_data),
       .align_valid(align_valid[s]),
@@ -149,7 +151,7 @@ module hrc_gather (
       quiet <= quiet + 3'd1;
   end
 
-  assign tmpl_ready = (slot_busy == 4'd0) & (quiet >= 3'd4);
+  assign tmpl_ready = rst_n & (slot_busy == 4'd0) & (quiet >= 3'd4);
   assign template_accept = tmpl_valid & tmpl_ready;
 
   always_ff @(posedge clk) begin

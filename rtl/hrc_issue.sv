@@ -6,6 +6,7 @@
 module hrc_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clip_valid,
   output logic        clip_ready,
@@ -59,12 +60,13 @@ module hrc_issue (
   logic [DEPTH-1:0]                 entry_flushed;
   logic [DEPTH-1:0]                 entry_discarded;
   logic [2:0]                       write_pointer;
-  logic [2:0]                       read_pointer;
+  logic [DEPTH-1:0]                 read_select;
   logic [3:0]                       count;
   logic                             push;
   logic                             pull;
 
   // Head register
+  logic        head_clk;
   logic        head_valid;
   logic [8:0]  head_tag;
   logic [4:0]  head_class;
@@ -80,6 +82,7 @@ module hrc_issue (
   logic [16:0] head_row_plus_28;
   logic [2:0]  head_row_bank;
 
+  logic [ENTRY_BITS-1:0] next_entry;
   logic [8:0]  next_tag;
   logic [4:0]  next_class;
   logic [15:0] next_swath;
@@ -107,7 +110,7 @@ module hrc_issue (
   logic        pop;
 
   // Queue
-  assign clip_ready = (count != DEPTH[3:0]);
+  assign clip_ready = rst_n & (count != DEPTH[3:0]);
   assign push = clip_valid & clip_ready;
   assign pull = (count != 4'd0) & (~head_valid | pop);
   assign queue_busy = head_valid | (count != 4'd0);
@@ -115,21 +118,34 @@ module hrc_issue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= 8'd1;
       count <= '0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 3'd1;
       if (pull)
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       count <= count + {3'd0, push} - {3'd0, pull};
     end
   end
 
-  always_ff @(posedge clk)
-    if (push)
-      entry[write_pointer] <= {clip_tag, clip_class, clip_swath, clip_col, clip_row, clip_out_of_range,
-                               clip_thr_nominal, clip_thr_failure};
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] stored;
+
+    hrc_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == i),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= {clip_tag, clip_class, clip_swath, clip_col, clip_row, clip_out_of_range,
+                 clip_thr_nominal, clip_thr_failure};
+
+    assign entry[i] = stored;
+  end
 
   // A clip that enters together with a mark pulse was already in the core when it was raised.
   always_ff @(posedge clk)
@@ -146,8 +162,15 @@ module hrc_issue (
     end
 
   // Head load
+  // The read pointer is one-hot, so the entry select is an AND-OR tree.
+  always_comb begin
+    next_entry = '0;
+    for (int i = 0; i < DEPTH; i++)
+      next_entry = next_entry | ({ENTRY_BITS{read_select[i]}} & entry[i]);
+  end
+
   assign {next_tag, next_class, next_swath, next_col, next_row, next_out_of_range,
-          next_thr_nominal, next_thr_failure} = entry[read_pointer];
+          next_thr_nominal, next_thr_failure} = next_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -158,26 +181,31 @@ module hrc_issue (
       head_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (pull) begin
-      head_tag <= next_tag;
-      head_class <= next_class;
-      head_swath <= next_swath;
-      head_col <= next_col;
-      head_row_low <= next_row[4:0];
-      head_out_of_range <= next_out_of_range;
-      head_thr_nominal <= next_thr_nominal;
-      head_thr_failure <= next_thr_failure;
-      head_row_plus_16 <= {1'b0, next_row} + 17'd16;
-      head_row_plus_28 <= {1'b0, next_row} + 17'd28;
-      head_row_bank <= {next_row[1:0], 1'b0} + next_row[2:0] + next_col[5:3];
-    end
+  hrc_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(pull),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_tag <= next_tag;
+    head_class <= next_class;
+    head_swath <= next_swath;
+    head_col <= next_col;
+    head_row_low <= next_row[4:0];
+    head_out_of_range <= next_out_of_range;
+    head_thr_nominal <= next_thr_nominal;
+    head_thr_failure <= next_thr_failure;
+    head_row_plus_16 <= {1'b0, next_row} + 17'd16;
+    head_row_plus_28 <= {1'b0, next_row} + 17'd28;
+    head_row_bank <= {next_row[1:0], 1'b0} + next_row[2:0] + next_col[5:3];
   end
 
   always_ff @(posedge clk) begin
     if (pull) begin
-      head_flushed <= entry_flushed[read_pointer] | flush_mark;
-      head_discarded <= entry_discarded[read_pointer] | discard_all;
+      head_flushed <= ((entry_flushed & read_select) != '0) | flush_mark;
+      head_discarded <= ((entry_discarded & read_select) != '0) | discard_all;
     end else begin
       if (flush_mark)
         head_flushed <= 1'b1;

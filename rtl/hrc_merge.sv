@@ -6,6 +6,7 @@
 module hrc_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       reserve,
   input  logic [8:0]       head_tag,
@@ -69,6 +70,7 @@ module hrc_merge (
     hrc_score_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .reserve(reserve[p]),
       .reserve_tag(head_tag),
       .reserve_class(head_class),

@@ -1,11 +1,12 @@
 // Row aligner of one slot.
 // A granted word is captured in the slot's register of its bank one cycle after the grant. When a
-// row's last word is in, the three words are put in order by the row's first bank and shifted by
-// col mod 8 into the row register, which drives the partition's row bus. Template data for a
-// broadcast write is loaded through the same register.
+// row's last word is in, its three words are picked from the capture registers starting at the row's
+// first bank and shifted by col mod 8 bytes into the row register, which drives the partition's row
+// bus. Template data for a broadcast write is loaded through the same register.
 module hrc_row_aligner (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       read_grant,
   input  logic [7:0][63:0] bank_read_data,
   input  logic             align_valid,
@@ -21,17 +22,32 @@ module hrc_row_aligner (
   logic [7:0][63:0] capture;
   logic             order_valid;
   logic [7:0]       order_first;
-  logic [2:0]       order_shift;
+  logic [7:0]       order_shift;
   logic [2:0][63:0] words;
-  logic [191:0]     concatenation;
-  logic [127:0]     aligned;
+  logic [23:0][7:0] concatenation;
+  logic [15:0][7:0] aligned;
+  logic             row_enable;
+  logic             row_clk;
 
   // Bank read into the capture registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     capture_enable <= read_grant;
-    for (int b = 0; b < 8; b++)
-      if (capture_enable[b])
-        capture[b] <= bank_read_data[b];
+
+  for (genvar b = 0; b < 8; b++) begin : g_capture
+    logic        capture_clk;
+    logic [63:0] word;
+
+    hrc_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_enable[b]),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk)
+      word <= bank_read_data[b];
+
+    assign capture[b] = word;
   end
 
   // Wait for the row's last word
@@ -44,10 +60,12 @@ module hrc_row_aligner (
 
   always_ff @(posedge clk) begin
     order_first <= align_first;
-    order_shift <= align_shift;
+    order_shift <= align_valid ? 8'd1 << align_shift : 8'd0;
   end
 
   // Word order and byte shift
+  // Both selects are one-hot AND-OR trees, which map onto wide AO cells. The shift select is zero
+  // outside an aligned row, so the template data can be ORed in with no extra mux.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       words[k] = '0;
@@ -56,8 +74,15 @@ module hrc_row_aligner (
     end
   end
 
-  assign concatenation = {words[2], words[1], words[0]};
-  assign aligned = concatenation[{2'b00, order_shift, 3'b000} +: 128];
+  assign concatenation = words;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      aligned[c] = '0;
+      for (int s = 0; s < 8; s++)
+        aligned[c] = aligned[c] | ({8{order_shift[s]}} & concatenation[s + c]);
+    end
+  end
 
   // Row register
   always_ff @(posedge clk) begin
@@ -67,12 +92,17 @@ module hrc_row_aligner (
       row_valid <= order_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (template_load)
-      row_data <= template_data;
-    else if (order_valid)
-      row_data <= aligned;
-  end
+  assign row_enable = order_valid | template_load;
+
+  hrc_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_enable),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk)
+    row_data <= aligned | ({128{template_load}} & template_data);
 
   always_ff @(posedge clk)
     if (rst_n)

@@ -2,6 +2,7 @@
 module hrc_score_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reserve,
   input  logic [8:0]  reserve_tag,
   input  logic [4:0]  reserve_class,
@@ -62,13 +63,38 @@ module hrc_score_queue (
   end
 
   // Entries
-  always_ff @(posedge clk) begin
-    if (reserve) begin
-      entry_tag[tail_pointer] <= reserve_tag;
-      entry_class[tail_pointer] <= reserve_class;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        reserve_clk;
+    logic        score_clk;
+    logic [8:0]  tag;
+    logic [4:0]  class_id;
+    logic [34:0] score;
+
+    hrc_clock_gate u_reserve_gate (
+      .clk(clk),
+      .enable(reserve && tail_pointer == i),
+      .test_enable(scan_en),
+      .gated_clk(reserve_clk)
+    );
+
+    hrc_clock_gate u_score_gate (
+      .clk(clk),
+      .enable(score_valid && score_pointer == i),
+      .test_enable(scan_en),
+      .gated_clk(score_clk)
+    );
+
+    always_ff @(posedge reserve_clk) begin
+      tag <= reserve_tag;
+      class_id <= reserve_class;
     end
-    if (score_valid)
-      entry_score[score_pointer] <= score_data;
+
+    always_ff @(posedge score_clk)
+      score <= score_data;
+
+    assign entry_tag[i] = tag;
+    assign entry_class[i] = class_id;
+    assign entry_score[i] = score;
   end
 
   always_ff @(posedge clk)
