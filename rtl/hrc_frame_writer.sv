@@ -40,6 +40,7 @@ module hrc_frame_writer (
   logic [4:0]  target_line;
   logic [4:0]  target_word;
   logic [2:0]  target_bank;
+  logic        count_line;
 
   // Port register and one delay stage
   // These stages have no reset on purpose. The band's reset is the synchronizer output registered
@@ -61,6 +62,9 @@ module hrc_frame_writer (
   assign target_line = delay_sof ? sof_line : line;
   assign target_word = delay_sof ? 5'd0 : word;
   assign target_bank = target_word[2:0] + {target_line[1:0], 1'b0} + target_line[2:0];
+
+  // lines_cur saturates at 65535
+  assign count_line = (lines_cur != 16'hFFFF);
 
   // Bank write registers
   always_ff @(posedge clk) begin
@@ -108,10 +112,8 @@ module hrc_frame_writer (
       word <= word + 5'd1;
       if (word == 5'd31) begin
         line <= line + 5'd1;
-        if (lines_cur != 16'hFFFF) begin
-          lines_cur <= lines_cur + 16'd1;
-          span_from_previous <= span_from_previous + 17'd1;
-        end
+        lines_cur <= lines_cur + {15'd0, count_line};
+        span_from_previous <= span_from_previous + {16'd0, count_line};
       end
     end
   end
