@@ -122,6 +122,11 @@ module hrc_band (
       .write_address(write_address),
       .write_data(write_data)
     );
+
+    // Same-address read and write
+    always_ff @(posedge clk)
+      if (band_rst_n && !scan_en)
+        same_address: assert (!(read_enable[b] && write_enable[b] && read_address[b] == write_address));
   end
 
   // Issue

@@ -45,9 +45,4 @@ module hrc_frame_bank (
     .wclk(write_clk)
   );
 
-  // Same-address read and write
-  always_ff @(posedge clk)
-    if (!scan_en)
-      same_address: assert (!(read_enable && write_enable && read_address == write_address));
-
 endmodule
