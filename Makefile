@@ -119,12 +119,12 @@ views_dir := $(BUILD)/hrc_match/views
 
 $(views_dir)/hrc_match.lef: $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl
 	@mkdir -p $(@D)
-	env $(call level_env,hrc_match) STAGE_IN=$< STAGE_DIR=$(@D) VIEW=lef \
+	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$< STAGE_DIR=$(@D) VIEW=lef \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_lef.log
 
 $(views_dir)/hrc_match_%.lib: $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl constraints/hrc_match.sdc
 	@mkdir -p $(@D)
-	env $(call level_env,hrc_match) STAGE_IN=$< STAGE_DIR=$(@D) VIEW=$* 'LIBS_$*=$(LIBS_$*)' PORT_DRIVERS=0 \
+	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$< STAGE_DIR=$(@D) VIEW=$* 'LIBS_$*=$(LIBS_$*)' PORT_DRIVERS=0 \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_$*.log
 
 .PHONY: views-hrc_match
@@ -136,10 +136,10 @@ ci-flow: global-hrc_match check-hrc_match check-case
 
 .PHONY: check-case
 check-case:
-	@mkdir -p $(BUILD)/flow-cases
+	@mkdir -p $(BUILD)/hrc_match/logs
 	@if env $(call level_env,hrc_match) $(hrc_match.floorplan) $(hrc_match.global) CHECK_DEF=tests/cases/floorplan_bad.def \
-		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/flow-cases/floorplan_bad.log 2>&1; then \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/hrc_match/logs/check_case.log 2>&1; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
-		grep FAIL $(BUILD)/flow-cases/floorplan_bad.log; echo "check_floorplan rejects the bad case as expected"; \
+		grep FAIL $(BUILD)/hrc_match/logs/check_case.log; echo "check_floorplan rejects the bad case as expected"; \
 	fi

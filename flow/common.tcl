@@ -4,22 +4,24 @@ set design $::env(DESIGN)
 set stage $::env(STAGE)
 set stage_dir $::env(STAGE_DIR)
 
-proc read_views {} {
+# LEF and one corner's Liberty (SS, TT or FF); macros have a typical view only
+proc read_views {{corner SS}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+    set blocks [string map [list _SS.lib _$corner.lib] $::env(BLOCK_LIBS)]
+    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $blocks] {
         read_liberty $lib
     }
 }
 
-# The functional mode at the slow corner, with the long-life derates
+# One mode at one corner, with the long-life derates that the constraints pick by corner
 # Any warning that a name matched nothing stops the flow, since the constraint it carried is lost.
-proc read_constraints {} {
-    set ::env(SIGNOFF_MODE) func
-    set ::env(SIGNOFF_ROLE) slow
-    set ::env(SIGNOFF_CORNER) SS
+proc read_constraints {{mode func} {corner SS}} {
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+    set ::env(SIGNOFF_CORNER) $corner
     utl::teeStringBegin
     read_sdc $::env(SDC_FILE)
     set messages [utl::teeStringEnd]

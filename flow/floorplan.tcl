@@ -132,7 +132,7 @@ foreach edge $edges name {north west south east} {
     if {$name ne $::env(PIN_EDGE)} {
         lappend exclude -exclude $edge:*
     } else {
-        lappend exclude -exclude $edge:0-[expr {floor($strip_bottom)}]
+        lappend exclude -exclude $edge:0-$strip_bottom
     }
 }
 place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$exclude

@@ -152,8 +152,10 @@ foreach {root indices} $::env(SCAN_CHAINS) {
     }
 }
 
-# Place again with the chains in
+# Place again with the chains in, and legalize before any repair
 global_placement -density $::env(PLACE_DENSITY) -incremental
+detailed_placement
+check_placement
 
 check_timed
 check_macros

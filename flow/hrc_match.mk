@@ -57,4 +57,5 @@ hrc_match.global := \
 # Placement and repair
 hrc_match.place := \
 	$(hrc_match.layers) \
-	SETUP_MARGIN=0
+	SETUP_MARGIN=0 \
+	SLVT_LIMIT=25

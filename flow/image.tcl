@@ -1,0 +1,8 @@
+# Picture of a placed level, read from its DEF
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -width 1200 [file normalize $::env(IMAGE_FILE)]
