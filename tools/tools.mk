@@ -19,4 +19,4 @@ PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -no_init -exit
 
 # Pictures and DEF reading stay with the open tools
 VIEWER := openroad
-VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -no_init -exit -gui
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_splash -no_init -exit
