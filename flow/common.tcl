@@ -71,10 +71,10 @@ proc check_supplies {{placed 1}} {
     }
 }
 
-# Macros inside the core, fixed, on the site grid, in an allowed orientation, apart from each other
+# Macros inside the die, fixed, on the site grid, in an allowed orientation, apart from each other
 proc check_macros {} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
+    set core [$block getDieArea]
     set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
     set boxes {}
     foreach inst [$block getInsts] {
@@ -90,7 +90,7 @@ proc check_macros {} {
             error "macro $name has orientation [$inst getOrient]"
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-            error "macro $name lies outside the core"
+            error "macro $name lies outside the die"
         }
         if {([$box xMin] - [$core xMin]) % $site_width} {
             error "macro $name is off the site grid"

@@ -9,44 +9,90 @@ read_constraints
 check_timed
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+proc snap {value step {round ceil}} {
+    expr {[tcl::mathfunc::$round [expr {double($value) / $step - 1e-9}]] * $step}
+}
 
 # Area to place
-# Flops are counted at the size of their scan twin, which the scan stage swaps in.
+# Flops count at the size of their scan twin, which the scan stage swaps in.
 set cell_area 0.0
 set macro_area 0.0
-set flops 0
+set blocks {}
+set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] in $::env(BLOCKS)} {
+        lappend blocks [$inst getName] $inst
+        continue
+    }
     if {[$master isBlock]} {
+        lappend macros [$inst getName] $inst
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    set twin_name [regsub {^DFFHQNx([0-9])} [$master getName] {SDFHx\1}]
-    set twin [[ord::get_db] findMaster $twin_name]
-    if {$twin_name ne [$master getName] && $twin ne "NULL"} {
-        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-        incr flops
+    if {[regexp {^DFFHQNx([0-9])_(.*)$} [$master getName] -> drive flavour]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+        set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
     }
     set cell_area [expr {$cell_area + $area}]
 }
-
-# Outline
-# The height is fixed by the settings, and the width is the one that meets the utilization
-# in whole steps. Taps take about 1% of the rows at the kit's spacing.
+set blocks [lsort -dictionary -stride 2 -index 0 $blocks]
+set macros [lsort -dictionary -stride 2 -index 0 $macros]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set height $::env(DIE_HEIGHT)
-set width_step $::env(WIDTH_STEP)
-set placed_area [expr {1.01 * $cell_area + $macro_area}]
-set width [expr {ceil($placed_area / $utilization / $height / $width_step) * $width_step}]
-puts [format "Floorplan: %d cells (%d flops) %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-    [llength [$block getInsts]] $flops $cell_area $macro_area $width $height]
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $::env(SITE)] ne "NULL"} {
+        set site [um [[$lib findSite $::env(SITE)] getWidth]]
+    }
+}
+
+# Height above the origin at which a macro's M4 pins land on M4 tracks
+proc pin_rise {master} {
+    set layer [$::tech findLayer M4]
+    set pitch [$layer getPitch]
+    set offset [expr {round([dict get $::env(TRACK_OFFSETS) M4] * $::dbu)}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            return [um [expr {(($offset - $pin_y) % $pitch + $pitch) % $pitch}]]
+        }
+    }
+    return 0
+}
+
+if {![llength $blocks]} {
+    # Partition outline
+    # The height is fixed by the settings and the width is the one that meets the utilization
+    # in whole steps. Taps take about 1% of the rows at the kit's spacing.
+    set height $::env(DIE_HEIGHT)
+    set width [snap [expr {(1.01 * $cell_area + $macro_area) / $utilization / $height}] $::env(WIDTH_STEP)]
+} else {
+    # Top outline
+    # Four partitions in the quadrants, a channel between north and south, and a spine in the
+    # middle whose width gives the top's cells, banks and hold buffers the utilization.
+    set partition [[lindex $blocks 1] getMaster]
+    set block_width [um [$partition getWidth]]
+    set block_height [um [$partition getHeight]]
+    set channel $::env(CHANNEL)
+    set height [expr {2 * $block_height + $channel}]
+    set needed [expr {((1.01 + $::env(HOLD_MARGIN) / 100.0) * $cell_area + $macro_area) / $utilization}]
+    set spine [snap [expr {($needed - 2 * $block_width * $channel) / $height}] $::env(WIDTH_STEP)]
+    set width [expr {2 * $block_width + $spine}]
+}
+puts [format "Floorplan: %d cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
+    [llength [$block getInsts]] $cell_area $macro_area $width $height]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $::env(SITE)
 
 # Tracks
-# Pitches are the kit's. M2 follows the cell rows. The offsets in TRACK_OFFSETS put M4 and M6
-# half a pitch in from the edge, so that an outline in whole pitches is symmetric.
+# Pitches are the kit's, and M2 follows the cell rows. The offsets in TRACK_OFFSETS put M4 and
+# M6 half a pitch in from the edge, so that an outline in whole pitches is symmetric and
+# mirrored copies of a partition keep every pin on track.
 set offsets [dict create {*}$::env(TRACK_OFFSETS)]
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
@@ -67,75 +113,121 @@ foreach {layer x_offset x_pitch y_offset y_pitch} {
     make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 
-# Template macros
-# Found by cell; sorted by name they are nominal classes 0-15, nominal 16-31, failure 0-15,
-# failure 16-31. The nominal pair stands at the west end turned MY and the failure pair at
-# the east end in R0, so that every pin column faces the datapath in the middle.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getName] $inst
+if {![llength $blocks]} {
+    # Template macros
+    # Sorted by name they hold nominal classes 0-15, nominal 16-31, failure 0-15 and failure
+    # 16-31. The nominal pair stands at the west end turned MY and the failure pair at the east
+    # end in R0, so that every pin column faces the datapath in the middle.
+    if {[llength $macros] != 8} {
+        error "expected four template macros, found [expr {[llength $macros] / 2}]"
     }
-}
-set macros [lsort -dictionary -stride 2 -index 0 $macros]
-if {[llength $macros] != 8} {
-    error "expected four template macros, found [expr {[llength $macros] / 2}]"
-}
-set master [[lindex $macros 1] getMaster]
-set macro_width [expr {[$master getWidth] / double($dbu)}]
-set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-
-# The macro is raised so that its M4 pins land on M4 tracks
-set pin_layer [[ord::get_db_tech] findLayer M4]
-set pin_pitch [$pin_layer getPitch]
-set pin_offset [[$block findTrackGrid $pin_layer] getGridY]
-set pin_offset [lindex $pin_offset 0]
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
+    set master [[lindex $macros 1] getMaster]
+    set macro_width [um [$master getWidth]]
+    set rise [pin_rise $master]
+    set gap $::env(MACRO_GAP)
+    set west_inner [snap [expr {$macro_width + $gap}] $site]
+    set east_outer [snap [expr {$width - $macro_width}] $site floor]
+    set east_inner [snap [expr {$east_outer - $gap - $macro_width}] $site floor]
+    foreach {name inst} $macros {x orient} [list 0 MY $west_inner MY $east_inner R0 $east_outer R0] {
+        place_macro -macro_name $name -location [list $x $rise] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
     }
-    foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-            if {[[$shape getTechLayer] getName] eq "M4"} {
-                set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            }
+} else {
+    # Partitions
+    # Sorted by name, u_match0 to u_match3 go south-west, north-west, south-east and
+    # north-east, turned so that every pin strip faces the spine next to the channel.
+    if {[llength $blocks] != 8} {
+        error "expected four partitions, found [expr {[llength $blocks] / 2}]"
+    }
+    set north [expr {$block_height + $channel}]
+    set east [expr {$block_width + $spine}]
+    # The rows end a fraction of a row below the die, so the copies are placed by the database
+    foreach {name inst} $blocks {x y} [list 0 0 0 $north $east 0 $east $north] orient $::env(BLOCK_ORIENTS) {
+        $inst setOrient $orient
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+            set dx [expr {round($x * $dbu) - [$box xMin]}]
+            set dy [expr {round($y * $dbu) - [$box yMin]}]
+            set origin [$inst getLocation]
+            $inst setLocation [expr {[lindex $origin 0] + $dx}] [expr {[lindex $origin 1] + $dy}]
         }
+        puts "Partition $name at ($x, $y) $orient"
     }
-}
-set macro_y [expr {(($pin_offset - $pin_y) % $pin_pitch + $pin_pitch) % $pin_pitch / double($dbu)}]
 
-set gap $::env(MACRO_GAP)
-set west_inner [expr {ceil(($macro_width + $gap) / $site) * $site}]
-set east_outer [expr {floor(($width - $macro_width) / $site) * $site}]
-set east_inner [expr {floor(($east_outer - $gap - $macro_width) / $site) * $site}]
-set spots [list 0 MY $west_inner MY $east_inner R0 $east_outer R0]
-foreach {name inst} $macros {x orient} $spots {
-    place_macro -macro_name $name -location [list $x $macro_y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
+    # Frame banks
+    # Two columns back to back in the middle of the spine, pins facing out, four banks at the
+    # south end and four at the north end. The gather fills the spine between the two groups,
+    # next to the partitions' pin strips.
+    if {[llength $macros] != 16} {
+        error "expected eight frame banks, found [expr {[llength $macros] / 2}]"
+    }
+    set master [[lindex $macros 1] getMaster]
+    set bank_width [um [$master getWidth]]
+    set bank_height [um [$master getHeight]]
+    set rise [pin_rise $master]
+    set pitch [um [[$tech findLayer M4] getPitch]]
+    set middle [expr {$block_width + $spine / 2.0}]
+    set west_x [snap [expr {$middle - $bank_width}] $site floor]
+    set east_x [snap $middle $site]
+    set stack [snap [expr {$bank_height + $::env(BANK_GAP)}] $pitch]
+    set core_top [um [[$block getCoreArea] yMax]]
+    set top [expr {[snap [expr {$core_top - $bank_height - $rise}] $pitch floor] + $rise}]
+    set spots [list \
+        $west_x $rise R0 $east_x $rise MY \
+        $west_x [expr {$rise + $stack}] R0 $east_x [expr {$rise + $stack}] MY \
+        $west_x [expr {$top - $stack}] R0 $east_x [expr {$top - $stack}] MY \
+        $west_x $top R0 $east_x $top MY]
+    foreach {name inst} $macros {x y orient} $spots {
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+    }
 }
 
 # Keep-outs
-# The halo clears rows beside every macro; between the two macros of a pair it clears the
-# whole channel, which is left to the outer macro's pin wires.
+# The halo clears rows beside every macro. Between the two template macros of a pair it
+# clears the whole channel, which is left to the outer macro's pin wires.
 cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width 5
 check_macros
 
 # Pins
-# All signal pins go to the strip above the macros on the pin edge, on M4 and M6 at
-# one-track spacing. The clock pin is placed first, on M6 in the middle of the strip.
-set strip_bottom [expr {$height - $::env(PIN_STRIP)}]
-place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
-    -location [list $width [expr {$height - $::env(PIN_STRIP) / 2.0}]] -force_to_die_boundary
-set edges {top left bottom right}
-set exclude {}
-foreach edge $edges name {north west south east} {
-    if {$name ne $::env(PIN_EDGE)} {
-        lappend exclude -exclude $edge:*
-    } else {
-        lappend exclude -exclude $edge:0-$strip_bottom
+# A partition has every signal pin in the strip above its macros on the pin edge, on M4 and
+# M6 at one-track spacing, and the clock pin on M6 in the middle of that strip. The top has
+# the pixel port at the west mouth of the channel, the fabric ports at the east mouth, clock,
+# reset and scan inputs at the south end of the spine and the scan outputs at its north end.
+if {![llength $blocks]} {
+    set strip_bottom [expr {$height - $::env(PIN_STRIP)}]
+    place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
+        -location [list $width [expr {$height - $::env(PIN_STRIP) / 2.0}]] -force_to_die_boundary
+    set exclude {}
+    foreach edge {top left bottom right} name {north west south east} {
+        if {$name ne $::env(PIN_EDGE)} {
+            lappend exclude -exclude $edge:*
+        } else {
+            lappend exclude -exclude $edge:0-$strip_bottom
+        }
     }
+    place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$exclude
+} else {
+    place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
+        -location [list [expr {$block_width + $spine / 2.0}] 0] -force_to_die_boundary
+    set mouth [list $block_height [expr {$block_height + $channel}]]
+    set span [list $block_width [expr {$block_width + $spine}]]
+    foreach side {west east south north} edge {left right bottom top} range [list $mouth $mouth $span $span] {
+        set names {}
+        foreach bterm [$block getBTerms] {
+            foreach pattern $::env(PINS_[string toupper $side]) {
+                if {[string match $pattern [$bterm getName]] && [$bterm getName] ne $::env(CLOCK_PORT)} {
+                    lappend names [$bterm getName]
+                }
+            }
+        }
+        set_io_pin_constraint -pin_names $names -region $edge:[join $range -]
+    }
+    place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers $::env(VERTICAL_PIN_LAYERS) \
+        -min_distance 1 -min_distance_in_tracks
 }
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$exclude
 
 report_design_area
 save_stage

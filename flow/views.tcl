@@ -9,6 +9,15 @@ if {$view eq "lef"} {
     read_views
     read_db $::env(STAGE_IN)
     write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+
+    # The top places mirrored copies, which the abstract must allow
+    set file [open $stage_dir/$design.lef]
+    set text [read $file]
+    close $file
+    set text [string map [list "  CLASS BLOCK ;\n" "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $text]
+    set file [open $stage_dir/$design.lef w]
+    puts -nonewline $file $text
+    close $file
 } else {
     read_views $view
     read_db $::env(STAGE_IN)
