@@ -164,8 +164,11 @@ module hrc_merge (
   end
 
   // Output register
+  // A result still held here belongs to a clip inside the core, so a discard drops it as well.
+  // The result FIFO holds ready low through its reset handshake, and the result would otherwise
+  // leave after the fabric reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || discard_all)
       result_valid <= 1'b0;
     else if (output_free)
       result_valid <= output_load;
