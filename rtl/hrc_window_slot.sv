@@ -70,8 +70,9 @@ module hrc_window_slot (
   endfunction
 
   // Row banks and requests
-  // Bank masks are kept one-hot per row. The next row starts three banks on, so every row mask is a
-  // rotation of the older row's first bank and needs no adder.
+  // Each row keeps its first bank one-hot and its unread banks as a mask. The next row starts three
+  // banks on, so every mask is a rotation of the older row's first bank and needs no adder. The
+  // younger row never requests its third word.
   assign younger_first = rotate(older_first, 3);
   assign older_held = cooldown ? rotate(older_first, 2) : 8'd0;
   assign older_request = older_pending & ~older_held;
