@@ -65,6 +65,7 @@ module hrc_decoder
   logic         is_flush;
   logic         completes_packet;
   logic         drained;
+  logic         mapper_drained;
   logic         taken_last;
   logic         done;
   logic         drop;
@@ -96,6 +97,7 @@ module hrc_decoder
 
   // A clip handed to the band last cycle may not show in busy yet, so it holds the drain a cycle
   assign drained = mapper_empty && !band_busy && !taken_last;
+  assign mapper_drained = mapper_empty && !taken_last;
 
   // Record leaves the register
   always_comb begin
@@ -107,7 +109,7 @@ module hrc_decoder
     else if (completes_packet)
       done = tmpl_pending && tmpl_ready;
     else if (is_flush)
-      done = drained;
+      done = mapper_drained;
   end
 
   assign drop = discard && (is_clip || is_head || is_data1 || (is_data2 && !completes_packet));
@@ -142,7 +144,7 @@ module hrc_decoder
 
   // FLUSH marks the issue queue once, as the record leaves
   always_ff @(posedge clk)
-    flush_mark <= rst_n && is_flush && drained;
+    flush_mark <= rst_n && is_flush && mapper_drained;
 
   // Template packet assembly
   always_ff @(posedge clk) begin
@@ -247,7 +249,7 @@ module hrc_decoder
   logic [3:0] record_action;
 
   assign record_kind = {is_clip, is_swath_base, is_config, is_head, is_data1, is_data2, is_flush};
-  assign record_action = {clip_valid && clip_ready, config_write, is_flush && drained, tmpl_pending};
+  assign record_action = {clip_valid && clip_ready, config_write, is_flush && mapper_drained, tmpl_pending};
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (record_kind & (record_kind - 7'd1)) == '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (record_action & (record_action - 4'd1)) == '0);
