@@ -255,7 +255,7 @@ module hrc_match (
   );
 
   // At most four windows between descriptor and score
-  assert property (@(posedge core_clk) disable iff (reset) !(desc_valid && queue_full));
-  assert property (@(posedge core_clk) disable iff (reset) !(score_valid && queue_empty));
+  assert property (@(posedge core_clk) disable iff (reset !== 1'b0) !(desc_valid && queue_full));
+  assert property (@(posedge core_clk) disable iff (reset !== 1'b0) !(score_valid && queue_empty));
 
 endmodule

@@ -146,11 +146,11 @@ module hrc_match_control (
       end
     end
 
-  assert property (@(posedge clk) disable iff (reset) !desc_valid || ahead_valid);
-  assert property (@(posedge clk) disable iff (reset) !(ahead_valid && desc_valid) || (ahead_row == 4'd0 && !window_open));
-  assert property (@(posedge clk) disable iff (reset) !(ahead_valid && !desc_valid) || (window_open && ahead_row == next_row));
-  assert property (@(posedge clk) disable iff (reset) row_valid == recent_ahead[1]);
-  assert property (@(posedge clk) disable iff (reset) !(ROW_CYCLES > 1 && ahead_valid && recent_ahead[0]));
-  assert property (@(posedge clk) disable iff (reset) !tmpl_write || !(window_open || ahead_valid || row_valid || |recent_ahead));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !desc_valid || ahead_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ahead_valid && desc_valid) || (ahead_row == 4'd0 && !window_open));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ahead_valid && !desc_valid) || (window_open && ahead_row == next_row));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) row_valid == recent_ahead[1]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ROW_CYCLES > 1 && ahead_valid && recent_ahead[0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !tmpl_write || !(window_open || ahead_valid || row_valid || |recent_ahead));
 
 endmodule

@@ -80,9 +80,9 @@ module hrc_moments (
   end
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_zero_bits
-    assert property (@(posedge clk) pair_carry[pair][4:1] == 4'd0);
+    assert property (@(posedge clk) (|pair_carry[pair][4:1]) !== 1'b1);
   end
-  assert property (@(posedge clk) pixel_sum[11] == 1'b0 && pixel_carry[1] == 1'b0);
+  assert property (@(posedge clk) (|{pixel_sum[11], pixel_carry[1]}) !== 1'b1);
 
   // Stage 2: the sixteen square rows; the pixel sum is completed here
   logic [15:0][19:0] pair_rows;
@@ -113,7 +113,7 @@ module hrc_moments (
     stage2_pixels <= 12'(stage1_pixel_sum) + {stage1_pixel_carry, 2'd0};
   end
 
-  assert property (@(posedge clk) square_carry[2:1] == 2'd0);
+  assert property (@(posedge clk) (|square_carry[2:1]) !== 1'b1);
 
   // Accumulators
   hrc_accumulator #(

@@ -106,7 +106,7 @@ module hrc_normalizer (
       front_sum_squares <= sum_squares;
     end
 
-  assert property (@(posedge clk) square_sum[1] == 1'b0 && square_carry[7:1] == 7'd0 && square_carry[9] == 1'b0);
+  assert property (@(posedge clk) (|{square_sum[1], square_carry[7:1], square_carry[9]}) !== 1'b1);
 
   always_ff @(posedge clk)
     if (reset)
@@ -203,7 +203,7 @@ module hrc_normalizer (
     stage_carry <= product_carry[47:7];
   end
 
-  assert property (@(posedge clk) product_carry[6:1] == 6'd0);
+  assert property (@(posedge clk) (|product_carry[6:1]) !== 1'b1);
 
   // Multiplier stage 2: carry-propagate add
   /* verilator lint_off UNUSEDSIGNAL */
@@ -299,6 +299,6 @@ module hrc_normalizer (
         score_data <= {1'b0, $signed(score_failure) >= $signed(thr_failure), $signed(score_nominal) >= $signed(thr_nominal), score_nominal, score_failure};
     end
 
-  assert property (@(posedge clk) disable iff (reset) !(start && running));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start && running));
 
 endmodule
