@@ -35,3 +35,38 @@ hrc_top.floorplan := \
 	'PINS_EAST=clip_* res_* fab_clk fab_rst_n' \
 	'PINS_SOUTH=core_rst_n scan_en scan_in*' \
 	'PINS_NORTH=scan_out*'
+
+# Power grid
+# The spine has the partition's rails and M5 and M6 straps. M7 straps cross the partitions'
+# M6 pins, and the M8 and M9 mesh over the whole die carries the bumps. The cut pitches keep
+# the M6 to M7 and M8 to M9 vias apart by the kit's spacing.
+hrc_top.pdn := \
+	PDN_PIN_LAYER=M9 \
+	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 0.4 25.0 2.0 M9 1.6 0.4 25.0 2.0' \
+	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114' \
+	'PDN_MACROS=$(BANK_MACRO)' \
+	'BLOCK_CONNECTS=M6 M7 0.078'
+
+# Taps
+hrc_top.tap := \
+	$(hrc_top.halo) \
+	TAP_DISTANCE=25
+
+# Scan swap
+hrc_top.scan := \
+	SCAN_ENABLE=scan_en
+
+# Global placement and scan stitching
+# Chains 16 to 18 on core_clk, chain 19 on fab_clk; chains 0 to 15 pass through the partitions.
+# The reset pins are asynchronous, so their first synchronizer stage is kept off a chain's end.
+hrc_top.global := \
+	$(hrc_top.layers) \
+	PLACE_DENSITY=0.62 \
+	'SCAN_CHAINS=core_clk {16 17 18} fab_clk {19}' \
+	'ASYNC_PORTS=core_rst_n fab_rst_n'
+
+# Placement and repair
+hrc_top.place := \
+	$(hrc_top.layers) \
+	SETUP_MARGIN=0 \
+	SLVT_LIMIT=25

@@ -1,4 +1,4 @@
-# Power grid: rails, followpins, straps and the macros' drops
+# Power grid: rails, followpins, straps and the drops into macros and partitions
 
 source flow/common.tcl
 load_stage
@@ -8,23 +8,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Vias between two layers, with the cut pitch where the kit's default spacing is too tight
+proc connect {grid lower upper cut_pitch} {
+    set options {}
+    if {$cut_pitch > 0} {
+        lappend options -cut_pitch [list $cut_pitch $cut_pitch]
+    }
+    add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$options
+}
+
 # Core grid
-# M1 rails and M2 followpins on every row, M5 and M6 straps; the M6 straps are the block's pins.
+# M1 rails and M2 followpins on every row, then the straps of PDN_STRAPS; the straps on
+# PDN_PIN_LAYER are the level's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-lassign $::env(STRAP_M5) width spacing pitch offset
-add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $::env(STRAP_M6) width spacing pitch offset
-add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+foreach {layer width spacing pitch offset} $::env(PDN_STRAPS) {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach {lower upper cut_pitch} $::env(PDN_CONNECTS) {
+    connect core $lower $upper $cut_pitch
+}
 
-# Macros
-# The template macros carry their supply on M4 stripes, which the M5 straps cross.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0}
+# Kit macros
+# The template macros and frame banks carry their supply on M4 stripes, which the M5 straps cross.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PDN_MACROS) -halo {2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Partitions
+# A partition's pins are its M6 straps, which the top's M7 straps cross.
+if {[llength $::env(BLOCKS)]} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(BLOCKS) -halo {0 0}
+    foreach {lower upper cut_pitch} $::env(BLOCK_CONNECTS) {
+        connect partitions $lower $upper $cut_pitch
+    }
+}
 
 pdngen
 check_supplies 0

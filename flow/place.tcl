@@ -16,6 +16,7 @@ detailed_placement
 
 # Setup repair, the only step that may take SLVT cells
 unset_dont_use $::env(DONT_USE_BEFORE_REPAIR)
+set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement

@@ -28,12 +28,55 @@ proc on_grid {value step} {
     set steps [expr {$value / $step}]
     expr {abs($steps - round($steps)) < 1e-6}
 }
+proc center_x {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0}
+}
+
+# Pin side of a macro: the side of its first signal pin
+proc pin_side {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            return [expr {[lindex [$iterm getAvgXY] 1] > [center_x $inst] ? "east" : "west"}]
+        }
+    }
+    return none
+}
+
+set partitions {}
+set macros {}
+set flops {}
+set placed 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set area [expr {[um [$box dx]] * [um [$box dy]]}]
+    if {[$master getName] in $::env(BLOCKS)} {
+        lappend partitions [$inst getName] $inst
+        set partition_area [expr {$partition_area + $area}]
+        continue
+    }
+    set placed [expr {$placed + $area}]
+    if {[$master isBlock]} {
+        lappend macros [$inst getName] $inst
+    }
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend flops $inst
+    }
+}
+set partitions [lsort -dictionary -stride 2 -index 0 $partitions]
+set macros [lsort -dictionary -stride 2 -index 0 $macros]
+set top [expr {[llength $partitions] > 0}]
 
 # Routing layers against the specification's limit
 set limits [read [open signoff/$design.limits.toml]]
 regexp -line {^top_layer\s*=\s*"(M[0-9]+)"} $limits -> top_layer
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set used [concat [split $::env(SIGNAL_LAYERS) -] [split $::env(CLOCK_LAYERS) -] $::env(PIN_LAYERS)]
+if {[info exists ::env(VERTICAL_PIN_LAYERS)]} {
+    lappend used {*}$::env(VERTICAL_PIN_LAYERS)
+}
 foreach layer $used {
     if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
         fail "layer $layer in the settings is above $top_layer"
@@ -44,75 +87,125 @@ pass "settings use layers up to $top_layer"
 # Outline
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {![on_grid $width $::env(WIDTH_STEP)] || ![on_grid $height $::env(HEIGHT_STEP)]} {
-    fail "die $width x $height um is not in steps of $::env(WIDTH_STEP) x $::env(HEIGHT_STEP) um"
-}
-if {abs($height - $::env(DIE_HEIGHT)) > 1e-6} {
-    fail "die height $height um differs from the setting $::env(DIE_HEIGHT) um"
+if {!$top} {
+    if {![on_grid $width $::env(WIDTH_STEP)] || ![on_grid $height $::env(HEIGHT_STEP)]} {
+        fail "die $width x $height um is not in steps of $::env(WIDTH_STEP) x $::env(HEIGHT_STEP) um"
+    }
+    if {abs($height - $::env(DIE_HEIGHT)) > 1e-6} {
+        fail "die height $height um differs from the setting $::env(DIE_HEIGHT) um"
+    }
+} else {
+    set ratio [expr {$width / $height}]
+    if {$ratio < 1.4 || $ratio > 1.6} {
+        fail [format "aspect ratio %.2f is outside 1.4 to 1.6" $ratio]
+    }
+    if {$::env(CHANNEL) > 8.0} {
+        fail "channel of $::env(CHANNEL) um is over 8 um"
+    }
 }
 pass "die $width x $height um"
 
-# Utilization: cells, taps and macros over the core
-set placed 0.0
-set macros {}
-set flops {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set box [$inst getBBox]
-    set placed [expr {$placed + [um [$box dx]] * [um [$box dy]]}]
-    if {[$master isBlock]} {
-        lappend macros [$inst getName] $inst
-    }
-    if {[regexp {^(SDF|DFF)} [$master getName]]} {
-        lappend flops $inst
-    }
-}
-set utilization [expr {100.0 * $placed / ([um [$core dx]] * [um [$core dy]])}]
+# Utilization: cells, taps and macros over the core, outside the partitions
+set room [expr {[um [$core dx]] * [um [$core dy]] - $partition_area}]
+set utilization [expr {100.0 * $placed / $room}]
 if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
     fail [format "utilization %.1f%% is not within 1 point of %s%%" $utilization $::env(CORE_UTILIZATION)]
 } else {
     pass [format "utilization %.1f%%" $utilization]
 }
 
-# Template macros: nominal pair at the west end turned MY, failure pair at the east end in R0,
-# so that every pin column faces the middle, with the pair's gap between the two of a pair
-set macros [lsort -dictionary -stride 2 -index 0 $macros]
-if {[llength $macros] != 8} {
-    fail "expected four template macros, found [expr {[llength $macros] / 2}]"
-} else {
-    foreach {name inst} $macros side {west west east east} orient {MY MY R0 R0} {
-        set box [$inst getBBox]
-        set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+if {!$top} {
+    # Template macros: nominal pair at the west end turned MY, failure pair at the east end in
+    # R0, pins facing the middle, on the south edge, with the gap between the two of a pair
+    if {[llength $macros] != 8} {
+        fail "expected four template macros, found [expr {[llength $macros] / 2}]"
+    } else {
         set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-        if {[$inst getOrient] ne $orient} {
-            fail "macro $name is [$inst getOrient], not $orient"
-        }
-        if {($side eq "west") != ($center < $middle)} {
-            fail "macro $name is not at the $side end"
-        }
-        if {[$box yMin] - [$core yMin] > 0.1 * $dbu} {
-            fail "macro $name does not stand on the south edge"
-        }
-        set pins_x {}
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-                lappend pins_x [lindex [$iterm getAvgXY] 1]
-                break
+        foreach {name inst} $macros side {west west east east} orient {MY MY R0 R0} {
+            if {[$inst getOrient] ne $orient} {
+                fail "macro $name is [$inst getOrient], not $orient"
+            }
+            if {($side eq "west") != ([center_x $inst] < $middle)} {
+                fail "macro $name is not at the $side end"
+            }
+            if {[[$inst getBBox] yMin] - [$core yMin] > 0.1 * $dbu} {
+                fail "macro $name does not stand on the south edge"
+            }
+            if {[pin_side $inst] eq $side} {
+                fail "macro $name has its pins away from the middle"
             }
         }
-        if {[llength $pins_x] && (($side eq "west") != ([lindex $pins_x 0] > $center))} {
-            fail "macro $name has its pins away from the middle"
+        foreach {first second} {1 3 5 7} {
+            set left [[lindex $macros $first] getBBox]
+            set right [[lindex $macros $second] getBBox]
+            set gap [um [expr {[$right xMin] - [$left xMax]}]]
+            if {abs($gap - $::env(MACRO_GAP)) > 0.1} {
+                fail [format "gap of %.3f um between [lindex $macros [expr {$first - 1}]] and [lindex $macros [expr {$second - 1}]]" $gap]
+            }
+        }
+        pass "template macros checked"
+    }
+} else {
+    # Partitions: R0 south-west, MX north-west, MY south-east, R180 north-east
+    set spots {{west south} {west north} {east south} {east north}}
+    foreach {name inst} $partitions spot $spots orient $::env(BLOCK_ORIENTS) {
+        set box [$inst getBBox]
+        set side [expr {[center_x $inst] < ([$die xMin] + [$die xMax]) / 2.0 ? "west" : "east"}]
+        set level [expr {([$box yMin] + [$box yMax]) / 2.0 < ([$die yMin] + [$die yMax]) / 2.0 ? "south" : "north"}]
+        if {[list $side $level] ne $spot || [$inst getOrient] ne $orient} {
+            fail "partition $name is $side $level [$inst getOrient], not $spot $orient"
         }
     }
-    foreach {first second} {1 3 5 7} {
-        set left [[lindex $macros $first] getBBox]
-        set right [[lindex $macros $second] getBBox]
-        set gap [um [expr {[$right xMin] - [$left xMax]}]]
-        if {abs($gap - $::env(MACRO_GAP)) > 0.1} {
-            fail [format "gap of %.3f um between [lindex $macros [expr {$first - 1}]] and [lindex $macros [expr {$second - 1}]]" $gap]
+    set west [lindex $partitions 1]
+    set north [lindex $partitions 3]
+    set channel [um [expr {[[$north getBBox] yMin] - [[$west getBBox] yMax]}]]
+    if {$channel > 8.0} {
+        fail "channel between the partitions is $channel um"
+    }
+    pass "partitions in their quadrants, channel $channel um"
+
+    # Every pin of every partition on a track of its layer
+    set off_track 0
+    foreach {name inst} $partitions {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+            set box [$iterm getBBox]
+            set grid [$block findTrackGrid $layer]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$grid eq "NULL" || $y ni [$grid getGridY]} {
+                incr off_track
+            }
         }
     }
-    pass "template macros checked"
+    if {$off_track} {
+        fail "$off_track partition pins are off the top's tracks"
+    } else {
+        pass "every partition pin on track"
+    }
+
+    # Frame banks: two columns back to back in the spine, pins facing out, four at each end
+    if {[llength $macros] != 16} {
+        fail "expected eight frame banks, found [expr {[llength $macros] / 2}]"
+    } else {
+        set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+        set south 0
+        foreach {name inst} $macros {
+            set side [expr {[center_x $inst] < $middle ? "west" : "east"}]
+            if {[pin_side $inst] ne $side} {
+                fail "bank $name has its pins facing the middle"
+            }
+            if {[[$inst getBBox] yMax] < ([$die yMin] + [$die yMax]) / 2} {
+                incr south
+            }
+        }
+        if {$south != 4} {
+            fail "$south banks in the south group, not four"
+        }
+        pass "frame banks checked"
+    }
 }
 
 # Keep-outs: no cell within the halo of a macro
@@ -138,41 +231,69 @@ if {$intruders} {
     pass "macro keep-outs are clear"
 }
 
-# Pins: signal pins on the pin edge within the strip, on the pin layers and on track
-set strip_bottom [expr {[$die yMax] - $::env(PIN_STRIP) * $dbu}]
-set edge_x [dict get {east xMax west xMin} $::env(PIN_EDGE)]
+# Ports: each on its edge (a partition's in the strip above the macros), on its layers and on track
+proc port_edge {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach side {west east south north} coordinate {xMin xMax yMin yMax} {
+        if {[$box $coordinate] == [$::die $coordinate]} {
+            return $side
+        }
+    }
+    return inside
+}
 set misplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} {
         continue
     }
+    set name [$bterm getName]
+    if {!$top} {
+        set wanted $::env(PIN_EDGE)
+    } else {
+        set wanted [expr {$name eq $::env(CLOCK_PORT) ? "south" : "none"}]
+        foreach side {west east south north} {
+            foreach pattern $::env(PINS_[string toupper $side]) {
+                if {[string match $pattern $name]} {
+                    set wanted $side
+                }
+            }
+        }
+    }
+    set allowed [concat $::env(PIN_LAYERS) [expr {[info exists ::env(VERTICAL_PIN_LAYERS)] ? $::env(VERTICAL_PIN_LAYERS) : ""}]]
+    if {$name eq $::env(CLOCK_PORT)} {
+        set allowed $::env(CLOCK_PIN_LAYER)
+    }
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
-            set layer [[$shape getTechLayer] getName]
-            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            set grid [$block findTrackGrid [$shape getTechLayer]]
-            set on_track [expr {$grid ne "NULL" && $y in [$grid getGridY]}]
-            set at_edge [expr {[$shape $edge_x] == [$die $edge_x]}]
-            set allowed $::env(PIN_LAYERS)
-            if {[$bterm getName] eq $::env(CLOCK_PORT)} {
-                set allowed $::env(CLOCK_PIN_LAYER)
+            set layer [$shape getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set along [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set on_track [expr {$grid ne "NULL" && $along in [$grid getGridY]}]
+            } else {
+                set along [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set on_track [expr {$grid ne "NULL" && $along in [$grid getGridX]}]
             }
-            if {!$at_edge || $y < $strip_bottom || $layer ni $allowed || !$on_track} {
-                lappend misplaced "[$bterm getName] ($layer, [um $y])"
+            set in_strip 1
+            if {!$top && $along < [$die yMax] - $::env(PIN_STRIP) * $dbu} {
+                set in_strip 0
+            }
+            if {[port_edge $bterm] ne $wanted || !$in_strip || [$layer getName] ni $allowed || !$on_track} {
+                lappend misplaced "$name ([$layer getName], [port_edge $bterm] at [um $along])"
             }
         }
     }
 }
 if {[llength $misplaced]} {
-    fail "[llength $misplaced] pins are off the $::env(PIN_EDGE) strip, layer or track, such as [lrange $misplaced 0 4]"
+    fail "[llength $misplaced] ports are off their edge, layer or track, such as [lrange $misplaced 0 4]"
 } else {
-    pass "every pin on the $::env(PIN_EDGE) strip, on its layer and on track"
+    pass "every port on its edge, on its layer and on track"
 }
 
 # Scan chains: every flop a scan flop on exactly one chain, one clock a chain, chains balanced
 proc follow {net} {
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
             return [$iterm getInst]
         }
     }
@@ -209,9 +330,8 @@ foreach {clock indices} $::env(SCAN_CHAINS) {
             fail "chain $index has no scan_in or scan_out port"
             continue
         }
-        set net [$in getNet]
         set length 0
-        set inst [follow $net]
+        set inst [follow [$in getNet]]
         set last NULL
         while {$inst ne "NULL" && ![dict exists $on_chain $inst]} {
             dict set on_chain $inst $index
@@ -239,6 +359,23 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
     fail "chain lengths $lengths are not balanced"
 }
 pass "scan chains of $lengths flops"
+
+# Chains through the partitions: top chain 4i+j runs through chain j of u_match i
+if {$top} {
+    foreach {name inst} $partitions number {0 1 2 3} {
+        foreach chain {0 1 2 3} {
+            set index [expr {4 * $number + $chain}]
+            foreach direction {in out} {
+                set port [$block findBTerm scan_$direction\[$index\]]
+                set pin [$inst findITerm scan_$direction\[$chain\]]
+                if {$port eq "NULL" || $pin eq "NULL" || [$port getNet] ne [$pin getNet]} {
+                    fail "scan_$direction\[$index\] does not reach $name scan_$direction\[$chain\]"
+                }
+            }
+        }
+    }
+    pass "chains 0 to 15 pass through the partitions"
+}
 
 if {[llength $failures]} {
     error "$design floorplan check: [llength $failures] failures"
