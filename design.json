@@ -81,7 +81,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
