@@ -34,6 +34,7 @@ hrc_match.floorplan := \
 # M1 rails and M2 followpins, M5 and M6 straps (width, spacing, pitch, offset); the M6 straps
 # are the block's supply pins.
 hrc_match.pdn := \
+	$(hrc_match.halo) \
 	PDN_PIN_LAYER=M6 \
 	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513' \
 	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0' \

@@ -41,8 +41,9 @@ hrc_top.floorplan := \
 # M6 pins, and the M8 and M9 mesh over the whole die carries the bumps. The cut pitches keep
 # the M6 to M7 and M8 to M9 vias apart by the kit's spacing.
 hrc_top.pdn := \
+	$(hrc_top.halo) \
 	PDN_PIN_LAYER=M9 \
-	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 0.4 25.0 2.0 M9 1.6 0.4 25.0 2.0' \
+	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 1.0 25.0 2.0 M9 1.6 1.0 25.0 2.0' \
 	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114' \
 	'PDN_MACROS=$(BANK_MACRO)' \
 	'BLOCK_CONNECTS=M6 M7 0.078'

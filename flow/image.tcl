@@ -5,4 +5,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 1200 [file normalize $::env(IMAGE_FILE)]
+# Supply wires hidden, so the cell density shows
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    [file normalize $::env(IMAGE_FILE)]

@@ -32,7 +32,8 @@ foreach {lower upper cut_pitch} $::env(PDN_CONNECTS) {
 
 # Kit macros
 # The template macros and frame banks carry their supply on M4 stripes, which the M5 straps cross.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PDN_MACROS) -halo {2.0 2.0}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PDN_MACROS) \
+    -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # Partitions
