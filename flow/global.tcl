@@ -71,11 +71,11 @@ foreach inst [$block getInsts] {
 # Synchronizers
 # A first stage takes its data from another domain or from an asynchronous port. It is put
 # right ahead of its second stage, so its output feeds nothing else, also along the chain.
-set ahead_of [dict create]
 set async_ports {}
 if {[info exists ::env(ASYNC_PORTS)]} {
     set async_ports $::env(ASYNC_PORTS)
 }
+set first_stages [dict create]
 dict for {inst root} $clock {
     set source [source_of [$inst findITerm D]]
     if {$source eq "NULL"} {
@@ -86,29 +86,30 @@ dict for {inst root} $clock {
     } else {
         set crossing [expr {[dict exists $clock $source] && [dict get $clock $source] ne $root}]
     }
-    if {!$crossing} {
-        continue
-    }
-    foreach load [[[$inst findITerm QN] getNet] getITerms] {
-        set second [$load getInst]
-        if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D" && [dict exists $clock $second]} {
-            dict set ahead_of $second $inst
-        }
+    if {$crossing} {
+        dict set first_stages $inst 1
     }
 }
+set ahead_of [dict create]
+dict for {inst root} $clock {
+    set source [source_of [$inst findITerm D]]
+    if {$source ne "NULL" && [dict exists $first_stages $source]} {
+        dict set ahead_of $inst $source
+    }
+}
+puts "Scan: [dict size $first_stages] synchronizer first stages, [dict size $ahead_of] kept ahead of their second stage"
 
 # Chains by location
 # The flops of a domain are taken in a snake over bands of rows and cut into equal chains,
 # so that each chain covers one compact area. QN feeds the next SI, so a chain inverts.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set first_stages [dict values $ahead_of]
 foreach {root indices} $::env(SCAN_CHAINS) {
     set flops [dict get $domains $root]
     set band [expr {max($row_height, int(sqrt(2.0 * [$core dx] * [$core dy] / [llength $flops])))}]
     set keyed {}
     foreach inst $flops {
-        if {$inst in $first_stages} {
+        if {[dict exists $first_stages $inst] && $inst in [dict values $ahead_of]} {
             continue
         }
         lassign [center $inst] x y
@@ -118,7 +119,7 @@ foreach {root indices} $::env(SCAN_CHAINS) {
     set order {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         set inst [lindex $item 2]
-        if {[dict exists $ahead_of $inst]} {
+        if {[dict exists $ahead_of $inst] && [dict get $ahead_of $inst] ni $order} {
             lappend order [dict get $ahead_of $inst]
         }
         lappend order $inst

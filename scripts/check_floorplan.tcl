@@ -106,10 +106,14 @@ if {!$top} {
 pass "die $width x $height um"
 
 # Utilization: cells, taps and macros over the core, outside the partitions
+# A partition is held to its target within a point. The top's spine also has room for the
+# hold buffers that come with the clock tree, so before repair it stays under its target.
 set room [expr {[um [$core dx]] * [um [$core dy]] - $partition_area}]
 set utilization [expr {100.0 * $placed / $room}]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+if {!$top && abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
     fail [format "utilization %.1f%% is not within 1 point of %s%%" $utilization $::env(CORE_UTILIZATION)]
+} elseif {$top && $utilization > $::env(CORE_UTILIZATION)} {
+    fail [format "utilization %.1f%% is over %s%%" $utilization $::env(CORE_UTILIZATION)]
 } else {
     pass [format "utilization %.1f%%" $utilization]
 }
@@ -320,9 +324,50 @@ proc clock_port {inst} {
     }
     return ""
 }
+
+# What drives a pin, looking back through buffers and inverters: an instance, a port or NULL
+proc source_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return $bterm
+            }
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# A synchronizer's first stage takes its data from another domain or an asynchronous port
+proc first_stage {inst} {
+    set source [source_of [$inst findITerm D]]
+    if {$source eq "NULL"} {
+        return 0
+    }
+    if {[$source getTypeName] eq "dbBTerm"} {
+        return [expr {[info exists ::env(ASYNC_PORTS)] && [$source getName] in $::env(ASYNC_PORTS)}]
+    }
+    if {[$source findITerm CLK] eq "NULL"} {
+        return 0
+    }
+    expr {[clock_port $source] ne [clock_port $inst]}
+}
+
 set on_chain [dict create]
 set lengths {}
+set synchronizers 0
 foreach {clock indices} $::env(SCAN_CHAINS) {
+    set domain {}
     foreach index $indices {
         set in [$block findBTerm scan_in\[$index\]]
         set out [$block findBTerm scan_out\[$index\]]
@@ -341,11 +386,23 @@ foreach {clock indices} $::env(SCAN_CHAINS) {
             }
             set last $inst
             set inst [follow [[$inst findITerm QN] getNet]]
+
+            # Its scan output must go to its own second stage, never to a port or another flop
+            if {[first_stage $last]} {
+                incr synchronizers
+                if {$inst eq "NULL" || [source_of [$inst findITerm D]] ne $last} {
+                    fail "chain $index goes on from synchronizer stage [$last getName] to another flop or a port"
+                }
+            }
         }
         if {$last eq "NULL" || [[$last findITerm QN] getNet] ne [$out getNet]} {
             fail "chain $index does not end at scan_out\[$index\]"
         }
         lappend lengths $length
+        lappend domain $length
+    }
+    if {[tcl::mathfunc::max {*}$domain] - [tcl::mathfunc::min {*}$domain] > 1} {
+        fail "chain lengths $domain on $clock are not balanced"
     }
 }
 set plain [llength [lsearch -all -regexp [lmap inst $flops {[$inst getMaster] getName}] {^DFF}]]
@@ -355,10 +412,7 @@ if {$plain} {
 if {[dict size $on_chain] != [llength $flops]} {
     fail "[expr {[llength $flops] - [dict size $on_chain]}] of [llength $flops] flops are on no chain"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "chain lengths $lengths are not balanced"
-}
-pass "scan chains of $lengths flops"
+pass "scan chains of $lengths flops, $synchronizers synchronizer first stages followed by their second"
 
 # Chains through the partitions: top chain 4i+j runs through chain j of u_match i
 if {$top} {
