@@ -160,6 +160,7 @@ check_placement
 
 check_timed
 check_macros
+check_supplies
 report_design_area
 save_stage
 write_verilog $stage_dir/$design.v
