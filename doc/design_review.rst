@@ -119,7 +119,7 @@ covers it. These runs are listed at the end.
      - A one-cycle reset reaches the top and the partitions in different
        cycles, and the merge loses its pairing with the partitions.
      - minor
-     - The pin must stay low for at least eight cycles. The registered reset
+     - The pin must stay low for at least 20 ns (21 core cycles). The registered reset
        in the partition then overlaps the reset of the top. The first fix
        stretched the reset inside, which S5 replaced.
      - test=short_reset
@@ -218,7 +218,7 @@ covers it. These runs are listed at the end.
        cycle after it is lost, and all swath numbers shift by one.
      - serious
      - The internal reset is not stretched, and the pin's low time must be
-       at least eight cycles.
+       at least 20 ns (21 core cycles, eight fabric cycles).
      - test=short_reset
 
 Runs

@@ -70,14 +70,15 @@ released at any time relative to their clocks, because each is synchronized
 inside the block by two flops in its domain. The internal resets are
 synchronous and are not stretched.
 
-The minimum reset pulse is eight cycles of the clock of that pin, which is
-7.6 ns for ``core_rst_n`` and 20 ns for ``fab_rst_n`` in functional mode. A
-shorter pulse is outside the specification, and can leave the partitions'
-registered reset apart from the top's. Each reset may be used alone. What
+The minimum reset pulse is 20 ns on either pin, which is eight ``fab_clk``
+cycles and 21 ``core_clk`` cycles in functional mode. A shorter pulse is
+outside the specification. The fabric side learns of a core reset only through
+the FIFO handshake, and a pulse of this length lets it hold ``clip_ready`` and
+``res_valid`` low before the pin rises. Each reset may be used alone. What
 each one clears, and what the ports show around it, is in the interface
 specification.
 
-At power-up both resets are held low for at least eight cycles of each clock
+At power-up both resets are held low for at least 20 ns
 with both clocks running. They may be released in either order. The host then
 waits for ``clip_ready`` and loads the configuration registers and the
 template library before it sends clips. After a scan shift both resets are

@@ -473,9 +473,9 @@ Reset of each domain
 ``hrc_reset_sync`` (two plain flops on the pin level) and used as synchronous
 resets. No functional flop has an asynchronous reset, since the ASAP7 scan
 flops have none. The internal reset is not stretched. Instead the pin must
-stay low for at least eight cycles of its clock. The partition registers the
+stay low for at least 20 ns, which is 21 core cycles and eight fabric cycles. The partition registers the
 synchronized core reset once more before fanning it out. With the minimum
-pulse the two resets overlap for at least seven cycles, and the merge keeps
+pulse the two resets overlap for at least 20 cycles, and the merge keeps
 its pairing with the partitions.
 
 .. list-table::
