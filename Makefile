@@ -117,14 +117,20 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 VIEW_CORNERS := SS TT FF
 views_dir := $(BUILD)/hrc_match/views
 
-$(views_dir)/hrc_match.lef: $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl
+view_inputs := $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl flow/common.tcl constraints/hrc_match.sdc
+
+$(BUILD)/hrc_match/stamps/views.sha: $(view_inputs) FORCE
+	$(call write_stamp,$(view_inputs),$(call level_env,hrc_match) $(VIEW_CORNERS))
+
+$(views_dir)/hrc_match.lef: $(BUILD)/hrc_match/stamps/views.sha
 	@mkdir -p $(@D)
-	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$< STAGE_DIR=$(@D) VIEW=lef \
+	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$(BUILD)/hrc_match/place/hrc_match.odb STAGE_DIR=$(@D) VIEW=lef \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_lef.log
 
-$(views_dir)/hrc_match_%.lib: $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl constraints/hrc_match.sdc
+$(views_dir)/hrc_match_%.lib: $(BUILD)/hrc_match/stamps/views.sha
 	@mkdir -p $(@D)
-	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$< STAGE_DIR=$(@D) VIEW=$* 'LIBS_$*=$(LIBS_$*)' PORT_DRIVERS=0 \
+	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$(BUILD)/hrc_match/place/hrc_match.odb STAGE_DIR=$(@D) VIEW=$* \
+		'LIBS_$*=$(LIBS_$*)' PORT_DRIVERS=0 \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_$*.log
 
 .PHONY: views-hrc_match
