@@ -20,6 +20,28 @@ sdc = ["constraints/hrc_match.sdc"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
+# The bench is the top's, whose frame banks need their model here too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# Partition pins: 60% of the period on each side of the boundary in func
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5712]
+output_ns = [0.0, 0.5712]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -30,6 +30,42 @@ lef = "build/hrc_match/views/hrc_match.lef"
 gds = "build/hrc_match/final/hrc_match.gds"
 lib = { slow = "build/hrc_match/views/hrc_match_SS.lib", typical = "build/hrc_match/views/hrc_match_TT.lib", fast = "build/hrc_match/views/hrc_match_FF.lib" }
 
+# Scan ports: 20% of the period in both modes, against the chain's own clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1904]
+output_ns = [0.0, 0.1904]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "clip_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
