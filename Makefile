@@ -149,3 +149,5 @@ check-case:
 	else \
 		grep FAIL $(BUILD)/hrc_match/logs/check_case.log; echo "check_floorplan rejects the bad case as expected"; \
 	fi
+include tools/checks.mk
+include ci.mk
