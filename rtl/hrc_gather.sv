@@ -50,8 +50,10 @@ module hrc_gather (
   logic [7:0][3:0]      bank_older_grant;
   logic [7:0][3:0]      bank_younger_grant;
   logic [3:0]           row_done;
+  logic [3:0][7:0]      open_first;
+  logic [3:0][2:0]      window_shift;
   logic [3:0]           align_valid;
-  logic [3:0][7:0]      align_first;
+  logic [3:0]           align_odd;
   logic [3:0][2:0]      align_shift;
   logic                 template_accept;
   logic [2:0]           quiet;
@@ -76,6 +78,8 @@ module hrc_gather (
       .younger_address(younger_address[s]),
       .older_grant(older_grant[s]),
       .younger_grant(younger_grant[s]),
+      .open_first(open_first[s]),
+      .window_shift(window_shift[s]),
       .row_done(row_done[s]),
       .ahead_valid(win_ahead_valid[s]),
       .ahead_row(win_ahead_row[s]),
@@ -84,7 +88,7 @@ module hrc_gather (
       .desc_thr_nominal(win_thr_nominal[s]),
       .desc_thr_failure(win_thr_failure[s]),
       .align_valid(align_valid[s]),
-      .align_first(align_first[s]),
+      .align_odd(align_odd[s]),
       .align_shift(align_shift[s]),
       .band_write_valid(|band_write_enable),
       .band_write_line(band_write_line)
@@ -128,9 +132,11 @@ module hrc_gather (
       .rst_n(rst_n),
       .scan_en(scan_en),
       .read_grant(older_grant[s] | younger_grant[s]),
+      .open_first(open_first[s]),
+      .window_shift(window_shift[s]),
       .bank_read_data(bank_read_data),
       .align_valid(align_valid[s]),
-      .align_first(align_first[s]),
+      .align_odd(align_odd[s]),
       .align_shift(align_shift[s]),
       .template_load(template_accept),
       .template_data(tmpl_data),

@@ -1,53 +1,130 @@
 // Row aligner of one slot.
-// A granted word is captured in the slot's register of its bank one cycle after the grant. When a
-// row's last word is in, its three words are picked from the capture registers starting at the row's
-// first bank and shifted by col mod 8 bytes into the row register, which drives the partition's row
-// bus. Template data for a broadcast write is loaded through the same register.
+// Rows alternate between an even and an odd first bank, so we keep a register pair per parity and
+// the two open rows never share one. A granted word is captured one cycle after its grant in its
+// row's pair: the middle word in a register of its own, and the first and third words together in
+// the other, the first giving the bytes from the shift up and the third those below. When the row's
+// last word is in, its pair is shifted into the row register, which drives the partition's row bus
+// and also takes the data of a broadcast template write.
 module hrc_row_aligner (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic [7:0]       read_grant,
-  input  logic [7:0][63:0] bank_read_data,
-  input  logic             align_valid,
-  input  logic [7:0]       align_first,
-  input  logic [2:0]       align_shift,
-  input  logic             template_load,
-  input  logic [127:0]     template_data,
-  output logic             row_valid,
-  output logic [127:0]     row_data
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [7:0]           read_grant,
+  input  logic [7:0]           open_first,
+  input  logic [2:0]           window_shift,
+  input  logic [7:0][63:0]     bank_read_data,
+  input  logic                 align_valid,
+  input  logic                 align_odd,
+  input  logic [2:0]           align_shift,
+  input  logic                 template_load,
+  input  logic [127:0]         template_data,
+  output logic                 row_valid,
+  output logic [127:0]         row_data
 );
 
-  logic [7:0]       capture_enable;
-  logic [7:0][63:0] capture;
+  logic [7:0]       capture_grant;
+  logic [7:0]       grant_first;
+  logic [2:0][7:0]  capture_word;
+  logic [7:0]       upper_byte;
+  logic [1:0][63:0] outer;
+  logic [1:0][63:0] middle;
   logic             order_valid;
-  logic [7:0]       order_first;
+  logic [1:0]       order_parity;
   logic [7:0]       order_shift;
-  logic [2:0][63:0] words;
+  logic [63:0]      outer_word;
+  logic [63:0]      middle_word;
   logic [23:0][7:0] concatenation;
   logic [15:0][7:0] aligned;
   logic             row_enable;
   logic             row_clk;
 
+  function automatic logic [7:0] rotate(input logic [7:0] value, input int amount);
+    rotate = (value << amount) | (value >> (8 - amount));
+  endfunction
+
   // Bank read into the capture registers
+  // The grant is registered as it comes from the arbiters, and its word in the row is worked out
+  // here in the read cycle. The open rows have moved on by three banks if a row completed with the
+  // grant, which align_valid tells.
   always_ff @(posedge clk)
-    capture_enable <= read_grant;
+    capture_grant <= read_grant;
 
-  for (genvar b = 0; b < 8; b++) begin : g_capture
-    logic        capture_clk;
-    logic [63:0] word;
+  assign grant_first = align_valid ? rotate(open_first, 5) : open_first;
+  assign capture_word[0] = capture_grant & (grant_first | rotate(grant_first, 3));
+  assign capture_word[1] = capture_grant & (rotate(grant_first, 1) | rotate(grant_first, 4));
+  assign capture_word[2] = capture_grant & rotate(grant_first, 2);
 
-    hrc_clock_gate u_gate (
+  // The window's shift holds from its first grant to its last capture, because a slot loads a new
+  // window no sooner than the cycle after its last row completes.
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      upper_byte[j] = (3'(j) >= window_shift);
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    logic [7:0]  middle_select;
+    logic [63:0] middle_in;
+    logic        middle_clk;
+    logic [63:0] middle_held;
+
+    // First and third words, byte by byte
+    for (genvar j = 0; j < 8; j++) begin : g_byte
+      logic [7:0] outer_select;
+      logic [7:0] byte_in;
+      logic       byte_clk;
+      logic [7:0] byte_held;
+
+      always_comb begin
+        outer_select = '0;
+        byte_in = '0;
+        for (int b = p; b < 8; b += 2) begin
+          outer_select[b] = upper_byte[j] ? capture_word[0][b] : capture_word[2][b];
+          byte_in = byte_in | ({8{outer_select[b]}} & bank_read_data[b][8*j +: 8]);
+        end
+      end
+
+      hrc_clock_gate u_gate (
+        .clk(clk),
+        .enable(|outer_select),
+        .test_enable(scan_en),
+        .gated_clk(byte_clk)
+      );
+
+      always_ff @(posedge byte_clk)
+        byte_held <= byte_in;
+
+      assign outer[p][8*j +: 8] = byte_held;
+
+      always_ff @(posedge clk)
+        if (rst_n)
+          one_outer_source: assert ((outer_select & (outer_select - 8'd1)) == 8'd0);
+    end
+
+    // Middle word, from the banks of the other parity
+    always_comb begin
+      middle_select = '0;
+      middle_in = '0;
+      for (int b = 1 - p; b < 8; b += 2) begin
+        middle_select[b] = capture_word[1][b];
+        middle_in = middle_in | ({64{middle_select[b]}} & bank_read_data[b]);
+      end
+    end
+
+    hrc_clock_gate u_middle_gate (
       .clk(clk),
-      .enable(capture_enable[b]),
+      .enable(|middle_select),
       .test_enable(scan_en),
-      .gated_clk(capture_clk)
+      .gated_clk(middle_clk)
     );
 
-    always_ff @(posedge capture_clk)
-      word <= bank_read_data[b];
+    always_ff @(posedge middle_clk)
+      middle_held <= middle_in;
 
-    assign capture[b] = word;
+    assign middle[p] = middle_held;
+
+    always_ff @(posedge clk)
+      if (rst_n)
+        one_middle_source: assert ((middle_select & (middle_select - 8'd1)) == 8'd0);
   end
 
   // Wait for the row's last word
@@ -59,22 +136,17 @@ module hrc_row_aligner (
   end
 
   always_ff @(posedge clk) begin
-    order_first <= align_first;
-    order_shift <= align_valid ? 8'd1 << align_shift : 8'd0;
+    order_parity <= align_valid ? {align_odd, !align_odd} : 2'b00;
+    order_shift <= 8'd1 << align_shift;
   end
 
-  // Word order and byte shift
-  // Both selects are one-hot AND-OR trees, which map onto wide AO cells. The shift select is zero
-  // outside an aligned row, so the template data can be ORed in with no extra mux.
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      words[k] = '0;
-      for (int b = 0; b < 8; b++)
-        words[k] = words[k] | ({64{order_first[b]}} & capture[(b + k) % 8]);
-    end
-  end
+  // Parity and byte shift
+  // Both selects are one-hot AND-OR trees. The parity select is zero outside an aligned row, so the
+  // template data can be ORed in with no extra mux.
+  assign outer_word = ({64{order_parity[0]}} & outer[0]) | ({64{order_parity[1]}} & outer[1]);
+  assign middle_word = ({64{order_parity[0]}} & middle[0]) | ({64{order_parity[1]}} & middle[1]);
 
-  assign concatenation = words;
+  assign concatenation = {outer_word, middle_word, outer_word};
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -104,8 +176,13 @@ module hrc_row_aligner (
   always_ff @(posedge row_clk)
     row_data <= aligned | ({128{template_load}} & template_data);
 
+  // Row or template, one word per bank
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n) begin
       row_or_template: assert (!(order_valid && template_load));
+      one_word_per_bank: assert ((capture_word[0] & capture_word[1]) == 8'd0
+                                 && (capture_word[0] & capture_word[2]) == 8'd0
+                                 && (capture_word[1] & capture_word[2]) == 8'd0);
+    end
 
 endmodule

@@ -23,6 +23,8 @@ module hrc_window_slot (
   output logic [7:0][6:0] younger_address,
   input  logic [7:0]      older_grant,
   input  logic [7:0]      younger_grant,
+  output logic [7:0]      open_first,
+  output logic [2:0]      window_shift,
   output logic            row_done,
 
   output logic            ahead_valid,
@@ -32,7 +34,7 @@ module hrc_window_slot (
   output logic [15:0]     desc_thr_nominal,
   output logic [15:0]     desc_thr_failure,
   output logic            align_valid,
-  output logic [7:0]      align_first,
+  output logic            align_odd,
   output logic [2:0]      align_shift,
 
   input  logic            band_write_valid,
@@ -91,6 +93,10 @@ module hrc_window_slot (
                               | ({2{younger_first[(b + 6) % 8]}} & quarter[2]);
     end
   end
+
+  // Open rows and shift for the aligner's capture
+  assign open_first = older_first;
+  assign window_shift = shift;
 
   // Row completion
   assign older_left = older_pending & ~older_grant;
@@ -171,7 +177,7 @@ module hrc_window_slot (
   always_ff @(posedge clk) begin
     if (row_done) begin
       ahead_row <= older_row;
-      align_first <= older_first;
+      align_odd <= |(older_first & 8'b1010_1010);
       align_shift <= shift;
     end
     if (row_done && older_row == 4'd0) begin
