@@ -29,7 +29,7 @@ module hrc_row_aligner (
   logic [1:0][63:0] outer;
   logic [1:0][63:0] middle;
   logic             order_valid;
-  logic [1:0]       order_parity;
+  logic [7:0]       order_odd;
   logic [7:0]       order_shift;
   logic [63:0]      outer_word;
   logic [63:0]      middle_word;
@@ -135,16 +135,22 @@ module hrc_row_aligner (
       order_valid <= align_valid;
   end
 
+  // The parity select is kept in one copy per byte lane, so that each copy sits beside its
+  // registers instead of reaching all of them through a long buffer chain.
   always_ff @(posedge clk) begin
-    order_parity <= align_valid ? {align_odd, !align_odd} : 2'b00;
-    order_shift <= 8'd1 << align_shift;
+    order_odd <= {8{align_odd}};
+    order_shift <= align_valid ? 8'd1 << align_shift : 8'd0;
   end
 
   // Parity and byte shift
-  // Both selects are one-hot AND-OR trees. The parity select is zero outside an aligned row, so the
-  // template data can be ORed in with no extra mux.
-  assign outer_word = ({64{order_parity[0]}} & outer[0]) | ({64{order_parity[1]}} & outer[1]);
-  assign middle_word = ({64{order_parity[0]}} & middle[0]) | ({64{order_parity[1]}} & middle[1]);
+  // The shift select is zero outside an aligned row, so the template data can be ORed in with no
+  // extra mux.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      outer_word[8*j +: 8] = order_odd[j] ? outer[1][8*j +: 8] : outer[0][8*j +: 8];
+      middle_word[8*j +: 8] = order_odd[j] ? middle[1][8*j +: 8] : middle[0][8*j +: 8];
+    end
+  end
 
   assign concatenation = {outer_word, middle_word, outer_word};
 
