@@ -35,7 +35,7 @@ ci:
 	@rm -rf $(CI_DIR)/verdicts $(CI_DIR)/logs
 	@mkdir -p $(CI_DIR)/verdicts $(CI_DIR)/logs
 	@echo "CI in $(CI_DIR): $(CI_STEPS)"
-	@$(MAKE) --no-print-directory -k -j 2 ci-steps
+	@$(MAKE) --no-print-directory -j 2 ci-steps
 	@echo "CI summary"; failed=0; \
 	for step in $(CI_STEPS); do \
 		verdict=$$(cat $(CI_DIR)/verdicts/$$step 2>/dev/null || echo FAIL); \
