@@ -14,14 +14,17 @@ include flow/hrc_top.mk
 BUILD ?= build
 SIGNOFF_HELPER_DIR ?= /opt/signoff
 LEVELS := hrc_match hrc_top
-STAGES := floorplan pdn tap scan global place
+STAGES := floorplan pdn tap scan global place cts groute route final
+IMAGE_STAGE ?= final
 RTL_FILES ?= rtl/hrc_pkg.sv $(filter-out rtl/hrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: help FORCE ci-flow
+.PHONY: help FORCE ci-flow $(LEVELS)
 FORCE:
 
 help:
-	@echo "make synth-LEVEL | floorplan-LEVEL | ... | place-LEVEL | views-hrc_match | check-LEVEL | image-LEVEL | clean-LEVEL"
+	@echo "make LEVEL        the level to GDS (the top on the partition's routed views)"
+	@echo "make synth-LEVEL | floorplan-LEVEL | ... | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | final-LEVEL"
+	@echo "make gds-LEVEL | views-hrc_match | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -42,6 +45,8 @@ level_env = DESIGN=$(1) \
 	TECH_LEF=$(TECH_LEF) \
 	'CELL_LEFS=$(CELL_LEFS)' \
 	'LIBS_SS=$(LIBS_SS)' \
+	'LIBS_TT=$(LIBS_TT)' \
+	'LIBS_FF=$(LIBS_FF)' \
 	'MACRO_LEFS=$(foreach m,$($(1).macros),$(call MACRO_LEF,$(m))) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b).lef)' \
 	'MACRO_LIBS=$(foreach m,$($(1).macros),$(call MACRO_LIB,$(m)))' \
 	'BLOCK_LIBS=$(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b)_SS.lib)' \
@@ -49,10 +54,11 @@ level_env = DESIGN=$(1) \
 	'DONT_USE=$(DONT_USE)' \
 	'DONT_USE_BEFORE_REPAIR=$(DONT_USE_BEFORE_REPAIR)' \
 	RC_TCL=$(RC_TCL) \
+	RCX_RULES=$(RCX_RULES) \
 	SITE=$(SITE) \
 	TAP_CELL=$(TAP_CELL)
 
-block_views = $(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b).lef $(BUILD)/$(b)/views/$(b)_SS.lib)
+block_views = $(foreach b,$($(1).blocks),$(foreach view,.lef _SS.lib _TT.lib _FF.lib,$(BUILD)/$(b)/views/$(b)$(view)))
 
 # Synthesis of one level
 define synth_rules
@@ -92,9 +98,9 @@ check-$(1): $(BUILD)/$(1)/global/$(1).odb
 	env $(call level_env,$(1)) $($(1).floorplan) $($(1).global) 'CHECK_DEF=$(BUILD)/$(1)/global/$(1).def' \
 		$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
 
-image-$(1): $(BUILD)/$(1)/place/$(1).odb
+image-$(1): $(BUILD)/$(1)/$(IMAGE_STAGE)/$(1).odb
 	@mkdir -p $(BUILD)/$(1)/images
-	env $(call level_env,$(1)) 'IMAGE_DEF=$(BUILD)/$(1)/place/$(1).def' 'IMAGE_FILE=$(BUILD)/$(1)/images/$(1)_place.png' \
+	env $(call level_env,$(1)) 'IMAGE_DEF=$(BUILD)/$(1)/$(IMAGE_STAGE)/$(1).def' 'IMAGE_FILE=$(BUILD)/$(1)/images/$(1)_$(IMAGE_STAGE).png' \
 		$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/$(1)/logs/image.log
 
 clean-$(1):
@@ -107,34 +113,75 @@ previous.tap := pdn
 previous.scan := tap
 previous.global := scan
 previous.place := global
+previous.cts := place
+previous.groute := cts
+previous.route := groute
+previous.final := route
 stage_input = $(if $(previous.$(2)),$(BUILD)/$(1)/$(previous.$(2))/$(1).odb,$(BUILD)/$(1)/synth/$(1).v)
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-# Abstract of the placed partition for the top: LEF once, Liberty one corner a session
+# GDS by KLayout: the final DEF with the kit's cell layouts, and a block's own GDS at the top.
+# The kit's macros have no layout.
+STREAM_RUN = klayout -zz -r
+
+define gds_rules
+gds_inputs.$(1) := $(BUILD)/$(1)/final/$(1).def flow/gds.py $(CELL_GDS) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/final/$(b).gds)
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb ;
+
+$(BUILD)/$(1)/stamps/gds.sha: $$(gds_inputs.$(1)) FORCE
+	$$(call write_stamp,$$(gds_inputs.$(1)),$(call level_env,$(1)) $(GDS_ALLOW_EMPTY))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/stamps/gds.sha
+	env $(call level_env,$(1)) KLAYOUT_TECH=$(KLAYOUT_TECH) 'CELL_GDS=$(CELL_GDS)' \
+		'BLOCK_GDS=$(foreach b,$($(1).blocks),$(BUILD)/$(b)/final/$(b).gds)' 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
+		GDS_DEF=$(BUILD)/$(1)/final/$(1).def GDS_FILE=$$@ \
+		$(STREAM_RUN) flow/gds.py 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+$(1): gds-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Hand-off views of the routed partition for the top: abstract, Liberty one corner a session,
+# netlist, parasitics and constraints
 VIEW_CORNERS := SS TT FF
 views_dir := $(BUILD)/hrc_match/views
+final_dir := $(BUILD)/hrc_match/final
 
-view_inputs := $(BUILD)/hrc_match/place/hrc_match.odb flow/views.tcl flow/common.tcl constraints/hrc_match.sdc
+view_inputs := $(final_dir)/hrc_match.odb $(final_dir)/hrc_match.spef flow/views.tcl flow/common.tcl constraints/hrc_match.sdc
 
 $(BUILD)/hrc_match/stamps/views.sha: $(view_inputs) FORCE
 	$(call write_stamp,$(view_inputs),$(call level_env,hrc_match) $(VIEW_CORNERS))
 
+view_env = env $(call level_env,hrc_match) STAGE=views STAGE_IN=$(final_dir)/hrc_match.odb STAGE_DIR=$(views_dir) \
+	SPEF_FILE=$(final_dir)/hrc_match.spef
+
 $(views_dir)/hrc_match.lef: $(BUILD)/hrc_match/stamps/views.sha
 	@mkdir -p $(@D)
-	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$(BUILD)/hrc_match/place/hrc_match.odb STAGE_DIR=$(@D) VIEW=lef \
-		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_lef.log
+	$(view_env) VIEW=lef $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_lef.log
 
 $(views_dir)/hrc_match_%.lib: $(BUILD)/hrc_match/stamps/views.sha
 	@mkdir -p $(@D)
-	env $(call level_env,hrc_match) STAGE=views STAGE_IN=$(BUILD)/hrc_match/place/hrc_match.odb STAGE_DIR=$(@D) VIEW=$* \
-		'LIBS_$*=$(LIBS_$*)' PORT_DRIVERS=0 \
-		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_$*.log
+	$(view_env) VIEW=$* PORT_DRIVERS=0 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_$*.log
+
+$(views_dir)/hrc_match.sdc: $(BUILD)/hrc_match/stamps/views.sha
+	@mkdir -p $(@D)
+	$(view_env) VIEW=sdc $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_sdc.log
+
+$(final_dir)/hrc_match.v $(final_dir)/hrc_match.spef: $(final_dir)/hrc_match.odb ;
+
+$(views_dir)/hrc_match.v $(views_dir)/hrc_match.spef: $(views_dir)/%: $(final_dir)/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: views-hrc_match
-views-hrc_match: $(views_dir)/hrc_match.lef $(foreach c,$(VIEW_CORNERS),$(views_dir)/hrc_match_$(c).lib)
+views-hrc_match: $(foreach view,hrc_match.lef hrc_match.sdc hrc_match.v hrc_match.spef $(foreach c,$(VIEW_CORNERS),hrc_match_$(c).lib),$(views_dir)/$(view))
 
 # Continuous integration: the partition through global placement, its floorplan check,
 # and the check seen failing on a known bad floorplan

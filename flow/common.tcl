@@ -4,38 +4,73 @@ set design $::env(DESIGN)
 set stage $::env(STAGE)
 set stage_dir $::env(STAGE_DIR)
 
-# LEF and one corner's Liberty (SS, TT or FF); macros have a typical view only
-proc read_views {{corner SS}} {
+# LEF and the Liberty of one or more corners (SS, TT, FF); macros have a typical view only
+proc corner_libs {corner} {
+    set blocks [string map [list _SS.lib _$corner.lib] $::env(BLOCK_LIBS)]
+    concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $blocks
+}
+
+proc read_views {{corners SS}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    set blocks [string map [list _SS.lib _$corner.lib] $::env(BLOCK_LIBS)]
-    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $blocks] {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty $lib
+        }
     }
 }
 
 # One mode at one corner, with the long-life derates that the constraints pick by corner
 # Any warning that a name matched nothing stops the flow, since the constraint it carried is lost.
-proc read_constraints {{mode func} {corner SS}} {
+# Once the tree is built (::clock_tree_built), clocks are propagated and the port budgets
+# count from the registers' mean clock arrival.
+proc read_constraints {{mode func} {corner SS} {options {}}} {
     set ::env(SIGNOFF_MODE) $mode
     set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
     set ::env(SIGNOFF_CORNER) $corner
     utl::teeStringBegin
-    read_sdc $::env(SDC_FILE)
+    read_sdc {*}$options $::env(SDC_FILE)
     set messages [utl::teeStringEnd]
     set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $messages]
     if {[llength $unmatched]} {
         error "constraints name objects that do not exist:\n[join $unmatched \n]"
     }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(RC_TCL)
+    if {[info exists ::env(CLOCK_RC_LAYER)]} {
+        set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+    }
 }
+
+# Every corner in one session: a scene a corner, each with its own reading of the constraints,
+# so that the aging derate stays with the slow corner. Reading them again keeps the scenes.
+set corners {SS TT FF}
+proc read_scenes {{mode func}} {
+    foreach corner $::corners {
+        read_constraints $mode $corner [list -mode $corner]
+        if {$corner ni $::scenes} {
+            define_scene $corner -mode $corner -liberty [corner_libs $corner]
+            lappend ::scenes $corner
+        }
+    }
+    set_scene SS
+}
+set scenes {}
 
 proc load_stage {} {
     read_views
     read_db $::env(STAGE_IN)
     read_constraints
+}
+
+proc load_scenes {} {
+    read_views $::corners
+    read_db $::env(STAGE_IN)
+    read_scenes
 }
 
 # Every register and output must be timed
@@ -110,9 +145,118 @@ proc save_stage {} {
     write_db $::stage_dir/$::design.odb
 }
 
+# The router's own check of the wires, counted from its report
+proc routing_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# The SLVT share is a limit of the specification
+proc check_slvt {} {
+    set cells 0
+    set fast 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr fast
+        }
+    }
+    set share [expr {100.0 * $fast / $cells}]
+    puts [format "Cells: %d logic cells, %d SLVT (%.1f%%)" $cells $fast $share]
+    if {$share > $::env(SLVT_LIMIT)} {
+        error [format "SLVT share %.1f%% is over the limit of %s%%" $share $::env(SLVT_LIMIT)]
+    }
+}
+
+# Summary in the log, paths and limits in the stage's folder
 proc report_stage {} {
     report_design_area
     report_worst_slack -max
     report_tns
-    report_check_types -max_slew -max_capacitance -violators
+    report_worst_slack -min
+    report_tns -min
+    foreach scene $::scenes {
+        puts "Corner $scene:"
+        report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+        report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+    }
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $::stage_dir/worst_paths.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $::stage_dir/worst_hold_paths.rpt
+    report_checks -path_delay max -group_path_count 200 -format end > $::stage_dir/endpoints.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::stage_dir/limits.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Clock arrival at macro and block clock pins against the registers' mean, at every corner.
+# A block's pin counts with the insertion delay of its own view, midway between the shortest
+# and the longest clock tree path, at a clock slew of 40 ps.
+proc rise_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc block_insertion {master corner} {
+    foreach lib $::env(BLOCK_LIBS) {
+        if {[file tail $lib] ne "${master}_SS.lib"} {
+            continue
+        }
+        set file [open [string map [list _SS.lib _$corner.lib] $lib]]
+        set text [read $file]
+        close $file
+        set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)} $text]
+        set delays {}
+        foreach {match template values} $paths {
+            set values [split $values ,]
+            set index 0
+            set at [string first "lu_table_template($template)" $text]
+            if {$at >= 0 && [regexp -start $at {index_1\("([-0-9.,]+)"\)} $text -> slews]} {
+                set gaps [lmap slew [split $slews ,] {expr {abs($slew - 40.0)}}]
+                set index [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+            }
+            lappend delays [lindex $values $index]
+        }
+        return [expr {([tcl::mathfunc::min {*}$delays] + [tcl::mathfunc::max {*}$delays]) / 2.0}]
+    }
+    return 0.0
+}
+
+proc report_clock_arrivals {} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach scene $::scenes {
+            set mean [mean_clock_arrival $name $scene]
+            puts [format "Clock %s at %s: registers' mean arrival %.1f ps" $name $scene $mean]
+            foreach inst [[ord::get_db_block] getInsts] {
+                set master [$inst getMaster]
+                if {![$master isBlock]} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                    if {$pin eq "" || ![$iterm isInputSignal] || ![sta::is_clock $pin]} {
+                        continue
+                    }
+                    set at [rise_arrival $pin $scene]
+                    if {$at eq ""} {
+                        continue
+                    }
+                    set inside [block_insertion [$master getName] $scene]
+                    puts [format "  %-50s %7.1f ps at the pin, %+6.1f ps from the mean" \
+                        [get_full_name $pin] [expr {$at + $inside}] [expr {$at + $inside - $mean}]]
+                }
+            }
+        }
+    }
 }

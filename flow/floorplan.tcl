@@ -193,25 +193,83 @@ check_macros
 
 # Pins
 # A partition has every signal pin in the strip above its macros on the pin edge, on M4 and
-# M6 at one-track spacing, and the clock pin on M6 in the middle of that strip. The top has
+# M6 at one-track spacing, and the clock pin on M6 near the middle of that strip. The top has
 # the pixel port at the west mouth of the channel, the fabric ports at the east mouth, clock,
 # reset and scan inputs at the south end of the spine and the scan outputs at its north end.
+
+# Supply straps on a pin layer run out to the die edge, and a signal pin beside them has no
+# room for its vias. Each group of straps, widened by a margin, is kept free of pins: bands
+# along the x axis for straps on vertical layers, along the y axis for horizontal ones.
+set pin_layers [concat $::env(PIN_LAYERS) $::env(CLOCK_PIN_LAYER)]
+if {[info exists ::env(VERTICAL_PIN_LAYERS)]} {
+    lappend pin_layers {*}$::env(VERTICAL_PIN_LAYERS)
+}
+proc strap_bands {direction extent} {
+    set bands {}
+    foreach {layer strap_width spacing pitch offset} $::env(PDN_STRAPS) {
+        if {$layer ni $::pin_layers || [[$::tech findLayer $layer] getDirection] ne $direction} {
+            continue
+        }
+        for {set at $offset} {$at < $extent} {set at [expr {$at + $pitch}]} {
+            lappend bands [list [expr {$at - $strap_width / 2 - $::env(PIN_STRAP_MARGIN)}] \
+                [expr {$at + 1.5 * $strap_width + $spacing + $::env(PIN_STRAP_MARGIN)}]]
+        }
+    }
+    return $bands
+}
+set bands(left) [strap_bands HORIZONTAL $height]
+set bands(right) $bands(left)
+set bands(bottom) [strap_bands VERTICAL $width]
+set bands(top) $bands(bottom)
+
+# A spot clear of the bands: the place asked for, or the middle of the nearest free gap
+proc clear_spot {position bands} {
+    set gaps {}
+    set start -1e9
+    foreach band [lsort -real -index 0 $bands] {
+        lassign $band low high
+        lappend gaps [list $start $low]
+        set start [expr {max($start, $high)}]
+    }
+    lappend gaps [list $start 1e9]
+    set best ""
+    foreach gap $gaps {
+        lassign $gap low high
+        if {$position >= $low && $position <= $high} {
+            return $position
+        }
+        set middle [expr {($low + $high) / 2.0}]
+        if {$low > -1e9 && $high < 1e9 && ($best eq "" || abs($middle - $position) < abs($best - $position))} {
+            set best $middle
+        }
+    }
+    return $best
+}
+
+set exclude {}
+foreach edge {left right bottom top} {
+    foreach band $bands($edge) {
+        lappend exclude -exclude $edge:[format %.3f-%.3f {*}$band]
+    }
+}
+
 if {![llength $blocks]} {
     set strip_bottom [expr {$height - $::env(PIN_STRIP)}]
-    place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
-        -location [list $width [expr {$height - $::env(PIN_STRIP) / 2.0}]] -force_to_die_boundary
-    set exclude {}
     foreach edge {top left bottom right} name {north west south east} {
         if {$name ne $::env(PIN_EDGE)} {
             lappend exclude -exclude $edge:*
         } else {
             lappend exclude -exclude $edge:0-$strip_bottom
+            set clock_y [clear_spot [expr {$height - $::env(PIN_STRIP) / 2.0}] $bands($edge)]
         }
     }
+    place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
+        -location [list $width $clock_y] -force_to_die_boundary
     place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$exclude
 } else {
+    set clock_x [clear_spot [expr {$block_width + $spine / 2.0}] $bands(bottom)]
     place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
-        -location [list [expr {$block_width + $spine / 2.0}] 0] -force_to_die_boundary
+        -location [list $clock_x 0] -force_to_die_boundary
     set mouth [list $block_height [expr {$block_height + $channel}]]
     set span [list $block_width [expr {$block_width + $spine}]]
     foreach side {west east south north} edge {left right bottom top} range [list $mouth $mouth $span $span] {
@@ -226,7 +284,7 @@ if {![llength $blocks]} {
         set_io_pin_constraint -pin_names $names -region $edge:[join $range -]
     }
     place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers $::env(VERTICAL_PIN_LAYERS) \
-        -min_distance 1 -min_distance_in_tracks
+        -min_distance 1 -min_distance_in_tracks {*}$exclude
 }
 
 report_design_area

@@ -11,6 +11,12 @@ hrc_match.layers := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6
 # Macro keep-outs, shared by the floorplan and the taps
 hrc_match.halo := MACRO_HALO_X=2.5 MACRO_HALO_Y=2.0
 
+# Supply straps, shared by the floorplan, which keeps pins off them, and the power grid
+# M5 and M6 straps (width, spacing, pitch, offset); the M6 straps are the block's supply pins.
+hrc_match.straps := \
+	PDN_PIN_LAYER=M6 \
+	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513'
+
 # Floorplan
 # The height holds the 84 um template macros and the 28 um pin strip above them, in whole
 # 8.64 um steps (32 rows, 180 M4 and 135 M6 tracks). The width follows from the utilization.
@@ -28,15 +34,15 @@ hrc_match.floorplan := \
 	'PIN_LAYERS=M4 M6' \
 	$(hrc_match.layers) \
 	CLOCK_PORT=core_clk \
-	CLOCK_PIN_LAYER=M6
+	CLOCK_PIN_LAYER=M6 \
+	$(hrc_match.straps) \
+	PIN_STRAP_MARGIN=0.3
 
 # Power grid
-# M1 rails and M2 followpins, M5 and M6 straps (width, spacing, pitch, offset); the M6 straps
-# are the block's supply pins.
+# M1 rails and M2 followpins under the straps
 hrc_match.pdn := \
 	$(hrc_match.halo) \
-	PDN_PIN_LAYER=M6 \
-	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513' \
+	$(hrc_match.straps) \
 	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0' \
 	PDN_MACROS=$(TEMPLATE_MACRO)
 
@@ -61,4 +67,45 @@ hrc_match.global := \
 hrc_match.place := \
 	$(hrc_match.layers) \
 	SETUP_MARGIN=0 \
+	SLVT_LIMIT=25
+
+# Clock tree and repair after it
+# Trunk nets on M5 and M6, leaf nets on M2 to M4, and estimates at M5's resistance. The skew
+# bound keeps the pin registers close to the mean arrival that the port budgets count from.
+hrc_match.cts := \
+	$(hrc_match.layers) \
+	$(hrc_match.halo) \
+	CLOCK_LEAF_LAYERS=M2-M4 \
+	CLOCK_RC_LAYER=M5 \
+	CLOCK_SKEW=20 \
+	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=10 \
+	SLVT_LIMIT=25
+
+# Global route and repair on its estimates
+hrc_match.groute := \
+	$(hrc_match.layers) \
+	CLOCK_RC_LAYER=M5 \
+	'ROUTE_ADJUSTMENTS=M2-M6 0.25' \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=10 \
+	SLVT_LIMIT=25
+
+# Detailed route and repair on extracted wires
+# Routing starts only within 2% of the period of closing setup on the global routes.
+hrc_match.route := \
+	$(hrc_match.layers) \
+	CLOCK_RC_LAYER=M5 \
+	'ROUTE_ADJUSTMENTS=M2-M6 0.25' \
+	ROUTE_SLACK_FLOOR=19 \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=5 \
+	SLVT_LIMIT=25
+
+# Fill, checks and parasitics
+hrc_match.final := \
+	$(hrc_match.layers) \
+	CLOCK_RC_LAYER=M5 \
+	'FILL_CELLS=$(FILL_CELLS)' \
 	SLVT_LIMIT=25

@@ -13,6 +13,13 @@ hrc_top.layers := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7
 # The banks need hold buffers on about 640 inputs, so their halo leaves room beside the pins.
 hrc_top.halo := MACRO_HALO_X=2.0 MACRO_HALO_Y=1.0
 
+# Supply straps, shared by the floorplan, which keeps pins off them, and the power grid
+# The spine has the partition's M5 and M6 straps. M7 straps cross the partitions' M6 pins,
+# and the M8 and M9 mesh over the whole die carries the bumps.
+hrc_top.straps := \
+	PDN_PIN_LAYER=M9 \
+	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 1.0 25.0 2.0 M9 1.6 1.0 25.0 2.0'
+
 # Floorplan
 # The channel is the widest multiple of 0.192 um (three M4 and M6 track steps) under 8 um, so
 # that the northern partitions keep their pins on track. HOLD_MARGIN adds that share of the
@@ -34,16 +41,15 @@ hrc_top.floorplan := \
 	'PINS_WEST=pix_*' \
 	'PINS_EAST=clip_* res_* fab_clk fab_rst_n' \
 	'PINS_SOUTH=core_rst_n scan_en scan_in*' \
-	'PINS_NORTH=scan_out*'
+	'PINS_NORTH=scan_out*' \
+	$(hrc_top.straps) \
+	PIN_STRAP_MARGIN=0.3
 
 # Power grid
-# The spine has the partition's rails and M5 and M6 straps. M7 straps cross the partitions'
-# M6 pins, and the M8 and M9 mesh over the whole die carries the bumps. The cut pitches keep
-# the M6 to M7 and M8 to M9 vias apart by the kit's spacing.
+# The cut pitches keep the M6 to M7 and M8 to M9 vias apart by the kit's spacing.
 hrc_top.pdn := \
 	$(hrc_top.halo) \
-	PDN_PIN_LAYER=M9 \
-	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 1.0 25.0 2.0 M9 1.6 1.0 25.0 2.0' \
+	$(hrc_top.straps) \
 	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114' \
 	'PDN_MACROS=$(BANK_MACRO)' \
 	'BLOCK_CONNECTS=M6 M7 0.078'

@@ -1,8 +1,9 @@
-# Abstract of the placed block for the level above: LEF, or the Liberty of one corner
+# Views of the routed block for the level above: LEF, the constraints, or the Liberty of one corner
 # Each corner is written in a session of its own, because with several corners loaded the
 # fast view takes the slow clock-to-output.
 
 source flow/common.tcl
+set ::clock_tree_built 1
 
 set view $::env(VIEW)
 if {$view eq "lef"} {
@@ -18,10 +19,14 @@ if {$view eq "lef"} {
     set file [open $stage_dir/$design.lef w]
     puts -nonewline $file $text
     close $file
+} elseif {$view eq "sdc"} {
+    load_stage
+    write_sdc $stage_dir/$design.sdc
 } else {
+    # The model's clock tree delays come from the routed tree, so the parasitics are read first
     read_views $view
     read_db $::env(STAGE_IN)
+    read_spef $::env(SPEF_FILE)
     read_constraints func $view
-    estimate_parasitics -placement
     write_timing_model -library_name ${design}_$view $stage_dir/${design}_$view.lib
 }

@@ -1,0 +1,135 @@
+# Clock tree, then timing repair with the tree's own latencies at every corner
+
+source flow/common.tcl
+load_scenes
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use [concat $::env(DONT_USE) $::env(DONT_USE_BEFORE_REPAIR)]
+
+# Macro clock pins
+# The tree builder would give the template macros and frame banks a tree of their own, early
+# against the registers. Their pins are taken off the tree while it is built, so that their
+# clock gates are balanced as registers, and are put back afterwards.
+set held {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::env(BLOCKS)} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$net ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
+            lappend held $iterm $net
+            $iterm disconnect
+        }
+    }
+}
+puts "Clock: [expr {[llength $held] / 2}] macro clock pins held off the tree"
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CLOCK_SKEW)
+
+foreach {iterm net} $held {
+    $iterm connect $net
+}
+
+# Macro clock gates
+# An ICGx1 cannot drive a macro's clock pin (25 fF) within the slew limit, so each gets a
+# buffer, and both are put at the pin for the legalizer to move to the nearest free site.
+# The gate and its buffer take about as long as a level of the tree, so the gate hangs one
+# level up, on the net that feeds its leaf buffer, and the macro stays near the registers.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {iterm net} $held {
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $::env(GATE_BUFFER) -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_clock_buffer -net_name macro_clock
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set gate [$other getInst]
+        $gate setLocation $x $y
+        set clock_pin [$gate findITerm CLK]
+        foreach driver [[$clock_pin getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set upper [[[$driver getInst] findITerm A] getNet]
+                $clock_pin disconnect
+                $clock_pin connect $upper
+            }
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree -max_skew $::env(CLOCK_SKEW)
+
+# Routing layers of the tree
+# The clock nets are found from the clock ports through buffers, inverters and clock gates.
+# Nets that reach a register or macro clock pin are leaves and stay on the lower layers. Every
+# net above them, the root and the nets into hardened blocks included, takes the trunk layers.
+set queue {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+    }
+}
+set trunk {}
+set leaves {}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set name [$master getName]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $name]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        } elseif {![$master isBlock] || $name ni $::env(BLOCKS)} {
+            set leaf 1
+        }
+    }
+    if {$leaf} {
+        lappend leaves [$net getName]
+    } else {
+        lappend trunk [$net getName]
+    }
+}
+set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets $trunk]
+set_net_routing -layers $::env(CLOCK_LEAF_LAYERS) [get_nets $leaves]
+puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leaves] leaf nets on $::env(CLOCK_LEAF_LAYERS)"
+
+# Constraints again, now that the port budgets can follow the tree
+set ::clock_tree_built 1
+read_scenes
+estimate_parasitics -placement
+report_clock_skew > $stage_dir/clock.rpt
+report_clock_latency >> $stage_dir/clock.rpt
+report_check_types -max_slew -violators >> $stage_dir/clock.rpt
+report_clock_arrivals
+
+# Setup at the slow corner with the aging derate, hold at every corner
+repair_design
+unset_dont_use $::env(DONT_USE_BEFORE_REPAIR)
+set_dont_use $::env(DONT_USE)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+report_stage
+report_clock_skew
+report_clock_arrivals
+check_slvt
+check_timed
+check_macros
+check_supplies
+save_stage
