@@ -1,8 +1,10 @@
 // Affine mapper from the design grid to swath pixels, with the range check.
-// One multiplier takes a*x, b*y, c*x and d*y of a clip in four consecutive cycles, as two 32x11
-// partial products summed in the next stage, and each 56-bit sum has a stage of its own. We fold the
-// rounding into the offset, because (offset + 128) << 20 equals (offset << 20) + 2^27, so the result
-// is a bit slice. A clip is taken only when its entry in the four-entry output queue is free.
+// One multiplier takes a*x, b*y, c*x and d*y of a clip in four consecutive cycles, starting in the
+// cycle the clip is taken. A product is built over three stages, from the coefficient times 6- and
+// 5-bit slices of the coordinate, through two 32x11 partial products, to the 56-bit product, and each
+// 56-bit sum has a stage of its own. We fold the rounding into the offset, because (offset + 128) << 20
+// equals (offset << 20) + 2^27, so the result is a bit slice. A clip is taken only when its entry in
+// the four-entry output queue is free.
 module hrc_mapper (
   input  logic        clk,
   input  logic        rst_n,
@@ -75,6 +77,12 @@ module hrc_mapper (
   logic [1:0]  operand_phase;
   logic [31:0] operand_coef;
   logic [21:0] operand_coord;
+  logic        slice_valid;
+  logic [1:0]  slice_phase;
+  logic [37:0] slice_product_0;
+  logic [36:0] slice_product_1;
+  logic [37:0] slice_product_2;
+  logic [36:0] slice_product_3;
   logic        partial_valid;
   logic [1:0]  partial_phase;
   logic [43:0] partial_low;
@@ -114,8 +122,9 @@ module hrc_mapper (
   assign take = in_valid && in_ready;
   assign give = out_valid && out_ready;
 
-  // A new clip may start in the cycle that issues the last operand of the previous one
-  assign in_ready = (!sequence_active || sequence_phase == 2'd3) && credit_count != 3'(QUEUE_DEPTH);
+  // The first operand goes out with the take, so the sequence holds the other three, and a new clip
+  // may be taken in the cycle after the last of them
+  assign in_ready = !sequence_active && credit_count != 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -123,7 +132,7 @@ module hrc_mapper (
       sequence_phase <= '0;
     end else if (take) begin
       sequence_active <= 1'b1;
-      sequence_phase <= '0;
+      sequence_phase <= 2'd1;
     end else if (sequence_active) begin
       sequence_active <= sequence_phase != 2'd3;
       sequence_phase <= sequence_phase + 2'd1;
@@ -138,11 +147,14 @@ module hrc_mapper (
 
   // Operand select, a x, b y, c x, d y
   always_ff @(posedge clk) begin
-    operand_valid <= !clear && sequence_active;
-    if (sequence_active) begin
+    operand_valid <= !clear && (take || sequence_active);
+    if (take) begin
+      operand_phase <= 2'd0;
+      operand_coef <= map_a;
+      operand_coord <= in_x;
+    end else if (sequence_active) begin
       operand_phase <= sequence_phase;
       unique case (sequence_phase)
-        2'd0: operand_coef <= map_a;
         2'd1: operand_coef <= map_b;
         2'd2: operand_coef <= map_c;
         default: operand_coef <= map_d;
@@ -151,12 +163,22 @@ module hrc_mapper (
     end
   end
 
+  // Slice products, signed 32 x unsigned 6 or 5
+  always_ff @(posedge clk) begin
+    slice_valid <= !clear && operand_valid;
+    slice_phase <= operand_phase;
+    slice_product_0 <= $signed(operand_coef) * $signed({1'b0, operand_coord[5:0]});
+    slice_product_1 <= $signed(operand_coef) * $signed({1'b0, operand_coord[10:6]});
+    slice_product_2 <= $signed(operand_coef) * $signed({1'b0, operand_coord[16:11]});
+    slice_product_3 <= $signed(operand_coef) * $signed({1'b0, operand_coord[21:17]});
+  end
+
   // Partial products, signed 32 x unsigned 11
   always_ff @(posedge clk) begin
-    partial_valid <= !clear && operand_valid;
-    partial_phase <= operand_phase;
-    partial_low <= $signed(operand_coef) * $signed({1'b0, operand_coord[10:0]});
-    partial_high <= $signed(operand_coef) * $signed({1'b0, operand_coord[21:11]});
+    partial_valid <= !clear && slice_valid;
+    partial_phase <= slice_phase;
+    partial_low <= {{6{slice_product_0[37]}}, slice_product_0} + {slice_product_1[36], slice_product_1, 6'd0};
+    partial_high <= {{6{slice_product_2[37]}}, slice_product_2} + {slice_product_3[36], slice_product_3, 6'd0};
   end
 
   // Product
@@ -187,7 +209,7 @@ module hrc_mapper (
         default: row_sum <= pair_sum[55:28];
       endcase
     end
-    if (sequence_active && sequence_phase == 2'd3)
+    if (operand_valid && operand_phase == 2'd3)
       sum_info <= input_info;
   end
 
@@ -244,6 +266,6 @@ module hrc_mapper (
   // Queue bounds and operand spacing
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sum_valid && queue_count == 3'(QUEUE_DEPTH)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= credit_count);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && sequence_active && sequence_phase != 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && sequence_active));
 
 endmodule
