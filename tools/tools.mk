@@ -14,8 +14,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 SYNTH_EFFORT ?= high
 SYNTH_GOAL ?= speed
 
-# Place and route runs one flow script a stage and stops on a Tcl error
-PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -no_init -exit
+# Place and route runs one flow script a stage and stops on a Tcl error. The steps that need
+# the tool's own commands are procedures in PNR_HOOKS, which the flow sources.
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_splash -no_init -exit
 
 # Pictures and DEF reading stay with the open tools
 VIEWER := openroad

@@ -1,0 +1,33 @@
+# Layout steps that need laypnr's own commands or options. The flow scripts call these
+# procedures by name, so another place-and-route tool needs only this file rewritten.
+
+# Clock tree with a bound on its skew, which laypnr otherwise spends on timing
+proc build_clock_tree {max_skew} {
+    clock_tree_synthesis -max_skew $max_skew
+}
+
+# A standing tree evened out again after edits by hand
+proc even_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
+# Routing layers of a list of nets, kept by the global and detailed router
+proc route_nets_on {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# Setup, hold and limits repaired on extracted wires, each round routed again
+proc repair_on_routes {setup_margin hold_margin drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -route_args [list -output_drc $drc_report]
+}
+
+# The router's check of the wires as they stand, into a report
+proc check_routes {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# Extraction handed straight to the timer
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
