@@ -3,7 +3,7 @@ Gaultheria-HRC integration notes
 ================================
 
 Gaultheria-HRC is delivered as one hard block, ``hrc_top``, of about
-340.4 x 232.5 um on ASAP7. It contains four hardened copies of ``hrc_match``,
+333.5 x 232.5 um on ASAP7. It contains four hardened copies of ``hrc_match``,
 eight frame banks and sixteen template macros. It has two clock domains, a
 single supply pair, and pins on all four edges.
 
@@ -78,8 +78,8 @@ the FIFO handshake, and a pulse of this length lets it hold ``clip_ready`` and
 each one clears, and what the ports show around it, is in the interface
 specification.
 
-At power-up both resets are held low for at least 20 ns
-with both clocks running. They may be released in either order. The host then
+At power-up both resets are held low for at least the minimum pulse, with
+both clocks running. They may be released in either order. The host then
 waits for ``clip_ready`` and loads the configuration registers and the
 template library before it sends clips. After a scan shift both resets are
 applied again and the templates reloaded, because the template macros'
@@ -103,7 +103,9 @@ East and west pins are on M4 and M6, north and south pins on M5 and M7, all
 at one-track spacing. The east and west pins sit in the mouth of the 7.872 um
 channel between the northern and southern partitions, centred 116.256 um
 above the south edge. The north and south pins sit at the ends of the spine,
-between 141.696 and 198.720 um from the west edge.
+which runs from 133.056 to 200.448 um from the west edge in the first
+placement. The spine's width follows the top's netlist in whole 1.728 um
+steps, so these two figures can move at a later floorplan.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,8 @@ leave flops.
      - in
      - 1
      - async
-     - Core reset, active low. At least 8 ``core_clk`` cycles low.
+     - Core reset, active low. At least 20 ns low (21 ``core_clk``
+       cycles).
    * - ``fab_clk``
      - in
      - 1
@@ -44,7 +45,8 @@ leave flops.
      - in
      - 1
      - async
-     - Fabric reset, active low. At least 8 ``fab_clk`` cycles low.
+     - Fabric reset, active low. At least 20 ns low (eight ``fab_clk``
+       cycles).
    * - ``pix_valid``
      - in
      - 1
@@ -642,11 +644,11 @@ Tags of discarded clips may be reused at once after ``clip_ready`` returns.
 First cycle after a reset
 -------------------------
 
-Each reset pin must stay low for at least 20 ns (21 ``core_clk`` or eight
-``fab_clk`` cycles), with both clocks running. The fabric side sees a core reset
-only through the FIFO handshake, which takes up to about 17 ns, and the pulse
-must outlast it so that ``clip_ready`` and ``res_valid`` are low when the pin
-rises. A shorter pulse is outside this specification.
+Both clocks must run while either reset pin is low. The fabric side sees a
+core reset only through the FIFO handshake, which takes up to about 17 ns.
+The minimum pulse in the port table outlasts it, so ``clip_ready`` and
+``res_valid`` are low when the pin rises. A shorter pulse is outside this
+specification.
 
 Let E0 be the first ``core_clk`` edge at which ``core_rst_n`` is sampled high,
 and E1 the next edge. A pixel word captured at E1 is written. A ``pix_sof``

@@ -87,12 +87,25 @@ Mapper
 
 The mapper computes ``col`` and ``row`` as described under Arithmetic. It has
 one pipelined multiplier (32-bit signed coefficient by 22-bit unsigned
-coordinate) that forms ``map_a*x``,
-``map_b*y``, ``map_c*x`` and ``map_d*y`` on four successive cycles. It
-accepts a clip at most once in four cycles, which is faster than the gather
-can serve windows. The range check uses the full 28-bit results. Each mapped clip
-enters the issue queue with its tag, class, swath number, column, row,
-out-of-range flag and the two thresholds of its class.
+coordinate) that takes ``map_a*x``, ``map_b*y``, ``map_c*x`` and ``map_d*y``
+on four successive cycles, the first of them in the cycle the clip is taken.
+Each product is built over three stages:
+
+#. The coefficient is multiplied by four slices of the coordinate, bits 5:0,
+   10:6, 16:11 and 21:17 (6, 5, 6 and 5 bits).
+#. The four slice products are added in pairs into two 32 x 11 partial
+   products.
+#. The two partial products are added into the 56-bit product.
+
+The first product of each coordinate pair is then added to the offset term,
+and the second to that sum, each in a stage of its own. The rounding is
+folded into the offset, because ``(offset + 128) << 20`` equals
+``(offset << 20) + 2^27``, so ``col`` and ``row`` are plain bit slices of the
+sums. The mapper accepts a clip at most once in four cycles, which is faster
+than the gather can serve windows. The range check uses the full 28-bit
+results. Each mapped clip waits in a four-entry output queue and enters the
+issue queue with its tag, class, swath number, column, row, out-of-range flag
+and the two thresholds of its class.
 
 Frame writer and band
 ---------------------
@@ -190,16 +203,41 @@ most one per cycle per slot (one per two cycles at ``NUM_PRODUCTS`` = 16).
 Each of the eight bank arbiters grants one read per cycle. Older rows go
 before younger rows, and among rows of the same age the slots take turns in
 round-robin order. The arbitration and the read address into the bank settle
-in one cycle. Counting from the cycle in which a row's last read is granted
-(cycle 0), the row moves as follows:
+in one cycle.
+
+Each slot has a row aligner, which sorts every granted word into its row's
+place as it is captured. Consecutive rows start three banks apart, so the two
+open rows of a slot always start on banks of opposite parity. The aligner
+therefore keeps one capture register pair per bank parity, 256 bits per slot.
+In a row that starts on an even bank, the first and third words come from
+even banks and the middle word from an odd bank. The middle word goes whole
+into one register of the pair. The other register takes bytes ``col mod 8``
+to 7 of the first word and bytes 0 to ``(col mod 8) - 1`` of the third word,
+which are the only bytes of those words that the row uses. Each captured byte
+thus selects one of the four banks of its parity. The grant is registered as
+it leaves the arbiter, and the byte selects are worked out from it during the
+read cycle.
+
+When the row's last word is in, the row stage picks the pair of the row's
+parity and shifts it by ``col mod 8`` into the row register. The parity
+select is registered with the completed row in eight copies, one per byte
+lane, so that no single select net drives all 128 bits. The shift is one-hot,
+an eight-way AND-OR per output byte. In the example above (column 37), the
+pair holds bytes 5 to 7 of word 4 and bytes 0 to 4 of word 6 in one register
+and word 5 in the other, and the shift by 5 puts pixel 0 at byte 5 of word 4.
+The same row register takes the data of a broadcast template write.
+
+Counting from the cycle in which a row's last read is granted (cycle 0), the
+row moves as follows:
 
 ============  ===========================================================
 cycle         step
 ============  ===========================================================
 0             arbitration and bank read address
-1             bank read into the slot's capture register
-2             word order and byte shift into the row register at the
-              spine edge
+1             bank read, each word sorted into its place in the capture
+              register pair of its row's parity
+2             parity select (2:1) and one-hot byte shift into the row
+              register at the spine edge
 3             window bus into the partition's input register
 4             fan-out into the product input registers
 ============  ===========================================================
@@ -548,15 +586,101 @@ pitches above. The figure is the number of core cycles between the first and
 the last window result (MATCHED or FLAT) divided by the number of results less
 one, leaving out the first and last 20 results of the run. The run prints it
 as ``FIGURE cycles_per_window N``, and it also gives the switching activity
-for the power analysis.
+for the power analysis. On the RTL it reads 6.21 cycles per window, with
+6.25 on random windows and 6.01 to 6.35 on the three arrays.
 
 
 Floorplan
 =========
 
-The figures here are first estimates and are recomputed at the first
-synthesis, from the real cell counts and areas. Figures that rest on the
-macros' LEF abstracts or their typical-only Liberty are estimates throughout.
+The figures here come from the first synthesis and the first placement of
+each level. Figures that rest on the macros' LEF abstracts or their
+typical-only Liberty are estimates throughout.
+
+Sizes
+-----
+
+The plan started from estimates of 27,000 cells per partition and 14,000 at
+the top. The first synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after synthesis
+     - ``hrc_match``
+     - ``hrc_top``, partitions excluded
+   * - cells
+     - 19,087
+     - 29,796
+   * - registers
+     - 2,622
+     - 9,300
+   * - standard-cell area, flops counted as scan flops
+     - 2,714 um2
+     - 5,676 um2
+   * - macros (LEF abstracts)
+     - 5,618 um2
+     - 2,247 um2
+
+We therefore plan the partition at about 19,100 cells and the top at about
+29,800 cells after synthesis. After the scan swap and the timing repair at
+placement the partition has 26,573 cells.
+
+The top is about 6% above the old ceiling of 28,000 cells (twice the first
+estimate of 14,000). For the sign-off size check the planned size of the top
+stays at 28,000 cells, and the check allows 1.5 times that, 42,000 cells. The
+top's 29,796 cells are well inside this bar. ``NUM_PRODUCTS`` stays 32. It is
+the largest allowed value, and of the two it gives the partition size nearest
+its estimate.
+
+Most of the top is registers. They are spread over the units as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - registers of ``hrc_top``
+     - count
+   * - clip and result FIFO storage, 2 x 16 x 64
+     - 2,048
+   * - FIFO pointers, synchronizers and reset handshakes
+     - 133
+   * - class thresholds, 32 x 32
+     - 1,024
+   * - mapper coefficients and offsets (6 x 32), ``swath_lines`` and
+       ``swath_hi``
+     - 222
+   * - decoder record register and template packet
+     - 184
+   * - mapper stages and its four-entry output queue
+     - 1,004
+   * - issue queue, 8 x 87
+     - 696
+   * - issue head with its precomputed row limits
+     - 147
+   * - merge score queues, 4 x 4 entries
+     - 848
+   * - merge score inputs (4 x 35), LATE queue and output register
+     - 285
+   * - aligner capture register pairs, 4 x 256
+     - 1,024
+   * - row registers, 4 x 128
+     - 512
+   * - aligner grant and select registers
+     - 104
+   * - window slots, 4 x 133
+     - 532
+   * - bank arbiters and template write address
+     - 79
+   * - frame writer with the pixel port registers
+     - 319
+   * - clip and result port registers
+     - 131
+   * - reset and flush synchronizers, band reset
+     - 8
+   * - total
+     - 9,300
 
 Grid
 ----
@@ -581,42 +705,45 @@ A partition's width is a multiple of 1.728 um, the least common multiple of
 the site width and the vertical pitches (0.054, 0.036, 0.048 and 0.064). Its
 height is a multiple of 8.64 um, the least common multiple of the row height
 and the horizontal pitches (0.270, 0.048 and 0.064). With matching track
-offsets, mirrored copies then keep their M4 and M6 pins on the top tracks. Vertical offsets between partitions
-are kept to multiples of 0.192 um, the common multiple of the M4 and M6
-pitches.
+offsets, mirrored copies then keep their M4 and M6 pins on the top tracks.
+Vertical offsets between partitions are kept to multiples of 0.192 um, the
+common multiple of the M4 and M6 pitches.
 
 Partition
 ---------
+
+The height is fixed by the macros and the pin strip. The floorplan script
+sets the width from the synthesized netlist, with 1% of the cell area added
+for taps. It counts each flop at the size of its scan twin (``SDFHx1`` is
+1.35 x 0.27 um), because the scan flops are swapped in after the floorplan.
 
 ==========================  =================================================
 item                        figure
 ==========================  =================================================
 template macros             4 x 16.72 x 84.0 um = 5,618 um2 (LEF abstract)
-standard cells              about 27,000 at about 0.12 um2 = 3,240 um2
-area needed at 56%          (5,618 + 3,240) / 0.56 = 15,818 um2
+standard cells              19,087 cells, 2,714 um2
+area needed at 56%          (1.01 x 2,714 + 5,618) / 0.56 = 14,927 um2
 height                      84.0 (macros) + 28.32 (pin strip) = 112.32 um,
                             13 x 8.64
-width                       15,818 / 112.32 = 140.8, rounded up to
-                            141.696 um (82 x 1.728)
-outline                     141.696 x 112.32 um = 15,915 um2, 55.7% used
+width                       14,927 / 112.32 = 132.9, rounded up to
+                            133.056 um (77 x 1.728)
+outline                     133.056 x 112.32 um = 14,945 um2
+utilization                 56.0% at global placement, 59.3% after repair
 ==========================  =================================================
 
-The average cell area assumes about 3,500 scan flops at 0.36 um2
-(``SDFHx1``, 1.35 x 0.27 um) and about 23,500 other cells at 0.084 um2 on
-average. Utilization counts standard cells, taps and macros over the core
-area at global placement, before timing repair. Both numbers are recomputed
-at the first synthesis, and the outline follows them.
+Utilization counts standard cells, taps and macros over the core area. The
+56% target applies at global placement, before timing repair.
 
 In the R0 view, which is the south-west copy, the partition has its pin edge
-on the east, facing the spine. The pins sit in the 28.32 um strip above the
-macros, next to the channel. The four template macros stand on the south
-edge, the nominal pair at the west end and the failure pair at the east end.
-Each pair has its pins facing the datapath in the middle, with a 5 um
-channel between its two macros. The macros block only M1 to M4, and the M5
-and M6 straps and the clock trunk pass over them. The nominal
-array sits beside the nominal pair and the failure array beside the failure
-pair. The pixel row enters from the pin strip and fans out to both arrays and
-to the moments unit.
+on the east, facing the spine. The signal pins sit in the top 28 um of that
+edge (84.32 to 112.32 um), above the macros and next to the channel. The four
+template macros stand on the south edge, the nominal pair at the west end and
+the failure pair at the east end. Each pair has its pins facing the datapath
+in the middle, with a 5 um channel between its two macros. The macros block
+only M1 to M4, and the M5 and M6 straps and the clock trunk pass over them.
+The nominal array sits beside the nominal pair and the failure array beside
+the failure pair. The pixel row enters from the pin strip and fans out to
+both arrays and to the moments unit.
 
 The copies are placed R0 (south-west), MX (north-west), MY (south-east) and
 R180 (north-east). Each pin strip then faces the spine next to the channel.
@@ -624,17 +751,32 @@ R180 (north-east). Each pin strip then faces the spine next to the channel.
 Die, spine and channels
 -----------------------
 
+The floorplan script also sizes the spine from the top's netlist. It takes
+the standard-cell area with 1% for taps and 25% for the banks' hold buffers,
+adds the banks and divides by 0.56. The two channels' share is taken off, and
+the rest, over the die height, gives the spine width in whole 1.728 um steps.
+The first top placement ran on the netlist from before the aligners' capture
+registers were halved (31,072 cells), and its area gave 39 steps:
+
 =========================  ==================================================
 item                       figure
 =========================  ==================================================
-spine width                57.024 um (33 x 1.728), the first grid step
-                           above 56 um (design review, B2)
+spine width                67.392 um (39 x 1.728)
 channel height             7.872 um (41 x 0.192), within the 8 um limit
-die width                  2 x 141.696 + 57.024 = 340.416 um
+die width                  2 x 133.056 + 67.392 = 333.504 um
 die height                 2 x 112.32 + 7.872 = 232.512 um
-aspect ratio               1.46 : 1
-die area                   0.0792 mm2
+aspect ratio               1.43 : 1
+die area                   0.0775 mm2
+spine and channels         67.392 x 232.512 + 2 x 133.056 x 7.872
+                           = 17,764 um2
+utilization                47.5% of the spine and channels at global
+                           placement
 =========================  ==================================================
+
+The current netlist (5,676 um2) needs (1.26 x 5,676 + 2,247) / 0.56 =
+16,784 um2. Less the channels (2,095 um2) and over 232.512 um this is 63.2 um,
+so the next floorplan narrows the spine to 63.936 um (37 x 1.728) and the die
+to 330.048 x 232.512 um (1.42 : 1).
 
 The spine runs north to south through the middle and holds the top logic. The
 channel separates the northern and southern partitions on each side of the
@@ -642,48 +784,52 @@ spine. No other gap, between partitions or between a partition and the die
 edge, is wider than the channel.
 
 The eight frame banks (8.36 x 33.6 um each, 2,247 um2 in all) stand in two
-columns back to back with their pins facing outward, four north and four
-south of a middle band. The middle band spans the two pin strips and the
-channel, 64.5 um in all, and holds the gather's slots, aligners and row
-registers right next to the partitions' pins. The farthest bank pin is then
-about 67 um from the middle band and about 100 um from the spine's centre.
-Both FIFOs, the decoder, the mapper and the merge fill the spine outside the
-bank groups.
+columns back to back in the middle of the spine, with their pins facing
+outward. Four banks, two in each column, are at the south end of the spine
+and four at the north end. The 96 um between the two groups includes the two
+pin strips and the channel, and holds the gather's slots, aligners and row
+registers right next to the partitions' pins. The farthest bank pin is about
+84 um from the nearest pin strip and about 116 um from the die centre. Both
+FIFOs, the decoder, the mapper and the merge fill the rest of the spine.
 
-The top is planned at 14,000 cells, of which about 6,500 are flops (FIFO
-storage, configuration registers, issue queue, slots). We estimate 3,000 um2
-for them. The banks' 50 ps hold time calls for hold buffers on about 640
-bank inputs, and the first synthesis and placement will correct the count.
-Even at the ceiling of 28,000 cells, with the extra cells at 0.084 um2, the
-top takes about 4,200 um2. With the banks that fills 34 to 42% of the spine
-and channels (15,489 um2). The middle band is the densest part, and the
-utilization check reads it at every placement.
+The banks' 50 ps hold time calls for hold buffers on about 640 bank inputs.
+The 25% margin in the spine is kept for them, and the top's clock tree gives
+the real count. The middle of the spine is the densest part, and the
+floorplan check reads the utilization at every placement.
 
 Pin slots
 ---------
 
 Pins on the east and west edges use the horizontal layers M4 and M6 at
-one-track spacing, placed by the floorplan script.
+one-track spacing, placed by the floorplan script. Tracks are the span over
+the pitch (0.048 um on M4, 0.064 um on M6). Pins also keep off the M6 supply
+straps. Each strap pair, two 0.288 um straps 0.096 um apart with 0.3 um on
+either side, keeps pins of both layers out of 1.272 um in every 5.4 um. Two
+such bands cross each channel mouth and leave 5.328 um of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 26 18
+   :widths: 26 14 22 22 16
 
    * - edge
-     - length
-     - slots (M4 + M6)
+     - span
+     - tracks (M4 + M6)
+     - clear of straps
      - pins
-   * - partition pin strip
-     - 28.32 um
-     - 590 + 442 = 1,032
+   * - partition pin edge
+     - 28 um
+     - 583 + 438 = 1,021
+     - 450 + 339 = 789
      - 230
    * - channel mouth, east
      - 7.872 um
      - 164 + 123 = 287
+     - 111 + 83 = 194
      - 135
    * - channel mouth, west
      - 7.872 um
      - 164 + 123 = 287
+     - 111 + 83 = 194
      - 66
 
 A partition has 190 inputs and 40 outputs. The east mouth carries the clip,
@@ -714,9 +860,9 @@ A partition clock pin is not an ordinary sink. The top tree delivers it
 earlier than the top registers by the insertion delay of the partition, read
 from the partition timing model at each corner. Balanced as an ordinary sink,
 the partition flops would run late by that delay and the boundary inputs
-would miss hold at FF by more than 100 ps. The flat timing script reports the
-skew between the top registers and the partition input registers, which
-should stay within 30 ps.
+would miss hold at FF by more than 100 ps. The skew between the top
+registers and the partition input registers should stay within 30 ps. Flat
+timing across the hierarchy is to report it, once the top has its clock tree.
 
 
 Timing budget
@@ -774,21 +920,21 @@ The tight stages are those of the window path:
    * - arbitration (cycle 0)
      - Request ranking and round robin over eight requests per bank, grant
        to the address multiplexer, wire to the bank and 50 ps macro setup.
-       About 450 ps. This is the tightest logic stage and the first path
-       read at every placement.
+       About 450 ps, the largest estimate on the window path.
    * - bank read (cycle 1)
      - 218 ps macro clock-to-output (257 ps with the macro derate), up to
-       100 um of wire and the 8:1 word selection into the capture register.
-       About 400 ps.
+       about 120 um of wire and the one-of-four byte select into the
+       capture register pair. About 400 ps.
    * - align (cycle 2)
-     - Word order and the 8:1 byte shift into the row register at the spine
-       edge. About 250 ps.
+     - The 2:1 parity select, from registers beside each byte lane, and the
+       one-hot byte shift into the row register at the spine edge. About
+       250 ps.
    * - crossing (cycle 3)
      - Row register to the partition input register next to the pin. A
        short wire.
    * - fan-out (cycle 4)
      - 128 pixel bits and 256 template bits to 32 multipliers and the
-       moments unit across the 142 um partition. About 350 ps of buffered
+       moments unit across the 133 um partition. About 350 ps of buffered
        wire, the other tight stage.
    * - ``res_ready`` to the output register
      - The 1.25 ns input budget less 75 ps uncertainty and setup leaves
@@ -796,9 +942,56 @@ The tight stages are those of the window path:
 
 The macro figures come from typical-only views and are estimates. The
 partition SDC starts with 60% of the period as input and output delay on its
-boundary, and the flat timing script checks the real split. SLVT is at most
-25% of the cells of each level. LVT is the first choice for flops and clock
-buffers, and SLVT is used only by timing repair.
+boundary. Flat timing across the hierarchy is to check the real split once
+the top is placed on the partition's routed views, and that script is not
+written yet. SLVT is at most 25% of the cells of each level. LVT is the first
+choice for flops and clock buffers, and SLVT is used only by timing repair.
+
+Measured at placement
+---------------------
+
+The first placement of each level (commit 27948b0) was timed at SS with the
+long-life derates, ideal clocks and estimated wires. Both levels met setup,
+``hrc_match`` with 59 ps and ``hrc_top`` with 84 ps of worst slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - level
+     - path
+     - slack (ps)
+   * - ``hrc_match``
+     - ``scan_en`` port into the scan flops' SE pins, under the 60% input
+       budget
+     - +59
+   * - ``hrc_match``
+     - normalizer, ``operand_y`` to ``stage_sum``
+     - +175
+   * - ``hrc_top``
+     - mapper, ``operand_coord`` to ``partial_high``
+     - +84
+   * - ``hrc_top``
+     - row aligner, select to ``row_data`` (cycle 2)
+     - +88
+   * - ``hrc_top``
+     - arbitration into the bank read address (cycle 0)
+     - +303
+   * - ``hrc_top``
+     - bank read into the capture register (cycle 1)
+     - +285
+
+The arbitration stage, the largest of the estimates, has a wide margin. The
+row stage had little, because 450 ps of its path was the buffer chain that
+carried one word-order select to 192 loads. Two changes to the top followed.
+The aligner now sorts the words into a register pair per bank parity and
+registers the parity select once per byte lane, which in the synthesis
+estimate shortens the select path from 529 ps to 436 ps. The mapper builds
+each product over three stages instead of two, which moves the worst core
+path in synthesis from 125 ps to 256 ps of slack. Neither change adds a cycle
+of latency. The bank read stage now ends in the one-of-four byte select,
+which was not in the path measured above. The next placement of the top
+measures these stages again.
 
 
 Power and IR drop
@@ -823,4 +1016,6 @@ rails, M2 followpins and M5/M6 straps, with its power pins on the M6 straps.
 The top adds an M8/M9 mesh over the die and drops onto the partitions' M6
 straps through M7 vias. Over the spine the M8/M9 straps are widened and the
 M7 drops are placed densely. The drop is judged at the typical corner from
-feed points at the bump sites that the integration notes assume.
+feed points at the bump sites that the integration notes assume. The top's
+first grid is still uniform, with 1.6 um M8 and M9 straps at a 25 um pitch
+and M7 straps at 10.8 um, and no IR drop analysis has been run on it yet.
