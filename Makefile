@@ -79,8 +79,8 @@ endef
 
 # One layout stage: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: flow/$(2).tcl flow/common.tcl constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
-	$$(call write_stamp,flow/$(2).tcl flow/common.tcl constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
+$(BUILD)/$(1)/stamps/$(2).sha: flow/$(2).tcl flow/common.tcl $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
+	$$(call write_stamp,flow/$(2).tcl flow/common.tcl $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
@@ -154,7 +154,7 @@ VIEW_CORNERS := SS TT FF
 views_dir := $(BUILD)/hrc_match/views
 final_dir := $(BUILD)/hrc_match/final
 
-view_inputs := $(final_dir)/hrc_match.odb $(final_dir)/hrc_match.spef flow/views.tcl flow/common.tcl constraints/hrc_match.sdc
+view_inputs := $(final_dir)/hrc_match.odb $(final_dir)/hrc_match.spef flow/views.tcl flow/common.tcl $(PNR_HOOKS) constraints/hrc_match.sdc
 
 $(BUILD)/hrc_match/stamps/views.sha: $(view_inputs) FORCE
 	$(call write_stamp,$(view_inputs),$(call level_env,hrc_match) $(VIEW_CORNERS))

@@ -1,5 +1,7 @@
 # Steps that every stage of the layout flow shares
 
+source $::env(PNR_HOOKS)
+
 set design $::env(DESIGN)
 set stage $::env(STAGE)
 set stage_dir $::env(STAGE_DIR)
@@ -147,7 +149,7 @@ proc save_stage {} {
 
 # The router's own check of the wires, counted from its report
 proc routing_violations {report} {
-    detailed_route -check_only -output_drc $report
+    check_routes $report
     set file [open $report]
     set count [regexp -all -line {^violation type} [read $file]]
     close $file

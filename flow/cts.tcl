@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 puts "Clock: [expr {[llength $held] / 2}] macro clock pins held off the tree"
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $::env(CLOCK_SKEW)
+build_clock_tree $::env(CLOCK_SKEW)
 
 foreach {iterm net} $held {
     $iterm connect $net
@@ -64,7 +64,7 @@ foreach {iterm net} $held {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(CLOCK_SKEW)
+even_clock_tree $::env(CLOCK_SKEW)
 
 # Routing layers of the tree
 # The clock nets are found from the clock ports through buffers, inverters and clock gates.
@@ -103,8 +103,8 @@ while {[llength $queue]} {
         lappend trunk [$net getName]
     }
 }
-set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets $trunk]
-set_net_routing -layers $::env(CLOCK_LEAF_LAYERS) [get_nets $leaves]
+route_nets_on $::env(CLOCK_LAYERS) [get_nets $trunk]
+route_nets_on $::env(CLOCK_LEAF_LAYERS) [get_nets $leaves]
 puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leaves] leaf nets on $::env(CLOCK_LEAF_LAYERS)"
 
 # Constraints again, now that the port budgets can follow the tree

@@ -211,8 +211,9 @@ proc strap_bands {direction extent} {
             continue
         }
         for {set at $offset} {$at < $extent} {set at [expr {$at + $pitch}]} {
-            lappend bands [list [expr {$at - $strap_width / 2 - $::env(PIN_STRAP_MARGIN)}] \
-                [expr {$at + 1.5 * $strap_width + $spacing + $::env(PIN_STRAP_MARGIN)}]]
+            set low [expr {max(0.0, $at - $strap_width / 2 - $::env(PIN_STRAP_MARGIN))}]
+            set high [expr {min($extent, $at + 1.5 * $strap_width + $spacing + $::env(PIN_STRAP_MARGIN))}]
+            lappend bands [list $low $high]
         }
     }
     return $bands

@@ -13,9 +13,11 @@ hrc_match.halo := MACRO_HALO_X=2.5 MACRO_HALO_Y=2.0
 
 # Supply straps, shared by the floorplan, which keeps pins off them, and the power grid
 # M5 and M6 straps (width, spacing, pitch, offset); the M6 straps are the block's supply pins.
+# M5 straps at 5.4 um left 0.503% of drop on VSS beside the failure macros, where the hold
+# buffers of the macro inputs crowd, against the partition's 0.5%; they stand at 2.7 um.
 hrc_match.straps := \
 	PDN_PIN_LAYER=M6 \
-	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513'
+	'PDN_STRAPS=M5 0.12 0.072 2.7 0.300 M6 0.288 0.096 5.4 0.513'
 
 # Floorplan
 # The height holds the 84 um template macros and the 28 um pin strip above them, in whole

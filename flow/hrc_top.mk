@@ -77,3 +77,43 @@ hrc_top.place := \
 	$(hrc_top.layers) \
 	SETUP_MARGIN=0 \
 	SLVT_LIMIT=25
+
+# Clock tree and repair after it
+# Trunk nets on M6 and M7, leaf nets on M2 to M4, and estimates at M6's resistance. The
+# partitions' clock pins are sinks whose own insertion delay the tree makes up for.
+hrc_top.cts := \
+	$(hrc_top.layers) \
+	$(hrc_top.halo) \
+	CLOCK_LEAF_LAYERS=M2-M4 \
+	CLOCK_RC_LAYER=M6 \
+	CLOCK_SKEW=20 \
+	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=10 \
+	SLVT_LIMIT=25
+
+# Global route and repair on its estimates
+hrc_top.groute := \
+	$(hrc_top.layers) \
+	CLOCK_RC_LAYER=M6 \
+	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=10 \
+	SLVT_LIMIT=25
+
+# Detailed route and repair on extracted wires
+hrc_top.route := \
+	$(hrc_top.layers) \
+	CLOCK_RC_LAYER=M6 \
+	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
+	ROUTE_SLACK_FLOOR=19 \
+	SETUP_MARGIN=0 \
+	HOLD_MARGIN=5 \
+	SLVT_LIMIT=25
+
+# Fill, checks and parasitics
+hrc_top.final := \
+	$(hrc_top.layers) \
+	CLOCK_RC_LAYER=M6 \
+	'FILL_CELLS=$(FILL_CELLS)' \
+	SLVT_LIMIT=25

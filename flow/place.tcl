@@ -10,6 +10,9 @@ estimate_parasitics -placement
 report_worst_slack -max > $stage_dir/slack_before_repair.rpt
 report_tns >> $stage_dir/slack_before_repair.rpt
 
+# A buffer at every port that switches, which sign-off asks for and repairs keep
+buffer_ports
+
 # Slew, capacitance and fanout, which also gives scan_en its buffer tree
 repair_design
 detailed_placement

@@ -24,12 +24,11 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 
 # Setup, hold and limits on extracted wires; each round is routed again
 set_extraction_rules_file $::env(RCX_RULES)
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -route_args [list -output_drc $stage_dir/drc.rpt]
+repair_on_routes $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $stage_dir/drc.rpt
 
 puts "Routing: [routing_violations $stage_dir/drc.rpt] violations left"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 report_stage
 report_clock_skew
 report_clock_arrivals
