@@ -1,0 +1,45 @@
+# Scan shift simulation of the flat netlist, included by the root Makefile
+
+SCAN_DIR := $(BUILD)/scan
+SCAN_TOP_NETLIST ?= $(BUILD)/hrc_top/place/hrc_top.v
+SCAN_BLOCK_NETLIST ?= $(BUILD)/hrc_match/place/hrc_match.v
+SCAN_MACROS = $(sort $(wildcard macros/*.v))
+SCAN_CASES = $(sort $(wildcard tests/cases/scan_shift_*.sed))
+
+# Cell models come from the Liberty functions, which are the same at every corner. The
+# netlists are copied first, so that a flow run that rewrites them cannot mix two versions.
+scan_trace = python3 scripts/scan_netlist.py --lib $(LIBS_TT) --macro $(SCAN_MACROS) \
+	--netlist $(1)/hrc_top.v $(1)/hrc_match.v --top hrc_top --block hrc_match --chains 20 \
+	--models $(1)/cells.v --include $(1)/scan_chains.svh --report $(1)/chains.txt
+scan_sim = $(SIM) sim --timescale 1ns/1ps -I $(1) $(1)/cells.v $(SCAN_MACROS) $(1)/hrc_match.v $(1)/hrc_top.v \
+	tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 --threads 1 --build-threads 4
+
+.PHONY: scan-shift scan-shift-case
+
+scan-shift:
+	@if [ $(SCAN_BLOCK_NETLIST) -nt $(SCAN_TOP_NETLIST) ]; then \
+		echo "note: $(SCAN_TOP_NETLIST) is older than $(SCAN_BLOCK_NETLIST)"; fi
+	rm -rf $(SCAN_DIR)/shift
+	mkdir -p $(SCAN_DIR)/shift
+	cp $(SCAN_TOP_NETLIST) $(SCAN_DIR)/shift/hrc_top.v
+	cp $(SCAN_BLOCK_NETLIST) $(SCAN_DIR)/shift/hrc_match.v
+	{ $(call scan_trace,$(SCAN_DIR)/shift) && $(call scan_sim,$(SCAN_DIR)/shift); } 2>&1 | tee $(SCAN_DIR)/shift/scan_shift.log
+	grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/shift/scan_shift.log
+
+# Each case edits the netlists with a sed script and must fail
+scan-shift-case:
+	@for case in $(SCAN_CASES); do \
+		dir=$(SCAN_DIR)/$$(basename $$case .sed); \
+		rm -rf $$dir && mkdir -p $$dir || exit 1; \
+		sed -f $$case $(SCAN_TOP_NETLIST) > $$dir/hrc_top.v && \
+		sed -f $$case $(SCAN_BLOCK_NETLIST) > $$dir/hrc_match.v || exit 1; \
+		if cmp -s $(SCAN_TOP_NETLIST) $$dir/hrc_top.v && cmp -s $(SCAN_BLOCK_NETLIST) $$dir/hrc_match.v; then \
+			echo "$$case changes neither netlist"; exit 1; \
+		fi; \
+		{ $(call scan_trace,$$dir) && $(call scan_sim,$$dir); } > $$dir/scan_shift.log 2>&1; \
+		if ! grep -q "SCAN SHIFT FAIL" $$dir/scan_shift.log; then \
+			echo "the scan shift check reached no verdict or passed on $$case"; exit 1; \
+		fi; \
+		grep -E "FAIL|during shift|fault" $$dir/scan_shift.log; \
+		echo "the scan shift check rejects $$case as expected"; \
+	done
