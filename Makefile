@@ -198,3 +198,4 @@ check-case:
 	fi
 include tools/checks.mk
 include ci.mk
+include tools/scan.mk
