@@ -294,7 +294,7 @@ def read_macro_ports(paths):
 
 # Cell models
 
-def write_models(cells, used, path, clock_to_output):
+def write_models(cells, used, path):
     lines = ["`timescale 1ns/1ps", ""]
     for name in sorted(used):
         cell = cells.get(name)
@@ -304,15 +304,14 @@ def write_models(cells, used, path, clock_to_output):
         ports = ", ".join("%s %s" % ("output" if d == "output" else "input", p)
                           for p, d in cell.pins.items() if d in ("input", "output"))
         lines.append("module %s (%s);" % (name, ports))
-        # Flops change a little after the edge. Everything else has no delay, so without it a
-        # flop behind more clock buffers would take its neighbour's new value in the same step.
+        # Non-blocking updates keep the shift order with clock buffers of no delay
         if cell.state:
             state, complement = cell.state["vars"]
             clock = to_verilog(parse_function(cell.state["clocked_on"]))
             next_state = to_verilog(parse_function(cell.state["next_state"]))
             lines.append("  reg %s;" % state)
             lines.append("  wire %s = ~%s;" % (complement, state))
-            lines.append("  always @(posedge %s) %s <= #%s %s;" % (clock, state, clock_to_output, next_state))
+            lines.append("  always @(posedge %s) %s <= %s;" % (clock, state, next_state))
         for pin, function in cell.functions.items():
             if cell.pins.get(pin) == "output":
                 lines.append("  assign %s = %s;" % (pin, to_verilog(parse_function(function))))
@@ -592,7 +591,6 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--enable-pin", nargs="+", default=["ce_in", "we_in", "wen_in", "ren_in"])
     parser.add_argument("--instance", default="dut", help="the top's instance name in the testbench")
-    parser.add_argument("--clock-to-output", default="0.010", help="flop delay of the models in ns")
     parser.add_argument("--models", required=True, help="cell models to write")
     parser.add_argument("--include", required=True, help="testbench include to write")
     parser.add_argument("--report", required=True)
@@ -603,7 +601,7 @@ def main():
     used = used_cells(modules, macros)
     cells = read_liberty(arguments.lib, used)
     check_cells(modules, cells, used)
-    write_models(cells, used, arguments.models, arguments.clock_to_output)
+    write_models(cells, used, arguments.models)
 
     top = modules[arguments.top]
     tracer = Tracer(modules, cells, macros, arguments.top, arguments.block, arguments.scan_out)
