@@ -199,3 +199,4 @@ check-case:
 include tools/checks.mk
 include ci.mk
 include tools/scan.mk
+include tools/reports.mk
