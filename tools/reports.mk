@@ -4,7 +4,9 @@ REPORTS_DIR := $(BUILD)/reports
 REPORT_THREADS ?= 4
 REPORT_RUN = $(PNR) -threads $(REPORT_THREADS) -no_splash -no_init -exit
 
-routed = $(BUILD)/$(1)/final/$(1)$(2)
+# A level's routed files; ROUTED.LEVEL names another folder, such as a copy taken while the
+# flow is rewriting them
+routed = $(or $(ROUTED.$(1)),$(BUILD)/$(1)/final)/$(1)$(2)
 
 .PHONY: reports setup-slack clock-wires clock-wires-case flat-timing power-sources
 reports: setup-slack clock-wires flat-timing
