@@ -28,10 +28,10 @@ set leaf_levels [layer_range $::env(CLOCK_LEAF_LAYERS)]
 set lowest_trunk [lindex $trunk_levels 0]
 
 # Pin access
-# Trunk wire below the trunk layers is pin access when the whole segment lies within
-# PIN_ACCESS_UM of a pin of the same net (the pin's bounding box, grown by that distance).
-# That takes in the via stack onto a buffer or gate pin and its short jogs, and nothing that
-# runs between two cells.
+# Trunk wire below the trunk layers is pin access when every point of the segment lies
+# within PIN_ACCESS_UM of a pin of the same net (the pin's bounding box, grown by that
+# distance). That takes in the via stack onto a buffer or gate pin and its short jogs, and
+# nothing that runs on between cells.
 set reach [expr {round($::env(PIN_ACCESS_UM) * $dbu)}]
 
 # Clock nets
@@ -92,14 +92,35 @@ proc pin_boxes {net} {
     return $boxes
 }
 
+# A segment is near a pin when every point of it lies in one of the grown pin boxes
 proc near_pin {boxes x1 y1 x2 y2} {
+    set horizontal [expr {$y1 == $y2}]
+    lassign [lsort -integer [list [expr {$horizontal ? $x1 : $y1}] [expr {$horizontal ? $x2 : $y2}]]] low high
+    set across [expr {$horizontal ? $y1 : $x1}]
+    set spans {}
     foreach box $boxes {
         lassign $box left bottom right top
-        if {min($x1, $x2) >= $left && max($x1, $x2) <= $right && min($y1, $y2) >= $bottom && max($y1, $y2) <= $top} {
-            return 1
+        if {$horizontal && ($across < $bottom || $across > $top)} {
+            continue
+        }
+        if {!$horizontal && ($across < $left || $across > $right)} {
+            continue
+        }
+        set from [expr {max($low, $horizontal ? $left : $bottom)}]
+        set to [expr {min($high, $horizontal ? $right : $top)}]
+        if {$from <= $to} {
+            lappend spans [list $from $to]
         }
     }
-    return 0
+    set reached $low
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {$from > $reached} {
+            break
+        }
+        set reached [expr {max($reached, $to)}]
+    }
+    expr {$reached >= $high}
 }
 
 # Wire segments
@@ -159,7 +180,14 @@ dict for {name type} $kind {
             set y1 [expr {$y + $bottom}]
             set x2 [expr {$x + $right}]
             set y2 [expr {$y + $top}]
-            if {[$layer getRoutingLevel] >= $lowest_trunk || ![near_pin $boxes $x1 $y1 $x2 $y2]} {
+            if {$x2 - $x1 >= $y2 - $y1} {
+                set middle [expr {($y1 + $y2) / 2}]
+                set ends [list $x1 $middle $x2 $middle]
+            } else {
+                set middle [expr {($x1 + $x2) / 2}]
+                set ends [list $middle $y1 $middle $y2]
+            }
+            if {[$layer getRoutingLevel] >= $lowest_trunk || ![near_pin $boxes {*}$ends]} {
                 lappend outside [list $name [$layer getName] $x1 $y1 $x2 $y2 [expr {max($x2 - $x1, $y2 - $y1)}]]
             }
         }

@@ -58,8 +58,23 @@ proc line {text} {
 line "Flat timing of $design with [llength $copies] copies of $block_name, mode $mode at $corner"
 line "Aging factor from the constraints: $::aging"
 
+# Every driver with a load must have parasitics
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach word [regexp -all -inline {\S+/\S+} $text] {
+    set pin [get_pins -quiet $word]
+    if {$pin eq ""} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] || [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]]} {
+        lappend unannotated $word
+    }
+}
+line "Drivers with loads but no parasitics: [llength $unannotated] [lrange $unannotated 0 4]"
+
 # Setup and hold
-set failed 0
+set failed [expr {[llength $unannotated] > 0}]
 foreach {check side} {setup max hold min} {
     set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -137,11 +152,13 @@ if {$worst_skew > $skew_limit} {
 }
 
 # Clock insertion delay and skew by level
-# Registers are sorted by the copy they sit in; clock gates are no sinks of the tree.
+# Registers are sorted by the copy they sit in; macros and clock gates are left out. The
+# entry column is the arrival at the first cell behind a copy's clock pin, so a copy's own
+# insertion delay is its mean less its entry.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
     set cell [$pin instance]
-    if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+    if {[get_property $cell is_macro] || 1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
         continue
     }
     set level [lindex [split [get_full_name $pin] /] 0]
@@ -155,14 +172,33 @@ foreach pin [all_registers -clock_pins] {
         }
     }
 }
+
+set entries {}
+foreach copy $copies {
+    foreach pin $::env(BLOCK_CLOCK_PINS) {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet $copy/$pin]] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            foreach clock [all_clocks] {
+                set at [arrival $load [get_name $clock]]
+                if {$at ne ""} {
+                    dict set entries [list $copy [get_name $clock]] $at
+                }
+            }
+        }
+    }
+}
+
 line ""
-line [format "%-9s %-8s %9s %9s %9s %9s %9s" level clock registers "min ps" "mean ps" "max ps" "skew ps"]
+line [format "%-9s %-8s %9s %9s %9s %9s %9s %9s" level clock registers "min ps" "mean ps" "max ps" "skew ps" "entry ps"]
 foreach key [lsort [dict keys $arrivals]] {
     set times [dict get $arrivals $key]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    line [format "%-9s %-8s %9d %9.1f %9.1f %9.1f %9.1f" {*}$key [llength $times] \
-        $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
+    set entry [expr {[dict exists $entries $key] ? [format %.1f [dict get $entries $key]] : "-"}]
+    line [format "%-9s %-8s %9d %9.1f %9.1f %9.1f %9.1f %9s" {*}$key [llength $times] \
+        $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] $entry]
 }
 with_output_to_variable text {report_clock_skew}
 line ""
