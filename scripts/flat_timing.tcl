@@ -86,6 +86,15 @@ foreach {check side} {setup max hold min} {
         set failed 1
     }
 }
+
+# By path group, so that clock paths stand apart from the bounds on crossings
+foreach {check side} {setup max hold min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+        line [format "%-5s %-12s %8.1f ps  %s -> %s" $check [$end path_group_name] \
+            [sta::time_sta_ui [$end slack]] [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+    }
+}
+
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/$name.setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \

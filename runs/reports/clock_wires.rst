@@ -23,51 +23,41 @@ segments of the partition's root clock net (48.3 um) onto M3.
 Partition
 ---------
 
-``hrc_match`` passes: 16 trunk nets and 68 leaf nets, with 4.26 um of pin access on M2 to
+``hrc_match`` passes: 11 trunk nets and 46 leaf nets, with 2.62 um of pin access on M2 to
 M4 and no other trunk wire off M5 and M6.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     0.98        0.98             844.25
-M3     0.53        0.53             1295.08
-M4     2.75        2.75             607.12
-M5     390.78                       0
-M6     414.69                       0
-total  809.73      4.26             2746.44
+M2     0.60        0.60             738.32
+M3     0.37        0.37             1351.55
+M4     1.65        1.65             742.19
+M5     299.10                       0
+M6     386.04                       0
+total  687.76      2.62             2832.07
 =====  ==========  ===============  =========
 
 Top
 ---
 
-``hrc_top`` fails by 2.67 um: 363 trunk nets and 542 leaf nets, with 113.37 um of pin
-access and 2.67 um of trunk wire on M5 beyond it.
+``hrc_top`` fails by 0.54 um: 409 trunk nets and 662 leaf nets, with 129.61 um of pin
+access and 0.54 um of trunk wire on M5 beyond it.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     19.40       19.40            3555.80
-M3     26.91       26.91            6263.86
-M4     21.00       21.00            2345.06
-M5     48.62       46.06            0
-M6     2401.64                      0
-M7     3564.82                      0
-total  6082.37     113.37           12164.73
+M2     21.18       21.18            3741.54
+M3     29.83       29.83            6009.35
+M4     28.02       28.02            1800.02
+M5     51.10       50.58            0
+M6     3216.49                      0
+M7     4193.68                      0
+total  7540.30     129.61           11550.91
 =====  ==========  ===============  =========
 
-The wire beyond pin access lies in nine shapes on four nets, all on M5 below an M6 trunk
-wire. The distance is that of the shape's far end from the nearest pin of its net:
-
-===========================  ===================================================  =======  ========
-net                          behind                                               M5 (um)  from pin
-===========================  ===================================================  =======  ========
-``clknet_0__09957_``         clock gate of ``u_result_fifo.g_entry[0]``           1.39     1.5 um
-``clknet_leaf_17_core_clk``  the ``core_clk`` tree in the spine                   0.64     0.6 um
-``_09981_``                  clock gate of ``u_band.u_merge.g_queue[1]`` entry 0  0.46     0.5 um
-``clknet_0__09958_``         clock gate of ``u_result_fifo.g_entry[1]``           0.18     3.6 um
-===========================  ===================================================  =======  ========
-
-The first three are access jogs onto a buffer output or a clock gate pin that end up to
-1 um beyond the 0.5 um allowance. The last is a short M5 jog in the middle of the net, away from any
-pin. The top stays open on this check until the router keeps its trunk nets on M6 and M7
-apart from the pin stacks.
+The wire beyond pin access is one M5 jog of 0.52 um with its patch, on
+``clknet_leaf_10_core_clk`` at (142.572, 37.856) in the spine, which drives clock gates and
+buffers. An earlier top layout had 2.67 um in nine such shapes, the longest 1.37 um, all
+M5 drops from an M6 trunk wire towards a buffer or clock gate pin that ended 0.5 to 3.6 um
+from the pin. The top stays open on this check until the router keeps its trunk nets on M6
+and M7 apart from the pin stacks.

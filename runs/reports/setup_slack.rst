@@ -23,48 +23,50 @@ The macros have typical views only, so paths through them are estimates.
 Results
 -------
 
-WNS is over every endpoint, ports included. The register column is the worst path that
+WNS is over every endpoint, ports included. The register columns give the worst path that
 starts and ends at a register, which carries no port budget.
 
-=========  =====  ==========  ==========  ===============  ===============  ===========
-level      mode   WNS aged    WNS OCV     registers aged   registers OCV    TNS aged
-=========  =====  ==========  ==========  ===============  ===============  ===========
-hrc_match  func   +30.9 ps    +54.1 ps    +159.0 ps        +209.3 ps        0
-hrc_match  shift  +3751.6 ps  +3760.3 ps  +9207.0 ps       +9257.3 ps       0
-hrc_top    func   +101.8 ps   +137.2 ps   +112.7 ps        +165.9 ps        0
-hrc_top    shift  -1703.2 ps  -1664.7 ps  +557.6 ps        +582.0 ps        -3000.9 ps
-=========  =====  ==========  ==========  ===============  ===============  ===========
+=========  =====  ==========  ==========  ==============  =============  ==========
+level      mode   WNS aged    WNS OCV     registers aged  registers OCV  TNS aged
+=========  =====  ==========  ==========  ==============  =============  ==========
+hrc_match  func   +20.0 ps    +46.8 ps    +166.9 ps       +214.3 ps      0
+hrc_match  shift  +3750.4 ps  +3758.9 ps  +9214.9 ps      +9262.3 ps     0
+hrc_top    func   +63.6 ps    +97.9 ps    +106.5 ps       +166.6 ps      0
+hrc_top    shift  -1677.5 ps  -1640.3 ps  +539.8 ps       +565.1 ps      -2995.4 ps
+=========  =====  ==========  ==========  ==============  =============  ==========
 
-The worst paths were the same with and without aging in functional mode:
+In functional mode the worst register paths were the same with and without aging. The
+worst paths over all endpoints start at ``scan_en``, which is timed outside shift as a
+slow data input:
 
-=========  ======================================================================
+=========  ========================================================================
 level      worst path in func
-=========  ======================================================================
-hrc_match  ``scan_en`` to the enable of template macro 3's clock gate (port path)
+=========  ========================================================================
+hrc_match  ``scan_en`` to the chip enable of template macro 3, both runs
 hrc_match  ``u_normalizer.operand_y[3]`` to ``u_normalizer.stage_sum[26]`` (registers)
-hrc_top    ``scan_en`` to ``u_clip_fifo.g_entry[11].word[55]`` (port path)
-hrc_top    ``u_mapper.operand_coef[11]`` to ``u_mapper.slice_product_2[34]`` (registers)
-=========  ======================================================================
+hrc_top    ``scan_en`` to the write enable of frame bank 3 (aged), to ``u_match1`` (OCV)
+hrc_top    ``u_mapper.operand_coord[19]`` to ``u_mapper.slice_product_3[35]`` (registers)
+=========  ========================================================================
 
-Aging costs about 50 ps on the worst register paths of both levels (50.3 ps in the
-partition, 53.2 ps at the top), a little over 5% of the 952 ps period. On the port paths
-it costs less (23 to 35 ps), because their input delay is not derated.
+Aging costs 47.4 ps on the worst register path of the partition and 60.1 ps at the top,
+5% and 6% of the 952 ps period. On the port paths it costs less (27 to 34 ps), because
+their input delay is not derated.
 
 Shift at the top
 ----------------
 
-Two endpoints fail in shift, by the same amount with and without aging, so this is a
-constraint matter and not a timing one. ``scan_in[19]`` and ``scan_out[19]`` belong to the
-``fab_clk`` chain and carry a 2 ns delay on both clocks. The crossing bound between
+Two endpoints fail in shift, by nearly the same amount with and without aging, so this is
+a constraint matter and not a timing one. ``scan_in[19]`` and ``scan_out[19]`` belong to
+the ``fab_clk`` chain and carry a 2 ns delay on both clocks. The crossing bound between
 ``core_clk`` and ``fab_clk`` (952 ps, ignoring latency) then applies to the
 ``core_clk``-referred delay:
 
-* ``scan_in[19]`` to ``u_result_fifo.g_pointer_sync[1].u_wr.first`` (SI) misses by
-  1703.2 ps,
-* ``u_clip_fifo.g_entry[10].word[30]`` to ``scan_out[19]`` misses by 1297.7 ps.
+* ``scan_in[19]`` to ``u_result_port.res_data[7]`` (SI) misses by 1677.5 ps,
+* ``u_clip_fifo.g_entry[4].word[27]`` to ``scan_out[19]`` misses by 1317.8 ps.
 
-In functional mode the same ports carry 190 ps and pass. The top's constraints must keep
-the chain 19 ports out of the crossing bound, or give them their ``fab_clk`` delay alone.
+In functional mode the same ports carry 190 ps and pass. The top's constraints should
+keep the chain 19 ports out of the crossing bound, or give them their ``fab_clk`` delay
+alone.
 
 Not covered here: hold, the FF corner and paths inside the partitions at the top. The
 flat timing run covers all three.
