@@ -147,6 +147,36 @@ proc save_stage {} {
     write_db $::stage_dir/$::design.odb
 }
 
+# Global route, which returns the tracks over the derated capacity and the edges that lack
+# real tracks. The router accepts the first kind when free tracks remain; the second cannot
+# be routed.
+proc route_globally {args} {
+    utl::teeStringBegin
+    global_route -verbose {*}$args
+    set text [utl::teeStringEnd]
+    set overflow [lindex [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $text] end]
+    set short [lindex [regexp -all -inline {(\d+) edges short of tracks} $text] end]
+    if {$overflow eq ""} {
+        set overflow 0
+    }
+    if {$short eq ""} {
+        set short 0
+    }
+    puts "Global route: $overflow tracks over the derated capacity, $short edges short of tracks"
+    list $overflow $short
+}
+
+# Hold at every corner. HOLD_CELLS names delay cells that the rest of the flow leaves out.
+proc repair_hold {} {
+    if {[llength $::env(HOLD_CELLS)]} {
+        unset_dont_use $::env(HOLD_CELLS)
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    if {[llength $::env(HOLD_CELLS)]} {
+        set_dont_use $::env(HOLD_CELLS)
+    }
+}
+
 # The router's own check of the wires, counted from its report
 proc routing_violations {report} {
     check_routes $report
@@ -201,9 +231,9 @@ proc report_stage {} {
 # Clock arrival at macro and block clock pins against the registers' mean, at every corner.
 # A block's pin counts with the insertion delay of its own view, midway between the shortest
 # and the longest clock tree path, at a clock slew of 40 ps.
-proc rise_arrival {pin scene} {
+proc rise_arrival {clock pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return ""
     }
     expr {($early + $late) / 2.0}
@@ -250,7 +280,7 @@ proc report_clock_arrivals {} {
                     if {$pin eq "" || ![$iterm isInputSignal] || ![sta::is_clock $pin]} {
                         continue
                     }
-                    set at [rise_arrival $pin $scene]
+                    set at [rise_arrival $name $pin $scene]
                     if {$at eq ""} {
                         continue
                     }

@@ -10,7 +10,9 @@ set_dont_use [concat $::env(DONT_USE) $::env(DONT_USE_BEFORE_REPAIR)]
 # Macro clock pins
 # The tree builder would give the template macros and frame banks a tree of their own, early
 # against the registers. Their pins are taken off the tree while it is built, so that their
-# clock gates are balanced as registers, and are put back afterwards.
+# clock gates are balanced as registers, and are put back afterwards. Each gate is first put
+# at its macro's pin, for the legalizer to move to the nearest free site, so that the tree
+# reaches it there.
 set held {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::env(BLOCKS)} {
@@ -19,13 +21,21 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$net ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
-            lappend held $iterm $net
-            $iterm disconnect
+        if {$net eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} {
+            continue
         }
+        lassign [$iterm getAvgXY] found x y
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                [$other getInst] setLocation $x $y
+            }
+        }
+        lappend held $iterm $net
+        $iterm disconnect
     }
 }
 puts "Clock: [expr {[llength $held] / 2}] macro clock pins held off the tree"
+detailed_placement
 
 estimate_parasitics -placement
 build_clock_tree $::env(CLOCK_SKEW)
@@ -36,9 +46,9 @@ foreach {iterm net} $held {
 
 # Macro clock gates
 # An ICGx1 cannot drive a macro's clock pin (25 fF) within the slew limit, so each gets a
-# buffer, and both are put at the pin for the legalizer to move to the nearest free site.
-# The gate and its buffer take about as long as a level of the tree, so the gate hangs one
-# level up, on the net that feeds its leaf buffer, and the macro stays near the registers.
+# buffer at the pin. The gate and its buffer take about as long as a level of the tree, so
+# the gate hangs one level up, on the net that feeds its leaf buffer, and the macro stays
+# near the registers.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach {iterm net} $held {
     lassign [$iterm getAvgXY] found x y
@@ -50,9 +60,7 @@ foreach {iterm net} $held {
         if {![$other isOutputSignal]} {
             continue
         }
-        set gate [$other getInst]
-        $gate setLocation $x $y
-        set clock_pin [$gate findITerm CLK]
+        set clock_pin [[$other getInst] findITerm CLK]
         foreach driver [[$clock_pin getNet] getITerms] {
             if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
                 set upper [[[$driver getInst] findITerm A] getNet]
@@ -121,7 +129,7 @@ repair_design
 unset_dont_use $::env(DONT_USE_BEFORE_REPAIR)
 set_dont_use $::env(DONT_USE)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -156,10 +156,23 @@ if {![llength $blocks]} {
         puts "Partition $name at ($x, $y) $orient"
     }
 
+    # Channels
+    # Only the port registers sit at the mouths. Global placement keeps out of the rest of
+    # each channel, which carries the buses to the spine; the soft blockage still lets the
+    # taps stand there and repair put buffers on the long wires.
+    set mouth $::env(CHANNEL_MOUTH)
+    foreach {x0 x1} [list $mouth $block_width [expr {$block_width + $spine}] [expr {$width - $mouth}]] {
+        set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($block_height * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round(($block_height + $channel) * $dbu)}]]
+        $blockage setSoft
+    }
+
     # Frame banks
     # Two columns back to back in the middle of the spine, pins facing out, four banks at the
     # south end and four at the north end. The gather fills the spine between the two groups,
-    # next to the partitions' pin strips.
+    # next to the partitions' pin strips. The columns stand BANK_COLUMN_GAP apart, because
+    # obstructions 10 nm apart break the spacing rules; the gap is a whole number of sites and
+    # of M3 and M5 pitches, so the west column's pins keep their place on the tracks.
     if {[llength $macros] != 16} {
         error "expected eight frame banks, found [expr {[llength $macros] / 2}]"
     }
@@ -169,7 +182,7 @@ if {![llength $blocks]} {
     set rise [pin_rise $master]
     set pitch [um [[$tech findLayer M4] getPitch]]
     set middle [expr {$block_width + $spine / 2.0}]
-    set west_x [snap [expr {$middle - $bank_width}] $site floor]
+    set west_x [expr {[snap [expr {$middle - $bank_width}] $site floor] - $::env(BANK_COLUMN_GAP)}]
     set east_x [snap $middle $site]
     set stack [snap [expr {$bank_height + $::env(BANK_GAP)}] $pitch]
     set core_top [um [[$block getCoreArea] yMax]]
@@ -229,7 +242,9 @@ proc clear_spot {position bands} {
     set start -1e9
     foreach band [lsort -real -index 0 $bands] {
         lassign $band low high
-        lappend gaps [list $start $low]
+        if {$low > $start} {
+            lappend gaps [list $start $low]
+        }
         set start [expr {max($start, $high)}]
     }
     lappend gaps [list $start 1e9]
@@ -247,6 +262,28 @@ proc clear_spot {position bands} {
     return $best
 }
 
+# The clock pin also keeps clear of macros and partitions that stand at its edge, with their halo
+proc macro_bands {edge} {
+    set bands {}
+    set halo_x $::env(MACRO_HALO_X)
+    set halo_y $::env(MACRO_HALO_Y)
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}] x0 y0 x1 y1
+        set along [expr {$edge in {bottom top} ? [list [expr {$x0 - $halo_x}] [expr {$x1 + $halo_x}]] \
+            : [list [expr {$y0 - $halo_y}] [expr {$y1 + $halo_y}]]}]
+        set at_edge [dict get [dict create bottom [expr {$y0 <= $halo_y}] top [expr {$y1 >= $::height - $halo_y}] \
+            left [expr {$x0 <= $halo_x}] right [expr {$x1 >= $::width - $halo_x}]] $edge]
+        if {$at_edge} {
+            lappend bands $along
+        }
+    }
+    return $bands
+}
+
 set exclude {}
 foreach edge {left right bottom top} {
     foreach band $bands($edge) {
@@ -261,18 +298,19 @@ if {![llength $blocks]} {
             lappend exclude -exclude $edge:*
         } else {
             lappend exclude -exclude $edge:0-$strip_bottom
-            set clock_y [clear_spot [expr {$height - $::env(PIN_STRIP) / 2.0}] $bands($edge)]
+            set clock_y [clear_spot [expr {$height - $::env(PIN_STRIP) / 2.0}] \
+                [concat $bands($edge) [macro_bands $edge]]]
         }
     }
     place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
         -location [list $width $clock_y] -force_to_die_boundary
     place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$exclude
 } else {
-    set clock_x [clear_spot [expr {$block_width + $spine / 2.0}] $bands(bottom)]
+    set clock_x [clear_spot [expr {$block_width + $spine / 2.0}] [concat $bands(bottom) [macro_bands bottom]]]
     place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(CLOCK_PIN_LAYER) \
         -location [list $clock_x 0] -force_to_die_boundary
     set mouth [list $block_height [expr {$block_height + $channel}]]
-    set span [list $block_width [expr {$block_width + $spine}]]
+    set span [list [expr {$block_width + $::env(MACRO_HALO_X)}] [expr {$block_width + $spine - $::env(MACRO_HALO_X)}]]
     foreach side {west east south north} edge {left right bottom top} range [list $mouth $mouth $span $span] {
         set names {}
         foreach bterm [$block getBTerms] {

@@ -10,7 +10,7 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $share
 }
 
-global_route -verbose -congestion_report_file $stage_dir/congestion.rpt
+route_globally -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $stage_dir/slack_before_repair.rpt
 report_tns >> $stage_dir/slack_before_repair.rpt
@@ -20,9 +20,9 @@ report_worst_slack -min >> $stage_dir/slack_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $stage_dir/congestion.rpt
+route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

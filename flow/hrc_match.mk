@@ -17,7 +17,8 @@ hrc_match.halo := MACRO_HALO_X=2.5 MACRO_HALO_Y=2.0
 # buffers of the macro inputs crowd, against the partition's 0.5%; they stand at 2.7 um.
 hrc_match.straps := \
 	PDN_PIN_LAYER=M6 \
-	'PDN_STRAPS=M5 0.12 0.072 2.7 0.300 M6 0.288 0.096 5.4 0.513'
+	'PDN_STRAPS=M5 0.12 0.072 2.7 0.300 M6 0.288 0.096 5.4 0.513' \
+	PDN_TRIM=
 
 # Floorplan
 # The height holds the 84 um template macros and the 28 um pin strip above them, in whole
@@ -82,7 +83,9 @@ hrc_match.cts := \
 	CLOCK_SKEW=20 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
-	HOLD_MARGIN=10 \
+	HOLD_SLACK_MARGIN=10 \
+	HOLD_CELLS= \
+	HOLD_BUFFER_PERCENT=20 \
 	SLVT_LIMIT=25
 
 # Global route and repair on its estimates
@@ -91,7 +94,9 @@ hrc_match.groute := \
 	CLOCK_RC_LAYER=M5 \
 	'ROUTE_ADJUSTMENTS=M2-M6 0.25' \
 	SETUP_MARGIN=0 \
-	HOLD_MARGIN=10 \
+	HOLD_SLACK_MARGIN=10 \
+	HOLD_CELLS= \
+	HOLD_BUFFER_PERCENT=20 \
 	SLVT_LIMIT=25
 
 # Detailed route and repair on extracted wires
@@ -102,7 +107,7 @@ hrc_match.route := \
 	'ROUTE_ADJUSTMENTS=M2-M6 0.25' \
 	ROUTE_SLACK_FLOOR=19 \
 	SETUP_MARGIN=0 \
-	HOLD_MARGIN=5 \
+	HOLD_SLACK_MARGIN=5 \
 	SLVT_LIMIT=25
 
 # Fill, checks and parasitics

@@ -15,21 +15,31 @@ hrc_top.halo := MACRO_HALO_X=2.0 MACRO_HALO_Y=1.0
 
 # Supply straps, shared by the floorplan, which keeps pins off them, and the power grid
 # The spine has the partition's M5 and M6 straps. M7 straps cross the partitions' M6 pins,
-# and the M8 and M9 mesh over the whole die carries the bumps.
+# and the M8 and M9 mesh over the whole die carries the bumps. The last M5 strap would end
+# 0.1 um from the east edge, where its via pads at every rail hemmed in the M4 pins of the
+# east mouth (51 routing violations), so the M5 straps stop 2 um short of that edge. Moving
+# them half a pitch instead put a strap at the pin edge of the east bank column.
 hrc_top.straps := \
 	PDN_PIN_LAYER=M9 \
-	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 1.0 25.0 2.0 M9 1.6 1.0 25.0 2.0'
+	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 1.0 25.0 2.0 M9 1.6 1.0 25.0 2.0' \
+	'PDN_TRIM=M5 2.0'
 
 # Floorplan
 # The channel is the widest multiple of 0.192 um (three M4 and M6 track steps) under 8 um, so
 # that the northern partitions keep their pins on track. HOLD_MARGIN adds that share of the
-# top's cells for the banks' hold buffers when the spine is sized.
+# top's cells for the banks' hold buffers when the spine is sized. Global placement uses only
+# the first CHANNEL_MOUTH um of each channel, for the port registers, their buffers and the
+# hold buffers of the fabric inputs: the result FIFO and 1,600 hold buffers once spread along
+# the east channel and left 1,800 tracks of overflow, and a 20 um mouth was too full to reach
+# the pins.
 hrc_top.floorplan := \
 	CORE_UTILIZATION=56 \
 	HOLD_MARGIN=25 \
 	CHANNEL=7.872 \
+	CHANNEL_MOUTH=40 \
 	WIDTH_STEP=1.728 \
 	BANK_GAP=1.0 \
+	BANK_COLUMN_GAP=0.432 \
 	$(hrc_top.halo) \
 	$(hrc_top.layers) \
 	'TRACK_OFFSETS=M4 0.024 M6 0.032' \
@@ -78,6 +88,14 @@ hrc_top.place := \
 	SETUP_MARGIN=0 \
 	SLVT_LIMIT=25
 
+# Hold repair
+# fab_clk carries 75 ps of hold uncertainty, so every register path in that domain, the scan
+# chain's included, needs about 60 ps of added delay at FF. Plain buffers ran out at 8,000
+# with 5,800 ends still failing; the delay cells HB1 to HB4 do it with fewer cells.
+hrc_top.hold := \
+	'HOLD_CELLS=HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L' \
+	HOLD_BUFFER_PERCENT=40
+
 # Clock tree and repair after it
 # Trunk nets on M6 and M7, leaf nets on M2 to M4, and estimates at M6's resistance. The
 # partitions' clock pins are sinks whose own insertion delay the tree makes up for.
@@ -89,7 +107,8 @@ hrc_top.cts := \
 	CLOCK_SKEW=20 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
-	HOLD_MARGIN=10 \
+	HOLD_SLACK_MARGIN=10 \
+	$(hrc_top.hold) \
 	SLVT_LIMIT=25
 
 # Global route and repair on its estimates
@@ -98,7 +117,8 @@ hrc_top.groute := \
 	CLOCK_RC_LAYER=M6 \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	SETUP_MARGIN=0 \
-	HOLD_MARGIN=10 \
+	HOLD_SLACK_MARGIN=10 \
+	$(hrc_top.hold) \
 	SLVT_LIMIT=25
 
 # Detailed route and repair on extracted wires
@@ -108,7 +128,7 @@ hrc_top.route := \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	ROUTE_SLACK_FLOOR=19 \
 	SETUP_MARGIN=0 \
-	HOLD_MARGIN=5 \
+	HOLD_SLACK_MARGIN=5 \
 	SLVT_LIMIT=25
 
 # Fill, checks and parasitics

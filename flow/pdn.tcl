@@ -23,8 +23,19 @@ proc connect {grid lower upper cut_pitch} {
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# A layer in PDN_TRIM stops its straps that distance short of the far edge of the core.
+set trim [dict create {*}$::env(PDN_TRIM)]
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach {layer width spacing pitch offset} $::env(PDN_STRAPS) {
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    set options {}
+    if {[dict exists $trim $layer]} {
+        set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
+        set extent [expr {($vertical ? [$core dx] : [$core dy]) / double($dbu)}]
+        set room [expr {$extent - [dict get $trim $layer] - $offset - 2 * $width - $spacing}]
+        lappend options -number_of_straps [expr {int(floor($room / $pitch)) + 1}]
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$options
 }
 foreach {lower upper cut_pitch} $::env(PDN_CONNECTS) {
     connect core $lower $upper $cut_pitch

@@ -10,8 +10,12 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $share
 }
 
-# The global routes again, which stop on any overflow, and the slack on them
-global_route -verbose
+# The global routes again, and the slack on them. Routing starts only when every gcell edge
+# has the tracks it needs and setup is nearly met.
+lassign [route_globally] overflow short
+if {$short > 0} {
+    error "$short gcell edges are short of tracks on the global routes"
+}
 estimate_parasitics -global_routing
 set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "Setup slack on the global routes: %.1f ps" $slack]
@@ -24,7 +28,7 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 
 # Setup, hold and limits on extracted wires; each round is routed again
 set_extraction_rules_file $::env(RCX_RULES)
-repair_on_routes $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $stage_dir/drc.rpt
+repair_on_routes $::env(SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $stage_dir/drc.rpt
 
 puts "Routing: [routing_violations $stage_dir/drc.rpt] violations left"
 
