@@ -37,6 +37,14 @@ foreach inst [$block getInsts] {
 puts "Clock: [expr {[llength $held] / 2}] macro clock pins held off the tree"
 detailed_placement
 
+# The tree is built to a tighter clock slew than the constraints' 60 ps, because routing adds
+# to it: a gated tree at the top built to 60 ps read 60.6 ps once extracted.
+foreach scene $::scenes {
+    set_scene $scene
+    set_max_transition $::env(CLOCK_SLEW_AIM) -clock_path [all_clocks]
+}
+set_scene SS
+
 estimate_parasitics -placement
 build_clock_tree $::env(CLOCK_SKEW)
 
