@@ -1,5 +1,5 @@
 # Top level with the four matcher partitions as hardened blocks
-include = "signoff/hrc_top.limits.toml"
+include = ["signoff/hrc_top.limits.toml", "signoff/hrc_top.power.toml"]
 design = "design.json"
 patience = 4
 
