@@ -90,6 +90,18 @@ module hrc_band (
   always_ff @(posedge clk)
     band_rst_n <= rst_n;
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !band_rst_n};
+    checks_on <= checks_on | (&reset_history & !band_rst_n);
+  end
+
   // Writer and banks
   hrc_frame_writer u_writer (
     .clk(clk),
@@ -125,7 +137,7 @@ module hrc_band (
 
     // Same-address read and write
     always_ff @(posedge clk)
-      if (band_rst_n && !scan_en)
+      if (band_rst_n && checks_on && !scan_en)
         same_address: assert (!(read_enable[b] && write_enable[b] && read_address[b] == write_address));
   end
 

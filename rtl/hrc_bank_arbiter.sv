@@ -54,13 +54,25 @@ module hrc_bank_arbiter (
       pointer <= {older_grant[2:0] | younger_grant[2:0], older_grant[3] | younger_grant[3]};
   end
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
   // One-hot grant and pointer
   logic [7:0] grant;
 
   assign grant = {older_grant, younger_grant};
 
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       grant_one_hot: assert ((grant & (grant - 8'd1)) == 8'd0);
       grant_when_requested: assert (read_enable == (grant != 8'd0));
       grant_only_requested: assert (((older_grant & ~older_request) | (younger_grant & ~younger_request)) == 4'd0);

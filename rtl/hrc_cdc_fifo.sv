@@ -141,8 +141,28 @@ module hrc_cdc_fifo (
     end
   end
 
+  // Check guards, one per side
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] wr_reset_history = '0;
+  logic       wr_checks_on = 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    wr_reset_history <= {wr_reset_history[1:0], !wr_rst_n};
+    wr_checks_on <= wr_checks_on | (&wr_reset_history & !wr_rst_n);
+  end
+
+  logic [2:0] rd_reset_history = '0;
+  logic       rd_checks_on = 1'b0;
+
+  always_ff @(posedge rd_clk) begin
+    rd_reset_history <= {rd_reset_history[1:0], !rd_rst_n};
+    rd_checks_on <= rd_checks_on | (&rd_reset_history & !rd_rst_n);
+  end
+
   // Pointer hazards
-  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) wr_used <= 5'd16 || !wr_running);
-  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1) !(read && !rd_running));
+  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || wr_checks_on !== 1'b1) wr_used <= 5'd16 || !wr_running);
+  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1 || rd_checks_on !== 1'b1) !(read && !rd_running));
 
 endmodule

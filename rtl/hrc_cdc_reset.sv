@@ -63,9 +63,21 @@ module hrc_cdc_reset (
   assign request = state[2];
   assign running = state[0];
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
   // Handshake order
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ack || state == REQUEST || state == WAIT);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == ARM && state_next == WAIT));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == RUN && remote_ack && !remote_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !ack || state == REQUEST || state == WAIT);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !(state == ARM && state_next == WAIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !(state == RUN && remote_ack && !remote_request));
 
 endmodule

@@ -34,8 +34,20 @@ module hrc_clip_port (
     fifo_data <= clip_data;
   end
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge fab_clk) begin
+    reset_history <= {reset_history[1:0], !fab_rst_n};
+    checks_on <= checks_on | (&reset_history & !fab_rst_n);
+  end
+
   // Overflow
-  assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
+  assert property (@(posedge fab_clk) disable iff (fab_rst_n !== 1'b1 || checks_on !== 1'b1)
     !(fifo_valid && fifo_running && fifo_used >= 5'd16));
 
 endmodule

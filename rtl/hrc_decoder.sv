@@ -244,6 +244,18 @@ module hrc_decoder
   assign thr_nominal = threshold[thr_class][15:0];
   assign thr_failure = threshold[thr_class][31:16];
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
   // One record per cycle, and one action per record
   logic [6:0] record_kind;
   logic [3:0] record_action;
@@ -251,9 +263,9 @@ module hrc_decoder
   assign record_kind = {is_clip, is_swath_base, is_config, is_head, is_data1, is_data2, is_flush};
   assign record_action = {clip_valid && clip_ready, config_write, is_flush && mapper_drained, tmpl_pending};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (record_kind & (record_kind - 7'd1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (record_action & (record_action - 4'd1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tmpl_pending && !completes_packet));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(config_write && !mapper_empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) (record_kind & (record_kind - 7'd1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) (record_action & (record_action - 4'd1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !(tmpl_pending && !completes_packet));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !(config_write && !mapper_empty));
 
 endmodule

@@ -171,9 +171,21 @@ module hrc_gather (
     if (template_accept)
       win_tmpl_addr <= {4{tmpl_addr}};
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
   // No load while a template write waits
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n && checks_on)
       load_one_hot: assert ((load & (load - 4'd1)) == 4'd0 && !(tmpl_valid && load != 4'd0));
 
 endmodule

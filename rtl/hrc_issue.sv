@@ -265,8 +265,21 @@ module hrc_issue (
   assign late_valid = late_go;
   assign late_out_of_range = head_out_of_range;
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
+  // Queue bound and column range
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       queue_count: assert (count <= DEPTH[3:0]);
       issue_in_range: assert (!issue_go || head_col <= 8'd240);
     end

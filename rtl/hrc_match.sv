@@ -254,8 +254,20 @@ module hrc_match (
     .score_data(score_data)
   );
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[1:0], reset};
+    checks_on <= checks_on | (&reset_history & reset);
+  end
+
   // At most four windows between descriptor and score
-  assert property (@(posedge core_clk) disable iff (reset !== 1'b0) !(desc_valid && queue_full));
-  assert property (@(posedge core_clk) disable iff (reset !== 1'b0) !(score_valid && queue_empty));
+  assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(desc_valid && queue_full));
+  assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(score_valid && queue_empty));
 
 endmodule

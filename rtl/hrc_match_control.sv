@@ -128,6 +128,18 @@ module hrc_match_control (
     else
       window_done <= accumulate_failure && pass_last[2];
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset};
+    checks_on <= checks_on | (&reset_history & reset);
+  end
+
   // Checks of the window bus
   logic window_open;
   logic [3:0] next_row;
@@ -146,11 +158,11 @@ module hrc_match_control (
       end
     end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !desc_valid || ahead_valid);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ahead_valid && desc_valid) || (ahead_row == 4'd0 && !window_open));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ahead_valid && !desc_valid) || (window_open && ahead_row == next_row));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) row_valid == recent_ahead[1]);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ROW_CYCLES > 1 && ahead_valid && recent_ahead[0]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !tmpl_write || !(window_open || ahead_valid || row_valid || |recent_ahead));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !desc_valid || ahead_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(ahead_valid && desc_valid) || (ahead_row == 4'd0 && !window_open));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(ahead_valid && !desc_valid) || (window_open && ahead_row == next_row));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) row_valid == recent_ahead[1]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(ROW_CYCLES > 1 && ahead_valid && recent_ahead[0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !tmpl_write || !(window_open || ahead_valid || row_valid || |recent_ahead));
 
 endmodule

@@ -178,8 +178,21 @@ module hrc_merge (
     if (output_load)
       result_data <= merged;
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
+  // Queue bound and one pick
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       late_overflow: assert (!late_valid || late_count != 3'(LATE_DEPTH));
       pick_one_hot: assert ((pick & (pick - 5'd1)) == 5'd0);
     end

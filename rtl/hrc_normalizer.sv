@@ -299,6 +299,19 @@ module hrc_normalizer (
         score_data <= {1'b0, $signed(score_failure) >= $signed(thr_failure), $signed(score_nominal) >= $signed(thr_nominal), score_nominal, score_failure};
     end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start && running));
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset};
+    checks_on <= checks_on | (&reset_history & reset);
+  end
+
+  // One window at a time in the core
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(start && running));
 
 endmodule

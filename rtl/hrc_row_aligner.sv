@@ -42,6 +42,18 @@ module hrc_row_aligner (
     rotate = (value << amount) | (value >> (8 - amount));
   endfunction
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
   // Bank read into the capture registers
   // The grant is registered as it comes from the arbiters, and its word in the row is worked out
   // here in the read cycle. The open rows have moved on by three banks if a row completed with the
@@ -96,7 +108,7 @@ module hrc_row_aligner (
       assign outer[p][8*j +: 8] = byte_held;
 
       always_ff @(posedge clk)
-        if (rst_n)
+        if (rst_n && checks_on)
           one_outer_source: assert ((outer_select & (outer_select - 8'd1)) == 8'd0);
     end
 
@@ -123,7 +135,7 @@ module hrc_row_aligner (
     assign middle[p] = middle_held;
 
     always_ff @(posedge clk)
-      if (rst_n)
+      if (rst_n && checks_on)
         one_middle_source: assert ((middle_select & (middle_select - 8'd1)) == 8'd0);
   end
 
@@ -184,7 +196,7 @@ module hrc_row_aligner (
 
   // Row or template, one word per bank
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       row_or_template: assert (!(order_valid && template_load));
       one_word_per_bank: assert ((capture_word[0] & capture_word[1]) == 8'd0
                                  && (capture_word[0] & capture_word[2]) == 8'd0

@@ -104,8 +104,21 @@ module hrc_score_queue (
       else if (discard_all)
         entry_discarded[i] <= 1'b1;
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
+  // Reserve, score and pop order
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       reserve_overflow: assert (!reserve || reserved != 3'(DEPTH));
       score_without_window: assert (!score_valid || scored < reserved);
       pop_when_ready: assert (!pop || head_ready);

@@ -187,6 +187,18 @@ module hrc_window_slot (
     end
   end
 
+  // Check guard
+  // From a random start the reset chain can give a short false pulse before the real reset, so the
+  // checks wait for four reset edges in a row. These flops alone have a start value, and only the
+  // checks read them, so synthesis removes them.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    checks_on <= checks_on | (&reset_history & !rst_n);
+  end
+
   // Checks: load only when free, rows in order, window finished in time, no overwrite of unread lines
   logic [4:0] next_row;
   logic [7:0] window_age;
@@ -211,7 +223,7 @@ module hrc_window_slot (
   assign write_distance = band_write_line - older_line;
 
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       load_when_free: assert (!(load && busy));
       pending_while_busy: assert (!busy || older_pending != 8'd0);
       rows_in_order: assert (!row_done || {1'b0, older_row} == next_row);
