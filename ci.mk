@@ -2,7 +2,7 @@
 
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 6
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps
 # Two lanes run side by side: the function checks of both levels, and the partition's flow
