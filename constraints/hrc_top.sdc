@@ -95,27 +95,28 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # Scan ports
-# Chains 0 to 18 run on core_clk and chain 19 on fab_clk. scan_en reaches both domains and,
-# outside shift, is timed like a slow data input with a fifth of the core period.
-set scan_inputs [get_ports {scan_in[*]}]
-if {$mode ne "shift"} {
-    lappend scan_inputs [get_ports scan_en]
-}
+# Chains 0 to 18 run on core_clk and chain 19 on fab_clk, each port against its own chain's
+# clock. scan_en reaches both domains and, outside shift, is timed like a slow data input
+# with a fifth of the core period.
 set scan_delay [expr {0.2 * $core_period}]
-set_input_delay {*}$core_edge -max $scan_delay $scan_inputs
-set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max $scan_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
-set fab_scan [get_ports {scan_in[19] scan_out[19]}]
-if {$mode ne "shift"} {
-    lappend fab_scan [get_ports scan_en]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_in [get_ports scan_in\[$chain\]]
+    lappend core_scan_out [get_ports scan_out\[$chain\]]
 }
-foreach port $fab_scan {
-    if {[get_property $port direction] eq "input"} {
-        set_input_delay {*}$fab_edge -max $scan_delay -add_delay $port
-        set_input_delay {*}$fab_edge -min 0 -add_delay $port
-    } else {
-        set_output_delay {*}$fab_edge -max $scan_delay -add_delay $port
-        set_output_delay {*}$fab_edge -min 0 -add_delay $port
-    }
+if {$mode ne "shift"} {
+    lappend core_scan_in [get_ports scan_en]
+}
+set_input_delay {*}$core_edge -max $scan_delay $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max $scan_delay $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$fab_edge -max $scan_delay [get_ports {scan_in[19]}]
+set_input_delay {*}$fab_edge -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fab_edge -max $scan_delay [get_ports {scan_out[19]}]
+set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[19]}]
+if {$mode ne "shift"} {
+    set_input_delay {*}$fab_edge -max $scan_delay -add_delay [get_ports scan_en]
+    set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports scan_en]
 }
