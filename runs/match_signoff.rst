@@ -1,0 +1,79 @@
+Partition sign-off, first whole run
+===================================
+
+``hrc_match`` went to GDS with the clock tree, routing and fill of the flow (commit
+0b1fc1a) and through one whole ``signoff run signoff/hrc_match.toml``. The verdict was
+``SIGNOFF FAIL``: 24 checks passed, four failed::
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: win_tmpl_write
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 0.50343 % (at most 0.5), 3.52 mV at hold9546 (91.773, 63.72)
+   FAIL  gatesim      0 of 22 items passed
+         fail synth/test=workload: ... hrc_merge.sv:184: Assertion failed in hrc_tb.dut.u_band.u_merge.pick_one_hot
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for hrc_match
+
+Timing passed at every corner in both modes: setup +34.8 ps at SS, hold +9.6 ps at FF,
+clock skew 11.1 ps, insertion 167 ps at SS, clock slew 35 ps. DRC, LVS and routing were
+clean.
+
+Layout fixes
+------------
+
+``win_tmpl_write`` was the one input whose first load was logic, not a buffer. The place
+stage now puts a buffer on every port before repair, as sign-off asks.
+
+The VSS drop peaked in the column of datapath beside the failure macros (x = 84 to 96 um),
+where the hold buffers of the macro inputs crowd and the nearest M5 strap stood up to
+5.4 um away. The M5 straps now stand at 2.7 um.
+
+A partial run (``--only electrical,ir,slack,clocks,routing,placement``) on the rebuilt
+layout (commit 48e81c9) passed all six.
+
+=====================  ==============  ==============
+figure                 before          after
+=====================  ==============  ==============
+setup (SS, signoff)    +34.8 ps        +33.1 ps
+hold (FF, signoff)     +9.6 ps         +9.2 ps
+IR drop VSS            0.503 %         0.225 %
+port buffers           1 missing       none missing
+clock skew             11.1 ps         7.8 ps
+clock insertion (SS)   167 ps          171 ps
+clock slew             35.0 ps         32.4 ps
+placed cells           28,122          27,919
+utilization            60.2 %          60.0 %
+=====================  ==============  ==============
+
+Later layouts
+-------------
+
+The partition was rebuilt twice more: once when the RTL changed under it (check guards in the
+matcher, edited in the working tree by another change) and once with the clock trees built to
+54 ps (commit 2cde3af). That last layout passed a partial run of twelve checks (placement,
+macros, grid, equiv, electrical, parasitics, slack, lvs, routing, clocks, drc, ir):
+
+=====================  ==============
+figure                 2cde3af
+=====================  ==============
+setup (SS)             +35.1 ps
+hold (FF)              +8.2 ps
+IR drop                0.194 %
+clock skew             6.8 ps
+clock insertion (SS)   170 ps
+clock slew             34.7 ps
+port skew              3.6 ps
+placed cells           28,083
+utilization            60.1 %
+=====================  ==============
+
+Open
+----
+
+``gatesim`` fails in every run of the bench, on the synthesized and the routed netlist
+alike, at an assertion of the merge in the top's RTL (``pick_one_hot``), which the
+partition's netlist reaches from a random start. This is not a layout fault and is left to
+the RTL, where check guards were being added at the time. ``record`` needs a run with
+``--record`` and its row committed in ``runs/signoff.csv``; that run was not made. The whole
+run was not repeated, so ``bench``, ``coverage``, ``mutants``, ``power`` and the constraint
+checks (``sdc``, ``constrained``, ``exceptions``) stand on the first layout only.

@@ -1,0 +1,15 @@
+run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cells,utilization %,notes
+match_route1,2026-12-21,e7ac1d1 + flow of 0b1fc1a,hrc_match,route (not closed),39.2,0,10.1,0,52,28049,60,setup and hold on global routes; pins beside the M6 straps at the pin edge (match_pins.rst)
+match_gds1,2026-12-21,0b1fc1a,hrc_match,gds,34.8,0,9.6,0,0,28121,60.2,whole sign-off FAIL: electrical (port buffer) ir (0.503%) gatesim (RTL assertion) record (match_signoff.rst)
+match_gds2,2026-12-21,48e81c9,hrc_match,gds,33.1,0,9.2,0,0,27918,60.0,buffer at every port and M5 straps at 2.7 um; partial sign-off of six checks passed
+top_groute1,2026-12-21,48e81c9,hrc_top,groute,28.5,0,-59.9,2694,,49246,91,hold after the tree with plain buffers; 5810 ends failing (top_hold.rst)
+top_groute2,2026-12-21,48e81c9 + HB cells,hrc_top,groute,8.8,0,10.0,2357,,47334,91,hold closed with delay cells; logic along the east channel (top_channel.rst)
+top_groute3,2026-12-21,48e81c9 + channel blockage,hrc_top,groute,48.7,0,10.0,1,,45256,90,channels kept for the buses past a 20 um mouth
+top_route1,2026-12-21,48e81c9 + channel blockage,hrc_top,route (not closed),70.6,0,9.0,1,72,45738,90,mouth pins beside the last M5 strap; banks 10 nm apart; clock pin under the banks (top_route.rst)
+top_route2,2026-12-21,48e81c9 + 40 um mouth,hrc_top,route (not closed),24.6,0,8.8,1,65,45973,91,mouth pins still hemmed in by the M5 strap
+top_route3,2026-12-21,48e81c9 + M5 half-pitch shift,hrc_top,route (not closed),64.9,0,8.3,8,1337,46641,91,east bank column moved a site and a strap at its pin edge; taken back
+top_route4,2026-12-21,48e81c9 + M5 trimmed,hrc_top,route (not closed),43.8,0,7.8,12,1324,46003,91,east bank column still moved; taken back
+top_gds1,2026-12-21,718017b,hrc_top,gds,61.6,0,5.6,0,0,46367,91,routes clean; one gated clock tree at 60.6 ps slew
+match_gds3,2026-12-21,2cde3af,hrc_match,gds,31.1,0,8.5,0,0,28082,60,clock trees built to 54 ps; RTL edits of another change in the working tree
+top_gds2,2026-12-21,2cde3af,hrc_top,gds,33.7,0,8.7,2,0,46559,91,clock trees built to 54 ps; overflow against the derated capacity with free tracks
+top_gds3,2026-12-21,939fef8,hrc_top,gds,21.4,0,9.6,4,0,47156,90.6,chain 19 scan ports on fab_clk alone; partial sign-off of eleven checks passed (top_signoff.rst)

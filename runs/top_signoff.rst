@@ -1,0 +1,51 @@
+Top on the routed partition views
+=================================
+
+The top was built on the partition's routed views (LEF abstract, Liberty per corner written
+one corner a session without the port drivers) and taken to GDS. A first partial sign-off
+run (commit 2cde3af) failed only in shift mode::
+
+   fail setup/shift/SS: -1.7175 ns (at least 0), scan_in[19] to u_result_port.res_data[34]$_DFFE_PP_/SI
+   fail output_setup/shift/SS: -1.3195 ns (at least 0), u_clip_fifo.g_entry[8].word[19]$_DFF_P_/QN to scan_out[19]
+
+Cause and fix
+-------------
+
+The top's constraints gave every scan port a delay on ``core_clk`` and added ``fab_clk``
+delays to chain 19. The path from ``scan_in[19]`` into the fabric chain was then also a
+crossing from ``core_clk`` to ``fab_clk``, bounded at 952 ps, with 2 ns of input delay in
+shift. Each scan port is now timed against its own chain's clock only; ``scan_en`` keeps
+both (commit 939fef8).
+
+Results
+-------
+
+A partial run (``--only placement,macros,grid,routing,electrical,slack,clocks,parasitics,
+sdc,constrained,exceptions``) on the rebuilt top passed all eleven checks.
+
+=========================  ==============  ==============
+figure                     2cde3af         939fef8
+=========================  ==============  ==============
+setup, func (SS)           +28.5 ps        +21.4 ps
+setup, shift (SS)          -1,718 ps       +525 ps
+hold (FF)                  +8.4 ps         +9.6 ps
+clock skew                 43.4 ps         24.9 ps
+clock insertion (SS)       319 ps          322 ps
+clock slew                 39.9 ps         32.3 ps
+port skew                  25.2 ps         13.1 ps
+routing violations         0               0
+placed cells               47,072          47,669
+=========================  ==============  ==============
+
+At the last layout the partitions' clock pins arrive, with the partition's own insertion
+delay, 26 ps before the top registers' mean at SS and within 2 ps of it at FF. The frame
+banks' clock pins arrive 15 to 45 ps after the mean at SS. The clock trunks carry 3,551 um on
+M6 and 4,460 um on M7, with 158 um on M2 to M5 for pin access; the leaves use M2 to M4 only.
+
+Unchecked
+---------
+
+The checks not listed above (bench, gatesim, equiv, rtl, structure, crossings, power, ir,
+drc, lvs, levels and the rest) were not run on the top. ``levels`` needs a passing whole run
+of the partition, which it does not have (``match_signoff.rst``). Timing at the top rests on
+the partition's Liberty views; flat timing across the hierarchy was not run here.
