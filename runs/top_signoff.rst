@@ -38,8 +38,8 @@ placed cells               47,072          47,669
 =========================  ==============  ==============
 
 At the last layout the partitions' clock pins arrive, with the partition's own insertion
-delay, 26 ps before the top registers' mean at SS and within 2 ps of it at FF. The frame
-banks' clock pins arrive 15 to 45 ps after the mean at SS. The clock trunks carry 3,551 um on
+delay, 21 to 22 ps before the top registers' mean at SS and 3 to 4 ps after it at FF. The
+frame banks' clock pins arrive 12 to 25 ps after the mean at SS and 8 to 17 ps at FF. The clock trunks carry 3,551 um on
 M6 and 4,460 um on M7, with 158 um on M2 to M5 for pin access; the leaves use M2 to M4 only.
 
 Unchecked
