@@ -1,0 +1,14 @@
+name,figure,value
+hrc_match,bench_cycles_per_window,6.21
+hrc_match,cell_area_um2,3315.78
+hrc_match,core_area_um2,14944.8
+hrc_match,die_area_um2,14944.8
+hrc_match,excepted_endpoints,0
+hrc_match,exceptions,1
+hrc_match,hold_slack_ns,0.008171
+hrc_match,period_ns,0.952
+hrc_match,power_mw,12.6619
+hrc_match,setup_slack_ns,0.035062
+hrc_match,synth_cells,19083
+hrc_match,timed_endpoints,13750
+hrc_match,wire_length_um,112186
