@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The specification counts 3 mW per template macro. Liberty gives 0.13 to 1.38 mW a macro on the
+# workload, so each instance gets the rest on top: the least active one then reaches 3 mW.
+[power]
+macro_mw.fakeram_256x128 = 2.9

@@ -3,6 +3,10 @@ include = ["signoff/hrc_top.limits.toml", "signoff/hrc_top.power.toml"]
 design = "design.json"
 patience = 4
 
+# The specification counts 2 mW per frame bank. The whole estimate is added to what Liberty gives
+# on the workload, which errs high, because the banks' own workload power is not known before a run.
+power.macro_mw.fakeregfile_128x64 = 2.0
+
 [files]
 synth = "build/hrc_top/synth/hrc_top.v"
 def = "build/hrc_top/final/hrc_top.def"
@@ -29,6 +33,7 @@ name = "hrc_match"
 lef = "build/hrc_match/views/hrc_match.lef"
 gds = "build/hrc_match/final/hrc_match.gds"
 lib = { slow = "build/hrc_match/views/hrc_match_SS.lib", typical = "build/hrc_match/views/hrc_match_TT.lib", fast = "build/hrc_match/views/hrc_match_FF.lib" }
+report = "build/signoff/hrc_match/report.json"
 
 # Scan ports: 20% of the period in both modes, against the chain's own clock
 [[timing.port]]
