@@ -77,3 +77,26 @@ the RTL, where check guards were being added at the time. ``record`` needs a run
 ``--record`` and its row committed in ``runs/signoff.csv``; that run was not made. The whole
 run was not repeated, so ``bench``, ``coverage``, ``mutants``, ``power`` and the constraint
 checks (``sdc``, ``constrained``, ``exceptions``) stand on the first layout only.
+
+Whole run on the final layout
+-----------------------------
+
+The whole run was made again on the final layout (commit 2cde3af, RTL frozen at e93dc6a),
+after the assertions were made to hold from a random start and with the specification's
+3 mW per template macro counted for power and IR drop (each instance gets 2.9 mW on top of
+Liberty's 0.13 to 1.38 mW on the workload). It passed::
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed  (0.194 % VDD, 0.184 % VSS, at most 0.5)
+   PASS  slack        33 of 33 items passed (setup +35.1 ps at SS, hold +8.2 ps at FF)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS hrc_match: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Power on the workload came to 24.3 mW with the macro top-up (12.7 mW without). Its
+figures are recorded in ``runs/signoff.csv``. Three mutants survive, within the bars: one
+in redundant sign-correction logic of the normalizer's multiplier, and two in the class
+queue and the normalizer's front end whose effect no window spacing that the gather allows
+can show. The template macros have typical views only, so paths and power through them are
+estimates. The drc note says the deck ran on 36 of the die's 168 windows.

@@ -7,7 +7,7 @@ hrc_match,excepted_endpoints,0
 hrc_match,exceptions,1
 hrc_match,hold_slack_ns,0.008171
 hrc_match,period_ns,0.952
-hrc_match,power_mw,12.6619
+hrc_match,power_mw,24.2619
 hrc_match,setup_slack_ns,0.035062
 hrc_match,synth_cells,19083
 hrc_match,timed_endpoints,13750
