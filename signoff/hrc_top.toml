@@ -71,6 +71,38 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clip_fifo.wr_gray", "u_clip_fifo.rd_gray", "u_result_fifo.wr_gray", "u_result_fifo.rd_gray", "u_clip_fifo.u_wr_reset.state[2]", "u_clip_fifo.u_wr_reset.ack", "u_clip_fifo.u_rd_reset.state[2]", "u_clip_fifo.u_rd_reset.ack", "u_result_fifo.u_wr_reset.state[2]", "u_result_fifo.u_wr_reset.ack", "u_result_fifo.u_rd_reset.state[2]", "u_result_fifo.u_rd_reset.ack", "u_flush_sync.flush_port"]
+reason = "Gray-coded FIFO pointers, the request and acknowledge bits of the FIFO reset handshake, and the registered clip_flush level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clip_fifo.g_entry[*].word"]
+to = ["u_decoder.record"]
+reason = "clip FIFO words, written in fab_clk and read in core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.g_entry[*].word"]
+to = ["u_result_port.res_data"]
+reason = "result FIFO words, written in core_clk and read in fab_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in fab_clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
