@@ -49,3 +49,36 @@ The checks not listed above (bench, gatesim, equiv, rtl, structure, crossings, p
 drc, lvs, levels and the rest) were not run on the top. ``levels`` needs a passing whole run
 of the partition, which it does not have (``match_signoff.rst``). Timing at the top rests on
 the partition's Liberty views; flat timing across the hierarchy was not run here.
+
+First whole run of the top
+--------------------------
+
+The first whole run of the top (layout 939fef8, RTL e93dc6a, configuration e13a2d4 with the
+crossings listed) ended ``SIGNOFF FAIL`` with 26 checks passed::
+
+   PASS  slack        36 of 36 items passed   (setup +21.4 ps at SS, hold +9.6 ps at FF)
+   PASS  clocks       16 of 16 items passed   (skew 24.9 ps, insertion 322 ps, slew 32.3 ps)
+   PASS  crossings    7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed     (164 of the die's 816 windows)
+   ERROR power        0 of 1 items passed
+         error run: macro.report: there is no file build/signoff/hrc_match/report.json
+   ERROR ir           0 of 1 items passed     (same)
+   ERROR levels       0 of 1 items passed     (same)
+   SIGNOFF FAIL hrc_top (not signed off): 26 passed; failed: power, ir, levels
+
+The three errors are of our own making. The configuration named the partition's report in
+``build/signoff/hrc_match``, and a dry run of the new ``make signoff`` target started a real
+partition run there, because its recipe was one shell line with ``$(MAKE)`` in it, which make
+runs even under ``-n``. That run emptied the folder and was cut off, so the partition's
+passing report was gone while the top read it. The same dry run also started a second top
+run into this run's folder at 12:57, which emptied it once while this run went on. The
+target now keeps every make call on a line of its own, and the configuration no longer
+names the report (sign-off finds the partition's run beside the top's). The whole top run
+has to be repeated on an undisturbed folder, after the partition's whole run is restored.
+
+The first attempt of this run had failed ``crossings`` on 2,079 crossings that the
+configuration did not list (FIFO pointers, reset handshake bits, ``clip_flush``, FIFO words
+and the two reset pins). With the entries added, ``--only crossings`` passed before the run
+was repeated.

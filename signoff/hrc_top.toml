@@ -33,7 +33,6 @@ name = "hrc_match"
 lef = "build/hrc_match/views/hrc_match.lef"
 gds = "build/hrc_match/final/hrc_match.gds"
 lib = { slow = "build/hrc_match/views/hrc_match_SS.lib", typical = "build/hrc_match/views/hrc_match_TT.lib", fast = "build/hrc_match/views/hrc_match_FF.lib" }
-report = "build/signoff/hrc_match/report.json"
 
 # Scan ports: 20% of the period in both modes, against the chain's own clock
 [[timing.port]]
