@@ -23,41 +23,41 @@ segments of the partition's root clock net (48.3 um) onto M3.
 Partition
 ---------
 
-``hrc_match`` passes: 11 trunk nets and 46 leaf nets, with 2.62 um of pin access on M2 to
-M4 and no other trunk wire off M5 and M6.
+On the final layout (2cde3af) ``hrc_match`` passes: 15 trunk nets and 62 leaf nets, with
+3.70 um of pin access on M2 to M4 and no other trunk wire off M5 and M6.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     0.60        0.60             738.32
-M3     0.37        0.37             1351.55
-M4     1.65        1.65             742.19
-M5     299.10                       0
-M6     386.04                       0
-total  687.76      2.62             2832.07
+M2     1.13        1.13             795.23
+M3     0.43        0.43             1321.60
+M4     2.13        2.13             684.12
+M5     435.32                       0
+M6     386.90                       0
+total  825.92      3.70             2800.96
 =====  ==========  ===============  =========
 
 Top
 ---
 
-``hrc_top`` fails by 0.54 um: 409 trunk nets and 662 leaf nets, with 129.61 um of pin
-access and 0.54 um of trunk wire on M5 beyond it.
+On the final layout (939fef8) ``hrc_top`` fails by 2.42 um: 492 trunk nets and 665 leaf
+nets, with 156.14 um of pin access and 2.42 um of trunk wire on M5 beyond it, in 10 shapes
+of 0.55 to 0.62 um (for example ``clknet_0__09971_`` at (177.420, 32.672) and
+``clknet_7_2__f_core_clk`` at (156.204, 97.248)).
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     21.18       21.18            3741.54
-M3     29.83       29.83            6009.35
-M4     28.02       28.02            1800.02
-M5     51.10       50.58            0
-M6     3216.49                      0
-M7     4193.68                      0
-total  7540.30     129.61           11550.91
+M2     22.94       22.94            3683.63
+M3     35.71       35.71            6196.89
+M4     30.44       30.44            1949.06
+M5     69.32       67.05            0
+M6     3551.15                      0
+M7     4459.66                      0
+total  8169.22     156.14           11829.58
 =====  ==========  ===============  =========
 
-The wire beyond pin access is one M5 jog of 0.52 um with its patch, on
-``clknet_leaf_10_core_clk`` at (142.572, 37.856) in the spine, which drives clock gates and
-buffers. An earlier top layout had 2.67 um in nine such shapes, the longest 1.37 um, all
-M5 drops from an M6 trunk wire towards a buffer or clock gate pin that ended 0.5 to 3.6 um
-from the pin. The top stays open on this check until the router keeps its trunk nets on M6
-and M7 apart from the pin stacks.
+Each shape is an M5 drop from an M6 trunk wire towards a buffer or clock gate pin that ends
+just beyond the 0.5 um pin-access distance. An earlier layout had 0.54 um in one such jog.
+The top stays open on this check until the router keeps its trunk nets on M6 and M7 apart
+from the pin stacks.

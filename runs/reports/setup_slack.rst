@@ -29,10 +29,10 @@ starts and ends at a register, which carries no port budget.
 =========  =====  ==========  ==========  ==============  =============  ==========
 level      mode   WNS aged    WNS OCV     registers aged  registers OCV  TNS aged
 =========  =====  ==========  ==========  ==============  =============  ==========
-hrc_match  func   +20.0 ps    +46.8 ps    +166.9 ps       +214.3 ps      0
-hrc_match  shift  +3750.4 ps  +3758.9 ps  +9214.9 ps      +9262.3 ps     0
-hrc_top    func   +63.6 ps    +97.9 ps    +106.5 ps       +166.6 ps      0
-hrc_top    shift  -1677.5 ps  -1640.3 ps  +539.8 ps       +565.1 ps      -2995.4 ps
+hrc_match  func   +32.7 ps    +59.9 ps    +169.9 ps       +217.1 ps      0
+hrc_match  shift  +3735.1 ps  +3755.2 ps  +9217.9 ps      +9265.1 ps     0
+hrc_top    func   +22.4 ps    +64.2 ps    +109.9 ps       +164.6 ps      0
+hrc_top    shift  +519.9 ps   +547.0 ps   +519.9 ps       +547.0 ps      0
 =========  =====  ==========  ==========  ==============  =============  ==========
 
 In functional mode the worst register paths were the same with and without aging. The
@@ -48,25 +48,19 @@ hrc_top    ``scan_en`` to the write enable of frame bank 3 (aged), to ``u_match1
 hrc_top    ``u_mapper.operand_coord[19]`` to ``u_mapper.slice_product_3[35]`` (registers)
 =========  ========================================================================
 
-Aging costs 47.4 ps on the worst register path of the partition and 60.1 ps at the top,
-5% and 6% of the 952 ps period. On the port paths it costs less (27 to 34 ps), because
-their input delay is not derated.
+The table is from the final layouts (partition 2cde3af, top 939fef8). Aging costs 47.2 ps
+on the worst register path of the partition and 54.7 ps at the top, 5% and 6% of the 952 ps
+period. On the port paths it costs less (27 to 42 ps), because their input delay is not
+derated.
 
 Shift at the top
 ----------------
 
-Two endpoints fail in shift, by nearly the same amount with and without aging, so this is
-a constraint matter and not a timing one. ``scan_in[19]`` and ``scan_out[19]`` belong to
-the ``fab_clk`` chain and carry a 2 ns delay on both clocks. The crossing bound between
-``core_clk`` and ``fab_clk`` (952 ps, ignoring latency) then applies to the
-``core_clk``-referred delay:
-
-* ``scan_in[19]`` to ``u_result_port.res_data[7]`` (SI) misses by 1677.5 ps,
-* ``u_clip_fifo.g_entry[4].word[27]`` to ``scan_out[19]`` misses by 1317.8 ps.
-
-In functional mode the same ports carry 190 ps and pass. The top's constraints should
-keep the chain 19 ports out of the crossing bound, or give them their ``fab_clk`` delay
-alone.
+On the top's earlier layout (2cde3af) two endpoints failed in shift by 1.7 and 1.3 ns with
+and without aging alike, a constraint matter and not a timing one. ``scan_in[19]`` and
+``scan_out[19]`` belong to the ``fab_clk`` chain but also carried a ``core_clk`` delay,
+which the 952 ps crossing bound then caught. The constraints now time every scan port
+against its own chain's clock only (939fef8), and shift passes with +519.9 ps.
 
 Not covered here: hold, the FF corner and paths inside the partitions at the top. The
 flat timing run covers all three.
