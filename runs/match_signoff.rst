@@ -100,3 +100,11 @@ in redundant sign-correction logic of the normalizer's multiplier, and two in th
 queue and the normalizer's front end whose effect no window spacing that the gather allows
 can show. The template macros have typical views only, so paths and power through them are
 estimates. The drc note says the deck ran on 36 of the die's 168 windows.
+
+The partition's passing report was later removed by a mistaken dry run of ``make signoff``
+(``runs/top_signoff.rst``), and the whole run was made once more into its own folder on the
+same layout. It passed again, now with the record check against ``runs/signoff.csv``::
+
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS hrc_match: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
