@@ -15,3 +15,4 @@ top_gds2,2026-12-21,2cde3af,hrc_top,gds,33.7,0,8.7,2,0,46559,91,clock trees buil
 top_gds3,2026-12-21,939fef8,hrc_top,gds,21.4,0,9.6,4,0,47156,90.6,chain 19 scan ports on fab_clk alone; partial sign-off of eleven checks passed (top_signoff.rst)
 match_signoff2,2026-12-21,2cde3af (RTL e93dc6a),hrc_match,signoff,35.1,0,8.2,0,0,28083,60.1,whole sign-off SIGNOFF PASS with the macro power top-up; IR 0.194%
 top_signoff1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff,21.4,0,9.6,2,0,47669,90.6,whole sign-off FAIL: power ir levels not judged (partition report removed by a mistaken dry run); 26 checks passed
+top_pil1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff (power ir levels),21.4,0,9.6,2,0,47669,90.6,power 144 mW and levels pass; IR 5.83% VDD 3.79% VSS at the banks against 2.5%

@@ -82,3 +82,20 @@ The first attempt of this run had failed ``crossings`` on 2,079 crossings that t
 configuration did not list (FIFO pointers, reset handshake bits, ``clip_flush``, FIFO words
 and the two reset pins). With the entries added, ``--only crossings`` passed before the run
 was repeated.
+
+Power, IR drop and levels
+-------------------------
+
+With the partition's whole run restored beside the top's folder, a run of the three checks
+that the whole run could not judge (``--only power,ir,levels``, same layout) gave::
+
+   PASS  power        (144.1 mW on the workload, four partitions included)
+   PASS  levels       (the partition's SIGNOFF PASS on this GDS and RTL)
+   FAIL  ir           drop/VDD: 5.8334 % (at most 2.5), 40.8 mV at u_band.g_bank[7].u_bank.u_macro (169.204, 215.772)
+                      drop/VSS: 3.7863 % (at most 2.5), 26.5 mV at u_band.g_bank[1].u_bank.u_macro (169.204, 16.572)
+
+The worst drop sits at the frame banks at the two ends of the spine, next to the die's
+north and south edges. The M8/M9 mesh is uniform over the die, the wider straps over the
+spine and the dense M7 drops that the plan asks for at the bank groups are not built, and
+the assumed pads leave the edge strips without a feed point. Each bank is also counted at
+2 mW on top of its Liberty power. These are the next changes to the top's grid.
