@@ -153,15 +153,19 @@ The static IR drop limit is 3% per rail from the bumps to the cells, split as
 0.5% inside a partition and 2.5% at the top. It is judged at the typical
 corner with feed points at assumed bump sites:
 
-* one VDD and one VSS bump in every 50 x 50 um square of the die,
+* one VDD and one VSS bump in every 50 x 50 um square of the die, staggered
+  so that the VSS bumps sit 25 um from the VDD bumps in x and in y,
+* the pattern centred on the die, with the lower left VDD bump at
+  (27.524, 16.256) um,
 * each bump a 16 um square pad on the top's M9 straps,
-* a feed point on every M9 strap under each pad.
+* a feed point on every M9 strap of the pad's net under each pad.
 
-This gives about 30 bumps of each net over the block. The chip's bump map
+This gives 30 VDD and 24 VSS bumps over the block. The chip's bump map
 must give at least this density over the block, or the IR figures no longer
 hold. Drop in the package and the bumps themselves is outside this budget.
-The block draws roughly 110 to 140 mW (an estimate until the routed power
-analysis), with the spine the densest region.
+The routed block draws about 144 mW at the typical corner on the workload,
+with the spine the densest region. That figure rests on typical-only macro
+views and the macro power estimates, so it is an estimate too.
 
 
 Hand-off views

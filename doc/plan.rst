@@ -1014,8 +1014,18 @@ The whole block comes to roughly 110 to 140 mW, 1.4 to 1.8 W/mm2, and the
 spine with its eight banks is the densest region. The partition grid has M1
 rails, M2 followpins and M5/M6 straps, with its power pins on the M6 straps.
 The top adds an M8/M9 mesh over the die and drops onto the partitions' M6
-straps through M7 vias. Over the spine the M8/M9 straps are widened and the
-M7 drops are placed densely. The drop is judged at the typical corner from
-feed points at the bump sites that the integration notes assume. The top's
-first grid is still uniform, with 1.6 um M8 and M9 straps at a 25 um pitch
-and M7 straps at 10.8 um, and no IR drop analysis has been run on it yet.
+straps through M7 straps at a 10.8 um pitch. The drop is judged at the
+typical corner from feed points at the bump sites that the integration notes
+assume.
+
+The first top grid had 1.6 um M8 and M9 straps every 25 um and dropped 5.8%
+on VDD, most of it in the mesh itself. Current from a bump had to run up to
+12 um along one thin M9 strap to reach an M8 strap of its net, and every
+strap carried the load of a 25 um band. The mesh is now uniform at the
+widest straps that the kit allows, 1.9 um with 1 um spacing, so each net has
+an M8 and an M9 strap every 5.8 um and a 16 um pad covers two or three of
+them. That serves the spine as well as any local widening could, since the
+straps there are already at the width limit. The top now drops 1.66% on VDD
+and 1.52% on VSS, worst at the north and south frame banks, with a mean
+drop of about 3 mV. The M7 straps stay at 10.8 um, which leaves the spine's M7
+tracks to signal routing.

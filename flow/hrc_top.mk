@@ -15,13 +15,17 @@ hrc_top.halo := MACRO_HALO_X=2.0 MACRO_HALO_Y=1.0
 
 # Supply straps, shared by the floorplan, which keeps pins off them, and the power grid
 # The spine has the partition's M5 and M6 straps. M7 straps cross the partitions' M6 pins,
-# and the M8 and M9 mesh over the whole die carries the bumps. The last M5 strap would end
-# 0.1 um from the east edge, where its via pads at every rail hemmed in the M4 pins of the
-# east mouth (51 routing violations), so the M5 straps stop 2 um short of that edge. Moving
-# them half a pitch instead put a strap at the pin edge of the east bank column.
+# and the M8 and M9 mesh over the whole die carries the bumps. M8 and M9 straps are 1.9 um,
+# just under the kit's 2 um width limit, at the 1 um spacing that wide wires need, so the
+# mesh covers two thirds of each layer and a 16 um pad lands on two or three straps of its
+# net. With 1.6 um straps every 25 um the top dropped 5.8% from its bumps.
+# The last M5 strap would end 0.1 um from the east edge, where its via pads at every rail
+# hemmed in the M4 pins of the east mouth (51 routing violations), so the M5 straps stop
+# 2 um short of that edge. Moving them half a pitch instead put a strap at the pin edge of
+# the east bank column.
 hrc_top.straps := \
 	PDN_PIN_LAYER=M9 \
-	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.6 1.0 25.0 2.0 M9 1.6 1.0 25.0 2.0' \
+	'PDN_STRAPS=M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513 M7 0.544 0.2 10.8 1.0 M8 1.9 1.0 5.8 2.0 M9 1.9 1.0 5.8 2.0' \
 	'PDN_TRIM=M5 2.0'
 
 # Floorplan
@@ -56,11 +60,12 @@ hrc_top.floorplan := \
 	PIN_STRAP_MARGIN=0.3
 
 # Power grid
-# The cut pitches keep the M6 to M7 and M8 to M9 vias apart by the kit's spacing.
+# The cut pitches keep the M6 to M7 and M8 to M9 vias apart by the kit's spacing. Between the
+# wide M8 and M9 straps a cut every 0.228 um still gives 64 cuts a crossing.
 hrc_top.pdn := \
 	$(hrc_top.halo) \
 	$(hrc_top.straps) \
-	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114' \
+	'PDN_CONNECTS=M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.228' \
 	'PDN_MACROS=$(BANK_MACRO)' \
 	'BLOCK_CONNECTS=M6 M7 0.078'
 
