@@ -82,6 +82,58 @@ detailed_placement
 estimate_parasitics -placement
 even_clock_tree $::env(CLOCK_SKEW)
 
+# Partition clock pins
+# The tree builder balances a partition's clock pin by its model's insertion delay, and left the
+# partitions' registers 20 ps ahead of the top's at SS in its own estimate. Routing moved them
+# 34 ps ahead in flat timing. Buffers at each clock pin deliver it later, one at a time, until
+# its registers come at least BLOCK_CLOCK_OFFSET after the top's mean at SS on these estimates.
+set ::clock_tree_built 1
+if {[llength $::env(BLOCKS)]} {
+    set block_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && [$iterm isInputSignal] && [sta::is_clock $pin]} {
+                lappend block_pins $pin [[$inst getMaster] getName] $iterm
+            }
+        }
+    }
+    set means {}
+    foreach {pin master iterm} $block_pins {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            if {[rise_arrival $name $pin SS] ne ""} {
+                break
+            }
+        }
+        set inside [block_insertion $master SS]
+        if {![dict exists $means $name]} {
+            dict set means $name [mean_clock_arrival $name SS]
+        }
+        set mean [dict get $means $name]
+        for {set added 0} {$added <= 4} {incr added} {
+            set offset [expr {[rise_arrival $name $pin SS] + $inside - $mean}]
+            puts [format "Clock: %s with %d buffers, registers %+.1f ps from the top's mean at SS" \
+                [get_full_name $pin] $added $offset]
+            if {$offset >= $::env(BLOCK_CLOCK_OFFSET) || $added == 4} {
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell $::env(BLOCK_CLOCK_BUFFER) -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name block_clock_buffer -net_name block_clock
+            detailed_placement
+            estimate_parasitics -placement
+        }
+        if {$offset < $::env(BLOCK_CLOCK_OFFSET)} {
+            error "[get_full_name $pin] stays [format %.1f $offset] ps from the top's mean after 4 buffers"
+        }
+    }
+}
+
 # Routing layers of the tree
 # The clock nets are found from the clock ports through buffers, inverters and clock gates.
 # Nets that reach a register or macro clock pin are leaves and stay on the lower layers. Every
@@ -124,7 +176,6 @@ route_nets_on $::env(CLOCK_LEAF_LAYERS) [get_nets $leaves]
 puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leaves] leaf nets on $::env(CLOCK_LEAF_LAYERS)"
 
 # Constraints again, now that the port budgets can follow the tree
-set ::clock_tree_built 1
 read_scenes
 estimate_parasitics -placement
 report_clock_skew > $stage_dir/clock.rpt
