@@ -71,9 +71,17 @@ foreach {iterm net} $held {
         set clock_pin [[$other getInst] findITerm CLK]
         foreach driver [[$clock_pin getNet] getITerms] {
             if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set leaf [$clock_pin getNet]
                 set upper [[[$driver getInst] findITerm A] getNet]
                 $clock_pin disconnect
                 $clock_pin connect $upper
+
+                # A leaf buffer that drove only this gate is left without loads
+                if {[llength [$leaf getITerms]] == 1} {
+                    odb::dbInst_destroy [$driver getInst]
+                    odb::dbNet_destroy $leaf
+                }
+                break
             }
         }
     }
