@@ -102,6 +102,7 @@ image-$(1): $(BUILD)/$(1)/$(IMAGE_STAGE)/$(1).odb
 	@mkdir -p $(BUILD)/$(1)/images
 	env $(call level_env,$(1)) 'IMAGE_DEF=$(BUILD)/$(1)/$(IMAGE_STAGE)/$(1).def' 'IMAGE_FILE=$(BUILD)/$(1)/images/$(1)_$(IMAGE_STAGE).png' \
 		$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/$(1)/logs/image.log
+	convert $(BUILD)/$(1)/images/$(1)_$(IMAGE_STAGE).png -resize 900x $(BUILD)/$(1)/images/$(1)_$(IMAGE_STAGE)_small.png
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
