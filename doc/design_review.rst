@@ -141,9 +141,11 @@ as listed at the end. Checks that have not run yet are marked so.
      - Split of 0.5% partition and 2.5% top, bumps modeled as 16 um pads,
        wider M8/M9 over the spine, gated bank clocks, macro estimates added
        to Liberty only where it gives less.
-     - sign-off power and IR drop, not yet
-       run on the top. The first grid has
-       no wider straps over the spine.
+     - sign-off power and IR drop: 0.19%
+       in the partition, 1.66% at the top
+       (``runs/top_ir.rst``). The top's
+       mesh is at the width limit over the
+       whole die, spine included.
    * - B2
      - A 36 um spine puts the gather region at 82 to 90% and has no room
        for the top's hold buffers.
@@ -161,9 +163,10 @@ as listed at the end. Checks that have not run yet are marked so.
      - serious
      - The top delivers each partition clock pin early by the partition's
        insertion delay from its timing model at each corner.
-     - sign-off clock check on the top, not
-       yet run. Flat timing not yet
-       written.
+     - sign-off clock check on the top;
+       flat timing gives a boundary skew
+       of 22.2 ps at SS and 19.7 ps at FF
+       (``runs/top_flat.rst``)
    * - B4
      - With pins on M4 only at two-track spacing, the east mouth has 83
        slots for 134 pins.
@@ -315,11 +318,11 @@ the sign-off run of a level.
        netlist.
    * - sign-off gate-level simulation, clock, electrical, power and IR drop
        checks
-     - Parts of the whole sign-off run of each level. The top is not routed
-       yet, so it has had no whole run.
+     - Parts of the whole sign-off run of each level
+       (``runs/match_signoff.rst``, ``runs/top_signoff.rst``).
    * - scan shift simulation
-     - Shift through all chains, with no macro enable rising. Not yet
-       written.
+     - ``make scan-shift``: a pattern through all 20 chains of the flat
+       routed netlist, with no macro enable rising in shift.
    * - flat timing
-     - Timing across the hierarchy at SS and FF in both modes, with the
-       skew at the partition boundary. Not yet written.
+     - ``make flat-timing``: timing across the hierarchy at SS and FF in
+       both modes, with the skew at the partition boundary.

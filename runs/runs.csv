@@ -16,3 +16,11 @@ top_gds3,2026-12-21,939fef8,hrc_top,gds,21.4,0,9.6,4,0,47156,90.6,chain 19 scan 
 match_signoff2,2026-12-21,2cde3af (RTL e93dc6a),hrc_match,signoff,35.1,0,8.2,0,0,28083,60.1,whole sign-off SIGNOFF PASS with the macro power top-up; IR 0.194%
 top_signoff1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff,21.4,0,9.6,2,0,47669,90.6,whole sign-off FAIL: power ir levels not judged (partition report removed by a mistaken dry run); 26 checks passed
 top_pil1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff (power ir levels),21.4,0,9.6,2,0,47669,90.6,power 144 mW and levels pass; IR 5.83% VDD 3.79% VSS at the banks against 2.5%
+top_pads1,2026-12-21,939fef8 + centred bump pads,hrc_top,signoff (power ir),21.4,0,9.6,2,0,47669,90.6,IR 6.92% VDD 6.95% VSS: the centred pads lie up to 12 um from an M8 strap of their net (top_ir.rst)
+top_gds4,2026-12-21,bc660b8 + scan_en false paths,hrc_top,gds,97.4,0,7.7,15,0,46048,90,1.9 um M8/M9 straps every 5.8 um; partition clock pins buffered; logic cells
+top_ir3,2026-12-21,bc660b8 + scan_en false paths,hrc_top,signoff (power ir),97.4,0,7.7,15,0,46048,90,IR 1.66% VDD 1.52% VSS on 80 and 68 feed points (top_ir.rst)
+top_timing1,2026-12-21,bc660b8 + scan_en exceptions,hrc_top,signoff (timing),102.7,0,7.6,15,0,46048,90,three scan_en exceptions through port net and loads rejected by the audit (top_flat.rst)
+top_gds5,2026-12-21,a506e74,hrc_top,gds,73.6,0,9.9,3,0,46279,90,scan_en on core_clk only; flat timing +72.1 ps and boundary skew 23.7 ps (top_flat.rst)
+top_signoff2,2026-12-21,a506e74 (RTL e93dc6a),hrc_top,signoff,74.7,0,9.3,3,0,46279,90,whole sign-off SIGNOFF PASS with 29 checks; two leaf clock buffers without loads found by the clock wire script
+top_gds6,2026-12-21,8244fab,hrc_top,gds,69.6,0,10.0,1,0,46495,90,leaf buffers without loads removed; flat timing +68.3 ps and boundary skew 22.2 ps
+top_signoff3,2026-12-21,8244fab (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; IR 1.66% VDD 1.52% VSS; flat timing and boundary skew pass (top_signoff.rst)

@@ -36,11 +36,13 @@ and the spine's M5 and M6 straps are unchanged.
 Results
 -------
 
-The figures are from ``signoff run --only power,ir`` on each layout, at the typical corner
-on the workload's power (about 144 mW).
+The figures are from ``signoff run --only power,ir`` on the first two layouts and from the
+whole run on the final one (8244fab), at the typical corner on the workload's power (about
+144 mW). The first run with the new mesh (an interim layout of bc660b8) read the same
+1.66% and 1.52%.
 
 =================================  ===========  ===========  ===========
-figure                             939fef8      pads only    mesh
+figure                             939fef8      pads only    8244fab
 =================================  ===========  ===========  ===========
 M8/M9 straps                       1.6 @ 25 um  1.6 @ 25 um  1.9 @ 5.8 um
 VDD / VSS pads                     24 / 24      30 / 24      30 / 24

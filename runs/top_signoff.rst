@@ -99,3 +99,37 @@ north and south edges. The M8/M9 mesh is uniform over the die, the wider straps 
 spine and the dense M7 drops that the plan asks for at the bank groups are not built, and
 the assumed pads leave the edge strips without a feed point. Each bank is also counted at
 2 mW on top of its Liberty power. These are the next changes to the top's grid.
+
+Whole runs after the grid and clock changes
+-------------------------------------------
+
+The top was rebuilt with the dense M8/M9 mesh and the centred bump pattern (eac8b3e,
+``top_ir.rst``), buffered partition clock pins (bc660b8) and ``scan_en`` timed against
+``core_clk`` only (a506e74, ``top_flat.rst``). Its whole run on layout a506e74 gave SIGNOFF
+PASS with 29 checks. The clock wire script then found two leaf clock buffers without loads
+on that layout, left behind when a macro clock gate moved one level up the tree. The clock
+tree stage now removes them (8244fab), and the whole run was repeated on that layout with
+``--record``::
+
+   PASS  slack        36 of 36 items passed   (setup +68.8 ps at SS, hold +9.7 ps at FF)
+   PASS  clocks       16 of 16 items passed   (skew 33.3 ps, insertion 323 ps, slew 36.3 ps, port skew 17.8 ps)
+   PASS  power        4 of 4 items passed     (143.6 mW on the workload, four partitions included)
+   PASS  ir           2 of 2 items passed     (1.66% VDD, 1.52% VSS, at most 2.5)
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS hrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==============  ==============  ==============
+figure                         939fef8         a506e74         8244fab
+=============================  ==============  ==============  ==============
+verdict                        FAIL (26)       PASS (29)       PASS (29)
+setup, func (SS)               +21.4 ps        +74.7 ps        +68.8 ps
+hold (FF)                      +9.6 ps         +9.3 ps         +9.7 ps
+IR drop VDD / VSS              5.83% / 3.79%   1.66% / 1.52%   1.66% / 1.52%
+power                          144.1 mW        143.6 mW        143.6 mW
+placed cells                   47,669          not read        47,008
+=============================  ==============  ==============  ==============
+
+Antenna is not applicable, because ASAP7 has no antenna rules. The top's figures rest on the
+partition's Liberty views and on typical-only macro views, so timing through the macros,
+power and IR drop are estimates.

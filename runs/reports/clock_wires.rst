@@ -40,24 +40,28 @@ total  825.92      3.70             2800.96
 Top
 ---
 
-On the final layout (939fef8) ``hrc_top`` fails by 2.42 um: 492 trunk nets and 665 leaf
-nets, with 156.14 um of pin access and 2.42 um of trunk wire on M5 beyond it, in 10 shapes
-of 0.55 to 0.62 um (for example ``clknet_0__09971_`` at (177.420, 32.672) and
-``clknet_7_2__f_core_clk`` at (156.204, 97.248)).
+On the final layout (8244fab) ``hrc_top`` fails by 0.18 um: 418 trunk nets and 779 leaf
+nets, with 149.46 um of pin access and 0.18 um of trunk wire on M5 beyond it, all on one
+net. The router steps ``clknet_0__09957_`` between two M6 tracks at (183.228, 28.4)
+through M5, in a 0.128 um jog with its two via pads (0.024 um each), where a step through
+M7 would have kept it on the trunk layers.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     22.94       22.94            3683.63
-M3     35.71       35.71            6196.89
-M4     30.44       30.44            1949.06
-M5     69.32       67.05            0
-M6     3551.15                      0
-M7     4459.66                      0
-total  8169.22     156.14           11829.58
+M2     21.61       21.61            3734.37
+M3     29.31       29.31            6020.23
+M4     31.61       31.61            2151.16
+M5     67.05       66.92            0
+M6     3434.17                      0
+M7     4347.60                      0
+total  7931.36     149.46           11905.76
 =====  ==========  ===============  =========
 
-Each shape is an M5 drop from an M6 trunk wire towards a buffer or clock gate pin that ends
-just beyond the 0.5 um pin-access distance. An earlier layout had 0.54 um in one such jog.
-The top stays open on this check until the router keeps its trunk nets on M6 and M7 apart
-from the pin stacks.
+Earlier layouts of the top left 2.42 um (939fef8, 10 shapes), 1.09 um (10 shapes) and
+1.57 um (a506e74, 7 shapes) of trunk wire on M5. Most were drops from an M6 trunk wire to
+a buffer or clock gate pin that ended just beyond the 0.5 um pin-access distance, next to
+the M6 supply straps. An earlier layout also had two leaf buffers without loads, whose
+clock nets had no wires, which the clock tree stage now removes (8244fab). The top stays
+open on this check until the router keeps every trunk net on M6 and M7 between its pin
+stacks.

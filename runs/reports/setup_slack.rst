@@ -31,12 +31,11 @@ level      mode   WNS aged    WNS OCV     registers aged  registers OCV  TNS age
 =========  =====  ==========  ==========  ==============  =============  ==========
 hrc_match  func   +32.7 ps    +59.9 ps    +169.9 ps       +217.1 ps      0
 hrc_match  shift  +3735.1 ps  +3755.2 ps  +9217.9 ps      +9265.1 ps     0
-hrc_top    func   +22.4 ps    +64.2 ps    +109.9 ps       +164.6 ps      0
-hrc_top    shift  +519.9 ps   +547.0 ps   +519.9 ps       +547.0 ps      0
+hrc_top    func   +71.9 ps    +108.2 ps   +149.5 ps       +204.9 ps      0
+hrc_top    shift  +548.7 ps   +569.8 ps   +552.9 ps       +577.7 ps      0
 =========  =====  ==========  ==========  ==============  =============  ==========
 
-In functional mode the worst register paths were the same with and without aging. The
-worst paths over all endpoints start at ``scan_en``, which is timed outside shift as a
+The worst paths over all endpoints start at ``scan_en``, which is timed outside shift as a
 slow data input:
 
 =========  ========================================================================
@@ -44,13 +43,13 @@ level      worst path in func
 =========  ========================================================================
 hrc_match  ``scan_en`` to the chip enable of template macro 3, both runs
 hrc_match  ``u_normalizer.operand_y[3]`` to ``u_normalizer.stage_sum[26]`` (registers)
-hrc_top    ``scan_en`` to the write enable of frame bank 3 (aged), to ``u_match1`` (OCV)
-hrc_top    ``u_mapper.operand_coord[19]`` to ``u_mapper.slice_product_3[35]`` (registers)
+hrc_top    ``scan_en`` to the scan enable of a clip FIFO word, a crossing into
+           ``fab_clk`` bounded by one core period, both runs
 =========  ========================================================================
 
-The table is from the final layouts (partition 2cde3af, top 939fef8). Aging costs 47.2 ps
-on the worst register path of the partition and 54.7 ps at the top, 5% and 6% of the 952 ps
-period. On the port paths it costs less (27 to 42 ps), because their input delay is not
+The table is from the final layouts (partition 2cde3af, top 8244fab). Aging costs 47.2 ps
+on the worst register path of the partition and 55.4 ps at the top, 5% and 6% of the 952 ps
+period. On the port paths it costs less (27 to 36 ps), because their input delay is not
 derated.
 
 Shift at the top
@@ -60,7 +59,8 @@ On the top's earlier layout (2cde3af) two endpoints failed in shift by 1.7 and 1
 and without aging alike, a constraint matter and not a timing one. ``scan_in[19]`` and
 ``scan_out[19]`` belong to the ``fab_clk`` chain but also carried a ``core_clk`` delay,
 which the 952 ps crossing bound then caught. The constraints now time every scan port
-against its own chain's clock only (939fef8), and shift passes with +519.9 ps.
+against its own chain's clock only (939fef8), and shift passes with +548.7 ps on the final
+layout.
 
 Not covered here: hold, the FF corner and paths inside the partitions at the top. The
 flat timing run covers all three.
