@@ -15,6 +15,8 @@ BUILD ?= build
 SIGNOFF_HELPER_DIR ?= /opt/signoff
 LEVELS := hrc_match hrc_top
 STAGES := floorplan pdn tap scan global place cts groute route final
+stages.hrc_match := $(STAGES)
+stages.hrc_top := floorplan pdn tap scan global place cts groute route eco final
 IMAGE_STAGE ?= final
 RTL_FILES ?= rtl/hrc_pkg.sv $(filter-out rtl/hrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -24,6 +26,7 @@ FORCE:
 help:
 	@echo "make LEVEL        the level to GDS (the top on the partition's routed views)"
 	@echo "make synth-LEVEL | floorplan-LEVEL | ... | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | final-LEVEL"
+	@echo "make eco-hrc_top   the router's fixes on the top's routed database, ahead of final"
 	@echo "make gds-LEVEL | views-hrc_match | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -118,10 +121,13 @@ previous.cts := place
 previous.groute := cts
 previous.route := groute
 previous.final := route
-stage_input = $(if $(previous.$(2)),$(BUILD)/$(1)/$(previous.$(2))/$(1).odb,$(BUILD)/$(1)/synth/$(1).v)
+previous.eco := route
+previous.hrc_top.final := eco
+previous_stage = $(or $(previous.$(1).$(2)),$(previous.$(2)))
+stage_input = $(if $(call previous_stage,$(1),$(2)),$(BUILD)/$(1)/$(call previous_stage,$(1),$(2))/$(1).odb,$(BUILD)/$(1)/synth/$(1).v)
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
+$(foreach level,$(LEVELS),$(foreach stage,$(stages.$(level)),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # GDS by KLayout: the final DEF with the kit's cell layouts, and a block's own GDS at the top.

@@ -141,6 +141,15 @@ hrc_top.route := \
 	HOLD_SLACK_MARGIN=5 \
 	SLVT_LIMIT=25
 
+# Router fixes on the routed database
+# The router stepped one clock trunk net between two M6 tracks through M5, outside the trunk
+# layers (clock wire report, layout 8244fab). Its wires are routed afresh.
+hrc_top.eco := \
+	$(hrc_top.layers) \
+	CLOCK_RC_LAYER=M6 \
+	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
+	'ECO_NETS=clknet_0__09957_'
+
 # Fill, checks and parasitics
 hrc_top.final := \
 	$(hrc_top.layers) \
