@@ -24,3 +24,5 @@ top_gds5,2026-12-21,a506e74,hrc_top,gds,73.6,0,9.9,3,0,46279,90,scan_en on core_
 top_signoff2,2026-12-21,a506e74 (RTL e93dc6a),hrc_top,signoff,74.7,0,9.3,3,0,46279,90,whole sign-off SIGNOFF PASS with 29 checks; two leaf clock buffers without loads found by the clock wire script
 top_gds6,2026-12-21,8244fab,hrc_top,gds,69.6,0,10.0,1,0,46495,90,leaf buffers without loads removed; flat timing +68.3 ps and boundary skew 22.2 ps
 top_signoff3,2026-12-21,8244fab (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; IR 1.66% VDD 1.52% VSS; flat timing and boundary skew pass (top_signoff.rst)
+top_gds7,2026-12-21,7c75828,hrc_top,gds,69.7,0,10.0,1,0,46495,90,ECO stage routes clknet_0__09957_ again; clock wire script passes
+top_signoff4,2026-12-21,7c75828 (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; every own check passes

@@ -22,7 +22,7 @@ hrc_top,hold_slack_ns,0.009743
 hrc_top,max_delays_ns,3.452
 hrc_top,period_ns,0.952
 hrc_top,power_mw,143.622
-hrc_top,setup_slack_ns,0.068762
+hrc_top,setup_slack_ns,0.068773
 hrc_top,synth_cells,29475
 hrc_top,timed_endpoints,50056
-hrc_top,wire_length_um,362264
+hrc_top,wire_length_um,362262

@@ -46,9 +46,9 @@ Results
 -------
 
 ==============================  ============  ============  ============
-flat timing                     939fef8       a506e74       8244fab
+flat timing                     939fef8       a506e74       7c75828
 ==============================  ============  ============  ============
-setup, func at SS               -75.2 ps      +72.1 ps      +68.3 ps
+setup, func at SS               -75.2 ps      +72.1 ps      +68.4 ps
 hold, func at FF                +9.5 ps       +9.5 ps       +9.5 ps
 boundary skew at SS             40.1 ps       23.7 ps       22.2 ps
 boundary skew at FF             13.2 ps       19.6 ps       19.7 ps

@@ -37,12 +37,12 @@ Results
 -------
 
 The figures are from ``signoff run --only power,ir`` on the first two layouts and from the
-whole run on the final one (8244fab), at the typical corner on the workload's power (about
+whole run on the final one (7c75828), at the typical corner on the workload's power (about
 144 mW). The first run with the new mesh (an interim layout of bc660b8) read the same
 1.66% and 1.52%.
 
 =================================  ===========  ===========  ===========
-figure                             939fef8      pads only    8244fab
+figure                             939fef8      pads only    7c75828
 =================================  ===========  ===========  ===========
 M8/M9 straps                       1.6 @ 25 um  1.6 @ 25 um  1.9 @ 5.8 um
 VDD / VSS pads                     24 / 24      30 / 24      30 / 24

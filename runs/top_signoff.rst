@@ -119,16 +119,21 @@ tree stage now removes them (8244fab), and the whole run was repeated on that la
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS hrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-=============================  ==============  ==============  ==============
-figure                         939fef8         a506e74         8244fab
-=============================  ==============  ==============  ==============
-verdict                        FAIL (26)       PASS (29)       PASS (29)
-setup, func (SS)               +21.4 ps        +74.7 ps        +68.8 ps
-hold (FF)                      +9.6 ps         +9.3 ps         +9.7 ps
-IR drop VDD / VSS              5.83% / 3.79%   1.66% / 1.52%   1.66% / 1.52%
-power                          144.1 mW        143.6 mW        143.6 mW
-placed cells                   47,669          not read        47,008
-=============================  ==============  ==============  ==============
+=====================  =============  =============  =============  =============
+figure                 939fef8        a506e74        8244fab        7c75828
+=====================  =============  =============  =============  =============
+verdict                FAIL (26)      PASS (29)      PASS (29)      PASS (29)
+setup, func (SS)       +21.4 ps       +74.7 ps       +68.8 ps       +68.8 ps
+hold (FF)              +9.6 ps        +9.3 ps        +9.7 ps        +9.7 ps
+IR drop VDD / VSS      5.83% / 3.79%  1.66% / 1.52%  1.66% / 1.52%  1.66% / 1.52%
+power                  144.1 mW       143.6 mW       143.6 mW       143.6 mW
+placed cells           47,669         not read       47,008         47,008
+=====================  =============  =============  =============  =============
+
+The last layout, 7c75828, routes one clock trunk net again in the top's new ECO stage, so
+that it stays on M6 and M7 (``reports/clock_wires.rst``). Its whole run, again with
+``--record``, gave SIGNOFF PASS with the same 29 checks, a clock skew of 33.4 ps, an
+insertion delay of 323 ps and a clock slew of 36.3 ps.
 
 Antenna is not applicable, because ASAP7 has no antenna rules. The top's figures rest on the
 partition's Liberty views and on typical-only macro views, so timing through the macros,

@@ -40,28 +40,27 @@ total  825.92      3.70             2800.96
 Top
 ---
 
-On the final layout (8244fab) ``hrc_top`` fails by 0.18 um: 418 trunk nets and 779 leaf
-nets, with 149.46 um of pin access and 0.18 um of trunk wire on M5 beyond it, all on one
-net. The router steps ``clknet_0__09957_`` between two M6 tracks at (183.228, 28.4)
-through M5, in a 0.128 um jog with its two via pads (0.024 um each), where a step through
-M7 would have kept it on the trunk layers.
+On the final layout (7c75828) ``hrc_top`` passes: 418 trunk nets and 779 leaf nets, with
+150.37 um of pin access on M2 to M5 and no other trunk wire off M6 and M7.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     21.61       21.61            3734.37
-M3     29.31       29.31            6020.23
-M4     31.61       31.61            2151.16
-M5     67.05       66.92            0
-M6     3434.17                      0
-M7     4347.60                      0
-total  7931.36     149.46           11905.76
+M2     21.58       21.58            3734.37
+M3     29.76       29.76            6020.23
+M4     31.64       31.64            2151.16
+M5     67.40       67.40            0
+M6     3431.88                      0
+M7     4346.70                      0
+total  7928.96     150.37           11905.76
 =====  ==========  ===============  =========
 
-Earlier layouts of the top left 2.42 um (939fef8, 10 shapes), 1.09 um (10 shapes) and
-1.57 um (a506e74, 7 shapes) of trunk wire on M5. Most were drops from an M6 trunk wire to
-a buffer or clock gate pin that ended just beyond the 0.5 um pin-access distance, next to
-the M6 supply straps. An earlier layout also had two leaf buffers without loads, whose
-clock nets had no wires, which the clock tree stage now removes (8244fab). The top stays
-open on this check until the router keeps every trunk net on M6 and M7 between its pin
-stacks.
+Earlier layouts of the top left 2.42 um (939fef8, 10 shapes), 1.09 um (10 shapes),
+1.57 um (a506e74, 7 shapes) and 0.18 um (8244fab, 3 shapes) of trunk wire on M5. Most were
+drops from an M6 trunk wire to a buffer or clock gate pin that ended just beyond the
+0.5 um pin-access distance, next to the M6 supply straps. On 8244fab the router stepped
+one trunk net, ``clknet_0__09957_``, between two M6 tracks through M5 in a 0.128 um jog.
+The top's ECO stage (``flow/eco.tcl``) routes the nets that ``ECO_NETS`` lists again from
+fresh global routes, and that net now stays on M6 and M7 apart from its pin stacks. An
+earlier layout also had two leaf buffers without loads, whose clock nets had no wires,
+which the clock tree stage now removes (8244fab).

@@ -31,8 +31,8 @@ level      mode   WNS aged    WNS OCV     registers aged  registers OCV  TNS age
 =========  =====  ==========  ==========  ==============  =============  ==========
 hrc_match  func   +32.7 ps    +59.9 ps    +169.9 ps       +217.1 ps      0
 hrc_match  shift  +3735.1 ps  +3755.2 ps  +9217.9 ps      +9265.1 ps     0
-hrc_top    func   +71.9 ps    +108.2 ps   +149.5 ps       +204.9 ps      0
-hrc_top    shift  +548.7 ps   +569.8 ps   +552.9 ps       +577.7 ps      0
+hrc_top    func   +70.5 ps    +107.8 ps   +149.5 ps       +204.9 ps      0
+hrc_top    shift  +547.3 ps   +569.4 ps   +552.9 ps       +577.7 ps      0
 =========  =====  ==========  ==========  ==============  =============  ==========
 
 The worst paths over all endpoints start at ``scan_en``, which is timed outside shift as a
@@ -47,9 +47,9 @@ hrc_top    ``scan_en`` to the scan enable of a clip FIFO word, a crossing into
            ``fab_clk`` bounded by one core period, both runs
 =========  ========================================================================
 
-The table is from the final layouts (partition 2cde3af, top 8244fab). Aging costs 47.2 ps
+The table is from the final layouts (partition 2cde3af, top 7c75828). Aging costs 47.2 ps
 on the worst register path of the partition and 55.4 ps at the top, 5% and 6% of the 952 ps
-period. On the port paths it costs less (27 to 36 ps), because their input delay is not
+period. On the port paths it costs less (27 to 37 ps), because their input delay is not
 derated.
 
 Shift at the top
@@ -59,7 +59,7 @@ On the top's earlier layout (2cde3af) two endpoints failed in shift by 1.7 and 1
 and without aging alike, a constraint matter and not a timing one. ``scan_in[19]`` and
 ``scan_out[19]`` belong to the ``fab_clk`` chain but also carried a ``core_clk`` delay,
 which the 952 ps crossing bound then caught. The constraints now time every scan port
-against its own chain's clock only (939fef8), and shift passes with +548.7 ps on the final
+against its own chain's clock only (939fef8), and shift passes with +547.3 ps on the final
 layout.
 
 Not covered here: hold, the FF corner and paths inside the partitions at the top. The
