@@ -133,10 +133,9 @@ Partition clock latency
 =======================
 
 Inside the block, each partition clock pin is fed early by the insertion
-delay of that partition, as the plan describes under Clocking. The figure is
-roughly 200 ps at SS and 130 to 160 ps at FF. These are estimates until the
-partition clock tree is built, and from then on the partition timing model
-carries the real value at each corner. Nothing outside the block depends on
+delay of that partition, as the plan describes under Clocking. On the final
+layouts a partition's own insertion delay is about 165 ps at SS and 100 ps at
+FF, and the partition timing model carries it at each corner. Nothing outside the block depends on
 this. A chip flow that times the block hierarchically must use the partition
 timing model with its insertion delay, and must not treat the partition clock
 pins as balanced sinks.

@@ -861,8 +861,16 @@ earlier than the top registers by the insertion delay of the partition, read
 from the partition timing model at each corner. Balanced as an ordinary sink,
 the partition flops would run late by that delay and the boundary inputs
 would miss hold at FF by more than 100 ps. The skew between the top
-registers and the partition input registers should stay within 30 ps. Flat
-timing across the hierarchy is to report it, once the top has its clock tree.
+registers and the partition input registers should stay within 30 ps, and
+flat timing across the hierarchy reports it.
+
+The tree builder takes a partition's insertion delay from its model, and on
+the routed top that left the partition registers up to 40 ps ahead of the
+top registers at SS. The clock tree stage therefore buffers each partition
+clock pin after the tree is built, one buffer at a time, until the partition
+registers come at least 10 ps after the top's mean arrival at SS on the
+placement estimates. Routing moves them about 14 ps earlier again, and the
+final skew across the boundary is 22.2 ps at SS and 19.7 ps at FF.
 
 
 Timing budget
