@@ -94,6 +94,10 @@ numbered as in the interface specification, each within one clock domain.
 ``scan_en`` is a static mode pin. It must be low in functional operation. When
 high it selects shift, enables all clock gates and holds the macro enables
 off. A shift therefore cannot write the template macros or the frame banks.
+The constraints time ``scan_en`` outside shift as a slow input with 190 ps of
+input delay against ``core_clk``, and its paths into the ``fab_clk`` registers
+within one core period. The chip's test controller must meet that or hold
+``scan_en`` steady around every capture edge.
 
 
 Pin sides
