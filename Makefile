@@ -191,10 +191,11 @@ $(views_dir)/hrc_match.v $(views_dir)/hrc_match.spef: $(views_dir)/%: $(final_di
 views-hrc_match: $(foreach view,hrc_match.lef hrc_match.sdc hrc_match.v hrc_match.spef $(foreach c,$(VIEW_CORNERS),hrc_match_$(c).lib),$(views_dir)/$(view))
 
 # Continuous integration: the partition through global placement, its floorplan check,
-# and the check seen failing on a known bad floorplan
-ci-flow: global-hrc_match check-hrc_match check-case
+# the check seen failing on a known bad floorplan, and the floorplan stage seen stopping on
+# an outline one width step narrower than the frozen one
+ci-flow: global-hrc_match check-hrc_match check-case floorplan-case
 
-.PHONY: check-case
+.PHONY: check-case floorplan-case
 check-case:
 	@mkdir -p $(BUILD)/hrc_match/logs
 	@if env $(call level_env,hrc_match) $(hrc_match.floorplan) $(hrc_match.global) CHECK_DEF=tests/cases/floorplan_bad.def \
@@ -203,6 +204,17 @@ check-case:
 	else \
 		grep FAIL $(BUILD)/hrc_match/logs/check_case.log; echo "check_floorplan rejects the bad case as expected"; \
 	fi
+# The stage runs on the synthesized netlist into a folder of its own and must stop
+FLOORPLAN_CASE_DIR := $(BUILD)/hrc_match/floorplan-case
+
+floorplan-case: $(BUILD)/hrc_match/synth/hrc_match.v
+	@mkdir -p $(FLOORPLAN_CASE_DIR) $(BUILD)/hrc_match/logs
+	@if env $(call level_env,hrc_match) $(hrc_match.floorplan) DIE_WIDTH=131.328 STAGE=floorplan STAGE_IN=$< \
+		STAGE_DIR=$(FLOORPLAN_CASE_DIR) $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/hrc_match/logs/floorplan_case.log 2>&1; then \
+		echo "the floorplan stage accepted an outline too small for the netlist"; exit 1; \
+	fi
+	@grep "the netlist needs" $(BUILD)/hrc_match/logs/floorplan_case.log
+	@echo "the floorplan stage stops on the narrow outline as expected"
 include tools/checks.mk
 include ci.mk
 include tools/scan.mk

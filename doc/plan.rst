@@ -712,10 +712,16 @@ common multiple of the M4 and M6 pitches.
 Partition
 ---------
 
-The height is fixed by the macros and the pin strip. The floorplan script
-sets the width from the synthesized netlist, with 1% of the cell area added
-for taps. It counts each flop at the size of its scan twin (``SDFHx1`` is
-1.35 x 0.27 um), because the scan flops are swapped in after the floorplan.
+The outline was frozen with the RTL (e93dc6a) and is a setting of the level
+(``DIE_WIDTH`` and ``DIE_HEIGHT`` in the floorplan settings). It was derived
+once, as below, from the synthesized netlist. The height is fixed by the
+macros and the pin strip, and the width is the narrowest in whole steps that
+gives the cells 56%, with 1% of the cell area added for taps. Each flop counts
+at the size of its scan twin (``SDFHx1`` is 1.35 x 0.27 um), because the scan
+flops are swapped in after the floorplan. The floorplan stage repeats the sum
+on every netlist and stops when the netlist no longer fits the outline at 56%.
+CI runs the stage once on an outline one step narrower (131.328 um) and
+requires that stop (``make floorplan-case``).
 
 ==========================  =================================================
 item                        figure
@@ -751,32 +757,35 @@ R180 (north-east). Each pin strip then faces the spine next to the channel.
 Die, spine and channels
 -----------------------
 
-The floorplan script also sizes the spine from the top's netlist. It takes
-the standard-cell area with 1% for taps and 25% for the banks' hold buffers,
-adds the banks and divides by 0.56. The two channels' share is taken off, and
-the rest, over the die height, gives the spine width in whole 1.728 um steps.
-The first top placement ran on the netlist from before the aligners' capture
-registers were halved (31,072 cells), and its area gave 39 steps:
+The top's outline was frozen with the RTL too, as 330.048 x 232.512 um
+(``DIE_WIDTH`` and ``DIE_HEIGHT``). The partitions fill the four quadrants,
+so the outline fixes the spine at 330.048 - 2 x 133.056 = 63.936 um
+(37 x 1.728) and the channel at 232.512 - 2 x 112.32 = 7.872 um (41 x 0.192),
+the widest multiple of the M4 and M6 track step under the 8 um limit. The
+floorplan stage takes the top's standard-cell area with 1% for taps and 25%
+for the banks' hold buffers, adds the banks and divides by 0.56. It stops if
+that is more than the spine and the channels hold, or if the outline leaves a
+channel over 8 um.
 
 =========================  ==================================================
 item                       figure
 =========================  ==================================================
-spine width                67.392 um (39 x 1.728)
+spine width                63.936 um (37 x 1.728)
 channel height             7.872 um (41 x 0.192), within the 8 um limit
-die width                  2 x 133.056 + 67.392 = 333.504 um
+die width                  2 x 133.056 + 63.936 = 330.048 um
 die height                 2 x 112.32 + 7.872 = 232.512 um
-aspect ratio               1.43 : 1
-die area                   0.0775 mm2
-spine and channels         67.392 x 232.512 + 2 x 133.056 x 7.872
-                           = 17,764 um2
-utilization                47.5% of the spine and channels at global
+aspect ratio               1.42 : 1
+die area                   76,740 um2
+spine and channels         63.936 x 232.512 + 2 x 133.056 x 7.872
+                           = 16,961 um2
+area needed at 56%         (1.26 x 5,644 + 2,247) / 0.56 = 16,712 um2
+utilization                47.1% of the spine and channels at global
                            placement
 =========================  ==================================================
 
-The current netlist (5,676 um2) needs (1.26 x 5,676 + 2,247) / 0.56 =
-16,784 um2. Less the channels (2,095 um2) and over 232.512 um this is 63.2 um,
-so the next floorplan narrows the spine to 63.936 um (37 x 1.728) and the die
-to 330.048 x 232.512 um (1.42 : 1).
+The spine was first sized at 67.392 um (39 steps) on an earlier netlist of
+31,072 cells. The netlist of the RTL freeze (29,487 cells, 5,644 um2) fits
+37 steps, which the outline keeps.
 
 The spine runs north to south through the middle and holds the top logic. The
 channel separates the northern and southern partitions on each side of the

@@ -66,27 +66,35 @@ proc pin_rise {master} {
     return 0
 }
 
+# Outline
+# The outline is frozen with the RTL and given by the settings. The stage stops when the
+# netlist no longer fits it at the planned utilization, with taps at about 1% of the rows.
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
 if {![llength $blocks]} {
-    # Partition outline
-    # The height is fixed by the settings and the width is the one that meets the utilization
-    # in whole steps. Taps take about 1% of the rows at the kit's spacing.
-    set height $::env(DIE_HEIGHT)
-    set width [snap [expr {(1.01 * $cell_area + $macro_area) / $utilization / $height}] $::env(WIDTH_STEP)]
+    set needed [expr {(1.01 * $cell_area + $macro_area) / $utilization}]
+    set room [expr {$width * $height}]
 } else {
-    # Top outline
     # Four partitions in the quadrants, a channel between north and south, and a spine in the
-    # middle whose width gives the top's cells, banks and hold buffers the utilization.
+    # middle that holds the top's cells, banks and the hold buffers that the banks need.
     set partition [[lindex $blocks 1] getMaster]
     set block_width [um [$partition getWidth]]
     set block_height [um [$partition getHeight]]
-    set channel $::env(CHANNEL)
-    set height [expr {2 * $block_height + $channel}]
+    set channel [expr {$height - 2 * $block_height}]
+    set spine [expr {$width - 2 * $block_width}]
+    if {$channel <= 0 || $channel > $::env(CHANNEL_LIMIT) || $spine <= 0} {
+        error [format "outline %.3f x %.3f um leaves a %.3f um channel and a %.3f um spine for %.3f x %.3f um partitions" \
+            $width $height $channel $spine $block_width $block_height]
+    }
     set needed [expr {((1.01 + $::env(HOLD_MARGIN) / 100.0) * $cell_area + $macro_area) / $utilization}]
-    set spine [snap [expr {($needed - 2 * $block_width * $channel) / $height}] $::env(WIDTH_STEP)]
-    set width [expr {2 * $block_width + $spine}]
+    set room [expr {$spine * $height + 2 * $block_width * $channel}]
 }
-puts [format "Floorplan: %d cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-    [llength [$block getInsts]] $cell_area $macro_area $width $height]
+if {$needed > $room} {
+    error [format "the netlist needs %.1f um2 at %s%%, and the outline %.3f x %.3f um leaves %.1f um2" \
+        $needed $::env(CORE_UTILIZATION) $width $height $room]
+}
+puts [format "Floorplan: %d cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %.1f of %.1f um2 needed" \
+    [llength [$block getInsts]] $cell_area $macro_area $width $height $needed $room]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $::env(SITE)
 
 # Tracks

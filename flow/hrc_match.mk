@@ -21,11 +21,13 @@ hrc_match.straps := \
 	PDN_TRIM=
 
 # Floorplan
-# The height holds the 84 um template macros and the 28 um pin strip above them, in whole
-# 8.64 um steps (32 rows, 180 M4 and 135 M6 tracks). The width follows from the utilization.
-# M4 and M6 tracks sit half a pitch in, so that mirrored copies keep every pin on track.
+# The outline was frozen with the RTL. Its height holds the 84 um template macros and the
+# 28 um pin strip above them in whole 8.64 um steps, and its width gave the synthesized
+# netlist 56% in whole 1.728 um steps. M4 and M6 tracks sit half a pitch in, so that mirrored
+# copies keep every pin on track.
 hrc_match.floorplan := \
 	CORE_UTILIZATION=56 \
+	DIE_WIDTH=133.056 \
 	DIE_HEIGHT=112.32 \
 	WIDTH_STEP=1.728 \
 	HEIGHT_STEP=8.64 \

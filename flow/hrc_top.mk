@@ -29,9 +29,11 @@ hrc_top.straps := \
 	'PDN_TRIM=M5 2.0'
 
 # Floorplan
-# The channel is the widest multiple of 0.192 um (three M4 and M6 track steps) under 8 um, so
-# that the northern partitions keep their pins on track. HOLD_MARGIN adds that share of the
-# top's cells for the banks' hold buffers when the spine is sized. Global placement uses only
+# The outline was frozen with the RTL: two partitions wide plus a 63.936 um spine, and two
+# partitions high plus a 7.872 um channel, the widest multiple of 0.192 um (three M4 and M6
+# track steps) under the 8 um limit, so that the northern partitions keep their pins on track.
+# HOLD_MARGIN adds that share of the top's cells for the banks' hold buffers when the stage
+# checks that the netlist fits the spine and channels. Global placement uses only
 # the first CHANNEL_MOUTH um of each channel, for the port registers, their buffers and the
 # hold buffers of the fabric inputs: the result FIFO and 1,600 hold buffers once spread along
 # the east channel and left 1,800 tracks of overflow, and a 20 um mouth was too full to reach
@@ -39,7 +41,9 @@ hrc_top.straps := \
 hrc_top.floorplan := \
 	CORE_UTILIZATION=56 \
 	HOLD_MARGIN=25 \
-	CHANNEL=7.872 \
+	DIE_WIDTH=330.048 \
+	DIE_HEIGHT=232.512 \
+	CHANNEL_LIMIT=8.0 \
 	CHANNEL_MOUTH=40 \
 	WIDTH_STEP=1.728 \
 	BANK_GAP=1.0 \

@@ -87,20 +87,17 @@ pass "settings use layers up to $top_layer"
 # Outline
 set width [um [$die dx]]
 set height [um [$die dy]]
+if {abs($width - $::env(DIE_WIDTH)) > 1e-6 || abs($height - $::env(DIE_HEIGHT)) > 1e-6} {
+    fail "die $width x $height um differs from the outline setting $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um"
+}
 if {!$top} {
     if {![on_grid $width $::env(WIDTH_STEP)] || ![on_grid $height $::env(HEIGHT_STEP)]} {
         fail "die $width x $height um is not in steps of $::env(WIDTH_STEP) x $::env(HEIGHT_STEP) um"
-    }
-    if {abs($height - $::env(DIE_HEIGHT)) > 1e-6} {
-        fail "die height $height um differs from the setting $::env(DIE_HEIGHT) um"
     }
 } else {
     set ratio [expr {$width / $height}]
     if {$ratio < 1.4 || $ratio > 1.6} {
         fail [format "aspect ratio %.2f is outside 1.4 to 1.6" $ratio]
-    }
-    if {$::env(CHANNEL) > 8.0} {
-        fail "channel of $::env(CHANNEL) um is over 8 um"
     }
 }
 pass "die $width x $height um"
@@ -163,8 +160,8 @@ if {!$top} {
     set west [lindex $partitions 1]
     set north [lindex $partitions 3]
     set channel [um [expr {[[$north getBBox] yMin] - [[$west getBBox] yMax]}]]
-    if {$channel > 8.0} {
-        fail "channel between the partitions is $channel um"
+    if {$channel > $::env(CHANNEL_LIMIT)} {
+        fail "channel between the partitions is $channel um, over $::env(CHANNEL_LIMIT) um"
     }
     pass "partitions in their quadrants, channel $channel um"
 
