@@ -208,8 +208,31 @@ proc check_slvt {} {
 }
 
 # Summary in the log, paths and limits in the stage's folder
+# Utilization of the level's own rows: standard cells, taps and macros over the core outside
+# any hardened block, with filler left out
+proc report_utilization {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set placed 0.0
+    set blocks 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master getName] in $::env(BLOCKS)} {
+            set blocks [expr {$blocks + $area}]
+        } elseif {[$master getType] ni {CORE_SPACER}} {
+            set placed [expr {$placed + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set room [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $blocks}]
+    puts [format "Utilization: %.1f%% (%.1f um2 of cells, taps and macros over %.1f um2 outside the blocks)" \
+        [expr {100.0 * $placed / $room}] $placed $room]
+}
+
 proc report_stage {} {
     report_design_area
+    report_utilization
     report_worst_slack -max
     report_tns
     report_worst_slack -min

@@ -1,29 +1,29 @@
-run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cells,utilization %,notes
-match_route1,2026-12-21,e7ac1d1 + flow of 0b1fc1a,hrc_match,route (not closed),39.2,0,10.1,0,52,28049,60,setup and hold on global routes; pins beside the M6 straps at the pin edge (match_pins.rst)
-match_gds1,2026-12-21,0b1fc1a,hrc_match,gds,34.8,0,9.6,0,0,28121,60.2,whole sign-off FAIL: electrical (port buffer) ir (0.503%) gatesim (RTL assertion) record (match_signoff.rst)
-match_gds2,2026-12-21,48e81c9,hrc_match,gds,33.1,0,9.2,0,0,27918,60.0,buffer at every port and M5 straps at 2.7 um; partial sign-off of six checks passed
-top_groute1,2026-12-21,48e81c9,hrc_top,groute,28.5,0,-59.9,2694,,49246,91,hold after the tree with plain buffers; 5810 ends failing (top_hold.rst)
-top_groute2,2026-12-21,48e81c9 + HB cells,hrc_top,groute,8.8,0,10.0,2357,,47334,91,hold closed with delay cells; logic along the east channel (top_channel.rst)
-top_groute3,2026-12-21,48e81c9 + channel blockage,hrc_top,groute,48.7,0,10.0,1,,45256,90,channels kept for the buses past a 20 um mouth
-top_route1,2026-12-21,48e81c9 + channel blockage,hrc_top,route (not closed),70.6,0,9.0,1,72,45738,90,mouth pins beside the last M5 strap; banks 10 nm apart; clock pin under the banks (top_route.rst)
-top_route2,2026-12-21,48e81c9 + 40 um mouth,hrc_top,route (not closed),24.6,0,8.8,1,65,45973,91,mouth pins still hemmed in by the M5 strap
-top_route3,2026-12-21,48e81c9 + M5 half-pitch shift,hrc_top,route (not closed),64.9,0,8.3,8,1337,46641,91,east bank column moved a site and a strap at its pin edge; taken back
-top_route4,2026-12-21,48e81c9 + M5 trimmed,hrc_top,route (not closed),43.8,0,7.8,12,1324,46003,91,east bank column still moved; taken back
-top_gds1,2026-12-21,718017b,hrc_top,gds,61.6,0,5.6,0,0,46367,91,routes clean; one gated clock tree at 60.6 ps slew
-match_gds3,2026-12-21,2cde3af,hrc_match,gds,31.1,0,8.5,0,0,28082,60,clock trees built to 54 ps; RTL edits of another change in the working tree
-top_gds2,2026-12-21,2cde3af,hrc_top,gds,33.7,0,8.7,2,0,46559,91,clock trees built to 54 ps; overflow against the derated capacity with free tracks
-top_gds3,2026-12-21,939fef8,hrc_top,gds,21.4,0,9.6,4,0,47156,90.6,chain 19 scan ports on fab_clk alone; partial sign-off of eleven checks passed (top_signoff.rst)
-match_signoff2,2026-12-21,2cde3af (RTL e93dc6a),hrc_match,signoff,35.1,0,8.2,0,0,28083,60.1,whole sign-off SIGNOFF PASS with the macro power top-up; IR 0.194%
-top_signoff1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff,21.4,0,9.6,2,0,47669,90.6,whole sign-off FAIL: power ir levels not judged (partition report removed by a mistaken dry run); 26 checks passed
-top_pil1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff (power ir levels),21.4,0,9.6,2,0,47669,90.6,power 144 mW and levels pass; IR 5.83% VDD 3.79% VSS at the banks against 2.5%
-top_pads1,2026-12-21,939fef8 + centred bump pads,hrc_top,signoff (power ir),21.4,0,9.6,2,0,47669,90.6,IR 6.92% VDD 6.95% VSS: the centred pads lie up to 12 um from an M8 strap of their net (top_ir.rst)
-top_gds4,2026-12-21,bc660b8 + scan_en false paths,hrc_top,gds,97.4,0,7.7,15,0,46048,90,1.9 um M8/M9 straps every 5.8 um; partition clock pins buffered; logic cells
-top_ir3,2026-12-21,bc660b8 + scan_en false paths,hrc_top,signoff (power ir),97.4,0,7.7,15,0,46048,90,IR 1.66% VDD 1.52% VSS on 80 and 68 feed points (top_ir.rst)
-top_timing1,2026-12-21,bc660b8 + scan_en exceptions,hrc_top,signoff (timing),102.7,0,7.6,15,0,46048,90,three scan_en exceptions through port net and loads rejected by the audit (top_flat.rst)
-top_gds5,2026-12-21,a506e74,hrc_top,gds,73.6,0,9.9,3,0,46279,90,scan_en on core_clk only; flat timing +72.1 ps and boundary skew 23.7 ps (top_flat.rst)
-top_signoff2,2026-12-21,a506e74 (RTL e93dc6a),hrc_top,signoff,74.7,0,9.3,3,0,46279,90,whole sign-off SIGNOFF PASS with 29 checks; two leaf clock buffers without loads found by the clock wire script
-top_gds6,2026-12-21,8244fab,hrc_top,gds,69.6,0,10.0,1,0,46495,90,leaf buffers without loads removed; flat timing +68.3 ps and boundary skew 22.2 ps
-top_signoff3,2026-12-21,8244fab (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; IR 1.66% VDD 1.52% VSS; flat timing and boundary skew pass (top_signoff.rst)
-top_gds7,2026-12-21,7c75828,hrc_top,gds,69.7,0,10.0,1,0,46495,90,ECO stage routes clknet_0__09957_ again; clock wire script passes
-top_signoff4,2026-12-21,7c75828 (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; every own check passes
-make_signoff1,2026-12-21,cbaff6b (RTL e93dc6a),both,make signoff (clean checkout),68.8,0,9.7,1,0,47008,90.4,SIGNOFF PASS at both levels and every own check; SIGNOFF TARGET PASS (make_signoff.rst)
+run,date,commit,level,stage reached,setup WNS ps (SS with aging),setup TNS ps,worst hold slack ps (worst corner),global route overflow (gcell edges over capacity),routing violations,placed cells,own utilization at global placement % (cells taps and macros over the core outside the partitions),own utilization final % (the same after the final repair),core utilization % (partitions counted as placed area),notes
+match_route1,2026-12-21,e7ac1d1 + flow of 0b1fc1a,hrc_match,route (not closed),39.2,0,10.1,0,52,28049,,,60,setup and hold on global routes; pins beside the M6 straps at the pin edge (match_pins.rst)
+match_gds1,2026-12-21,0b1fc1a,hrc_match,gds,34.8,0,9.6,0,0,28121,,,60.2,whole sign-off FAIL: electrical (port buffer) ir (0.503%) gatesim (RTL assertion) record (match_signoff.rst)
+match_gds2,2026-12-21,48e81c9,hrc_match,gds,33.1,0,9.2,0,0,27918,,,60.0,buffer at every port and M5 straps at 2.7 um; partial sign-off of six checks passed
+top_groute1,2026-12-21,48e81c9,hrc_top,groute,28.5,0,-59.9,2694,,49246,,,91,hold after the tree with plain buffers; 5810 ends failing (top_hold.rst)
+top_groute2,2026-12-21,48e81c9 + HB cells,hrc_top,groute,8.8,0,10.0,2357,,47334,,,91,hold closed with delay cells; logic along the east channel (top_channel.rst)
+top_groute3,2026-12-21,48e81c9 + channel blockage,hrc_top,groute,48.7,0,10.0,1,,45256,,,90,channels kept for the buses past a 20 um mouth
+top_route1,2026-12-21,48e81c9 + channel blockage,hrc_top,route (not closed),70.6,0,9.0,1,72,45738,,,90,mouth pins beside the last M5 strap; banks 10 nm apart; clock pin under the banks (top_route.rst)
+top_route2,2026-12-21,48e81c9 + 40 um mouth,hrc_top,route (not closed),24.6,0,8.8,1,65,45973,,,91,mouth pins still hemmed in by the M5 strap
+top_route3,2026-12-21,48e81c9 + M5 half-pitch shift,hrc_top,route (not closed),64.9,0,8.3,8,1337,46641,,,91,east bank column moved a site and a strap at its pin edge; taken back
+top_route4,2026-12-21,48e81c9 + M5 trimmed,hrc_top,route (not closed),43.8,0,7.8,12,1324,46003,,,91,east bank column still moved; taken back
+top_gds1,2026-12-21,718017b,hrc_top,gds,61.6,0,5.6,0,0,46367,,,91,routes clean; one gated clock tree at 60.6 ps slew
+match_gds3,2026-12-21,2cde3af,hrc_match,gds,31.1,0,8.5,0,0,28082,,,60,clock trees built to 54 ps; RTL edits of another change in the working tree
+top_gds2,2026-12-21,2cde3af,hrc_top,gds,33.7,0,8.7,2,0,46559,,,91,clock trees built to 54 ps; overflow against the derated capacity with free tracks
+top_gds3,2026-12-21,939fef8,hrc_top,gds,21.4,0,9.6,4,0,47156,,,90.6,chain 19 scan ports on fab_clk alone; partial sign-off of eleven checks passed (top_signoff.rst)
+match_signoff2,2026-12-21,2cde3af (RTL e93dc6a),hrc_match,signoff,35.1,0,8.2,0,0,28083,56.0,60.1,60.1,whole sign-off SIGNOFF PASS with the macro power top-up; IR 0.194%
+top_signoff1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff,21.4,0,9.6,2,0,47669,,,90.6,whole sign-off FAIL: power ir levels not judged (partition report removed by a mistaken dry run); 26 checks passed
+top_pil1,2026-12-21,939fef8 (RTL e93dc6a),hrc_top,signoff (power ir levels),21.4,0,9.6,2,0,47669,,,90.6,power 144 mW and levels pass; IR 5.83% VDD 3.79% VSS at the banks against 2.5%
+top_pads1,2026-12-21,939fef8 + centred bump pads,hrc_top,signoff (power ir),21.4,0,9.6,2,0,47669,,,90.6,IR 6.92% VDD 6.95% VSS: the centred pads lie up to 12 um from an M8 strap of their net (top_ir.rst)
+top_gds4,2026-12-21,bc660b8 + scan_en false paths,hrc_top,gds,97.4,0,7.7,15,0,46048,,,90,1.9 um M8/M9 straps every 5.8 um; partition clock pins buffered; logic cells
+top_ir3,2026-12-21,bc660b8 + scan_en false paths,hrc_top,signoff (power ir),97.4,0,7.7,15,0,46048,,,90,IR 1.66% VDD 1.52% VSS on 80 and 68 feed points (top_ir.rst)
+top_timing1,2026-12-21,bc660b8 + scan_en exceptions,hrc_top,signoff (timing),102.7,0,7.6,15,0,46048,,,90,three scan_en exceptions through port net and loads rejected by the audit (top_flat.rst)
+top_gds5,2026-12-21,a506e74,hrc_top,gds,73.6,0,9.9,3,0,46279,,,90,scan_en on core_clk only; flat timing +72.1 ps and boundary skew 23.7 ps (top_flat.rst)
+top_signoff2,2026-12-21,a506e74 (RTL e93dc6a),hrc_top,signoff,74.7,0,9.3,3,0,46279,,,90,whole sign-off SIGNOFF PASS with 29 checks; two leaf clock buffers without loads found by the clock wire script
+top_gds6,2026-12-21,8244fab,hrc_top,gds,69.6,0,10.0,1,0,46495,,,90,leaf buffers without loads removed; flat timing +68.3 ps and boundary skew 22.2 ps
+top_signoff3,2026-12-21,8244fab (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,,,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; IR 1.66% VDD 1.52% VSS; flat timing and boundary skew pass (top_signoff.rst)
+top_gds7,2026-12-21,7c75828,hrc_top,gds,69.7,0,10.0,1,0,46495,47.1,56.7,90,ECO stage routes clknet_0__09957_ again; clock wire script passes
+top_signoff4,2026-12-21,7c75828 (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,47.1,56.7,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; every own check passes
+make_signoff1,2026-12-21,cbaff6b (RTL e93dc6a),both,make signoff (clean checkout),68.8,0,9.7,1,0,47008,47.1,56.7,90.4,SIGNOFF PASS at both levels and every own check; SIGNOFF TARGET PASS (make_signoff.rst)
