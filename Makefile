@@ -225,17 +225,20 @@ include tools/reports.mk
 # top is built on its views. The project's own checks follow. Every step runs, and the target
 # fails if any of them failed; only SIGNOFF PASS counts, not OPEN. Each make call stands on a
 # line of its own, so that make -n passes -n down and runs no sign-off.
+# SIGNOFF_ARGS passes options such as --record or --release to both runs.
 SIGNOFF_JOBS ?= 10
-SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case check-hrc_match check-hrc_top
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case \
+	check-hrc_match check-hrc_top floorplan-case
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory hrc_match || echo hrc_match >> $(BUILD)/signoff.failed
-	-signoff run signoff/hrc_match.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff-hrc_match.log
+	-signoff run signoff/hrc_match.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-hrc_match.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-hrc_match.log || echo signoff-hrc_match >> $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory hrc_top || echo hrc_top >> $(BUILD)/signoff.failed
-	-signoff run signoff/hrc_top.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff-hrc_top.log
+	-signoff run signoff/hrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-hrc_top.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-hrc_top.log || echo signoff-hrc_top >> $(BUILD)/signoff.failed
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; done
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "SIGNOFF TARGET FAIL: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
