@@ -8,34 +8,83 @@ REPORT_RUN = $(PNR) -threads $(REPORT_THREADS) -no_splash -no_init -exit
 # flow is rewriting them
 routed = $(or $(ROUTED.$(1)),$(BUILD)/$(1)/final)/$(1)$(2)
 
-.PHONY: reports setup-slack clock-wires clock-wires-case flat-timing power-sources
-reports: setup-slack clock-wires flat-timing
+.PHONY: reports setup-slack setup-slack-case clock-wires clock-wires-case flat-timing power-sources
+reports: setup-slack setup-slack-case clock-wires flat-timing
 
 # Setup slack at SS with and without the aging derate
-# Each mode and derate is read in a session of its own, as at sign-off; the rows are then
-# put into one table per level.
+# Each mode and derate is read in a session of its own, as at sign-off, and gives two rows,
+# its worst register path and its worst port path. The rows go into one table per level and
+# one for the top with its partitions linked in (flat).
 SETUP_MODES := func shift
 SETUP_DERATES := aged ocv
-setup_header = printf '%-10s %-6s %-4s %5s %8s %9s %6s %8s %8s  %s\n' level mode run aging "WNS ps" "TNS ps" ends arrival "reg WNS" "worst path"
+SETUP_TABLES := $(LEVELS) flat
+SETUP_CASE := tests/cases/setup_port_renamed.sed
+
+# In shift the top holds scan_en at 1 up to the partitions' timing models, which laypnr
+# warns it cannot follow inside them (STA-3793). The flat table times those paths.
+SETUP_ALLOWED_WARNINGS := STA-3793
+
+setup_env.hrc_match = $(call level_env,hrc_match) NETLIST=$(call routed,hrc_match,.v) SPEF=$(call routed,hrc_match,.spef)
+setup_env.hrc_top = $(call level_env,hrc_top) NETLIST=$(call routed,hrc_top,.v) SPEF=$(call routed,hrc_top,.spef)
+setup_env.flat = $(call level_env,hrc_top) \
+	'MACRO_LEFS=$(foreach m,$(hrc_top.macros),$(call MACRO_LEF,$(m)))' \
+	NETLIST=$(call routed,hrc_top,.v) SPEF=$(call routed,hrc_top,.spef) \
+	BLOCK=hrc_match 'BLOCK_MACROS=$(hrc_match.macros)' \
+	BLOCK_NETLIST=$(call routed,hrc_match,.v) BLOCK_SPEF=$(call routed,hrc_match,.spef)
+
+# $(1) table, $(2) mode, $(3) derate, $(4) folder, $(5) further settings
+setup_run = env $(setup_env.$(1)) $(5) 'ALLOWED_WARNINGS=$(SETUP_ALLOWED_WARNINGS)' \
+	REPORT_MODE=$(2) DERATE=$(3) REPORT_DIR=$(4) $(REPORT_RUN) scripts/setup_slack.tcl
+
+setup_header = printf '%-9s %-5s %-4s %5s %8s %9s %5s  %-8s %8s  %s\n' \
+	table mode run aging "WNS ps" "TNS ps" ends path "slack ps" "start -> end"
+
+# A run's file must hold its register row and then its port row, every figure a number
+check_setup_rows = for row in $(1); do \
+	if [ "$$(wc -l < $$row)" != 2 ] || ! awk 'NF != 12 || $$8 != (NR == 1 ? "register" : "port") || $$11 != "->" { exit 1 } \
+		{ for (field = 4; field <= 9; field++) if (field != 8 && $$field !~ /^-?[0-9]+(\.[0-9]+)?$$/) exit 1 }' $$row; then \
+		echo "$$row does not hold the register and port rows of one run"; exit 1; fi; \
+	done
 
 define setup_rules
 $(REPORTS_DIR)/setup/$(1)/%.row: FORCE
 	@mkdir -p $$(@D)
+	@rm -f $$@
 	@echo "setup slack of $(1), $$*"
-	@env $(call level_env,$(1)) NETLIST=$(call routed,$(1),.v) SPEF=$(call routed,$(1),.spef) \
-		REPORT_MODE=$$(word 1,$$(subst -, ,$$*)) DERATE=$$(word 2,$$(subst -, ,$$*)) REPORT_DIR=$$(@D) \
-		$(REPORT_RUN) scripts/setup_slack.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+	@$$(call setup_run,$(1),$$(word 1,$$(subst -, ,$$*)),$$(word 2,$$(subst -, ,$$*)),$$(@D)) \
+		> $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
 
 .PHONY: setup-slack-$(1)
 setup-slack-$(1): $(foreach mode,$(SETUP_MODES),$(foreach derate,$(SETUP_DERATES),$(REPORTS_DIR)/setup/$(1)/$(mode)-$(derate).row))
-	@{ $(setup_header); cat $$^; } | tee $(REPORTS_DIR)/setup/$(1).txt
+	@$$(call check_setup_rows,$$^)
+	@{ $$(setup_header); cat $$^; } | tee $(REPORTS_DIR)/setup/$(1).txt
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call setup_rules,$(level))))
+$(foreach table,$(SETUP_TABLES),$(eval $(call setup_rules,$(table))))
 
-setup-slack: $(foreach level,$(LEVELS),setup-slack-$(level))
-	@{ $(setup_header); $(foreach level,$(LEVELS),tail -n +2 $(REPORTS_DIR)/setup/$(level).txt;) } \
-		| tee $(REPORTS_DIR)/setup_slack.txt
+setup-slack: $(foreach table,$(SETUP_TABLES),setup-slack-$(table))
+	@{ $(setup_header); $(foreach table,$(SETUP_TABLES),tail -n +2 $(REPORTS_DIR)/setup/$(table).txt;) } \
+		> $(REPORTS_DIR)/setup_slack.txt
+	@echo "setup slack tables in $(REPORTS_DIR)/setup and $(REPORTS_DIR)/setup_slack.txt"
+
+# The case renames a partition port in a copy of its routed netlist, so that the parasitics
+# and constraints name a port that is gone. The run must stop on it.
+setup-slack-case:
+	@mkdir -p $(REPORTS_DIR)/setup/case
+	sed -f $(SETUP_CASE) $(call routed,hrc_match,.v) > $(REPORTS_DIR)/setup/case/hrc_match.v
+	@if cmp -s $(call routed,hrc_match,.v) $(REPORTS_DIR)/setup/case/hrc_match.v; then \
+		echo "$(SETUP_CASE) leaves the netlist unchanged"; exit 1; fi
+	@for mode in $(SETUP_MODES); do \
+		if $(call setup_run,hrc_match,$$mode,aged,$(REPORTS_DIR)/setup/case,NETLIST=$(REPORTS_DIR)/setup/case/hrc_match.v) \
+			> $(REPORTS_DIR)/setup/case/$$mode.log 2>&1; then \
+			echo "the setup slack report passed the edited netlist in $$mode"; exit 1; fi; \
+		if [ -e $(REPORTS_DIR)/setup/case/$$mode-aged.row ]; then \
+			echo "the setup slack report wrote rows for the edited netlist in $$mode"; exit 1; fi; \
+		grep -m1 -E "read_(spef|sdc) gave [0-9]+ warnings" $(REPORTS_DIR)/setup/case/$$mode.log \
+			|| { tail -20 $(REPORTS_DIR)/setup/case/$$mode.log; echo "the setup slack report failed for another reason"; exit 1; }; \
+	done
+	@echo "the setup slack report rejects $(SETUP_CASE) as expected"
 
 # Clock wire length by layer, trunk nets on their own layers
 # Trunk wire below the trunk layers passes as pin access within this distance of a pin.
