@@ -1,66 +1,159 @@
 Setup slack with and without the aging derate
 =============================================
 
-The long-life grade stacks a 7% late derate on every cell delay at SS, data and clock,
-on top of the standard OCV. This report shows what that factor costs on the routed
-layouts of both levels. Each figure comes from the level's routed netlist and extracted
-parasitics at SS (0.63 V, 100 C) with propagated clocks, in one timing session per mode
-and derate, as sign-off reads them. ``make setup-slack`` runs ``scripts/setup_slack.tcl``
-and writes the table to ``build/reports/setup_slack.txt``. The top was read as routed,
-with the views of the routed partition that it was built on.
+The long-life grade stacks a 7% late derate on every cell delay at SS, data and clock
+alike, on top of the standard OCV. This report gives the setup slack of both modes (func
+and shift) with and without that factor, for each level and for the top timed flat with
+its four partitions, and names the worst register path and the worst port path of each
+run.
 
-With the full derate, cells take 1.05 x 1.07 late and 0.95 early, nets 1.05 late and
-0.95 early, and the typical-only macros 1.10 x 1.07 late and 0.90 early. The OCV-only run
-drops the 1.07 and keeps everything else. The constraints apply the factor only when
+Layouts and run
+---------------
+
+Every figure below comes from the one run listed here. To refresh the report on other
+layouts, rerun the command, replace the table under Results with
+``build/reports/setup_slack.txt`` and change the commits in this table.
+
+=====================  ==============================================================
+layouts                ``hrc_match`` 2cde3af, ``hrc_top`` 7c75828 (``build/LEVEL/final``)
+command                ``make setup-slack REPORT_THREADS=4``, scripts at d94c0b3
+run time               60 s for the 12 runs, about 2 s a run for the partition, 3.5 s
+                       for the top and 9.5 s flat, 1.2 GB of memory at most
+tables                 ``build/reports/setup/LEVEL.txt`` for ``hrc_match``,
+                       ``hrc_top`` and ``flat``, all three in
+                       ``build/reports/setup_slack.txt``
+=====================  ==============================================================
+
+How each run is timed
+---------------------
+
+Each mode and derate is a timing session of its own (``scripts/setup_slack.tcl``), on the
+routed netlist and extracted parasitics at SS (0.63 V, 100 C) with propagated clocks, as
+sign-off reads them. The top alone is timed with the partitions by their Liberty views, as
+at sign-off. The flat run links the partition's routed netlist into every copy and reads
+its SPEF onto each, with the top's constraints. The template macros inside the partitions
+get the partition's derates there, because the top's constraints do not name them.
+
+With aging, cells take 1.05 x 1.07 late and 0.95 early, nets 1.05 late and 0.95 early,
+and the typical-only macros 1.10 x 1.07 late and 0.90 early. The OCV-only run drops the
+1.07 and keeps everything else. The constraints apply the factor only when
 ``SIGNOFF_ROLE`` is ``slow``, so the OCV-only run reads the same slow Liberty with the
 role set to ``typical``, which the constraints use for nothing else. The script reads the
-factor back from the constraints and stops if it is not the one asked for.
+factor back from the constraints (the aging column) and stops if it is not the one asked
+for.
 
-The top is timed with the partitions by their Liberty views, as at sign-off, so its
-figures leave out the paths inside the partitions. The flat timing report covers those.
-The macros have typical views only, so paths through them are estimates.
+Every run gives two rows. A register path starts at a register or macro clock pin and
+ends anywhere but an output port. At the top alone a partition's Liberty view counts as a
+register, which is fair because every partition pin is registered on both sides. A port
+path starts at an input port or ends at an output port. WNS, TNS and the count of failing
+endpoints are over every endpoint and are the same on both rows. Crossings under their
+952 ps bound and the reset paths are included in their class.
 
 Results
 -------
 
-WNS is over every endpoint, ports included. The register columns give the worst path that
-starts and ends at a register, which carries no port budget.
+All 24 rows pass, with no failing endpoint::
 
-=========  =====  ==========  ==========  ==============  =============  ==========
-level      mode   WNS aged    WNS OCV     registers aged  registers OCV  TNS aged
-=========  =====  ==========  ==========  ==============  =============  ==========
-hrc_match  func   +32.7 ps    +59.9 ps    +169.9 ps       +217.1 ps      0
-hrc_match  shift  +3735.1 ps  +3755.2 ps  +9217.9 ps      +9265.1 ps     0
-hrc_top    func   +70.5 ps    +107.8 ps   +149.5 ps       +204.9 ps      0
-hrc_top    shift  +547.3 ps   +569.4 ps   +552.9 ps       +577.7 ps      0
-=========  =====  ==========  ==========  ==============  =============  ==========
+   table     mode  run  aging   WNS ps    TNS ps  ends  path     slack ps  start -> end
+   hrc_match func  aged 1.070     32.7       0.0     0  register    169.9  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
+   hrc_match func  aged 1.070     32.7       0.0     0  port         32.7  scan_en -> g_template[3].u_ram.u_ram/we_in
+   hrc_match func  ocv  1.000     59.9       0.0     0  register    217.1  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
+   hrc_match func  ocv  1.000     59.9       0.0     0  port         59.9  scan_en -> g_template[3].u_ram.u_ram/we_in
+   hrc_match shift aged 1.070   3735.1       0.0     0  register   9217.9  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
+   hrc_match shift aged 1.070   3735.1       0.0     0  port       3735.1  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
+   hrc_match shift ocv  1.000   3755.2       0.0     0  register   9265.1  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
+   hrc_match shift ocv  1.000   3755.2       0.0     0  port       3755.2  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
+   hrc_top   func  aged 1.070     70.5       0.0     0  register    149.5  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
+   hrc_top   func  aged 1.070     70.5       0.0     0  port         70.5  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
+   hrc_top   func  ocv  1.000    107.8       0.0     0  register    204.9  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
+   hrc_top   func  ocv  1.000    107.8       0.0     0  port        107.8  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
+   hrc_top   shift aged 1.070    547.3       0.0     0  register    552.9  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
+   hrc_top   shift aged 1.070    547.3       0.0     0  port        547.3  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   shift ocv  1.000    569.4       0.0     0  register    577.7  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
+   hrc_top   shift ocv  1.000    569.4       0.0     0  port        569.4  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      func  aged 1.070     68.4       0.0     0  register    149.5  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
+   flat      func  aged 1.070     68.4       0.0     0  port         68.4  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
+   flat      func  ocv  1.000    105.3       0.0     0  register    204.9  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
+   flat      func  ocv  1.000    105.3       0.0     0  port        105.3  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
+   flat      shift aged 1.070    545.2       0.0     0  register    552.9  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
+   flat      shift aged 1.070    545.2       0.0     0  port        545.2  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      shift ocv  1.000    567.0       0.0     0  register    577.7  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
+   flat      shift ocv  1.000    567.0       0.0     0  port        567.0  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
 
-The worst paths over all endpoints start at ``scan_en``, which is timed outside shift as a
-slow data input:
+What the 7% costs, in ps, from the table:
 
-=========  ========================================================================
-level      worst path in func
-=========  ========================================================================
-hrc_match  ``scan_en`` to the chip enable of template macro 3, both runs
-hrc_match  ``u_normalizer.operand_y[3]`` to ``u_normalizer.stage_sum[26]`` (registers)
-hrc_top    ``scan_en`` to the scan enable of a clip FIFO word, a crossing into
-           ``fab_clk`` bounded by one core period, both runs
-=========  ========================================================================
+=========  =====  ========  =============  =========
+table      mode   WNS       register path  port path
+=========  =====  ========  =============  =========
+hrc_match  func   27.2      47.2           27.2
+hrc_match  shift  20.1      47.2           20.1
+hrc_top    func   37.3      55.4           37.3
+hrc_top    shift  22.1      24.8           22.1
+flat       func   36.9      55.4           36.9
+flat       shift  21.8      24.8           21.8
+=========  =====  ========  =============  =========
 
-The table is from the final layouts (partition 2cde3af, top 7c75828). Aging costs 47.2 ps
-on the worst register path of the partition and 55.4 ps at the top, 5% and 6% of the 952 ps
-period. On the port paths it costs less (27 to 37 ps), because their input delay is not
-derated.
+On the worst register path in func aging costs 5% and 6% of the 952 ps period. Port paths
+lose less, because their input and output delays are not derated.
 
-Shift at the top
+Reading the table
+-----------------
+
+In func the worst path of every table is a port path from ``scan_en``, which is timed
+outside shift as a slow input with a fifth of the core period. In the partition it ends at
+the write enable of template macro 3. At the top it ends at the scan enable of a clip FIFO
+word, a crossing into ``fab_clk`` under the 952 ps bound. The worst register paths are
+arithmetic, the normalizer's operand into its sum in the partition and the mapper's
+coordinate product at the top.
+
+The flat table shows the same worst paths as the top alone, with WNS 2.1 to 2.5 ps lower.
+The port budgets are set against the mean clock arrival, which flat takes over the
+partitions' registers as well, so the ``scan_en`` path in func starts at 556.1 ps instead
+of 554.0 ps and is otherwise the same. No path inside a partition or across its boundary
+is worse than those at the top. The flat timing run of ``make reports`` on the same
+layouts gives the boundary paths by copy, with at least +146.0 ps in func at SS.
+
+In shift both clocks have a 10 ns period, but the crossing and reset bounds stay at one
+core period. The top's worst paths are therefore the reset pin into its synchronizer and a
+result FIFO word into the result port register, both under that 952 ps bound. Note that
+the timer still checks the D pins against the shift clock with ``scan_en`` held at 1, so
+the partition's register row in shift is the func path at 10 ns. Its worst path into a
+scan input is +3,764.3 ps, from ``scan_in[0]`` (aged, read in a separate session on the
+same layout).
+
+When a run fails
 ----------------
 
-On the top's earlier layout (2cde3af) two endpoints failed in shift by 1.7 and 1.3 ns with
-and without aging alike, a constraint matter and not a timing one. ``scan_in[19]`` and
-``scan_out[19]`` belong to the ``fab_clk`` chain but also carried a ``core_clk`` delay,
-which the 952 ps crossing bound then caught. The constraints now time every scan port
-against its own chain's clock only (939fef8), and shift passes with +547.3 ps on the final
-layout.
+A run stops without writing its rows, and the make target fails, when any of these
+happens:
 
-Not covered here: hold, the FF corner and paths inside the partitions at the top. The
-flat timing run covers all three.
+- a netlist, SPEF or SDC cannot be read, or the timer stops on an error,
+- reading the SPEF or the SDC gives a warning other than the one listed in
+  ``tools/reports.mk``, for example a net or port that is not in the netlist,
+- a driver with loads has no parasitics,
+- the constraints applied another aging factor than the one asked for,
+- no constrained path, no register path or no port path is found, a slack is not finite,
+  or the worst path belongs to neither class.
+
+The table is then built only from rows that hold a register row and a port row with a
+number in every figure. ``make setup-slack-case``, which runs with ``make reports``,
+renames the partition's ``scan_en`` port in a copy of its netlist
+(``tests/cases/setup_port_renamed.sed``) and passes only when both modes stop on it::
+
+   Error: setup_slack.tcl, 68 read_spef gave 1 warnings: [WARNING STA-1650]
+   build/hrc_match/final/hrc_match.spef: there is no net scan_en.
+
+By hand the report was also seen to stop on a missing SPEF (``cannot read
+.../hrc_match.spef``), on a SPEF with the parasitics of ``scan_en`` taken out (``1 drivers
+with loads have no parasitics, such as scan_en``), and the table check on a row file cut
+to one row or with a dash for a slack.
+
+Not covered
+-----------
+
+Hold, the FF and TT corners and the boundary skew are not in this report. Flat timing
+(``make flat-timing``, ``runs/top_flat.rst``) covers them. The template macros and frame
+banks have typical views only, so every path through them is an estimate under the 1.10
+macro derate, and the worst port path of the partition in func ends at such a macro.
+Slack at the shift clock's D pins and the crossings is reported as the timer gives it, with
+no attempt to tell shift paths proper from the rest.
