@@ -9,11 +9,12 @@ operation, R1 to R8 limits, errors and mode changes, and B1 to B7 the
 budgets. A second review of the plan added cases S1 to S5. Each finding led
 to the fix shown, which the plan and the interface specification now
 contain. The last column names the testbench runs and checks that cover it,
-as listed at the end. Checks that have not run yet are marked so.
+as listed at the end. Where they cover a case only in part, the entry says
+what is left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 31 16
+   :widths: 6 30 8 30 26
 
    * - id
      - failing case
@@ -57,7 +58,12 @@ as listed at the end. Checks that have not run yet are marked so.
      - serious
      - Each bank grants older rows before younger ones, then round robin
        among slots.
-     - ``+test=workload``
+     - In part. ``+test=workload`` reads 6.21 cycles per window in the
+       sign-off bench run on RTL e93dc6a, which the goals check holds to 7.0,
+       and 6.23, 6.35 and 6.01 on the arrays at 48, 68 and 128 pixels. Only
+       the overall figure is judged. Arrays at the 7.08 cycles of this case
+       would still leave it near 6.8 by the weighted mean of the phases, so
+       the per-pitch figures must be read in the log.
    * - O6
      - Raw pixels read as int8 turn 200 into -56.
      - minor
@@ -69,8 +75,9 @@ as listed at the end. Checks that have not run yet are marked so.
        a write in the same cycle cannot be simulated with it.
      - minor
      - A project model with the two ports of the LEF.
-     - every bench run, and sign-off gate-level
-       simulation
+     - every bench run, sign-off gate-level
+       simulation, the reset check and the
+       scan shift simulation
    * - R1
      - A core reset alone clears the FIFO pointers in the core while the
        fabric side keeps its pointers. Old records are read again and stale
@@ -78,7 +85,9 @@ as listed at the end. Checks that have not run yet are marked so.
      - serious
      - Each FIFO resets as a whole by handshake, with both clocks running.
      - ``+test=core_reset``,
-       ``+test=fabric_reset``, reset check
+       ``+test=fabric_reset``. The reset
+       check adds only the resets of
+       power-up, in four-state simulation.
    * - R2
      - A template header decoded before a fabric reset takes the next
        clips' bits as template data, and two fabric resets wrap a one-bit
@@ -87,7 +96,8 @@ as listed at the end. Checks that have not run yet are marked so.
      - Each record carries its opcode, a row is written only when complete,
        any reset drops a partial packet, and a fabric reset marks all clips
        in the core discarded.
-     - ``+test=fabric_reset``
+     - ``+test=fabric_reset``. No run has a core reset inside a template
+       packet, so that half of the partial-packet rule is not covered.
    * - R3
      - A clip held back by backpressure across a ``pix_sof`` is matched
        against the next swath's pixels with normal status.
@@ -117,8 +127,21 @@ as listed at the end. Checks that have not run yet are marked so.
      - minor
      - Macro enables held low while ``scan_en`` is high. Templates are
        undefined after a shift until loaded again.
-     - scan shift simulation, not yet
-       written
+     - Scan shift simulation
+       (``make scan-shift``), which watches the
+       48 enable pins of the 16 template
+       macros and eight frame banks through a
+       whole shift, and its case with the
+       second partition's ``scan_en`` tied
+       low. Both passed in ``make signoff``
+       from cbaff6b
+       (``runs/make_signoff.rst``). The check
+       runs on the placed netlists, so
+       the buffers of the clock tree and the
+       later repair are not in it. That the
+       templates must be loaded again after a
+       shift is a rule for the host and is not
+       checked.
    * - R7
      - A one-cycle reset reaches the top and the partitions in different
        cycles, and the merge loses its pairing with the partitions.
@@ -139,34 +162,59 @@ as listed at the end. Checks that have not run yet are marked so.
        banks reaches 4 to 7 W/mm2.
      - serious
      - Split of 0.5% partition and 2.5% top, bumps modeled as 16 um pads,
-       wider M8/M9 over the spine, gated bank clocks, macro estimates added
-       to Liberty only where it gives less.
-     - sign-off power and IR drop: 0.19%
-       in the partition, 1.66% at the top
-       (``runs/top_ir.rst``). The top's
-       mesh is at the width limit over the
-       whole die, spine included.
+       a mesh over the whole die with 1.9 um M8 and M9 straps of each net
+       every 5.8 um, gated bank clocks. The macro power estimates are added
+       to every instance's Liberty power on the workload (2.9 mW per
+       template macro, 2 mW per frame bank), which errs high.
+     - Sign-off power and IR drop: 0.19%
+       in the partition on layout 2cde3af
+       (``runs/match_signoff.rst``), 1.66%
+       on VDD and 1.52% on VSS at the top
+       on layout 7c75828
+       (``runs/top_ir.rst``).
    * - B2
      - A 36 um spine puts the gather region at 82 to 90% and has no room
        for the top's hold buffers.
      - serious
-     - A spine sized from the top's netlist at 56% with room for the hold
-       buffers (67.392 um in a 333.504 x 232.512 um die at the first
-       placement, 47.5% used), FIFOs outside the channels, ``wmask_in`` tied
+     - The outline frozen with the RTL, 330.048 x 232.512 um, leaves a
+       63.936 um spine and 7.872 um channels (16,961 um2). They hold the
+       top's netlist at 56% with 25% of its cell area kept for the hold
+       buffers (16,712 um2). Placement is kept out of the channels beyond a
+       40 um mouth, so the FIFOs stay in the spine, and ``wmask_in`` is tied
        high.
-     - floorplan check
-       (``make check-hrc_top``)
+     - In part. The floorplan check
+       (``make check-hrc_top``) holds the die
+       to the outline and the top's own
+       utilization under 56% at global
+       placement (47.1% on layout 7c75828,
+       56.7% after the final repair,
+       ``runs/runs.csv``). The
+       floorplan stage stops when the netlist
+       no longer fits, which CI sees only at
+       the partition (``make
+       floorplan-case``). The density of the
+       gather region and the place of the
+       FIFOs are not checked.
    * - B3
      - Partition clock pins balanced as ordinary sinks make the partition
        flops late by their insertion delay, and all 736 boundary inputs
        miss hold at FF by over 100 ps.
      - serious
-     - The top delivers each partition clock pin early by the partition's
-       insertion delay from its timing model at each corner.
-     - sign-off clock check on the top;
-       flat timing gives a boundary skew
-       of 22.2 ps at SS and 19.7 ps at FF
-       (``runs/top_flat.rst``)
+     - The clock tree takes each partition clock pin as a sink with the
+       insertion delay of the partition's timing model. The clock tree stage
+       then buffers each pin until the partition's registers come at least
+       10 ps after the top's mean arrival at SS on the placement estimates.
+     - Flat timing (``make flat-timing``) on
+       layout 7c75828: hold +9.5 ps at FF and
+       a boundary skew of 22.2 ps at SS and
+       19.7 ps at FF against 30 ps
+       (``runs/top_flat.rst``). The sign-off
+       slack check of the top times the
+       partition pins through the timing
+       model, hold +9.7 ps at FF. The
+       sign-off clocks check counts only the
+       top's own registers and does not judge
+       the partition clock pins.
    * - B4
      - With pins on M4 only at two-track spacing, the east mouth has 83
        slots for 134 pins.
@@ -174,31 +222,52 @@ as listed at the end. Checks that have not run yet are marked so.
      - Pins on M4 and M6 at one-track spacing, placed by script, which
        gives 287 tracks at the 7.872 um mouth, 194 of them clear of the
        supply straps.
-     - floorplan check
-       (``make check-hrc_top``)
+     - In part. The floorplan check
+       (``make check-hrc_top``) finds every
+       port on its edge, on one of its layers
+       and on track. It does not count the
+       slots or check the clearance from the
+       straps. The sign-off routing check
+       found no violation on layout 7c75828.
    * - B5
      - A 105 um partition edge is not a whole number of rows or tracks, so
        mirrored copies cannot keep their M4 and M6 pins on track.
      - minor
      - Width a multiple of 1.728 um, height a multiple of 8.64 um, matched
        track offsets.
-     - floorplan check
-       (``make check-hrc_match``,
-       ``make check-hrc_top``)
+     - Floorplan check. ``make
+       check-hrc_match`` holds the outline to
+       whole 1.728 x 8.64 um steps, and
+       ``make check-hrc_top`` finds every pin
+       of the four copies on the top's
+       tracks.
    * - B6
      - An ICGx1 alone breaks the 60 ps clock transition limit beyond about
        5 fF.
      - minor
      - A buffer tree behind every clock gate.
-     - early sign-off (the limit in the
-       SDC), sign-off electrical check
+     - Sign-off clocks check, which holds
+       clock pin slew to 60 ps at the
+       typical corner (34.7 ps in the
+       partition on layout 2cde3af, 36.3 ps
+       at the top on layout 7c75828, the
+       top's own registers only). The
+       electrical check holds every pin at
+       every corner to the SDC's limits,
+       60 ps on clock paths. The early
+       sign-off reads the SDC with ideal
+       clocks and judges no slew.
    * - B7
      - With 16 products a partition takes 32 cycles a window, and the block
        needs 8.0 cycles per window against the 7.0 target.
      - minor
      - The target is stated for 32 products, and a choice of 16 would
        restate it.
-     - ``+test=workload``
+     - ``+test=workload`` at 32 products
+       (6.21, held to 7.0 by the sign-off
+       goals check). No build with 16 is
+       run, so the 8.0 rests on the plan's
+       arithmetic.
    * - S1
      - With a two-bit swath number, a swath-0 clip held through three
        ``pix_sof`` reads as the next swath and is matched against swath 4's
@@ -226,7 +295,19 @@ as listed at the end. Checks that have not run yet are marked so.
      - A four-entry queue, and issue credits that allow at most four windows
        per partition between descriptor and score. In the RTL
        (``hrc_class_queue``, ``hrc_score_queue``).
-     - ``+test=config``
+     - ``+test=config``, ``+test=workload``,
+       ``+test=backpressure``. A count of
+       the queue fill over the eleven runs
+       (a monitor bound to the two queues
+       outside the bench, RTL e93dc6a) read
+       at most three descriptors in a
+       partition, in config and workload
+       among others. The third descriptor is
+       therefore driven, but no run fills the
+       fourth entry. All four credits of a
+       partition are taken in backpressure,
+       swath, core_reset, fabric_reset and
+       mixed.
    * - S4
      - A swath cut short at 90 lines lets a row-80 clip be served with rows
        0 to 5 of the next swath in its window, with normal status.
@@ -249,9 +330,13 @@ as listed at the end. Checks that have not run yet are marked so.
 Runs
 ====
 
-The testbench runs are the plusargs of the bench in ``design.json``, and each
-ends with ``BENCH PASS``. The other checks belong to the flow, the CI run or
-the sign-off run of a level.
+The testbench runs are the plusargs of the bench in ``design.json``. The
+sign-off bench check runs each of them on the RTL, in CI and in every whole
+run of either level, and each must end with ``BENCH PASS``. Sign-off
+gate-level simulation repeats them on the synthesized and the final netlist.
+The project's own checks run from the Makefile. CI runs the reset check, the
+partition's floorplan check and equivalence proof and the early sign-off, and
+``make signoff`` runs every own check after the sign-off of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +345,24 @@ the sign-off run of a level.
    * - run
      - what it drives or checks
    * - ``+test=workload``
-     - Pixels throughout a long swath with random windows and regular arrays,
-       checked against the reference model. Prints
-       ``FIGURE cycles_per_window``.
+     - Pixels throughout one long swath with 500 random windows and 400
+       windows each of regular arrays at 48, 68 and 128 pixel pitch, checked
+       against the reference model. Prints the cycles per window of each
+       phase and ``FIGURE cycles_per_window`` over all four. The sign-off
+       goals check judges only the last.
    * - ``+test=config``
-     - Configuration and template rows between clips, mapper settings and
-       extreme coefficients, bright pixels, and back-to-back windows into one
-       partition with classes whose thresholds differ.
+     - Thresholds, templates, the column offset and ``swath_lines`` changed
+       between clips, bright pixels, corners of the 22-bit coordinate range
+       under a small rotation, extreme coefficients, and back-to-back windows
+       into one partition with classes whose thresholds differ.
    * - ``+test=limits``
      - Rows and columns at and beyond the range limits, rounding ties, small
        ``swath_lines``, late clips, windows on both sides of the flat floor
        and saturation.
    * - ``+test=swath``
      - Clips on both sides of swath boundaries, swath numbers beyond two
-       bits, clips held back across several swaths, a swath that ends early
+       bits, clips held back across one and three swath starts with
+       ``res_ready`` low, a clip two swaths ahead, a swath that ends early
        and a final FLUSH.
    * - ``+test=flush``
      - A FLUSH stuck behind a waiting clip and a CONFIG, and a full clip
@@ -282,9 +371,10 @@ the sign-off run of a level.
      - ``res_ready`` low for long stretches, high through bursts, toggling
        each cycle and random, with each tag returned once.
    * - ``+test=core_reset``
-     - A core reset alone in traffic with both FIFOs partly full,
-       ``pix_sof`` in the first cycle after it, and a second minimum pulse a
-       few cycles after the first.
+     - A core reset of 20 cycles (one under the minimum) alone in traffic
+       with both FIFOs partly full and ``pix_sof`` in the first cycle after
+       it, then three pairs of minimum pulses two, four and eight cycles
+       apart.
    * - ``+test=fabric_reset``
      - A fabric reset alone in traffic, inside a template packet, and twice
        over a waiting clip whose tag is then reused, with a record offered in
@@ -298,31 +388,45 @@ the sign-off run of a level.
        line, with FLUSH records, ``clip_flush`` pulses, threshold writes and
        changing ``res_ready``. Every outcome is judged by the issue rules.
    * - every bench run
-     - Uses the project's two-port model of the frame bank in ``macros/``.
+     - Takes the project's two-port model of the frame bank in ``macros/``
+       from the sign-off configuration. Checks every result against the
+       reference model and the issue rules, each tag once, every offered
+       result held until taken, and ``clip_ready`` and ``res_valid`` low from
+       the seventh cycle of a reset until ``clip_ready`` rises again.
    * - reset check
      - ``tests/reset_known_tb.sv`` in four-state simulation through
        ``tools/checks.mk`` (``make reset-known``): every output of the top is
-       known after both resets with the clocks running. A case with the
-       fabric reset pin floating must fail.
+       known after both resets of power-up, released apart, with the clocks
+       running. A case with the fabric reset pin floating must fail. In CI.
    * - floorplan check
      - ``make check-hrc_match`` and ``make check-hrc_top`` on the globally
-       placed design: die, utilization, channel, partition and macro
-       placement, keep-outs, pin sides, layers and tracks, scan chains and
-       routing layers.
+       placed design: die against the outline setting, the partition's steps
+       and the top's aspect ratio, utilization, channel, partition and macro
+       placement, keep-outs, pin sides, layers and tracks, the layers of the
+       settings and the scan chains. A known bad floorplan must fail, and the
+       floorplan stage must stop on a partition outline one step narrower.
+       The partition's check and both cases run in CI.
    * - equivalence proof
      - ``make equiv-hrc_match``: the partition's netlist after global
-       placement proved equal to its RTL, with ``scan_en`` held at 0.
+       placement proved equal to its RTL, with ``scan_en`` held at 0. In CI.
    * - early sign-off
-     - Constraints, port budgets, exceptions and taps of each level before
-       routing, in CI on the placed partition and the top's synthesized
-       netlist.
-   * - sign-off gate-level simulation, clock, electrical, power and IR drop
-       checks
+     - Constraints, port budgets and exceptions of each level with ideal
+       clocks, in CI, on the partition after global placement with its taps
+       and on the top's synthesized netlist without them.
+   * - sign-off gate-level simulation, slack, clocks, electrical, power,
+       IR drop and goals checks
      - Parts of the whole sign-off run of each level
-       (``runs/match_signoff.rst``, ``runs/top_signoff.rst``).
+       (``runs/match_signoff.rst``, ``runs/top_signoff.rst``). At the top the
+       partitions are timed through their timing models, and the clocks
+       check counts only the top's own registers.
    * - scan shift simulation
-     - ``make scan-shift``: a pattern through all 20 chains of the flat
-       routed netlist, with no macro enable rising in shift.
+     - ``make scan-shift``: the placed netlists of the top and the partition,
+       linked flat with cell models from Liberty, shift a pattern through
+       all 20 chains, compared bit for bit at ``scan_out``, while every
+       macro enable pin must stay at 0. Two netlist edits
+       (``make scan-shift-case``) must fail.
    * - flat timing
-     - ``make flat-timing``: timing across the hierarchy at SS and FF in
-       both modes, with the skew at the partition boundary.
+     - ``make flat-timing``: the routed top with the routed netlist and
+       parasitics of the partition in every copy, setup and hold in both
+       modes at SS and FF, and the skew at the partition boundary against
+       30 ps.
