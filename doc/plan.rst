@@ -804,7 +804,8 @@ FIFOs, the decoder, the mapper and the merge fill the rest of the spine.
 The banks' 50 ps hold time calls for hold buffers on about 640 bank inputs.
 The 25% margin in the spine is kept for them, and the top's clock tree gives
 the real count. The middle of the spine is the densest part, and the
-floorplan check reads the utilization at every placement.
+floorplan check reads the utilization at global placement, and every stage
+report prints it.
 
 Pin slots
 ---------
@@ -959,9 +960,8 @@ The tight stages are those of the window path:
 
 The macro figures come from typical-only views and are estimates. The
 partition SDC starts with 60% of the period as input and output delay on its
-boundary. Flat timing across the hierarchy is to check the real split once
-the top is placed on the partition's routed views, and that script is not
-written yet. SLVT is at most 25% of the cells of each level. LVT is the first
+boundary. Flat timing across the hierarchy (``make flat-timing``) checks the
+real split on the routed layouts of both levels. SLVT is at most 25% of the cells of each level. LVT is the first
 choice for flops and clock buffers, and SLVT is used only by timing repair.
 
 Measured at placement
@@ -1022,10 +1022,12 @@ Macro power counts at least the estimates of 2 mW per frame bank and 3 mW per
 template macro, 16 mW and 48 mW in all. The template macro's Liberty gives
 about 2.95 mW when clocked every cycle at 1.05 GHz (2 x 1.345 pJ per cycle
 plus 0.13 mW leakage), and a frame bank up to 2.8 mW per clocked port. The
-clocks are gated, and the workload draws less. Where Liberty on the workload
-gives less than the estimate, the power analysis adds the difference for
-each macro. These figures rest on typical-only macro views and are
-estimates.
+clocks are gated, and the workload draws less. The power analysis adds a
+fixed amount to what Liberty gives each macro on the workload: 2.9 mW per
+template macro, so that the least active one (0.13 mW in Liberty) reaches
+3 mW, and 2 mW per frame bank. Every other macro then counts above its
+estimate, which errs high. These figures rest on typical-only macro views
+and are estimates.
 
 The whole block comes to roughly 110 to 140 mW, 1.4 to 1.8 W/mm2, and the
 spine with its eight banks is the densest region. The partition grid has M1
