@@ -27,7 +27,8 @@ help:
 	@echo "make LEVEL        the level to GDS (the top on the partition's routed views)"
 	@echo "make synth-LEVEL | floorplan-LEVEL | ... | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | final-LEVEL"
 	@echo "make eco-hrc_top   the router's fixes on the top's routed database, ahead of final"
-	@echo "make gds-LEVEL | views-hrc_match | check-LEVEL | image-LEVEL | clean-LEVEL"
+	@echo "make gds-LEVEL | views-LEVEL | check-LEVEL | image-LEVEL | clean-LEVEL"
+	@echo "make handoff      GDS and views of both levels in $(BUILD)/handoff, with a manifest"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -155,41 +156,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
-# Hand-off views of the routed partition for the top: abstract, Liberty one corner a session,
-# netlist, parasitics and constraints
-VIEW_CORNERS := SS TT FF
-views_dir := $(BUILD)/hrc_match/views
-final_dir := $(BUILD)/hrc_match/final
-
-view_inputs := $(final_dir)/hrc_match.odb $(final_dir)/hrc_match.spef flow/views.tcl flow/common.tcl $(PNR_HOOKS) constraints/hrc_match.sdc
-
-$(BUILD)/hrc_match/stamps/views.sha: $(view_inputs) FORCE
-	$(call write_stamp,$(view_inputs),$(call level_env,hrc_match) $(VIEW_CORNERS))
-
-view_env = env $(call level_env,hrc_match) STAGE=views STAGE_IN=$(final_dir)/hrc_match.odb STAGE_DIR=$(views_dir) \
-	SPEF_FILE=$(final_dir)/hrc_match.spef
-
-$(views_dir)/hrc_match.lef: $(BUILD)/hrc_match/stamps/views.sha
-	@mkdir -p $(@D)
-	$(view_env) VIEW=lef $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_lef.log
-
-$(views_dir)/hrc_match_%.lib: $(BUILD)/hrc_match/stamps/views.sha
-	@mkdir -p $(@D)
-	$(view_env) VIEW=$* PORT_DRIVERS=0 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_$*.log
-
-$(views_dir)/hrc_match.sdc: $(BUILD)/hrc_match/stamps/views.sha
-	@mkdir -p $(@D)
-	$(view_env) VIEW=sdc $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/hrc_match/logs/views_sdc.log
-
-$(final_dir)/hrc_match.v $(final_dir)/hrc_match.spef: $(final_dir)/hrc_match.odb ;
-
-$(views_dir)/hrc_match.v $(views_dir)/hrc_match.spef: $(views_dir)/%: $(final_dir)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-.PHONY: views-hrc_match
-views-hrc_match: $(foreach view,hrc_match.lef hrc_match.sdc hrc_match.v hrc_match.spef $(foreach c,$(VIEW_CORNERS),hrc_match_$(c).lib),$(views_dir)/$(view))
-
 # Continuous integration: the partition through global placement, its floorplan check,
 # and the check seen failing on a known bad floorplan
 ci-flow: global-hrc_match check-hrc_match check-case
@@ -207,6 +173,7 @@ include tools/checks.mk
 include ci.mk
 include tools/scan.mk
 include tools/reports.mk
+include handoff.mk
 
 # Sign-off of every level from the sources
 # Each level is built to GDS and judged by the sign-off command, the partition first, since the
