@@ -78,3 +78,44 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(handoff_all))
 	  cd $(HANDOFF_DIR) && sha256sum $(handoff_all); } > $(HANDOFF_DIR)/MANIFEST.new
 	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
+
+# Liberty views of the top against its layout
+# scripts/model_check.tcl times the routed top as write_timing_model defines each arc and
+# compares port by port. The case edits one setup arc of a copy of the SS view and must fail.
+MODEL_CORNERS := SS FF
+MODEL_LIMIT_PS := 2
+MODEL_LIMIT_PERCENT := 2
+MODEL_CASE := tests/cases/model_arc_edit.sed
+MODEL_DIR = $(REPORTS_DIR)/model
+
+model_check = env $(call level_env,hrc_top) PORT_DRIVERS=0 CHECK_CORNER=$(1) MODEL_LIB=$(2) \
+	NETLIST=$(BUILD)/hrc_top/final/hrc_top.v SPEF=$(BUILD)/hrc_top/final/hrc_top.spef \
+	LIMIT_PS=$(MODEL_LIMIT_PS) LIMIT_PERCENT=$(MODEL_LIMIT_PERCENT) REPORT_FILE=$(3) \
+	$(REPORT_RUN) scripts/model_check.tcl
+
+.PHONY: model-check model-check-case
+model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/hrc_top/views/hrc_top_$(corner).lib)
+	@mkdir -p $(MODEL_DIR)
+	@failed=0; \
+	for corner in $(MODEL_CORNERS); do \
+		echo "model check of hrc_top at $$corner"; \
+		rm -f $(MODEL_DIR)/$$corner.txt; \
+		$(call model_check,$$corner,$(BUILD)/hrc_top/views/hrc_top_$$corner.lib,$(MODEL_DIR)/$$corner.txt) \
+			> $(MODEL_DIR)/$$corner.log 2>&1 || failed=1; \
+		if [ -s $(MODEL_DIR)/$$corner.txt ]; then \
+			grep -E " FAIL |^(Arcs|Largest|Clock-to|  |MODEL)" $(MODEL_DIR)/$$corner.txt; \
+		else tail -20 $(MODEL_DIR)/$$corner.log; failed=1; fi; \
+	done; \
+	exit $$failed
+
+model-check-case: $(BUILD)/hrc_top/views/hrc_top_SS.lib
+	@mkdir -p $(MODEL_DIR)/case
+	sed -f $(MODEL_CASE) $< > $(MODEL_DIR)/case/hrc_top_SS.lib
+	@if cmp -s $< $(MODEL_DIR)/case/hrc_top_SS.lib; then echo "$(MODEL_CASE) leaves the view unchanged"; exit 1; fi
+	@if $(call model_check,SS,$(MODEL_DIR)/case/hrc_top_SS.lib,$(MODEL_DIR)/case/SS.txt) \
+		> $(MODEL_DIR)/case/SS.log 2>&1; then \
+		echo "the model check passed the edited view"; exit 1; fi
+	@if ! grep -q "^MODEL CHECK FAIL" $(MODEL_DIR)/case/SS.log; then \
+		tail -20 $(MODEL_DIR)/case/SS.log; echo "the model check reached no verdict"; exit 1; fi
+	@grep -E " FAIL |^MODEL" $(MODEL_DIR)/case/SS.txt
+	@echo "the model check rejects $(MODEL_CASE) as expected"
