@@ -174,39 +174,121 @@ views and the macro power estimates, so it is an estimate too.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff/hrc_top/`` and ``build/handoff/hrc_match/``. Each level's views
+are first made in its own ``build/LEVEL/views/`` folder, where the top's flow
+reads the partition's abstract and Liberty, and are copied from there. The
+manifest ``build/handoff/MANIFEST`` names the commit that the files were built
+from and whether the work tree was clean, and gives each file's sha256 as
+``sha256sum`` writes it. ``grep -v '^#' MANIFEST | sha256sum -c`` in that
+folder checks a delivery. None of these files is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 24 10 33 33
 
-   * - view
-     - ``hrc_top``
-     - ``hrc_match``
-   * - GDS
-     - merged with the four partitions and the kit's macro layouts
-     - the partition alone
-   * - LEF abstract
-     - for placement in the chip
-     - as used by the top
-   * - Liberty timing model
-     - slow and fast corners
-     - slow and fast corners, with the clock insertion delay
-   * - Verilog netlist
-     - partitions as instances
-     - the partition
-   * - SPEF
-     - each extraction corner
-     - each extraction corner
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - file
+     - level
+     - contents
+     - how it is made
+   * - ``LEVEL.gds``
+     - both
+     - The layout. The top's contains the partition's GDS in each of its
+       four copies.
+     - KLayout streams the final DEF with the kit's standard cell GDS
+       (``flow/gds.py``).
+   * - ``LEVEL.lef``
+     - both
+     - Abstract with every layer in use blocked over the die. The partition
+       allows ``SYMMETRY X Y`` for the top's mirrored copies, and the top
+       allows none. The top's supply pins are its M9 straps.
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - both
+     - Timing model of the functional mode at one corner, with the clock
+       insertion delay.
+     - ``write_timing_model`` in a session that holds that corner's Liberty
+       alone, on the final database and SPEF, from the constraints read
+       without port drivers (``PORT_DRIVERS=0``).
+   * - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
+     - both
+     - The constraints of one mode at one corner as sign-off reads them, six
+       files a level. The reference pins of the port budgets and the corner's
+       derates are resolved, and the port drivers are kept.
+     - ``write_sdc`` after ``constraints/LEVEL.sdc`` is read with
+       ``SIGNOFF_MODE`` and the corner set, on the final database and SPEF.
+   * - ``LEVEL.v``
+     - both
+     - Netlist of the final layout. The top's has the four partitions as
+       instances of ``hrc_match``.
+     - Copy of ``build/LEVEL/final/LEVEL.v``.
+   * - ``LEVEL.spef``
+     - both
+     - Parasitics of the final layout. The top's covers its own nets only.
+     - Copy of ``build/LEVEL/final/LEVEL.spef``, extracted with the kit's
+       ``rcx_patterns.rules``.
 
-Two reports come with the views. One gives the setup slack of each mode with
-and without the aging derate. The other gives the clock wire length by layer
-and shows that trunk wire lies only on its assigned layers, apart from pin
-access.
+ASAP7 as installed here has one set of extraction rules and no extraction
+corners, so each level has one SPEF, and it serves every timing corner.
 
-The frame banks and template macros are the kit's ``fakeregfile_128x64`` and
-``fakeram_256x128``. Their views have only a typical corner, and the timing
-and power figures that rest on them are estimates.
+The kit has no layout for the template macro ``fakeram_256x128`` or the frame
+bank ``fakeregfile_128x64``, only their LEF, Liberty and models. Their 16 and
+8 instances in the top's GDS (and the 4 in the partition's) are therefore
+empty cells of those names, and the chip's GDS must supply them. Their views
+have only a typical corner, so the timing and power figures that rest on them
+are estimates.
+
+Reading the timing models
+-------------------------
+
+The setup and hold arcs are the block's own checks with its derates (at SS
+1.1235 late on cells with aging, 1.05 late on nets and 0.95 early). Clock
+uncertainty is not in them, so the chip adds its own. The clock-to-output arcs
+are nominal delays, early and late, without derates, so the chip must derate
+them as the top's sign-off does with the partition's views. Their load axis
+counts the output pin's own capacitance in the view as well as the external
+load. At SS, sign-off's derated arrival at an
+output is up to 86.1 ps later (max) and 35.1 ps earlier (min) than the view
+gives.
+
+The models do not carry the exceptions between the clocks or the bounds on the
+reset pins. The top's view therefore has setup and hold arcs from ``scan_en``
+to ``fab_clk``, where the constraints bound the crossing by one core period and
+check no hold, and plain setup arcs on ``core_rst_n`` and ``fab_rst_n``, which
+the constraints bound by one period of their clock ignoring latency. The
+chip's constraints must repeat these exceptions.
+
+``make model-check`` times the routed top at SS and FF with its SPEF and the
+partitions by their Liberty, as each arc is defined above, and compares every
+port's arcs with the top's view of that corner. It fails on a difference
+beyond 2 ps or 2% of the layout's value, whichever is larger, and lists the
+arcs that the constraints time otherwise. ``make model-check-case`` edits one
+setup arc in a copy of the SS view and passes only when the check rejects it.
+On the final layouts of the sign-off (``hrc_top`` 7c75828, ``hrc_match``
+2cde3af) it gave, at commit c0f7df8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 36 38
+
+   * - corner
+     - arcs
+     - largest difference
+     - derated clock-to-output against the view
+   * - SS
+     - 484
+     - 1.03 ps (``res_data[49]``, late); inputs within 0.01 ps
+     - up to 86.1 ps later, 35.1 ps earlier
+   * - FF
+     - 484
+     - 0.54 ps (``res_data[32]``, late); inputs within 0.01 ps
+     - up to 19.7 ps later, 19.0 ps earlier
+
+The typical views are written the same way and are not checked against the
+layout, nor are the clock tree and pulse width arcs of either level, or the
+partition's views.
+
+Two reports come with the views but are made by ``make reports``. One gives
+the setup slack of each mode with and without the aging derate. The other
+gives the clock wire length by layer and shows that trunk wire lies only on
+its assigned layers, apart from pin access.
