@@ -29,7 +29,7 @@ help:
 	@echo "make eco-hrc_top   the router's fixes on the top's routed database, ahead of final"
 	@echo "make gds-LEVEL | views-LEVEL | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make handoff      GDS and views of both levels in $(BUILD)/handoff, with a manifest"
-	@echo "make model-check  the top's Liberty views against its routed layout at SS and FF"
+	@echo "make model-check  the Liberty views of both levels against their layouts at SS and FF"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
 

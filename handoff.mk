@@ -79,40 +79,52 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(handoff_all))
 	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 
-# Liberty views of the top against its layout
-# scripts/model_check.tcl times the routed top as write_timing_model defines each arc and
-# compares port by port. The case edits one setup arc of a copy of the SS view and must fail.
+# Liberty views against the layouts
+# scripts/model_check.tcl times a routed level as write_timing_model defines each arc and
+# compares port by port. The case edits one setup arc of a copy of the top's SS view and
+# must fail.
+MODEL_LEVELS := hrc_top hrc_match
 MODEL_CORNERS := SS FF
 MODEL_LIMIT_PS := 2
 MODEL_LIMIT_PERCENT := 2
 MODEL_CASE := tests/cases/model_arc_edit.sed
 MODEL_DIR = $(REPORTS_DIR)/model
 
-model_check = env $(call level_env,hrc_top) PORT_DRIVERS=0 CHECK_CORNER=$(1) MODEL_LIB=$(2) \
-	NETLIST=$(BUILD)/hrc_top/final/hrc_top.v SPEF=$(BUILD)/hrc_top/final/hrc_top.spef \
-	LIMIT_PS=$(MODEL_LIMIT_PS) LIMIT_PERCENT=$(MODEL_LIMIT_PERCENT) REPORT_FILE=$(3) \
+# $(1) level, $(2) corner, $(3) view, $(4) report
+model_check = env $(call level_env,$(1)) PORT_DRIVERS=0 CHECK_CORNER=$(2) MODEL_LIB=$(3) \
+	NETLIST=$(BUILD)/$(1)/final/$(1).v SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	LIMIT_PS=$(MODEL_LIMIT_PS) LIMIT_PERCENT=$(MODEL_LIMIT_PERCENT) REPORT_FILE=$(4) \
 	$(REPORT_RUN) scripts/model_check.tcl
 
-.PHONY: model-check model-check-case
-model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/hrc_top/views/hrc_top_$(corner).lib)
+define model_rules
+.PHONY: model-check-$(1)
+model-check-$(1): $(foreach corner,$(MODEL_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
 	for corner in $(MODEL_CORNERS); do \
-		echo "model check of hrc_top at $$corner"; \
-		rm -f $(MODEL_DIR)/$$corner.txt; \
-		$(call model_check,$$corner,$(BUILD)/hrc_top/views/hrc_top_$$corner.lib,$(MODEL_DIR)/$$corner.txt) \
-			> $(MODEL_DIR)/$$corner.log 2>&1 || failed=1; \
-		if [ -s $(MODEL_DIR)/$$corner.txt ]; then \
-			grep -E " FAIL |^(Arcs|Largest|Clock-to|  |MODEL)" $(MODEL_DIR)/$$corner.txt; \
-		else tail -20 $(MODEL_DIR)/$$corner.log; failed=1; fi; \
+		echo "model check of $(1) at $$$$corner"; \
+		rm -f $(MODEL_DIR)/$(1)-$$$$corner.txt; \
+		$$(call model_check,$(1),$$$$corner,$(BUILD)/$(1)/views/$(1)_$$$$corner.lib,$(MODEL_DIR)/$(1)-$$$$corner.txt) \
+			> $(MODEL_DIR)/$(1)-$$$$corner.log 2>&1 || failed=1; \
+		if [ -s $(MODEL_DIR)/$(1)-$$$$corner.txt ]; then \
+			grep -E " FAIL |^(Arcs|Largest|Clock-to|  |MODEL)" $(MODEL_DIR)/$(1)-$$$$corner.txt; \
+		else tail -20 $(MODEL_DIR)/$(1)-$$$$corner.log; failed=1; fi; \
 	done; \
-	exit $$failed
+	exit $$$$failed
+endef
+
+$(foreach level,$(MODEL_LEVELS),$(eval $(call model_rules,$(level))))
+
+# Every level is checked before the target fails on any of them
+.PHONY: model-check model-check-case
+model-check:
+	@failed=0; for level in $(MODEL_LEVELS); do $(MAKE) --no-print-directory model-check-$$level || failed=1; done; exit $$failed
 
 model-check-case: $(BUILD)/hrc_top/views/hrc_top_SS.lib
 	@mkdir -p $(MODEL_DIR)/case
 	sed -f $(MODEL_CASE) $< > $(MODEL_DIR)/case/hrc_top_SS.lib
 	@if cmp -s $< $(MODEL_DIR)/case/hrc_top_SS.lib; then echo "$(MODEL_CASE) leaves the view unchanged"; exit 1; fi
-	@if $(call model_check,SS,$(MODEL_DIR)/case/hrc_top_SS.lib,$(MODEL_DIR)/case/SS.txt) \
+	@if $(call model_check,hrc_top,SS,$(MODEL_DIR)/case/hrc_top_SS.lib,$(MODEL_DIR)/case/SS.txt) \
 		> $(MODEL_DIR)/case/SS.log 2>&1; then \
 		echo "the model check passed the edited view"; exit 1; fi
 	@if ! grep -q "^MODEL CHECK FAIL" $(MODEL_DIR)/case/SS.log; then \

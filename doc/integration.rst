@@ -247,9 +247,8 @@ uncertainty is not in them, so the chip adds its own. The clock-to-output arcs
 are nominal delays, early and late, without derates, so the chip must derate
 them as the top's sign-off does with the partition's views. Their load axis
 counts the output pin's own capacitance in the view as well as the external
-load. At SS, sign-off's derated arrival at an
-output is up to 86.1 ps later (max) and 35.1 ps earlier (min) than the view
-gives.
+load. At SS, sign-off's derated arrival at a top output is up to 86.1 ps later
+(max) and 35.1 ps earlier (min) than the view gives.
 
 The models do not carry the exceptions between the clocks or the bounds on the
 reset pins. The top's view therefore has setup and hold arcs from ``scan_en``
@@ -258,35 +257,49 @@ check no hold, and plain setup arcs on ``core_rst_n`` and ``fab_rst_n``, which
 the constraints bound by one period of their clock ignoring latency. The
 chip's constraints must repeat these exceptions.
 
-``make model-check`` times the routed top at SS and FF with its SPEF and the
-partitions by their Liberty, as each arc is defined above, and compares every
-port's arcs with the top's view of that corner. It fails on a difference
-beyond 2 ps or 2% of the layout's value, whichever is larger, and lists the
-arcs that the constraints time otherwise. ``make model-check-case`` edits one
-setup arc in a copy of the SS view and passes only when the check rejects it.
-On the final layouts of the sign-off (``hrc_top`` 7c75828, ``hrc_match``
-2cde3af) it gave, at commit c0f7df8:
+``make model-check`` times each routed level at SS and FF with its SPEF (the
+top with the partitions by their Liberty), as each arc is defined above, and
+compares every port's arcs with the level's view of that corner. It fails on a
+difference beyond 2 ps or 2% of the layout's value, whichever is larger, and
+lists the arcs that the constraints time otherwise. ``make model-check-case``
+edits one setup arc in a copy of the top's SS view and passes only when the
+check rejects it. On the final layouts of the sign-off (``hrc_top`` 7c75828,
+``hrc_match`` 2cde3af) it gave, with the script of commit c0f7df8:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 36 38
+   :widths: 14 10 10 32 34
 
-   * - corner
+   * - level
+     - corner
      - arcs
      - largest difference
      - derated clock-to-output against the view
-   * - SS
+   * - ``hrc_top``
+     - SS
      - 484
-     - 1.03 ps (``res_data[49]``, late); inputs within 0.01 ps
+     - 1.03 ps (``res_data[49]``, late)
      - up to 86.1 ps later, 35.1 ps earlier
-   * - FF
+   * - ``hrc_top``
+     - FF
      - 484
-     - 0.54 ps (``res_data[32]``, late); inputs within 0.01 ps
+     - 0.54 ps (``res_data[32]``, late)
      - up to 19.7 ps later, 19.0 ps earlier
+   * - ``hrc_match``
+     - SS
+     - 458
+     - 0.42 ps (``scan_out[0]``, early)
+     - up to 40.1 ps later, 16.2 ps earlier
+   * - ``hrc_match``
+     - FF
+     - 458
+     - 0.20 ps (``scan_out[0]``, early)
+     - up to 10.1 ps later, 9.5 ps earlier
 
-The typical views are written the same way and are not checked against the
-layout, nor are the clock tree and pulse width arcs of either level, or the
-partition's views.
+Every setup and hold arc agreed within 0.01 ps, and the rest of each
+difference comes from the tables' coarse load axis. The typical views are
+written the same way and are not checked against the layouts, nor are the
+clock tree and pulse width arcs.
 
 Two reports come with the views but are made by ``make reports``. One gives
 the setup slack of each mode with and without the aging derate. The other
