@@ -1,4 +1,4 @@
-# Liberty view of the routed top against its layout at one corner
+# Liberty view of a routed level against its layout at one corner
 
 set design $::env(DESIGN)
 set corner $::env(CHECK_CORNER)
