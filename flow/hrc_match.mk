@@ -59,11 +59,15 @@ hrc_match.scan := \
 	SCAN_ENABLE=scan_en
 
 # Global placement and scan stitching
-# Four chains on core_clk; the partition has no synchronizer and no asynchronous port.
+# Four chains on core_clk; the partition has no synchronizer and no asynchronous port. The
+# stage fails on a chain longer than planned, and the top counts each partition chain at
+# that length.
+hrc_match.scan_length := 660
 hrc_match.global := \
 	$(hrc_match.layers) \
 	PLACE_DENSITY=0.62 \
 	'SCAN_CHAINS=core_clk {0 1 2 3}' \
+	'SCAN_LENGTHS=core_clk $(hrc_match.scan_length)' \
 	ASYNC_PORTS=
 
 # Placement and repair

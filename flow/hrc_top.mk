@@ -79,12 +79,16 @@ hrc_top.scan := \
 	SCAN_ENABLE=scan_en
 
 # Global placement and scan stitching
-# Chains 16 to 18 on core_clk, chain 19 on fab_clk; chains 0 to 15 pass through the partitions.
-# The reset pins are asynchronous, so their first synchronizer stage is kept off a chain's end.
+# Chains 0 to 18 on core_clk and chain 19 on fab_clk. Chains 0 to 15 take a segment of top
+# flops ahead of their partition chain, sized so that all 19 core chains come out about as
+# long. The stage fails on a chain longer than planned. The reset pins are asynchronous, so
+# their first synchronizer stage is kept off a chain's end.
 hrc_top.global := \
 	$(hrc_top.layers) \
 	PLACE_DENSITY=0.62 \
-	'SCAN_CHAINS=core_clk {16 17 18} fab_clk {19}' \
+	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
+	'SCAN_LENGTHS=core_clk 1000 fab_clk 1250' \
+	'BLOCK_SCAN_LENGTHS=hrc_match $(hrc_match.scan_length)' \
 	'ASYNC_PORTS=core_rst_n fab_rst_n'
 
 # Placement and repair
