@@ -465,6 +465,7 @@ class Tracer:
         length = 0
         inverted = 0
         flops = []
+        parts = []
         while True:
             sinks = self.scan_sinks(level, net, inverted)
             if len(sinks) != 1:
@@ -474,7 +475,7 @@ class Tracer:
                 return None
             kind, target, inverted = sinks[0]
             if kind == "port":
-                return {"length": length, "inverted": inverted, "end": target, "flops": flops}
+                return {"length": length, "inverted": inverted, "end": target, "flops": flops, "parts": parts}
             if kind == "flop":
                 if target in flops:
                     self.errors.append("%s: loops back to %s" % (label, target.name))
@@ -484,6 +485,10 @@ class Tracer:
                 length += 1
                 inverted ^= inversion
                 net = level.pin_net(target, output)
+                if parts and parts[-1][0] == "flops":
+                    parts[-1][1] += 1
+                else:
+                    parts.append(["flops", 1])
             else:
                 instance, index = target
                 inner = self.block_chain(index)
@@ -494,6 +499,7 @@ class Tracer:
                 inverted ^= inner["inverted"]
                 flops.append(instance)
                 net = level.pin_net(instance, "scan_out", end_index)
+                parts.append(["%s/scan_in[%d]" % (instance.name, index), inner["length"]])
 
     def block_chain(self, index):
         if index not in self.block_chains:
@@ -542,14 +548,53 @@ class Tracer:
                 if self.scan_flop(i.master) and i.name not in on_chain]
 
 
+# Chains as stitched
+# The stitcher writes a table for each level: chain, clock, flops of that level, and what the
+# last of them feeds (the level's scan output or a partition's scan input).
+
+def read_table(path):
+    rows = {}
+    with open(path) as table:
+        lines = table.read().splitlines()
+    if not lines or lines[0].split() != ["chain", "clock", "flops", "next"]:
+        sys.exit("error: %s is no chain table" % path)
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit():
+            sys.exit("error: %s: unparsed line '%s'" % (path, line))
+        rows[int(fields[0])] = {"flops": int(fields[2]), "next": fields[3]}
+    return rows
+
+
+def expected_parts(index, top_table, block_table, scan_out):
+    """The parts a chain should trace to, and its length."""
+    row = top_table[index]
+    parts = [["flops", row["flops"]]] if row["flops"] else []
+    if row["next"] != "%s[%d]" % (scan_out, index):
+        chain = int(re.search(r"\[(\d+)\]$", row["next"]).group(1))
+        if block_table is None or chain not in block_table:
+            sys.exit("error: chain %d feeds %s, which no block table lists" % (index, row["next"]))
+        if block_table[chain]["next"] != "%s[%d]" % (scan_out, chain):
+            sys.exit("error: block chain %d ends at %s" % (chain, block_table[chain]["next"]))
+        parts.append([row["next"], block_table[chain]["flops"]])
+    return parts, sum(count for _, count in parts)
+
+
+def describe(parts):
+    return " then ".join("%d flops" % count if name == "flops" else "%s (%d)" % (name, count)
+                         for name, count in parts) or "nothing"
+
+
 def escape(name):
     return name + " " if name.startswith("\\") else name
 
 
-def write_include(path, chains, enables, faults):
+def write_include(path, chains, expected, enables, faults):
     with open(path, "w") as out:
         out.write("localparam int CHAIN_COUNT = %d;\n" % len(chains))
         out.write("localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{%s};\n" %
+                  ", ".join(str(length) for length, _ in expected))
+        out.write("localparam int CHAIN_TRACED [CHAIN_COUNT] = '{%s};\n" %
                   ", ".join(str(c["length"]) if c else "0" for c in chains))
         out.write("localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{%s};\n" %
                   ", ".join(str(c["inverted"]) if c else "0" for c in chains))
@@ -562,14 +607,14 @@ def write_include(path, chains, enables, faults):
             out.write("assign macro_enable[%d] = %s;\n" % (index, reference))
 
 
-def write_report(path, chains, enables, left_out, errors):
+def write_report(path, chains, expected, enables, left_out, errors):
     with open(path, "w") as report:
-        report.write("chain  length  inverts\n")
-        for index, chain in enumerate(chains):
+        report.write("chain  length  inverts  stitched\n")
+        for index, (chain, (_, parts)) in enumerate(zip(chains, expected)):
             if chain:
-                report.write("%5d  %6d  %7d\n" % (index, chain["length"], chain["inverted"]))
+                report.write("%5d  %6d  %7d  %s\n" % (index, chain["length"], chain["inverted"], parts))
             else:
-                report.write("%5d  broken\n" % index)
+                report.write("%5d  broken           %s\n" % (index, parts))
         report.write("%d macro enable pins, %d scan flops on no chain, %d faults\n" %
                      (len(enables), len(left_out), len(errors)))
         for name in left_out:
@@ -594,7 +639,11 @@ def main():
     parser.add_argument("--models", required=True, help="cell models to write")
     parser.add_argument("--include", required=True, help="testbench include to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--stitched", nargs="+", required=True,
+                        help="chain tables of the stitcher, the top's first and then the block's")
     arguments = parser.parse_args()
+    top_table = read_table(arguments.stitched[0])
+    block_table = read_table(arguments.stitched[1]) if len(arguments.stitched) > 1 else None
 
     modules = read_netlists(arguments.netlist)
     macros = read_macro_ports(arguments.macro)
@@ -606,6 +655,7 @@ def main():
     top = modules[arguments.top]
     tracer = Tracer(modules, cells, macros, arguments.top, arguments.block, arguments.scan_out)
     chains = []
+    expected = []
     for index in range(arguments.chains):
         chain = tracer.trace(tracer.levels[arguments.top], "%s[%d]" % (arguments.scan_in, index),
                              "chain %d" % index)
@@ -615,6 +665,13 @@ def main():
         elif chain and chain["length"] == 0:
             tracer.errors.append("chain %d has no flop" % index)
             chain = None
+        if index not in top_table:
+            sys.exit("error: %s has no chain %d" % (arguments.stitched[0], index))
+        parts, length = expected_parts(index, top_table, block_table, arguments.scan_out)
+        if chain and chain["parts"] != parts:
+            tracer.errors.append("chain %d traces to %s, stitched as %s" %
+                                 (index, describe(chain["parts"]), describe(parts)))
+        expected.append((length, describe(parts)))
         chains.append(chain)
     for name in (arguments.top, arguments.block):
         if name:
@@ -635,8 +692,8 @@ def main():
                                     "%s%s.%s" % (path, instance.name, pin)))
 
     # Faults go to the include as well, so that the testbench fails on them
-    write_include(arguments.include, chains, enables, len(tracer.errors) + len(left_out))
-    write_report(arguments.report, chains, enables, left_out, tracer.errors)
+    write_include(arguments.include, chains, expected, enables, len(tracer.errors) + len(left_out))
+    write_report(arguments.report, chains, expected, enables, left_out, tracer.errors)
     print(open(arguments.report).read(), end="")
 
 

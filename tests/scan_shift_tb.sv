@@ -52,7 +52,7 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
-  // Chain lengths, inversions and macro enable pins, traced from the netlist
+  // Chain lengths as stitched and as traced, inversions and macro enable pins
   `include "scan_chains.svh"
 
   function automatic int longest_chain();
@@ -100,7 +100,8 @@ module scan_shift_tb;
   // Shift and compare
   // scan_in changes and scan_out is sampled at the falling edge, half a period from either
   // clock's rising edge. After rising edge e the last flop of a chain of length L holds the
-  // bit driven before edge e - L + 1.
+  // bit driven before edge e - L + 1. L is the stitched length, so a chain of another length
+  // shows as mismatches.
   int mismatches [CHAIN_COUNT];
   int first_mismatch [CHAIN_COUNT];
   int compared [CHAIN_COUNT];
@@ -144,12 +145,12 @@ module scan_shift_tb;
     shifting = 1'b0;
     scan_en = 1'b0;
 
-    $display("chain  length  inverts  compared  mismatches  first at  result");
+    $display("chain  length  traced  inverts  compared  mismatches  first at  result");
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      automatic bit pass = compared[chain] > 0 && mismatches[chain] == 0;
+      automatic bit pass = compared[chain] > 0 && mismatches[chain] == 0 && CHAIN_TRACED[chain] == CHAIN_LENGTH[chain];
       if (!pass) failed_chains++;
-      $display("%5d  %6d  %7d  %8d  %10d  %8s  %s", chain, CHAIN_LENGTH[chain], CHAIN_INVERTS[chain],
-               compared[chain], mismatches[chain],
+      $display("%5d  %6d  %6d  %7d  %8d  %10d  %8s  %s", chain, CHAIN_LENGTH[chain], CHAIN_TRACED[chain],
+               CHAIN_INVERTS[chain], compared[chain], mismatches[chain],
                first_mismatch[chain] < 0 ? "-" : $sformatf("%0d", first_mismatch[chain]),
                pass ? "pass" : "FAIL");
     end
