@@ -99,6 +99,144 @@ input delay against ``core_clk``, and its paths into the ``fab_clk`` registers
 within one core period. The chip's test controller must meet that or hold
 ``scan_en`` steady around every capture edge.
 
+Chains 0 to 15 start with a segment of top flops and go on through a partition
+chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
+an odd number of flops gives out the complement of what was shifted in. The
+lengths below are those of layout 5f2aa12 (``runs/top_scan.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 30 12 22
+
+   * - chain
+     - clock
+     - top flops
+     - then
+     - length
+     - ``scan_out`` inverted
+   * - 0
+     - ``core_clk``
+     - 320
+     - ``u_match0`` chain 0 (655)
+     - 975
+     - yes
+   * - 1
+     - ``core_clk``
+     - 321
+     - ``u_match0`` chain 1 (656)
+     - 977
+     - yes
+   * - 2
+     - ``core_clk``
+     - 321
+     - ``u_match0`` chain 2 (655)
+     - 976
+     - no
+   * - 3
+     - ``core_clk``
+     - 321
+     - ``u_match0`` chain 3 (656)
+     - 977
+     - yes
+   * - 4
+     - ``core_clk``
+     - 321
+     - ``u_match1`` chain 0 (655)
+     - 976
+     - no
+   * - 5
+     - ``core_clk``
+     - 321
+     - ``u_match1`` chain 1 (656)
+     - 977
+     - yes
+   * - 6
+     - ``core_clk``
+     - 320
+     - ``u_match1`` chain 2 (655)
+     - 975
+     - yes
+   * - 7
+     - ``core_clk``
+     - 321
+     - ``u_match1`` chain 3 (656)
+     - 977
+     - yes
+   * - 8
+     - ``core_clk``
+     - 321
+     - ``u_match2`` chain 0 (655)
+     - 976
+     - no
+   * - 9
+     - ``core_clk``
+     - 321
+     - ``u_match2`` chain 1 (656)
+     - 977
+     - yes
+   * - 10
+     - ``core_clk``
+     - 321
+     - ``u_match2`` chain 2 (655)
+     - 976
+     - no
+   * - 11
+     - ``core_clk``
+     - 321
+     - ``u_match2`` chain 3 (656)
+     - 977
+     - yes
+   * - 12
+     - ``core_clk``
+     - 320
+     - ``u_match3`` chain 0 (655)
+     - 975
+     - yes
+   * - 13
+     - ``core_clk``
+     - 321
+     - ``u_match3`` chain 1 (656)
+     - 977
+     - yes
+   * - 14
+     - ``core_clk``
+     - 321
+     - ``u_match3`` chain 2 (655)
+     - 976
+     - no
+   * - 15
+     - ``core_clk``
+     - 321
+     - ``u_match3`` chain 3 (656)
+     - 977
+     - yes
+   * - 16
+     - ``core_clk``
+     - 981
+     - none
+     - 981
+     - yes
+   * - 17
+     - ``core_clk``
+     - 981
+     - none
+     - 981
+     - yes
+   * - 18
+     - ``core_clk``
+     - 981
+     - none
+     - 981
+     - yes
+   * - 19
+     - ``fab_clk``
+     - 1,224
+     - none
+     - 1,224
+     - no
+
+A pattern takes 1,224 shift cycles, set by chain 19, and one capture cycle.
+
 
 Pin sides
 =========

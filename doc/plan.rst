@@ -873,6 +873,125 @@ placement estimates. Routing moves them about 14 ps earlier again, and the
 final skew across the boundary is 22.2 ps at SS and 19.7 ps at FF.
 
 
+Scan
+====
+
+Every flop is a scan flop. The flow swaps each ``DFFHQNx`` for its ``SDFHx`` twin after
+the floorplan and stitches the chains by location after the first global placement, with
+QN feeding the next SI. The block has 20 chains. Chains 0 to 18 run on ``core_clk`` and
+chain 19 on ``fab_clk``, and no chain crosses a clock domain. Each partition has four
+chains of its own, and the top's RTL wires top chain 4i + j through chain j of ``u_match``
+i. The flop counts of the current netlists are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - flops
+     - ``core_clk``
+     - ``fab_clk``
+   * - ``hrc_match``, each copy
+     - 2,622
+     - 0
+   * - ``hrc_top``, partitions excluded
+     - 8,076
+     - 1,224
+
+Chain lengths
+-------------
+
+The partition cuts its 2,622 flops into four chains of 655 and 656. At the top, the longest
+chain sets the shift cycles of every pattern. With the top's core flops on chains 16 to 18
+alone, those chains had 2,692 flops each, four times the partition chains.
+
+The top's core flops are therefore shared among all 19 core chains. Each of the 16 chains
+through a partition takes a segment of top flops ahead of the partition's scan input, and
+chains 16 to 18 keep the rest. The 19 chains hold 16 x 655.5 + 8,076 = 18,564 flops, 977.1
+on average. The top is built on the partition's abstract and does not see its chains, so
+the stitcher counts each partition chain at its planned length of 660 flops. Each chain
+then gets (8,076 + 16 x 660) / 19 = 980.8 flops, which makes segments of 320 or 321 flops
+and chains 16 to 18 of 981. With the real partition chains, chains 0 to 15 come to 975 to
+977 flops. The longest core chain is 0.4% over the mean.
+
+Each level plans its chain length per clock in its global placement settings
+(``SCAN_LENGTHS``, with ``BLOCK_SCAN_LENGTHS`` at the top). The global placement stage
+fails when a chain comes out longer than planned. At the top it counts each partition
+chain at the partition's planned length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - chains
+     - planned
+     - derivation
+   * - ``hrc_match``, ``core_clk``
+     - 660
+     - 2,622 / 4 = 655.5, so at most 656, and 4 flops of margin
+   * - ``hrc_top``, ``core_clk``
+     - 1,000
+     - mean 977.1 and 2.3% of margin, within the bound of 10% over the mean (1,074)
+   * - ``hrc_top``, ``fab_clk``
+     - 1,250
+     - 1,224 and 2.1% of margin
+
+The margins let a later netlist add a few flops without a change of settings. A larger
+partition chain length moves flops from the segments to chains 16 to 18, so it must stay
+close to the real chains.
+
+Segments
+--------
+
+The partitions' scan inputs sit at the channel end of their pin strips, so all 16 lie
+within 10 um of the die's middle, on the two edges of the spine (x = 133.0 and 197.0 um,
+y = 111.4 to 121.1 um). The stitcher gives each partition the top flops nearest its pins,
+as many as its four segments need, and splits them by angle around the pins into a sector
+for each pin, in the pins' order along the edge. A segment runs through its sector in rings
+around its pin from the outside in, so that its last flop lies next to the pin. Chains 16
+to 18 take the remaining flops at the north and south ends of the spine in a snake over
+bands of rows. A synchronizer's first stage stays right ahead of its second stage, and no
+cut of a chain or segment falls between the two.
+
+On layout 5f2aa12 (``runs/top_scan.rst``) the last flop of each segment lies 2.4 to
+14.9 um from its pin at global placement. Ten segments, most of them ahead of the
+northern partitions, start 105 to 222 um from their scan inputs at the south edge, where
+the RTL's direct wire to the pin was about 120 um. The stitching wires add up to about
+16,900 um against 16,200 um before, both as Manhattan distances at global placement.
+
+Shift cycles
+------------
+
+A pattern takes as many shift cycles as the longest chain has flops, and one capture
+cycle. The unloading of each pattern overlaps the loading of the next, so only the last
+pattern adds a further unload. Both clocks shift together at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - layout
+     - 7c75828
+     - 5f2aa12
+   * - longest ``core_clk`` chain
+     - 2,692 (chains 16 to 18)
+     - 981 (chains 16 to 18)
+   * - ``fab_clk`` chain
+     - 1,224
+     - 1,224
+   * - cycles per pattern
+     - 2,693
+     - 1,225
+
+The fabric chain now sets the shift length. Its flops cannot join the core chains and the
+interface has one fabric chain, so the test time falls by a factor of 2.2 and not by the
+2.7 that the core chains alone would give.
+
+The scan shift simulation (``make scan-shift``) traces every chain through the flat
+netlist as its top segment and the partition chain it feeds, compares both with the chain
+tables that the stitcher writes (``scan_chains.rpt`` in each level's global placement
+folder), and shifts a pattern through all 20 chains at the stitched lengths.
+
+
 Timing budget
 =============
 

@@ -27,3 +27,4 @@ top_signoff3,2026-12-21,8244fab (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,470
 top_gds7,2026-12-21,7c75828,hrc_top,gds,69.7,0,10.0,1,0,46495,90,ECO stage routes clknet_0__09957_ again; clock wire script passes
 top_signoff4,2026-12-21,7c75828 (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; every own check passes
 make_signoff1,2026-12-21,cbaff6b (RTL e93dc6a),both,make signoff (clean checkout),68.8,0,9.7,1,0,47008,90.4,SIGNOFF PASS at both levels and every own check; SIGNOFF TARGET PASS (make_signoff.rst)
+top_scan1,2026-12-21,5f2aa12,hrc_top,gds,53.6,0,6.4,1,0,46416,90,chains 0 to 15 take 320 or 321 top flops ahead of their partition chain; core chains 975 to 981 from 2692; 1225 shift cycles a pattern set by the fab_clk chain; sign-off slack +51.3 ps setup and +7.1 ps hold; ECO_NETS from the command line; clock wire and floorplan checks fail (top_scan.rst)
