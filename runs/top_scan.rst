@@ -85,6 +85,11 @@ final layout, timed by the flow at SS and FF in ``func``, the segments reach the
 partition pins with at least +608 ps of setup and +32.8 ps of hold, and the scan inputs
 reach their first flop with at least +411 ps of setup.
 
+The flat timing script (``make flat-timing``) passed in both modes at SS and FF, with
++57.1 ps of setup in ``func`` at SS (+68.4 ps before, ``top_flat.rst``), +6.4 ps of hold
+at FF (+9.5 ps) and 15.4 ps at SS and 15.6 ps at FF of skew across the partition boundary
+(22.2 and 19.7 ps).
+
 The last flop of each segment lies 2.4 to 14.9 um from its partition pin at global
 placement. The segments ahead of the northern partitions, and the northern sectors of
 ``u_match0`` and ``u_match2``, start 105 to 222 um from their scan inputs at the south
@@ -116,4 +121,6 @@ expects chains 0 to 15 to reach the partition pins straight from the ports and t
 chains to hold the same number of top flops. It needs to follow a chain into its partition
 and count the partition chain at its planned length.
 
-No whole sign-off was run on this layout, and the flat timing script was not run.
+No whole sign-off was run on this layout. Its figures differ from ``signoff.csv`` by more
+than the 2% that the record check allows, so that file needs the figures of the next whole
+run.
