@@ -197,7 +197,7 @@ include handoff.mk
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case \
-	check-hrc_match check-hrc_top floorplan-case model-check model-check-case
+	check-hrc_match check-hrc_top floorplan-case scan-length-case model-check model-check-case
 
 .PHONY: signoff
 signoff:

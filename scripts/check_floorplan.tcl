@@ -300,6 +300,16 @@ proc follow {net} {
     }
     return NULL
 }
+
+# A partition scan input on a net, or NULL
+proc block_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -361,6 +371,7 @@ proc first_stage {inst} {
 }
 
 set on_chain [dict create]
+set passes [dict create]
 set lengths {}
 set synchronizers 0
 foreach {clock indices} $::env(SCAN_CHAINS) {
@@ -392,8 +403,26 @@ foreach {clock indices} $::env(SCAN_CHAINS) {
                 }
             }
         }
-        if {$last eq "NULL" || [[$last findITerm QN] getNet] ne [$out getNet]} {
+        # A chain through a partition counts the partition chain at its planned length
+        set end [expr {$last eq "NULL" ? [$in getNet] : [[$last findITerm QN] getNet]}]
+        set pin [block_input $end]
+        if {$pin ne "NULL"} {
+            set master [[[$pin getInst] getMaster] getName]
+            if {![info exists ::env(BLOCK_SCAN_LENGTHS)] || ![dict exists $::env(BLOCK_SCAN_LENGTHS) $master]} {
+                fail "chain $index runs through $master, whose chain length is not planned"
+            } else {
+                incr length [dict get $::env(BLOCK_SCAN_LENGTHS) $master]
+            }
+            set through [[$pin getInst] findITerm [string map {scan_in scan_out} [[$pin getMTerm] getName]]]
+            dict set passes $index [list [$pin getInst] [[$pin getMTerm] getName]]
+            if {[$through getNet] ne [$out getNet]} {
+                fail "chain $index does not leave [[$pin getInst] getName] at scan_out\[$index\]"
+            }
+        } elseif {$last eq "NULL" || $end ne [$out getNet]} {
             fail "chain $index does not end at scan_out\[$index\]"
+        }
+        if {[info exists ::env(SCAN_LENGTHS)] && $length > [dict get $::env(SCAN_LENGTHS) $clock]} {
+            fail "chain $index has $length flops, over the planned [dict get $::env(SCAN_LENGTHS) $clock]"
         }
         lappend lengths $length
         lappend domain $length
@@ -416,12 +445,8 @@ if {$top} {
     foreach {name inst} $partitions number {0 1 2 3} {
         foreach chain {0 1 2 3} {
             set index [expr {4 * $number + $chain}]
-            foreach direction {in out} {
-                set port [$block findBTerm scan_$direction\[$index\]]
-                set pin [$inst findITerm scan_$direction\[$chain\]]
-                if {$port eq "NULL" || $pin eq "NULL" || [$port getNet] ne [$pin getNet]} {
-                    fail "scan_$direction\[$index\] does not reach $name scan_$direction\[$chain\]"
-                }
+            if {![dict exists $passes $index] || [dict get $passes $index] ne [list $inst scan_in\[$chain\]]} {
+                fail "chain $index does not run through $name scan_in\[$chain\]"
             }
         }
     }
