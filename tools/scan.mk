@@ -1,8 +1,8 @@
 # Scan shift simulation of the flat netlist, included by the root Makefile
 
 SCAN_DIR := $(BUILD)/scan
-SCAN_TOP_NETLIST ?= $(BUILD)/hrc_top/place/hrc_top.v
-SCAN_BLOCK_NETLIST ?= $(BUILD)/hrc_match/place/hrc_match.v
+SCAN_TOP_NETLIST ?= $(BUILD)/hrc_top/final/hrc_top.v
+SCAN_BLOCK_NETLIST ?= $(BUILD)/hrc_match/final/hrc_match.v
 SCAN_TOP_CHAINS ?= $(BUILD)/hrc_top/global/scan_chains.rpt
 SCAN_BLOCK_CHAINS ?= $(BUILD)/hrc_match/global/scan_chains.rpt
 SCAN_MACROS = $(sort $(wildcard macros/*.v))
