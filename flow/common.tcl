@@ -292,3 +292,49 @@ proc report_clock_arrivals {} {
         }
     }
 }
+
+# Clock nets from the clock sources through buffers, inverters and clock gates. A net that reaches
+# a register or macro clock pin is a leaf, and every net above it is trunk, the root and the nets
+# into hardened blocks included. Returns the trunk and the leaf nets by name.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+        }
+    }
+    set seen [dict create]
+    set trunk {}
+    set leaves {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            set name [$master getName]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $name]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {![$master isBlock] || $name ni $::env(BLOCKS)} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves [$net getName]
+        } else {
+            lappend trunk [$net getName]
+        }
+    }
+    list $trunk $leaves
+}

@@ -45,6 +45,14 @@ foreach scene $::scenes {
 }
 set_scene SS
 
+# Non-default rule of the tree
+# The tree builder gives clock nets a rule of double spacing, and at the top it takes every level,
+# since the partitions' timing models with their clock tree paths cover most of the core. Around
+# the result FIFO's clock gates beside the M6 and M7 straps the trunk nets then needed more tracks
+# than those layers had there, and the router stepped one through M5. CLOCK_NDR names the levels
+# that keep the rule.
+set_cts_config -apply_ndr $::env(CLOCK_NDR)
+
 estimate_parasitics -placement
 build_clock_tree $::env(CLOCK_SKEW)
 
@@ -143,42 +151,8 @@ if {[llength $::env(BLOCKS)]} {
 }
 
 # Routing layers of the tree
-# The clock nets are found from the clock ports through buffers, inverters and clock gates.
-# Nets that reach a register or macro clock pin are leaves and stay on the lower layers. Every
-# net above them, the root and the nets into hardened blocks included, takes the trunk layers.
-set queue {}
-foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-        lappend queue [[$block findBTerm [get_full_name $port]] getNet]
-    }
-}
-set trunk {}
-set leaves {}
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        set name [$master getName]
-        if {[regexp {^(BUF|INV|CKINV|ICG)} $name]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        } elseif {![$master isBlock] || $name ni $::env(BLOCKS)} {
-            set leaf 1
-        }
-    }
-    if {$leaf} {
-        lappend leaves [$net getName]
-    } else {
-        lappend trunk [$net getName]
-    }
-}
+# Leaf nets stay on the lower layers, and every net above them takes the trunk layers.
+lassign [clock_nets] trunk leaves
 route_nets_on $::env(CLOCK_LAYERS) [get_nets $trunk]
 route_nets_on $::env(CLOCK_LEAF_LAYERS) [get_nets $leaves]
 puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leaves] leaf nets on $::env(CLOCK_LEAF_LAYERS)"

@@ -74,10 +74,12 @@ hrc_match.place := \
 
 # Clock tree and repair after it
 # Trunk nets on M5 and M6, leaf nets on M2 to M4, and estimates at M5's resistance. The skew
-# bound keeps the pin registers close to the mean arrival that the port budgets count from.
+# bound keeps the pin registers close to the mean arrival that the port budgets count from. The
+# upper half of the tree's levels keep the tree builder's rule of double spacing.
 hrc_match.cts := \
 	$(hrc_match.layers) \
 	$(hrc_match.halo) \
+	CLOCK_NDR=half \
 	CLOCK_LEAF_LAYERS=M2-M4 \
 	CLOCK_RC_LAYER=M5 \
 	CLOCK_SKEW=20 \

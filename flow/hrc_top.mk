@@ -105,10 +105,13 @@ hrc_top.hold := \
 # Trunk nets on M6 and M7, leaf nets on M2 to M4, and estimates at M6's resistance. The
 # partitions' clock pins are sinks whose own insertion delay the tree makes up for. Routing
 # moved them about 14 ps earlier at SS than the tree's estimate, so the buffers at those pins
-# aim 10 ps late, to end near the top's registers.
+# aim 10 ps late, to end near the top's registers. Only the root nets keep the tree builder's
+# rule of double spacing: on every level it left the trunk nets at the result FIFO's clock gates
+# short of M6 and M7 tracks.
 hrc_top.cts := \
 	$(hrc_top.layers) \
 	$(hrc_top.halo) \
+	CLOCK_NDR=root_only \
 	BLOCK_CLOCK_OFFSET=10 \
 	BLOCK_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L \
 	CLOCK_LEAF_LAYERS=M2-M4 \
