@@ -1,6 +1,6 @@
-# Router fixes on the routed database
-# Each net in ECO_NETS loses its wires and is routed again, from new global routes, while
-# every other net keeps its wires.
+# Clock trunk nets that left their layers, routed again on the routed database
+# The nets are found by the rule of the clock wire check. They lose their wires and are routed
+# again from new global routes, while every other net keeps its wires.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -12,21 +12,128 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 set block [ord::get_db_block]
-global_route -start_incremental
-foreach name $::env(ECO_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "$name is not a net of the routed design"
+set tech [ord::get_db_tech]
+set reach [expr {round($::env(PIN_ACCESS_UM) * [$tech getDbUnitsPerMicron])}]
+lassign [split $::env(CLOCK_LAYERS) -] low high
+set lowest [[$tech findLayer $low] getRoutingLevel]
+set highest [[$tech findLayer $high] getRoutingLevel]
+
+# A piece of wire from (x1, y1) to (x2, y2) is pin access when every point of it lies within the
+# pin access distance of a pin of its net
+proc near_pin {boxes x1 y1 x2 y2} {
+    set horizontal [expr {$y1 == $y2}]
+    lassign [lsort -integer [list [expr {$horizontal ? $x1 : $y1}] [expr {$horizontal ? $x2 : $y2}]]] from to
+    set across [expr {$horizontal ? $y1 : $x1}]
+    set spans {}
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$horizontal ? ($across < $bottom || $across > $top) : ($across < $left || $across > $right)} {
+            continue
+        }
+        set start [expr {max($from, $horizontal ? $left : $bottom)}]
+        set end [expr {min($to, $horizontal ? $right : $top)}]
+        if {$start <= $end} {
+            lappend spans [list $start $end]
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set reached $from
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span start end
+        if {$start > $reached} {
+            break
+        }
+        set reached [expr {max($reached, $end)}]
     }
-    puts "ECO: $name routed again"
+    expr {$reached >= $to}
 }
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# Wire of a net off the trunk layers beyond pin access, in database units
+proc stray_wire {net} {
+    set boxes {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend boxes [list [expr {[$box xMin] - $::reach}] [expr {[$box yMin] - $::reach}] \
+            [expr {[$box xMax] + $::reach}] [expr {[$box yMax] + $::reach}]]
+    }
+    set stray 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set previous {}
+            continue
+        }
+        if {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set layer [$decoder getLayer]
+            continue
+        }
+        set level [$layer getRoutingLevel]
+        set off [expr {$level < $::lowest || $level > $::highest}]
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$off && [llength $previous]} {
+                lassign $previous x1 y1
+                lassign $point x2 y2
+                set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+                if {$length > 0 && ($level > $::highest || ![near_pin $boxes $x1 $y1 $x2 $y2])} {
+                    incr stray $length
+                }
+            }
+            set previous $point
+        } elseif {$op == $odb::dbWireDecoder_RECT && $off} {
+            # A patch counts by its long axis through its middle
+            lassign [$decoder getRect] left bottom right top
+            lassign $previous x y
+            if {$right - $left >= $top - $bottom} {
+                set middle [expr {$y + ($bottom + $top) / 2}]
+                set ends [list [expr {$x + $left}] $middle [expr {$x + $right}] $middle]
+            } else {
+                set middle [expr {$x + ($left + $right) / 2}]
+                set ends [list $middle [expr {$y + $bottom}] $middle [expr {$y + $top}]]
+            }
+            if {$level > $::highest || ![near_pin $boxes {*}$ends]} {
+                incr stray [expr {max($right - $left, $top - $bottom)}]
+            }
+        }
+    }
+    return $stray
+}
+
+# Trunk nets with wire off their layers beyond pin access, or with no wire at all
+proc stray_trunk_nets {} {
+    set nets {}
+    foreach name [lindex [clock_nets] 0] {
+        set net [$::block findNet $name]
+        if {[$net getWire] eq "NULL" || [stray_wire $net] > 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set stray [stray_trunk_nets]
+puts "ECO: [llength $stray] clock trunk nets with wire off $::env(CLOCK_LAYERS) beyond $::env(PIN_ACCESS_UM) um of a pin"
+if {[llength $stray]} {
+    route_nets_on $::env(CLOCK_LAYERS) [get_nets [lmap net $stray {$net getName}]]
+    global_route -start_incremental
+    foreach net $stray {
+        puts "ECO: [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
 puts "Routing: [routing_violations $stage_dir/drc.rpt] violations left"
+
+set left [stray_trunk_nets]
+if {[llength $left]} {
+    error "[llength $left] clock trunk nets still leave $::env(CLOCK_LAYERS) after routing again, such as [lmap net [lrange $left 0 9] {$net getName}]"
+}
+puts "ECO: every clock trunk net on $::env(CLOCK_LAYERS) apart from pin access"
 
 set_extraction_rules_file $::env(RCX_RULES)
 extract_for_timing $::env(RCX_RULES)
