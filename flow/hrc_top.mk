@@ -161,9 +161,9 @@ eco-case:
 	@for case in $(ECO_CASES); do \
 		dir=$(BUILD)/hrc_top/eco_case/$$case; \
 		mkdir -p $$dir; \
-		sed -f tests/cases/$$case.sed $(BUILD)/hrc_top/route/hrc_top.def > $$dir/hrc_top.def; \
-		if cmp -s $(BUILD)/hrc_top/route/hrc_top.def $$dir/hrc_top.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
-		env $(call level_env,hrc_top) CASE_DEF=$$dir/hrc_top.def CASE_DB=$$dir/route.odb \
+		sed -f tests/cases/$$case.sed $(BUILD)/hrc_top/route/hrc_top.def > $$dir/case.def; \
+		if cmp -s $(BUILD)/hrc_top/route/hrc_top.def $$dir/case.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
+		env $(call level_env,hrc_top) CASE_DEF=$$dir/case.def CASE_DB=$$dir/route.odb \
 			$(PNR_RUN) scripts/def_to_odb.tcl > $$dir/read.log 2>&1 || { tail -20 $$dir/read.log; exit 1; }; \
 		env $(call level_env,hrc_top) $(hrc_top.eco) STAGE=eco STAGE_IN=$$dir/route.odb STAGE_DIR=$$dir \
 			$(PNR_RUN) flow/eco.tcl > $$dir/eco.log 2>&1; \
