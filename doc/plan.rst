@@ -851,6 +851,17 @@ and M7 to the fabric port registers and the fabric side of the two FIFOs.
 Clock nets above the final buffer level stay on these layers, and only leaf
 nets use M2 to M4.
 
+The router keeps to these layers as far as it can, and takes a lower layer
+where the trunk layers run out of tracks. At the top that happened around the
+result FIFO's sixteen clock gates and their tree roots, which sit beside both
+the M6 and the M7 supply straps, while the tree builder's rule of double
+spacing still covered every level of the tree and took two tracks for each
+trunk wire. The top therefore keeps that rule on the root nets only, and the
+partition on the upper half of its levels. The top's ECO stage, between
+detailed routing and the final stage, looks for trunk nets with wire off their
+layers beyond pin access, by the rule of the clock wire check, routes them
+again and fails if any remain.
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``hrc_clock_gate``, with
 the test enable on ``scan_en``. Each gate drives a buffer tree, because an
 ICGx1 alone breaks the 60 ps clock transition limit beyond about 5 fF. The

@@ -40,27 +40,37 @@ total  825.92      3.70             2800.96
 Top
 ---
 
-On the final layout (7c75828) ``hrc_top`` passes: 418 trunk nets and 779 leaf nets, with
-150.37 um of pin access on M2 to M5 and no other trunk wire off M6 and M7.
+On the final layout of 34b170e ``hrc_top`` passes: 418 trunk nets and 779 leaf nets, with
+121.75 um of pin access on M2 to M5 and no other trunk wire off M6 and M7. The routed
+layout was already clean, and the ECO stage found no net to route again.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     21.58       21.58            3734.37
-M3     29.76       29.76            6020.23
-M4     31.64       31.64            2151.16
-M5     67.40       67.40            0
-M6     3431.88                      0
-M7     4346.70                      0
-total  7928.96     150.37           11905.76
+M2     19.54       19.54            3733.72
+M3     22.88       22.88            6016.79
+M4     27.94       27.94            2144.04
+M5     51.38       51.38            0
+M6     3381.80                      0
+M7     4290.83                      0
+total  7794.38     121.75           11894.56
 =====  ==========  ===============  =========
 
 Earlier layouts of the top left 2.42 um (939fef8, 10 shapes), 1.09 um (10 shapes),
-1.57 um (a506e74, 7 shapes) and 0.18 um (8244fab, 3 shapes) of trunk wire on M5. Most were
-drops from an M6 trunk wire to a buffer or clock gate pin that ended just beyond the
-0.5 um pin-access distance, next to the M6 supply straps. On 8244fab the router stepped
-one trunk net, ``clknet_0__09957_``, between two M6 tracks through M5 in a 0.128 um jog.
-The top's ECO stage (``flow/eco.tcl``) routes the nets that ``ECO_NETS`` lists again from
-fresh global routes, and that net now stays on M6 and M7 apart from its pin stacks. An
-earlier layout also had two leaf buffers without loads, whose clock nets had no wires,
+1.57 um (a506e74, 7 shapes) and 0.18 um (8244fab and 7c75828 before its ECO stage, 3 shapes)
+of trunk wire on M5. Most were drops from an M6 trunk wire to a buffer or clock gate pin that
+ended just beyond the 0.5 um pin-access distance, next to the M6 supply straps. On 8244fab
+the router stepped one trunk net, the tree root behind one of the result FIFO's clock gates,
+between two M6 tracks through M5 in a 0.128 um jog. The tree builder's rule of double
+spacing, which then covered 402 of the 418 trunk nets, had left too few M6 and M7 tracks
+around those gates (``runs/top_clock_route.rst``). Since dcbca1e only the root nets keep it.
+7c75828 had 150.37 um of pin access and passed after its ECO stage routed that net again.
+
+The top's ECO stage (``flow/eco.tcl``) runs between detailed routing and the final stage. It
+finds the trunk nets with wire off their layers beyond 0.5 um of a pin, or without wire, by
+the rule of this check, prints their count, routes them again from new global routes and
+fails if any remain. ``make eco-case`` shows it mending ``tests/cases/eco_trunk_low.sed``,
+which moves 109 um of the top's root clock net from M7 onto M5, and failing on
+``tests/cases/eco_trunk_blocked.sed``, which also blocks M6 and M7 around that net's driver.
+An earlier layout also had two leaf buffers without loads, whose clock nets had no wires,
 which the clock tree stage now removes (8244fab).
