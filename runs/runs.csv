@@ -27,4 +27,4 @@ top_signoff3,2026-12-21,8244fab (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,470
 top_gds7,2026-12-21,7c75828,hrc_top,gds,69.7,0,10.0,1,0,46495,90,ECO stage routes clknet_0__09957_ again; clock wire script passes
 top_signoff4,2026-12-21,7c75828 (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,47008,90.4,whole sign-off SIGNOFF PASS with 29 checks recorded; every own check passes
 make_signoff1,2026-12-21,cbaff6b (RTL e93dc6a),both,make signoff (clean checkout),68.8,0,9.7,1,0,47008,90.4,SIGNOFF PASS at both levels and every own check; SIGNOFF TARGET PASS (make_signoff.rst)
-top_clock1,2026-12-21,34b170e,hrc_top,final,70.8,0,8.1,0,0,46169,90,clock tree rule of double spacing on root nets only; no trunk wire off M6-M7 before the ECO stage which finds 0 nets; clock wire script passes (top_clock_route.rst)
+top_clock1,2026-12-21,34b170e,hrc_top,final,70.8,0,8.1,0,0,46169,90,clock tree rule of double spacing on root nets only; no trunk wire off M6-M7 before the ECO stage which finds 0 nets; clock wire script passes; sign-off electrical and slack pass with setup +76.7 ps and hold +7.6 ps (top_clock_route.rst)

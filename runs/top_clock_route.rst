@@ -102,10 +102,14 @@ wire, 3.70 um of it pin access, and ``CLOCK WIRES PASS``.
 Open points
 -----------
 
-Hold at the end of routing fell from +10.0 ps to +8.1 ps and stays met at every corner. The
-flow's own limit report lists the same clock pins over the 60 ps clock slew limit as before,
-now up to 65.0 ps at the bank 0 read gate against 63.2 ps, and ten pins against nine. The
-clock nets without the rule now have neighbours at the normal spacing, so their coupling
-grew, and neither the sign-off command's whole run nor flat timing has been repeated on this
-layout. The ECO stage and the clock wire script apply the same rule in two scripts of their
-own, and ``eco_trunk_low.sed`` names the tree builder's root net of the core clock.
+The sign-off command's electrical and slack checks pass on the new final layout (``signoff
+run signoff/hrc_top.toml --only electrical,slack``), with setup +76.7 ps and hold +7.6 ps,
+against +68.8 ps and +9.7 ps in the whole sign-off of 7c75828. Hold at the end of routing
+fell from +10.0 ps to +8.1 ps and stays met at every corner. The flow's own limit report
+lists the same clock pins over the 60 ps clock slew limit as before, now up to 65.0 ps at
+the bank 0 read gate against 63.2 ps, and ten pins against nine, while the sign-off
+electrical check passes. Without the rule the trunk nets have neighbours at the normal
+spacing, so their coupling grew. The whole sign-off run and flat timing have not been
+repeated on this layout, and ``make eco-case`` is not yet among the checks of ``make
+signoff``. The ECO stage and the clock wire script apply the same rule in two scripts of
+their own, and ``eco_trunk_low.sed`` names the tree builder's root net of the core clock.
