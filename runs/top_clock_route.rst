@@ -7,11 +7,8 @@ top of 7c75828 (before its ECO stage) the clock wire script failed on one net::
    Trunk wire off M6-M7 beyond pin access: 0.18 um in 3 shapes
      clknet_0__09957_ M5 (183.228 28.384) (183.228 28.512) 0.128 um
 
-and the router said as much in the route log::
-
-   [WARNING DRT-9860] 1 net(s) miss the layers or lengths of set_net_routing (first: clknet_0__09957_)
-
-The ECO stage then routed that net again by name.
+The router's own warning in the route log named the same net as the only one off its
+assigned layers. The ECO stage then routed that net again by name.
 
 Cause
 -----
@@ -30,23 +27,24 @@ The wires show the shortage. Seven clock nets share the M6 tracks just above the
 strap, the M7 track at x = 183.248 um is taken by a neighbouring trunk net, and the one free
 M7 track between the two M7 straps carries another. The net's M6 run therefore had to
 change tracks at x = 183.228 um, and with no M7 track left the router took M5 for the
-0.128 um step. The layer range of ``set_net_routing`` is a preference to the router, kept
-"as far as they can".
+0.128 um step. The layer range that the clock tree stage assigns to a net is a preference
+to the router, not a bound.
 
 We also read the net's global route guides, which ran 21 um on M5 and M3 through the strap
 columns, and 107 of the 418 trunk nets had guides that ran along M2 to M5 for more than one
 gcell. Guides were not the cause, though. A second global route of the trunk nets alone on
 M6 and M7 gave guides with 0.04 um off those layers, and the detailed route then stepped a
 neighbouring gate root (``clknet_0__09959_``) through M5 in the same place, with 1,790 um
-more trunk wire. Giving the trunk nets to ``detailed_route -first_nets`` changed nothing.
+more trunk wire. Routing the trunk nets ahead of the others changed nothing.
 Every trunk net had its M6-M7 assignment through the repair stages, so that was not it
 either. Taking the rule off every clock net before routing gave a clean route, and so did
 the rule on the root nets only.
 
 The older M5 pieces (see ``runs/reports/clock_wires.rst``) were drops to pins just beyond
 the 0.5 um pin access distance beside the M6 straps. The doubled spacing also keeps an M6
-wire further from a strap, so a drop from the nearest usable track is longer. With the rule on the root nets only, trunk wire on M5 fell from
-67.1 um to 51.4 um, all of it pin access.
+wire further from a strap, so a drop from the nearest usable track is longer. With the
+rule on the root nets only, trunk wire on M5 fell from 67.1 um to 51.4 um, all of it pin
+access.
 
 Fix
 ---
