@@ -182,6 +182,32 @@ floorplan-case: $(BUILD)/hrc_match/synth/hrc_match.v
 	fi
 	@grep "the netlist needs" $(BUILD)/hrc_match/logs/floorplan_case.log
 	@echo "the floorplan stage stops on the narrow outline as expected"
+# The top's ECO stage on bad copies of the routed DEF. Trunk wire moved off M6 and M7 must be found and
+# routed again, and where M6 and M7 are also blocked around the net's driver the stage must fail.
+ECO_CASES := eco_trunk_low eco_trunk_blocked
+
+.PHONY: eco-case
+eco-case:
+	@for case in $(ECO_CASES); do \
+		dir=$(BUILD)/hrc_top/eco_case/$$case; \
+		mkdir -p $$dir; \
+		sed -f tests/cases/$$case.sed $(BUILD)/hrc_top/route/hrc_top.def > $$dir/case.def; \
+		if cmp -s $(BUILD)/hrc_top/route/hrc_top.def $$dir/case.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
+		env $(call level_env,hrc_top) CASE_DEF=$$dir/case.def CASE_DB=$$dir/route.odb \
+			$(PNR_RUN) scripts/def_to_odb.tcl > $$dir/read.log 2>&1 || { tail -20 $$dir/read.log; exit 1; }; \
+		env $(call level_env,hrc_top) $(hrc_top.eco) STAGE=eco STAGE_IN=$$dir/route.odb STAGE_DIR=$$dir \
+			$(PNR_RUN) flow/eco.tcl > $$dir/eco.log 2>&1; \
+		echo $$? > $$dir/status; \
+		grep -E "^ECO: [0-9]+ clock trunk|still leave" $$dir/eco.log; \
+	done
+	@low=$(BUILD)/hrc_top/eco_case/eco_trunk_low; \
+	if [ "$$(cat $$low/status)" != 0 ] || ! grep -qE "^ECO: [1-9][0-9]* clock trunk" $$low/eco.log; then \
+		tail -20 $$low/eco.log; echo "the ECO stage did not find and mend eco_trunk_low"; exit 1; fi
+	@blocked=$(BUILD)/hrc_top/eco_case/eco_trunk_blocked; \
+	if [ "$$(cat $$blocked/status)" = 0 ] || ! grep -q "still leave" $$blocked/eco.log; then \
+		tail -20 $$blocked/eco.log; echo "the ECO stage passed eco_trunk_blocked"; exit 1; fi
+	@echo "the ECO stage mends eco_trunk_low and fails on eco_trunk_blocked as expected"
+
 include tools/checks.mk
 include ci.mk
 include tools/scan.mk
@@ -197,7 +223,7 @@ include handoff.mk
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case \
-	check-hrc_match check-hrc_top floorplan-case scan-length-case model-check model-check-case
+	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case
 
 .PHONY: signoff
 signoff:
