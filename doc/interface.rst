@@ -475,14 +475,18 @@ There are 20 chains at the top. No chain crosses a clock domain.
    * - ``scan_in`` / ``scan_out`` bit
      - chain
    * - 4i + j (i = 0 to 3, j = 0 to 3)
-     - chain j of ``u_match`` i
+     - a segment of top flops in ``core_clk``, then chain j of
+       ``u_match`` i
    * - 16 to 18
      - top chains in ``core_clk``
    * - 19
      - top chain in ``fab_clk``
 
-In the RTL the partition chains are wired through and the top chains 16 to 19
-are tied to zero. The flow stitches them. In ``shift`` mode both clocks run at
+In the RTL the partition chains are wired straight through and the top chains
+16 to 19 are tied to zero. The flow stitches the top's flops, and puts a
+segment of them ahead of each partition chain so that the 19 ``core_clk``
+chains come out about equal in length. The integration notes give the
+lengths. In ``shift`` mode both clocks run at
 100 MHz with ``scan_en`` high, and the macros' enables are held off. After a
 shift both resets must be applied and the templates loaded again before
 functional use.
