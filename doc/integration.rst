@@ -2,10 +2,11 @@
 Gaultheria-HRC integration notes
 ================================
 
-Gaultheria-HRC is delivered as one hard block, ``hrc_top``, of about
-333.5 x 232.5 um on ASAP7. It contains four hardened copies of ``hrc_match``,
+Gaultheria-HRC is delivered as one hard block, ``hrc_top``, of 330.048 x
+232.512 um on ASAP7. It contains four hardened copies of ``hrc_match``,
 eight frame banks and sixteen template macros. It has two clock domains, a
-single supply pair, and pins on all four edges.
+single supply pair, and pins on all four edges. Figures below come from the
+release layouts unless a run is named with them.
 
 
 Clocks
@@ -13,70 +14,128 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 20 46
+   :widths: 12 14 11 17 15 15 16
 
    * - clock
      - functional
      - scan shift
-     - notes
+     - uncertainty
+     - insertion SS
+     - insertion TT
+     - insertion FF
    * - ``core_clk``
      - 1.05 GHz (952 ps)
      - 100 MHz
-     - Setup uncertainty 30 ps, hold 8 ps. Also the pixel port's clock.
+     - 30 ps setup, 8 ps hold
+     - 269 to 331 ps
+     - 200 to 250 ps
+     - 160 to 205 ps
    * - ``fab_clk``
      - 400 MHz (2.5 ns)
      - 100 MHz
-     - Uncertainty 75 ps. Asynchronous to ``core_clk``.
+     - 75 ps
+     - 233 to 253 ps
+     - 174 to 189 ps
+     - 141 to 154 ps
 
-The two clocks have no phase relation, and all crossings between them are
-inside the block. Both clocks must run whenever either reset is asserted,
-because the clock-domain crossing FIFOs reset by a handshake between the two
-sides.
+The insertion delay is the range from the clock pin to the block's registers
+that the block's timing view of each corner gives (its ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs, rising edge, at the table's smallest input
+transition). The two clocks have no phase relation, and all crossings between
+them are inside the block. Both clocks must run whenever either reset is
+asserted, because the clock-domain crossing FIFOs reset by a handshake between
+the two sides.
 
 The chip's clock tree should deliver the block's ``core_clk`` and ``fab_clk``
-pins early by the insertion delay of the block, which its timing model gives
-at each corner. The block treats its partitions in the same way. The port
-budgets below are measured against the mean clock arrival at the port
-registers.
+pins early by the block's insertion delay, which its timing view gives at each
+corner. The block treats its partitions in the same way. The port budgets
+below are measured against the mean clock arrival at the port registers.
 
 Port budgets
 ------------
 
+The budgets are the delays outside the block, against the clock named, in
+each mode. The constraints assume ports driven by ``BUFx4_ASAP7_75t_R`` and
+loaded with 5 fF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 12 14 22 22
 
    * - ports
-     - budget outside the block
-   * - ``pix_*``
-     - 380 ps input delay. The front end's launching registers must sit
-       next to the west edge.
-   * - ``clip_*`` inputs and outputs
-     - 1.25 ns input and output delay in ``fab_clk``.
-   * - ``res_*`` inputs and outputs
-     - 1.25 ns input and output delay in ``fab_clk``. ``res_ready`` goes to
-       the load enable of the output register without a port register. The
-       host must launch it from a flop within this budget.
+     - direction
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``pix_valid``, ``pix_sof``, ``pix_data[63:0]``
+     - in
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+   * - ``clip_valid``, ``clip_data[63:0]``, ``clip_flush``, ``res_ready``
+     - in
+     - ``fab_clk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``clip_ready``, ``res_valid``, ``res_data[63:0]``
+     - out
+     - ``fab_clk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - in, out
+     - ``core_clk``
+     - 190 ps
+     - 2.0 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - in, out
+     - ``fab_clk``
+     - 190 ps
+     - 2.0 ns
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - 190 ps
+     - held at 1
+   * - ``core_rst_n``, ``fab_rst_n``
+     - in
+     - own clock
+     - asynchronous
+     - asynchronous
 
-The block's constraints assume ports driven by ``BUFx4_ASAP7_75t_R`` and
-loaded with 5 fF.
+The pixel port's front end must launch from registers next to the west edge.
+``res_ready`` goes to the load enable of the output register without a port
+register, so the host must launch it from a flop within its budget. The scan
+ports keep a fifth of the functional core period in ``func``, and in
+``shift`` the budget is a fifth of the 10 ns shift period.
 
 
 Resets
 ======
 
-``core_rst_n`` and ``fab_rst_n`` are active low. They may be asserted and
-released at any time relative to their clocks, because each is synchronized
-inside the block by two flops in its domain. The internal resets are
-synchronous and are not stretched.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 48
 
-The minimum reset pulse is 20 ns on either pin, which is eight ``fab_clk``
-cycles and 21 ``core_clk`` cycles in functional mode. A shorter pulse is
-outside the specification. The fabric side learns of a core reset only through
-the FIFO handshake, and a pulse of this length lets it hold ``clip_ready`` and
-``res_valid`` low before the pin rises. Each reset may be used alone. What
-each one clears, and what the ports show around it, is in the interface
-specification.
+   * - pin
+     - domain
+     - minimum low pulse
+     - inside the block
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 20 ns (21 cycles)
+     - two-flop synchronizer, synchronous reset, not stretched
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 20 ns (8 cycles)
+     - two-flop synchronizer, synchronous reset, not stretched
+
+Both pins are active low and may be asserted and released at any time
+relative to their clocks. A shorter pulse is outside the specification. The
+fabric side learns of a core reset only through the FIFO handshake, and a
+pulse of this length lets it hold ``clip_ready`` and ``res_valid`` low before
+the pin rises. Each reset may be used alone. What each one clears, and what
+the ports show around it, is in the interface specification.
 
 At power-up both resets are held low for at least the minimum pulse, with
 both clocks running. They may be released in either order. The host then
@@ -241,46 +300,53 @@ A pattern takes 1,224 shift cycles, set by chain 19, and one capture cycle.
 Pin sides
 =========
 
-East and west pins are on M4 and M6, north and south pins on M5 and M7, all
-at one-track spacing. The east and west pins sit in the mouth of the 7.872 um
-channel between the northern and southern partitions, centred 116.256 um
-above the south edge. The north and south pins sit at the ends of the spine,
-which runs from 133.056 to 200.448 um from the west edge in the first
-placement. The spine's width follows the top's netlist in whole 1.728 um
-steps, so these two figures can move at a later floorplan.
+All pins are at one-track spacing on the layers below. The east and west pins
+sit in the mouth of the 7.872 um channel between the northern and southern
+partitions, centred 116.256 um above the south edge. The north and south pins
+sit at the ends of the spine, which runs from 133.056 to 196.992 um from the
+west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 66 12 12
 
    * - edge
      - pins
+     - layers
+     - count
    * - west
-     - ``pix_valid``, ``pix_sof``, ``pix_data[63:0]`` (66 pins)
+     - ``pix_valid``, ``pix_sof``, ``pix_data[63:0]``
+     - M4, M6
+     - 66
    * - east
      - ``clip_valid``, ``clip_ready``, ``clip_data[63:0]``, ``clip_flush``,
        ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``fab_clk``,
-       ``fab_rst_n`` (135 pins)
+       ``fab_rst_n``
+     - M4, M6
+     - 135
    * - south
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[19:0]``
-       (23 pins)
+     - M5, M7
+     - 23
    * - north
-     - ``scan_out[19:0]`` (20 pins)
+     - ``scan_out[19:0]``
+     - M5, M7
+     - 20
 
-The floorplan check in the flow verifies that each pin is on its edge and on
-track.
+The supply pins are the M9 straps of the top's mesh. The floorplan check in
+the flow verifies that each pin is on its edge and on track.
 
 
 Partition clock latency
 =======================
 
 Inside the block, each partition clock pin is fed early by the insertion
-delay of that partition, as the plan describes under Clocking. On the final
-layouts a partition's own insertion delay is about 165 ps at SS and 100 ps at
-FF, and the partition timing model carries it at each corner. Nothing outside the block depends on
-this. A chip flow that times the block hierarchically must use the partition
-timing model with its insertion delay, and must not treat the partition clock
-pins as balanced sinks.
+delay of that partition, as the plan describes under Clocking. The
+partition's timing views give its own insertion delay as 147 to 193 ps at SS,
+112 to 146 ps at TT and 92 to 120 ps at FF. Nothing outside the block depends
+on this. A chip flow that times the block hierarchically must use the
+partition's timing views with their insertion delay, and must not treat the
+partition clock pins as balanced sinks.
 
 
 Power and IR drop
