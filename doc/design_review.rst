@@ -88,6 +88,24 @@ what is left out.
        ``+test=fabric_reset``. The reset
        check adds only the resets of
        power-up, in four-state simulation.
+       The core resets into a saturated
+       gather caught window slot 3 busy at
+       every row from 0 to 15, and all four
+       slots busy at ten of twelve points
+       (seen with a probe in a copy of RTL
+       e93dc6a, outside the bench). The
+       mutants check keeps survivor 91, slot
+       3's row state left out of the reset.
+       No bench run can kill it, because
+       with the other slots cleared the slot
+       gets every bank and ends its window
+       within 17 cycles, before a 21-cycle
+       pulse ends. Applied by hand to slot 3
+       alone, it passed all eleven runs with
+       logs equal to those of the clean RTL.
+       A 10-cycle pulse would show it, but
+       already fails on the clean RTL, as a
+       pulse under the minimum may.
    * - R2
      - A template header decoded before a fabric reset takes the next
        clips' bits as template data, and two fabric resets wrap a one-bit
@@ -119,7 +137,9 @@ what is left out.
      - serious
      - The pixel path is delayed to match the reset synchronizer, and that
        word is written.
-     - ``+test=core_reset``,
+     - ``+test=core_reset``, which offers
+       ``pix_sof`` in the first cycle after
+       each of its 19 pulses,
        ``+test=short_reset``
    * - R6
      - Scan shift toggles the macro enable flops and writes random words
@@ -150,7 +170,14 @@ what is left out.
        in the partition then overlaps the reset of the top. The first fix
        stretched the reset inside, which S5 replaced.
      - ``+test=short_reset``,
-       ``+test=core_reset``
+       ``+test=core_reset``, whose twelve
+       minimum pulses into a saturated
+       gather fall with three or four window
+       slots busy and are each followed by
+       32 windows checked
+       against the model and served at no
+       more than 7.0 core cycles per window
+       (5.84 to 6.22 on RTL e93dc6a).
    * - R8
      - A score of 1.0 wraps to -0.9998 in Q1.15 and fails all thresholds.
      - minor
@@ -374,7 +401,11 @@ partition's floorplan check and equivalence proof and the early sign-off, and
      - A core reset of 20 cycles (one under the minimum) alone in traffic
        with both FIFOs partly full and ``pix_sof`` in the first cycle after
        it, then three pairs of minimum pulses two, four and eight cycles
-       apart.
+       apart. Then twelve minimum pulses, each during a burst of 24 ready
+       clips that keeps the four window slots busy, at points stepped by
+       three core cycles after the burst's first result. After each one a
+       burst of 32 clips must be served at 7.0 core cycles per window or
+       better, counted from its fifth result.
    * - ``+test=fabric_reset``
      - A fabric reset alone in traffic, inside a template packet, and twice
        over a waiting clip whose tag is then reused, with a record offered in
