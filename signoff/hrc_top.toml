@@ -102,8 +102,12 @@ to = ["u_fab_reset_sync.first"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flops in fab_clk"
 
+# The stitcher moves each partition scan input from its top port to the end of a segment of
+# top flops, which the RTL does not have. With scan_en at 0 a partition reads its scan inputs
+# only into its scan outputs, as the partition's own equivalence proof (scan_en held at 0,
+# scan_out not compared) shows, so the comparison holds those pins at 0 on both sides.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_match*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement, with a segment of top flops ahead of each partition scan input"
