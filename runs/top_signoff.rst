@@ -138,3 +138,60 @@ insertion delay of 323 ps and a clock slew of 36.3 ps.
 Antenna is not applicable, because ASAP7 has no antenna rules. The top's figures rest on the
 partition's Liberty views and on typical-only macro views, so timing through the macros,
 power and IR drop are estimates.
+
+Balanced chains and root-only trunk spacing
+-------------------------------------------
+
+The layout of 08a9a17 joins the balanced scan chains (``top_scan.rst``), the clock tree's
+double-spacing rule on the root nets only (``top_clock_route.rst``) and the outline as a
+setting (``frozen_outline.rst``). The partition was laid out again and came out byte for
+byte as before. Its whole run passed with 29 checks, the lock and the new outline goal
+among them. The top's whole run failed two checks::
+
+   FAIL  equiv        5 of 6 items passed
+         fail macros: 16 of 1928 macro inputs differ from the synthesised netlist: u_match3/scan_in[0], ...
+   FAIL  rtl          4 of 6 items passed
+         error registers: 134 of 9316 registers' next states are undecided, with differences elsewhere: ...
+   SIGNOFF FAIL hrc_top (not signed off): 27 passed; failed: equiv, rtl
+
+The stitcher now drives each partition scan input from the last flop of a segment of top
+flops, where the RTL wires it to a top port. The comparison takes a partition's inputs as
+compare points, and ``[[inserted]] ports`` names only the top's own ports (an entry
+``u_match*/scan_in*`` there was refused as matching no port). The undecided registers came
+only with those differences. With ``scan_en`` at 0, a partition reads its scan inputs into
+nothing but its scan outputs, which the partition's own equivalence proof shows (it holds
+``scan_en`` at 0 and leaves ``scan_out`` uncompared). The top's configuration therefore
+holds ``u_match*/scan_in*`` at 0 along with ``scan_en`` (3b827e4), and a run of the three
+checks that use the entry passed on the same layout::
+
+   PASS  equiv        6 of 6 items passed
+         note: compared only with scan_en = 0, u_match*/scan_in* = 0
+   PASS  gatesim      22 of 22 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 95 of 29910 compare points rest on 20000 random cycles (u_mapper.slice_product_0[10], ...)
+
+Every other check passed in the failing run, with these figures:
+
+=====================  =============  =============
+figure                 7c75828        08a9a17
+=====================  =============  =============
+setup, func (SS)       +68.8 ps       +50.9 ps
+setup, shift (SS)      +547.1 ps      +551.9 ps
+hold (FF)              +9.7 ps        +8.6 ps
+clock skew             33.4 ps        38.6 ps
+insertion (SS)         323 ps         317 ps
+clock slew (TT)        36.3 ps        32.4 ps
+port skew (SS)         17.8 ps        20.5 ps
+IR drop VDD / VSS      1.66% / 1.52%  1.65% / 1.52%
+power                  143.6 mW       143.7 mW
+placed cells           47,008         47,260
+=====================  =============  =============
+
+The setup slack fell by 17.9 ps, on the same path as before (``scan_en`` into the clip
+FIFO's scan enables under the one-period crossing bound), because the flops moved when the
+incremental placement took the new chains in. The mutants check passed with one survivor at
+the top, a core reset that no longer clears the row state of gather slot 3. A test of
+twelve minimum core resets into a saturated gather was added to ``+test=core_reset``
+(2585ce2), and it does not reach that mutant: within the 21-cycle minimum pulse the slot
+finishes its window alone and is idle when the reset ends, so no port shows the
+difference. The design review records this under R1.
