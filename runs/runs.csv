@@ -29,3 +29,6 @@ top_signoff4,2026-12-21,7c75828 (RTL e93dc6a),hrc_top,signoff,68.8,0,9.7,1,0,470
 make_signoff1,2026-12-21,cbaff6b (RTL e93dc6a),both,make signoff (clean checkout),68.8,0,9.7,1,0,47008,47.1,56.7,90.4,SIGNOFF PASS at both levels and every own check; SIGNOFF TARGET PASS (make_signoff.rst)
 top_scan1,2026-12-21,5f2aa12,hrc_top,gds,53.6,0,6.4,1,0,46416,47.1,56.6,90,chains 0 to 15 take 320 or 321 top flops ahead of their partition chain; core chains 975 to 981 from 2692; 1225 shift cycles a pattern set by the fab_clk chain; sign-off slack +51.3 ps setup and +7.1 ps hold; ECO_NETS from the command line; clock wire and floorplan checks fail (top_scan.rst)
 top_clock1,2026-12-21,34b170e,hrc_top,final,70.8,0,8.1,0,0,46169,47.1,56.6,90,clock tree rule of double spacing on root nets only; no trunk wire off M6-M7 before the ECO stage which finds 0 nets; clock wire script passes; sign-off electrical and slack pass with setup +76.7 ps and hold +7.6 ps (top_clock_route.rst)
+match_signoff3,2026-12-21,08a9a17 (RTL e93dc6a),hrc_match,signoff,35.1,0,8.2,0,0,28083,56.0,60.1,60.1,whole sign-off SIGNOFF PASS with 29 checks with the lock and the outline goal judged; layout byte for byte that of 2cde3af
+top_gds8,2026-12-21,08a9a17,hrc_top,gds,49.9,0,9.0,3,0,46747,47.1,56.7,90.4,balanced scan chains and root-only trunk spacing together; ECO stage finds 0 trunk nets; every own check passes (flat +55.5 ps and 18.7 ps boundary skew)
+top_signoff5,2026-12-21,08a9a17 (RTL e93dc6a),hrc_top,signoff,50.9,0,8.6,3,0,47260,47.1,56.7,90.4,whole sign-off FAIL: equiv and rtl at the 16 rewired partition scan inputs; 27 checks pass; equiv rtl and gatesim pass with those pins held at 0 (top_signoff.rst)
