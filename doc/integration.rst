@@ -161,7 +161,8 @@ within one core period. The chip's test controller must meet that or hold
 Chains 0 to 15 start with a segment of top flops and go on through a partition
 chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
 an odd number of flops gives out the complement of what was shifted in. The
-lengths below are those of layout 5f2aa12 (``runs/top_scan.rst``).
+lengths below are those of the release layouts, the same as on layout 5f2aa12
+(``runs/top_scan.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -353,12 +354,33 @@ Power and IR drop
 =================
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the
-slow corner). The top's M8/M9 mesh covers the whole die. The partitions have
-a grid up to M6 and are fed from the mesh of the top.
+slow corner). The top's M8/M9 mesh covers the whole die, and its M9 straps are
+the supply pins. The partitions have a grid up to M6 and are fed from the mesh
+of the top.
 
-The static IR drop limit is 3% per rail from the bumps to the cells, split as
-0.5% inside a partition and 2.5% at the top. It is judged at the typical
-corner with feed points at assumed bump sites:
+The static IR drop limit is 3% per rail from the bumps to the cells. Because
+the drops of the two levels add, it is split between them, and sign-off judges
+each level against its share at the typical corner, on the workload's
+activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 31 31
+
+   * - level
+     - share
+     - VDD drop
+     - VSS drop
+   * - ``hrc_top``
+     - 2.5%
+     - 1.65% (11.6 mV, at frame bank 7)
+     - 1.52% (10.6 mV, at frame bank 7)
+   * - ``hrc_match``
+     - 0.5%
+     - 0.19%
+     - 0.18%
+
+The top's drop is judged from feed points at assumed bump sites:
 
 * one VDD and one VSS bump in every 50 x 50 um square of the die, staggered
   so that the VSS bumps sit 25 um from the VDD bumps in x and in y,
@@ -367,12 +389,30 @@ corner with feed points at assumed bump sites:
 * each bump a 16 um square pad on the top's M9 straps,
 * a feed point on every M9 strap of the pad's net under each pad.
 
-This gives 30 VDD and 24 VSS bumps over the block. The chip's bump map
-must give at least this density over the block, or the IR figures no longer
-hold. Drop in the package and the bumps themselves is outside this budget.
-The routed block draws about 144 mW at the typical corner on the workload,
-with the spine the densest region. That figure rests on typical-only macro
-views and the macro power estimates, so it is an estimate too.
+This gives 30 VDD and 24 VSS bumps over the block (80 and 68 feed points). The
+chip's bump map must give at least this density over the block, or the IR
+figures no longer hold. Drop in the package and the bumps themselves is
+outside this budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - power on the workload, TT
+     - figure
+     - counted as
+   * - whole block
+     - 143.7 mW
+     - the top's cells, the banks and the four partitions
+   * - each partition
+     - 24.3 mW
+     - its cells and its four template macros
+   * - macros alone, whole block
+     - 129.7 mW
+     - Liberty plus 2.9 mW per template macro and 2 mW per frame bank
+
+The macros dominate because the power analysis adds the specification's
+estimate to what Liberty gives each macro, which errs high.
 
 
 Hand-off views
@@ -509,3 +549,32 @@ Two reports come with the views but are made by ``make reports``. One gives
 the setup slack of each mode with and without the aging derate. The other
 gives the clock wire length by layer and shows that trunk wire lies only on
 its assigned layers, apart from pin access.
+
+
+Estimates
+=========
+
+The frame banks and template macros have typical-only views, so every figure
+that rests on them is an estimate:
+
+* setup and hold on paths into and out of the macros, at every corner, and
+  the derates applied to them,
+* the clock arrival at the macros' clock pins,
+* workload power and the static IR drop, which also rest on the macro power
+  estimates above,
+* the partition's timing views, which carry its template macros' paths.
+
+
+Open items
+==========
+
+Nothing is open at sign-off. The points that chip integration should know:
+
+* The GDS holds empty cells for the template macros and the frame banks,
+  because the kit has no layout for them.
+* The timing views' clock-to-output arcs carry no derates, and the views
+  leave out the exceptions between the clocks and the bounds on the reset
+  pins, which the chip's constraints must repeat.
+* The fabric chain (1,224 flops) sets the shift cycles of a pattern. The
+  core chains are balanced, and a chain may not cross a clock domain.
+
