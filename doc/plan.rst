@@ -891,7 +891,8 @@ top registers at SS. The clock tree stage therefore buffers each partition
 clock pin after the tree is built, one buffer at a time, until the partition
 registers come at least 10 ps after the top's mean arrival at SS on the
 placement estimates. Routing moves them about 14 ps earlier again, and the
-final skew across the boundary is 22.2 ps at SS and 19.7 ps at FF.
+final skew across the boundary is 18.7 ps at SS and 13.4 ps at FF on the
+release layouts (22.2 ps and 19.7 ps on layout 7c75828).
 
 
 Scan
@@ -972,6 +973,13 @@ around its pin from the outside in, so that its last flop lies next to the pin. 
 to 18 take the remaining flops at the north and south ends of the spine in a snake over
 bands of rows. A synchronizer's first stage stays right ahead of its second stage, and no
 cut of a chain or segment falls between the two.
+
+The RTL wires each partition scan input to a top port, so the segments are a change that
+the sign-off comparison with the RTL and the synthesized netlist must allow for. It
+compares in functional mode with ``scan_en`` at 0, where a partition reads its scan inputs
+into nothing but its scan outputs, as the partition's own equivalence proof shows. The
+top's configuration therefore holds ``u_match*/scan_in*`` at 0 along with ``scan_en`` in
+that comparison.
 
 On layout 5f2aa12 (``runs/top_scan.rst``) the last flop of each segment lies 2.4 to
 14.9 um from its pin at global placement. Ten segments, most of them ahead of the
@@ -1174,7 +1182,8 @@ strap carried the load of a 25 um band. The mesh is now uniform at the
 widest straps that the kit allows, 1.9 um with 1 um spacing, so each net has
 an M8 and an M9 strap every 5.8 um and a 16 um pad covers two or three of
 them. That serves the spine as well as any local widening could, since the
-straps there are already at the width limit. The top now drops 1.66% on VDD
-and 1.52% on VSS, worst at the north and south frame banks, with a mean
+straps there are already at the width limit. The top now drops 1.65% on VDD
+and 1.52% on VSS on the release layouts, worst at the north and south frame
+banks, with a mean
 drop of about 3 mV. The M7 straps stay at 10.8 um, which leaves the spine's M7
 tracks to signal routing.
