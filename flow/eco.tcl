@@ -113,25 +113,29 @@ proc stray_trunk_nets {} {
     return $nets
 }
 
+# Rounds of routing again
+# Detailed routing of a trunk net can push a neighbouring trunk net off its layers, so each
+# round takes the nets that are still or newly off them, up to ECO_ROUNDS rounds.
 set stray [stray_trunk_nets]
 puts "ECO: [llength $stray] clock trunk nets with wire off $::env(CLOCK_LAYERS) beyond $::env(PIN_ACCESS_UM) um of a pin"
-if {[llength $stray]} {
+for {set round 1} {[llength $stray] && $round <= $::env(ECO_ROUNDS)} {incr round} {
     route_nets_on $::env(CLOCK_LAYERS) [get_nets [lmap net $stray {$net getName}]]
     global_route -start_incremental
     foreach net $stray {
-        puts "ECO: [$net getName] routed again"
+        puts "ECO: [$net getName] routed again in round $round"
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    set stray [stray_trunk_nets]
+    puts "ECO: [llength $stray] clock trunk nets off $::env(CLOCK_LAYERS) after round $round"
 }
 puts "Routing: [routing_violations $stage_dir/drc.rpt] violations left"
 
-set left [stray_trunk_nets]
-if {[llength $left]} {
-    error "[llength $left] clock trunk nets still leave $::env(CLOCK_LAYERS) after routing again, such as [lmap net [lrange $left 0 9] {$net getName}]"
+if {[llength $stray]} {
+    error "[llength $stray] clock trunk nets still leave $::env(CLOCK_LAYERS) after $::env(ECO_ROUNDS) rounds of routing again, such as [lmap net [lrange $stray 0 9] {$net getName}]"
 }
 puts "ECO: every clock trunk net on $::env(CLOCK_LAYERS) apart from pin access"
 

@@ -153,12 +153,14 @@ hrc_top.route := \
 	SLVT_LIMIT=25
 
 # Clock trunk nets off their layers routed again
-# The nets are found as the clock wire check finds them, with its pin access distance.
+# The nets are found as the clock wire check finds them, with its pin access distance, and
+# a round is repeated for any neighbour that routing pushes off the trunk layers.
 hrc_top.eco := \
 	$(hrc_top.layers) \
 	CLOCK_RC_LAYER=M6 \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
-	PIN_ACCESS_UM=0.5
+	PIN_ACCESS_UM=0.5 \
+	ECO_ROUNDS=3
 
 # Fill, checks and parasitics
 hrc_top.final := \
