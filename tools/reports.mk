@@ -21,8 +21,12 @@ SETUP_TABLES := $(LEVELS) flat
 SETUP_CASE := tests/cases/setup_port_renamed.sed
 
 # In shift the top holds scan_en at 1 up to the partitions' timing models, which laypnr
-# warns it cannot follow inside them (STA-3793). The flat table times those paths.
-SETUP_ALLOWED_WARNINGS := STA-3793
+# warns it cannot follow inside them (STA-3793). The flat table times those paths. The scan
+# segments end on flops beside the partition pins, and some of them also drive a functional
+# input of the same partition, such as a descriptor threshold bit through an inverter.
+# laypnr warns that the partition's timing model cannot take those inputs as switching
+# together (STA-3792), and times each of them on its own.
+SETUP_ALLOWED_WARNINGS := STA-3793 STA-3792
 
 setup_env.hrc_match = $(call level_env,hrc_match) NETLIST=$(call routed,hrc_match,.v) SPEF=$(call routed,hrc_match,.spef)
 setup_env.hrc_top = $(call level_env,hrc_top) NETLIST=$(call routed,hrc_top,.v) SPEF=$(call routed,hrc_top,.spef)
