@@ -23,8 +23,9 @@ segments of the partition's root clock net (48.3 um) onto M3.
 Partition
 ---------
 
-On the final layout (2cde3af) ``hrc_match`` passes: 15 trunk nets and 62 leaf nets, with
-3.70 um of pin access on M2 to M4 and no other trunk wire off M5 and M6.
+On the release layout (built from a0da2cd, the same as 2cde3af) ``hrc_match`` passes: 15
+trunk nets and 62 leaf nets, with 3.70 um of pin access on M2 to M4 and no other trunk wire
+off M5 and M6.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
@@ -40,21 +41,25 @@ total  825.92      3.70             2800.96
 Top
 ---
 
-On the final layout of 34b170e ``hrc_top`` passes: 418 trunk nets and 779 leaf nets, with
-121.75 um of pin access on M2 to M5 and no other trunk wire off M6 and M7. The routed
-layout was already clean, and the ECO stage found no net to route again.
+On the release layout (built from a0da2cd, the same as 08a9a17) ``hrc_top`` passes: 432
+trunk nets and 653 leaf nets, with 106.53 um of pin access on M2 to M5 and no other trunk
+wire off M6 and M7. The routed layout was already clean, and the ECO stage found no net to
+route again.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     19.54       19.54            3733.72
-M3     22.88       22.88            6016.79
-M4     27.94       27.94            2144.04
-M5     51.38       51.38            0
-M6     3381.80                      0
-M7     4290.83                      0
-total  7794.38     121.75           11894.56
+M2     19.51       19.51            4066.91
+M3     22.49       22.49            6464.22
+M4     21.08       21.08            2682.38
+M5     43.46       43.46            0
+M6     3238.50                      0
+M7     4189.20                      0
+total  7534.23     106.53           13213.50
 =====  ==========  ===============  =========
+
+On the layout of 34b170e, before the balanced chains, the top had 418 trunk nets and
+121.75 um of pin access (``runs/top_clock_route.rst``).
 
 Earlier layouts of the top left 2.42 um (939fef8, 10 shapes), 1.09 um (10 shapes),
 1.57 um (a506e74, 7 shapes) and 0.18 um (8244fab and 7c75828 before its ECO stage, 3 shapes)
@@ -68,8 +73,9 @@ around those gates (``runs/top_clock_route.rst``). Since dcbca1e only the root n
 
 The top's ECO stage (``flow/eco.tcl``) runs between detailed routing and the final stage. It
 finds the trunk nets with wire off their layers beyond 0.5 um of a pin, or without wire, by
-the rule of this check, prints their count, routes them again from new global routes and
-fails if any remain. ``make eco-case`` shows it mending ``tests/cases/eco_trunk_low.sed``,
+the rule of this check, prints their count and routes them again from new global routes. A
+round can push a neighbouring trunk net off its layers, so it repeats for the nets still or
+newly off them, up to three rounds, and fails if any remain. ``make eco-case`` shows it mending ``tests/cases/eco_trunk_low.sed``,
 which moves 109 um of the top's root clock net from M7 onto M5, and failing on
 ``tests/cases/eco_trunk_blocked.sed``, which also blocks M6 and M7 around that net's driver.
 An earlier layout also had two leaf buffers without loads, whose clock nets had no wires,

@@ -15,10 +15,12 @@ layouts, rerun the command, replace the table under Results with
 ``build/reports/setup_slack.txt`` and change the commits in this table.
 
 =====================  ==============================================================
-layouts                ``hrc_match`` 2cde3af, ``hrc_top`` 7c75828 (``build/LEVEL/final``)
-command                ``make setup-slack REPORT_THREADS=4``, scripts at d94c0b3
-run time               60 s for the 12 runs, about 2 s a run for the partition, 3.5 s
-                       for the top and 9.5 s flat, 1.2 GB of memory at most
+layouts                the release layouts, built from commit a0da2cd (``hrc_match``
+                       as on 2cde3af, ``hrc_top`` as on 08a9a17), in
+                       ``build/LEVEL/final``
+command                ``make setup-slack REPORT_THREADS=4``, scripts at a0da2cd
+run time               about a minute for the 12 runs, 2 s a run for the partition,
+                       3.5 s for the top and 9.5 s flat
 tables                 ``build/reports/setup/LEVEL.txt`` for ``hrc_match``,
                        ``hrc_top`` and ``flat``, all three in
                        ``build/reports/setup_slack.txt``
@@ -63,22 +65,22 @@ All 24 rows pass, with no failing endpoint::
    hrc_match shift aged 1.070   3735.1       0.0     0  port       3735.1  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
    hrc_match shift ocv  1.000   3755.2       0.0     0  register   9265.1  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
    hrc_match shift ocv  1.000   3755.2       0.0     0  port       3755.2  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
-   hrc_top   func  aged 1.070     70.5       0.0     0  register    149.5  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
-   hrc_top   func  aged 1.070     70.5       0.0     0  port         70.5  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
-   hrc_top   func  ocv  1.000    107.8       0.0     0  register    204.9  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
-   hrc_top   func  ocv  1.000    107.8       0.0     0  port        107.8  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
-   hrc_top   shift aged 1.070    547.3       0.0     0  register    552.9  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
-   hrc_top   shift aged 1.070    547.3       0.0     0  port        547.3  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   hrc_top   shift ocv  1.000    569.4       0.0     0  register    577.7  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
-   hrc_top   shift ocv  1.000    569.4       0.0     0  port        569.4  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      func  aged 1.070     68.4       0.0     0  register    149.5  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
-   flat      func  aged 1.070     68.4       0.0     0  port         68.4  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
-   flat      func  ocv  1.000    105.3       0.0     0  register    204.9  u_mapper.operand_coord[12]$_DFFE_PP_/QN -> u_mapper.slice_product_2[35]$_DFF_P_/D
-   flat      func  ocv  1.000    105.3       0.0     0  port        105.3  scan_en -> u_clip_fifo.g_entry[14].word[10]$_DFF_P_/SE
-   flat      shift aged 1.070    545.2       0.0     0  register    552.9  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
-   flat      shift aged 1.070    545.2       0.0     0  port        545.2  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      shift ocv  1.000    567.0       0.0     0  register    577.7  u_result_fifo.g_entry[15].word[6]$_DFF_P_/QN -> u_result_port.res_data[6]$_DFFE_PP_/D
-   flat      shift ocv  1.000    567.0       0.0     0  port        567.0  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   func  aged 1.070     52.3       0.0     0  register    144.0  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
+   hrc_top   func  aged 1.070     52.3       0.0     0  port         52.3  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
+   hrc_top   func  ocv  1.000     89.7       0.0     0  register    204.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
+   hrc_top   func  ocv  1.000     89.7       0.0     0  port         89.7  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
+   hrc_top   shift aged 1.070    545.7       0.0     0  register    545.7  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
+   hrc_top   shift aged 1.070    545.7       0.0     0  port        557.8  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   shift ocv  1.000    570.5       0.0     0  register    570.5  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
+   hrc_top   shift ocv  1.000    570.5       0.0     0  port        578.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      func  aged 1.070     55.5       0.0     0  register    144.0  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
+   flat      func  aged 1.070     55.5       0.0     0  port         55.5  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
+   flat      func  ocv  1.000     94.2       0.0     0  register    204.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
+   flat      func  ocv  1.000     94.2       0.0     0  port         94.2  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
+   flat      shift aged 1.070    545.7       0.0     0  register    545.7  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
+   flat      shift aged 1.070    545.7       0.0     0  port        561.0  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      shift ocv  1.000    570.5       0.0     0  register    570.5  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
+   flat      shift ocv  1.000    570.5       0.0     0  port        583.2  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
 
 What the 7% costs, in ps, from the table:
 
@@ -87,14 +89,15 @@ table      mode   WNS       register path  port path
 =========  =====  ========  =============  =========
 hrc_match  func   27.2      47.2           27.2
 hrc_match  shift  20.1      47.2           20.1
-hrc_top    func   37.3      55.4           37.3
-hrc_top    shift  22.1      24.8           22.1
-flat       func   36.9      55.4           36.9
-flat       shift  21.8      24.8           21.8
+hrc_top    func   37.4      60.7           37.4
+hrc_top    shift  24.8      24.8           20.9
+flat       func   38.7      60.7           38.7
+flat       shift  24.8      24.8           22.2
 =========  =====  ========  =============  =========
 
-On the worst register path in func aging costs 5% and 6% of the 952 ps period. Port paths
-lose less, because their input and output delays are not derated.
+On the worst register path in func aging costs 5% of the 952 ps period in the partition
+and 6% at the top. Port paths lose less, because their input and output delays are not
+derated.
 
 Reading the table
 -----------------
@@ -103,23 +106,19 @@ In func the worst path of every table is a port path from ``scan_en``, which is 
 outside shift as a slow input with a fifth of the core period. In the partition it ends at
 the write enable of template macro 3. At the top it ends at the scan enable of a clip FIFO
 word, a crossing into ``fab_clk`` under the 952 ps bound. The worst register paths are
-arithmetic, the normalizer's operand into its sum in the partition and the mapper's
-coordinate product at the top.
+arithmetic, the normalizer's operand into its sum in the partition and the mapper's sum
+into its queue at the top.
 
-The flat table shows the same worst paths as the top alone, with WNS 2.1 to 2.5 ps lower.
-The port budgets are set against the mean clock arrival, which flat takes over the
-partitions' registers as well, so the ``scan_en`` path in func starts at 556.1 ps instead
-of 554.0 ps and is otherwise the same. No path inside a partition or across its boundary
-is worse than those at the top. The flat timing run of ``make reports`` on the same
-layouts gives the boundary paths by copy, with at least +146.0 ps in func at SS.
+The flat table shows the same worst paths as the top alone. Its WNS in func is 3.2 ps
+higher, because flat timing takes the mean clock arrival, which the port budgets count
+from, over the partitions' registers as well, and that moves the start of the ``scan_en``
+path. No path inside a partition or across its boundary is worse than those at the top.
 
 In shift both clocks have a 10 ns period, but the crossing and reset bounds stay at one
-core period. The top's worst paths are therefore the reset pin into its synchronizer and a
-result FIFO word into the result port register, both under that 952 ps bound. Note that
+core period. The top's worst paths are therefore a result FIFO word into the result port
+register and the reset pin into its synchronizer, both under that 952 ps bound. Note that
 the timer still checks the D pins against the shift clock with ``scan_en`` held at 1, so
-the partition's register row in shift is the func path at 10 ns. Its worst path into a
-scan input is +3,764.3 ps, from ``scan_in[0]`` (aged, read in a separate session on the
-same layout).
+the partition's register row in shift is the func path at 10 ns.
 
 When a run fails
 ----------------
