@@ -111,3 +111,26 @@ spacing, so their coupling grew. The whole sign-off run and flat timing have not
 repeated on this layout, and ``make eco-case`` is not yet among the checks of ``make
 signoff``. The ECO stage and the clock wire script apply the same rule in two scripts of
 their own, and ``eco_trunk_low.sed`` names the tree builder's root net of the core clock.
+
+Rounds in the ECO stage
+-----------------------
+
+``make signoff`` in a fresh clone of 3b827e4 failed ``make eco-case`` on the layout with
+balanced scan chains. The stage found the edited root net, routed it again and passed it,
+but detailed routing had pushed a neighbouring trunk net off its layers::
+
+   ECO: 1 clock trunk nets with wire off M6-M7 beyond 0.5 um of a pin
+   ECO: clknet_0_core_clk routed again
+   Error: eco.tcl, 135 1 clock trunk nets still leave M6-M7 after routing again, such as clknet_leaf_15_core_clk
+
+The stage now repeats its query after each round and routes again whatever is still or
+newly off the trunk layers, up to three rounds (``ECO_ROUNDS``, 1ddbc19). On the same case
+the second round mended the neighbour, and the blocked case still failed after three
+rounds::
+
+   ECO: 1 clock trunk nets off M6-M7 after round 1
+   ECO: clknet_leaf_15_core_clk routed again in round 2
+   ECO: 0 clock trunk nets off M6-M7 after round 2
+
+On the real layout the stage still finds no net, and its result is the same database as
+before, byte for byte.
