@@ -193,12 +193,12 @@ what is left out.
        every 5.8 um, gated bank clocks. The macro power estimates are added
        to every instance's Liberty power on the workload (2.9 mW per
        template macro, 2 mW per frame bank), which errs high.
-     - Sign-off power and IR drop: 0.19%
-       in the partition on layout 2cde3af
-       (``runs/match_signoff.rst``), 1.66%
-       on VDD and 1.52% on VSS at the top
-       on layout 7c75828
-       (``runs/top_ir.rst``).
+     - Sign-off power and IR drop on the
+       release layouts: 0.19% in the
+       partition, 1.65% on VDD and 1.52% on
+       VSS at the top
+       (``runs/release_1_0.rst``,
+       ``runs/top_ir.rst``).
    * - B2
      - A 36 um spine puts the gather region at 82 to 90% and has no room
        for the top's hold buffers.
@@ -232,13 +232,13 @@ what is left out.
        then buffers each pin until the partition's registers come at least
        10 ps after the top's mean arrival at SS on the placement estimates.
      - Flat timing (``make flat-timing``) on
-       layout 7c75828: hold +9.5 ps at FF and
-       a boundary skew of 22.2 ps at SS and
-       19.7 ps at FF against 30 ps
-       (``runs/top_flat.rst``). The sign-off
+       the release layouts: hold +9.0 ps at
+       FF and a boundary skew of 18.7 ps at
+       SS and 13.4 ps at FF against 30 ps
+       (``runs/release_1_0.rst``). The sign-off
        slack check of the top times the
        partition pins through the timing
-       model, hold +9.7 ps at FF. The
+       model, hold +8.6 ps at FF. The
        sign-off clocks check counts only the
        top's own registers and does not judge
        the partition clock pins.
@@ -276,9 +276,9 @@ what is left out.
      - Sign-off clocks check, which holds
        clock pin slew to 60 ps at the
        typical corner (34.7 ps in the
-       partition on layout 2cde3af, 36.3 ps
-       at the top on layout 7c75828, the
-       top's own registers only). The
+       partition, 32.4 ps at the top, the
+       top's own registers only, on the
+       release layouts). The
        electrical check holds every pin at
        every corner to the SDC's limits,
        60 ps on clock paths. The early
