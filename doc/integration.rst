@@ -491,8 +491,8 @@ uncertainty is not in them, so the chip adds its own. The clock-to-output arcs
 are nominal delays, early and late, without derates, so the chip must derate
 them as the top's sign-off does with the partition's views. Their load axis
 counts the output pin's own capacitance in the view as well as the external
-load. At SS, sign-off's derated arrival at a top output is up to 86.1 ps later
-(max) and 35.1 ps earlier (min) than the view gives.
+load. At SS, sign-off's derated arrival at a top output is up to 89.1 ps later
+(max) and 36.5 ps earlier (min) than the view gives.
 
 The models do not carry the exceptions between the clocks or the bounds on the
 reset pins. The top's view therefore has setup and hold arcs from ``scan_en``
@@ -507,8 +507,7 @@ compares every port's arcs with the level's view of that corner. It fails on a
 difference beyond 2 ps or 2% of the layout's value, whichever is larger, and
 lists the arcs that the constraints time otherwise. ``make model-check-case``
 edits one setup arc in a copy of the top's SS view and passes only when the
-check rejects it. On the final layouts of the sign-off (``hrc_top`` 7c75828,
-``hrc_match`` 2cde3af) it gave, with the script of commit c0f7df8:
+check rejects it. On the release layouts it gave:
 
 .. list-table::
    :header-rows: 1
@@ -522,13 +521,13 @@ check rejects it. On the final layouts of the sign-off (``hrc_top`` 7c75828,
    * - ``hrc_top``
      - SS
      - 484
-     - 1.03 ps (``res_data[49]``, late)
-     - up to 86.1 ps later, 35.1 ps earlier
+     - 1.21 ps (``res_data[32]``, late)
+     - up to 89.1 ps later, 36.5 ps earlier
    * - ``hrc_top``
      - FF
      - 484
-     - 0.54 ps (``res_data[32]``, late)
-     - up to 19.7 ps later, 19.0 ps earlier
+     - 0.54 ps (``res_data[23]``, late)
+     - up to 20.6 ps later, 20.0 ps earlier
    * - ``hrc_match``
      - SS
      - 458
