@@ -32,3 +32,5 @@ top_clock1,2026-12-21,34b170e,hrc_top,final,70.8,0,8.1,0,0,46169,47.1,56.6,90,cl
 match_signoff3,2026-12-21,08a9a17 (RTL e93dc6a),hrc_match,signoff,35.1,0,8.2,0,0,28083,56.0,60.1,60.1,whole sign-off SIGNOFF PASS with 29 checks with the lock and the outline goal judged; layout byte for byte that of 2cde3af
 top_gds8,2026-12-21,08a9a17,hrc_top,gds,49.9,0,9.0,3,0,46747,47.1,56.7,90.4,balanced scan chains and root-only trunk spacing together; ECO stage finds 0 trunk nets; every own check passes (flat +55.5 ps and 18.7 ps boundary skew)
 top_signoff5,2026-12-21,08a9a17 (RTL e93dc6a),hrc_top,signoff,50.9,0,8.6,3,0,47260,47.1,56.7,90.4,whole sign-off FAIL: equiv and rtl at the 16 rewired partition scan inputs; 27 checks pass; equiv rtl and gatesim pass with those pins held at 0 (top_signoff.rst)
+record1,2026-12-21,3b827e4 (RTL e93dc6a),both,make signoff --record (clean checkout),50.9,0,8.6,3,0,47260,47.1,56.7,90.4,SIGNOFF PASS at both levels with the lock judged and the record written; own checks failed: setup slack report on a new timer warning and the ECO case on a neighbouring trunk net (release_1_0.rst)
+release1,2026-12-21,a0da2cd (RTL e93dc6a),both,make signoff --release (clean checkout),50.9,0,8.6,3,0,47260,47.1,56.7,90.4,SIGNOFF PASS at both levels under the release bars with the lock goals and record judged; every own check passes; make handoff writes 26 files (release_1_0.rst)
