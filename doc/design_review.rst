@@ -381,7 +381,22 @@ partition's floorplan check and equivalence proof and the early sign-off, and
      - Thresholds, templates, the column offset and ``swath_lines`` changed
        between clips, bright pixels, corners of the 22-bit coordinate range
        under a small rotation, extreme coefficients, and back-to-back windows
-       into one partition with classes whose thresholds differ.
+       into one partition with classes whose thresholds differ. Then 32
+       windows, each of a class of its own, whose nominal threshold is the
+       reference model's score with its low four bits clear, or one above
+       the score with those bits set, so that any of threshold bits 0 to 3
+       read wrongly turns ``nominal_match``. Sixteen of them are paced 20 ns
+       apart into one partition and the other sixteen go back to back. Each
+       must return MATCHED. A probe of the class and threshold queues in a
+       copy of RTL e93dc6a, outside the bench, saw the paced ones all enter
+       partition 0, two of each setting in every queue entry, and the others
+       spread two to a partition. This part answers partition mutant 101,
+       where queue entry 2 never takes bit 1 of the nominal threshold. With
+       that write removed by hand and the registers starting at all ones, as
+       in the sign-off's mutant runs, the runs of bench commit 92a900a all
+       passed, and this run now fails on two windows. The partition's
+       mutants check on commit b8b65c2 then caught mutant 101 in this run,
+       with 29 of 30 caught over all modules and 18 of 20 in control logic.
    * - ``+test=limits``
      - Rows and columns at and beyond the range limits, rounding ties, small
        ``swath_lines``, late clips, windows on both sides of the flat floor
