@@ -108,3 +108,30 @@ same layout. It passed again, now with the record check against ``runs/signoff.c
    PASS  record       15 of 15 items passed
    SIGNOFF PASS hrc_match: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+
+Release runs and a fourth survivor
+----------------------------------
+
+The partition's layout did not change after 2cde3af. Its whole runs at 08a9a17, at
+3b827e4 with ``--record`` and at a0da2cd under the release bars (``release_1_0.rst``) all
+gave SIGNOFF PASS, with the lock and the outline goal judged. Their mutants check passed
+with four survivors, one more than the record above names::
+
+   note: survivor 101 (control): rtl/hrc_class_queue.sv:48: bit 2 of 'thr_nominal[write_index] <= push_thr_nominal' stuck at 0 as the condition of ...
+
+The check's table (``mutants.csv``) places it exactly: "bit 2" is bit 2 of the entry
+decode, and the mutant drops the write of bit 1 of the nominal threshold into queue entry 2
+only, which then keeps the value of its random start. No run classified a window whose
+nominal score lay within 2 LSB of its threshold. After the release, ``+test=config`` got a
+section of 32 windows, each against a nominal threshold set at its model score or one
+above it, so that any of the threshold's bits 0 to 3 read wrongly flips the decision
+(b8b65c2). On a copy of the RTL with that write dropped by hand the run failed::
+
+   ERROR 3512.800 ns: tag 43 swath 0 row 25 col 211 class 2: result 02b10000f660069e, expected 02b12000f660069e
+   BENCH FAIL
+
+A run of ``signoff run signoff/hrc_match.toml --only design,bench,mutants`` on that
+commit then listed mutant 101 as caught by ``test=config``, with the three survivors above
+left. The section's windows reach queue entries through the partitions' own traffic, so
+only the kill in the sign-off's draw shows that entry 2 is covered. The layouts of the
+release did not change.

@@ -133,4 +133,6 @@ one gather slot's row state cannot show at the ports within the minimum reset pu
 (``doc/design_review.rst``, R1). In the partition, three sit in redundant sign logic of
 the normalizer and in logic whose effect no window spacing of the gather can show
 (``match_signoff.rst``), and one leaves bit 2 of a queued nominal threshold unwritten,
-which no run of the testbench shows.
+which no run of the testbench showed then. After the release, b8b65c2 extended
+``+test=config`` so that the partition's mutants check catches that one
+(``match_signoff.rst``).
