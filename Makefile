@@ -48,15 +48,15 @@ level_env = DESIGN=$(1) \
 	SDC_FILE=constraints/$(1).sdc \
 	SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	TECH_LEF=$(TECH_LEF) \
-	'CELL_LEFS=$(CELL_LEFS)' \
-	'LIBS_SS=$(LIBS_SS)' \
-	'LIBS_TT=$(LIBS_TT)' \
-	'LIBS_FF=$(LIBS_FF)' \
+	'CELL_LEFS=$(call level_lefs,$(1))' \
+	'LIBS_SS=$(call level_libs,$(1),SS)' \
+	'LIBS_TT=$(call level_libs,$(1),TT)' \
+	'LIBS_FF=$(call level_libs,$(1),FF)' \
 	'MACRO_LEFS=$(foreach m,$($(1).macros),$(call MACRO_LEF,$(m))) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b).lef)' \
 	'MACRO_LIBS=$(foreach m,$($(1).macros),$(call MACRO_LIB,$(m)))' \
 	'BLOCK_LIBS=$(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b)_SS.lib)' \
 	'BLOCKS=$($(1).blocks)' \
-	'DONT_USE=$(DONT_USE)' \
+	'DONT_USE=$(call level_dont_use,$(1))' \
 	'DONT_USE_BEFORE_REPAIR=$(DONT_USE_BEFORE_REPAIR)' \
 	RC_TCL=$(RC_TCL) \
 	RCX_RULES=$(RCX_RULES) \
@@ -84,8 +84,8 @@ endef
 
 # One layout stage: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: flow/$(2).tcl flow/common.tcl $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
-	$$(call write_stamp,flow/$(2).tcl flow/common.tcl $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
+$(BUILD)/$(1)/stamps/$(2).sha: flow/$(2).tcl flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
+	$$(call write_stamp,flow/$(2).tcl flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
@@ -113,6 +113,10 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
+# Scripts that a stage sources besides its own and the common one
+stage_sources.global := flow/scan_units.tcl
+stage_sources.cts := flow/scan_units.tcl flow/scan_order.tcl
+
 # Each stage reads the result of the one before it
 previous.pdn := floorplan
 previous.tap := pdn
@@ -137,7 +141,7 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 STREAM_RUN = klayout -zz -r
 
 define gds_rules
-gds_inputs.$(1) := $(BUILD)/$(1)/final/$(1).def flow/gds.py $(CELL_GDS) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/final/$(b).gds)
+gds_inputs.$(1) := $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call level_gds,$(1)) $(foreach b,$($(1).blocks),$(BUILD)/$(b)/final/$(b).gds)
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb ;
 
@@ -145,7 +149,7 @@ $(BUILD)/$(1)/stamps/gds.sha: $$(gds_inputs.$(1)) FORCE
 	$$(call write_stamp,$$(gds_inputs.$(1)),$(call level_env,$(1)) $(GDS_ALLOW_EMPTY))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/stamps/gds.sha
-	env $(call level_env,$(1)) KLAYOUT_TECH=$(KLAYOUT_TECH) 'CELL_GDS=$(CELL_GDS)' \
+	env $(call level_env,$(1)) KLAYOUT_TECH=$(KLAYOUT_TECH) 'CELL_GDS=$(call level_gds,$(1))' \
 		'BLOCK_GDS=$(foreach b,$($(1).blocks),$(BUILD)/$(b)/final/$(b).gds)' 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
 		GDS_DEF=$(BUILD)/$(1)/final/$(1).def GDS_FILE=$$@ \
 		$(STREAM_RUN) flow/gds.py 2>&1 | tee $(BUILD)/$(1)/logs/gds.log

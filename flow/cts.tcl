@@ -160,6 +160,11 @@ puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leav
 # Constraints again, now that the port budgets can follow the tree
 read_scenes
 estimate_parasitics -placement
+if {[info exists ::env(SCAN_ORDER_STEP)]} {
+    source flow/scan_order.tcl
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_skew > $stage_dir/clock.rpt
 report_clock_latency >> $stage_dir/clock.rpt
 report_check_types -max_slew -violators >> $stage_dir/clock.rpt

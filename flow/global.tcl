@@ -9,120 +9,13 @@ set_dont_use [concat $::env(DONT_USE) $::env(DONT_USE_BEFORE_REPAIR)]
 
 global_placement -density $::env(PLACE_DENSITY)
 
-# What drives a pin, looking back through buffers, inverters and clock gates: an instance or a port
-proc source_of {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return $bterm
-            }
-        }
-        set driver NULL
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set through NULL
-        foreach pin {A CLK} {
-            if {[$driver findITerm GCLK] ne "NULL" || [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-                set through [$driver findITerm $pin]
-            }
-            if {$through ne "NULL"} {
-                break
-            }
-        }
-        if {$through eq "NULL"} {
-            return $driver
-        }
-        set net [$through getNet]
-    }
-    return NULL
-}
+source flow/scan_units.tcl
 
-proc clock_of {flop} {
-    set root [source_of [$flop findITerm CLK]]
-    if {$root eq "NULL" || [$root getTypeName] ne "dbBTerm"} {
-        error "scan flop [$flop getName] has no clock from a port"
-    }
-    return [$root getName]
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Flops by clock domain
-set domains [dict create]
-set clock [dict create]
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        set root [clock_of $inst]
-        dict lappend domains $root $inst
-        dict set clock $inst $root
-    }
-}
-
-# Synchronizers
-# A first stage takes its data from another domain or from an asynchronous port. It is put
-# right ahead of its second stage, so its output feeds nothing else, also along the chain.
 set async_ports {}
 if {[info exists ::env(ASYNC_PORTS)]} {
     set async_ports $::env(ASYNC_PORTS)
 }
-set first_stages [dict create]
-dict for {inst root} $clock {
-    set source [source_of [$inst findITerm D]]
-    if {$source eq "NULL"} {
-        continue
-    }
-    if {[$source getTypeName] eq "dbBTerm"} {
-        set crossing [expr {[$source getName] in $async_ports}]
-    } else {
-        set crossing [expr {[dict exists $clock $source] && [dict get $clock $source] ne $root}]
-    }
-    if {$crossing} {
-        dict set first_stages $inst 1
-    }
-}
-set ahead_of [dict create]
-dict for {inst root} $clock {
-    set source [source_of [$inst findITerm D]]
-    if {$source ne "NULL" && [dict exists $first_stages $source]} {
-        dict set ahead_of $inst $source
-    }
-}
-puts "Scan: [dict size $first_stages] synchronizer first stages, [dict size $ahead_of] kept ahead of their second stage"
-
-# Stitching units
-# A unit is one flop, or a first stage with its second stage right behind it. Orders are cut
-# only between units, so no chain or segment ends on a first stage. A unit sits where its
-# last flop sits.
-proc units_of {flops} {
-    set units {}
-    set paired {}
-    foreach inst $flops {
-        if {[dict exists $::first_stages $inst] && $inst in [dict values $::ahead_of]} {
-            continue
-        }
-        if {[dict exists $::ahead_of $inst] && [dict get $::ahead_of $inst] ni $paired} {
-            lappend paired [dict get $::ahead_of $inst]
-            lappend units [list [dict get $::ahead_of $inst] $inst]
-        } else {
-            lappend units [list $inst]
-        }
-    }
-    return $units
-}
-
-proc unit_center {unit} {
-    center [lindex $unit end]
-}
+find_scan_domains $async_ports
 
 # A snake over bands of rows, so that each piece of the order covers one compact area
 proc snake {units band} {
@@ -382,6 +275,26 @@ close $table
 # Planned lengths
 if {[llength $overlong]} {
     error "scan chains longer than planned:\n[join $overlong \n]"
+}
+
+# Slow flops
+# fab_clk's hold uncertainty of 75 ps asks about 50 ps of delay at FF on every register path of
+# its domain, the scan links included. A slow flop gives much of that in its own clock to output,
+# and the domain has setup to spare at 2.5 ns. SLOW_FLOPS pairs a clock port with the master
+# that its flops take.
+if {[info exists ::env(SLOW_FLOPS)]} {
+    foreach {root name} $::env(SLOW_FLOPS) {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "no master $name for the flops on $root"
+        }
+        foreach inst [dict get $domains $root] {
+            if {![$inst swapMaster $master]} {
+                error "[$inst getName] cannot take $name"
+            }
+        }
+        puts "Scan: [llength [dict get $domains $root]] flops on $root are $name"
+    }
 }
 
 # Place again with the chains in, and legalize before any repair

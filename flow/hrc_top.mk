@@ -6,6 +6,10 @@ hrc_top.macros := $(TEMPLATE_MACRO) $(BANK_MACRO)
 hrc_top.blocks := hrc_match
 hrc_top.synth :=
 
+# Slow flavour for the fabric flops and the delay cells of hold repair
+SLOW_FLAVOUR ?= SRAM
+hrc_top.flavours := $(SLOW_FLAVOUR)
+
 # Routing layers for signals, clock trunks on M6 and M7
 hrc_top.layers := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7
 
@@ -93,7 +97,8 @@ hrc_top.global := \
 	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
 	'SCAN_LENGTHS=core_clk 1000 fab_clk 1250' \
 	'BLOCK_SCAN_LENGTHS=hrc_match $(hrc_match.scan_length)' \
-	'ASYNC_PORTS=core_rst_n fab_rst_n'
+	'ASYNC_PORTS=core_rst_n fab_rst_n' \
+	'SLOW_FLOPS=fab_clk SDFHx3_ASAP7_75t_$(SLOW_FLAVOUR)'
 
 # Placement and repair
 hrc_top.place := \
@@ -106,7 +111,7 @@ hrc_top.place := \
 # chain's included, needs about 60 ps of added delay at FF. Plain buffers ran out at 8,000
 # with 5,800 ends still failing; the delay cells HB1 to HB4 do it with fewer cells.
 hrc_top.hold := \
-	'HOLD_CELLS=HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L' \
+	'HOLD_CELLS=HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	HOLD_BUFFER_PERCENT=40
 
 # Clock tree and repair after it
@@ -120,6 +125,9 @@ hrc_top.cts := \
 	$(hrc_top.layers) \
 	$(hrc_top.halo) \
 	CLOCK_NDR=root_only \
+	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
+	'ASYNC_PORTS=core_rst_n fab_rst_n' \
+	SCAN_ORDER_STEP=3 \
 	BLOCK_CLOCK_OFFSET=10 \
 	BLOCK_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L \
 	CLOCK_LEAF_LAYERS=M2-M4 \

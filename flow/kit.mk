@@ -25,6 +25,17 @@ SYNTH_LIBS := $(call kit_libs,LVT,SS) $(call driver_lib,SS)
 
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# Flavours that a level adds for its slow flops and delay cells (LEVEL.flavours, by cell suffix).
+# They bring only buffers and flops, and every step but the one that places them keeps them out.
+flavour_name.R := RVT
+flavour_name.SRAM := SRAM
+flavour_libs = $(filter-out $(LIBS_$(2)),$(foreach f,$($(1).flavours), \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour_name.$(f))_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour_name.$(f))_$(2)_nldm_220123.lib))
+level_libs = $(strip $(LIBS_$(2)) $(call flavour_libs,$(1),$(2)))
+level_lefs = $(strip $(CELL_LEFS) $(foreach f,$($(1).flavours),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef))
+level_dont_use = $(strip $(DONT_USE) $(foreach f,$($(1).flavours),*_ASAP7_75t_$(f)))
+
 # Kit macros (typical view only)
 TEMPLATE_MACRO := fakeram_256x128
 BANK_MACRO := fakeregfile_128x64
@@ -43,5 +54,6 @@ DONT_USE_BEFORE_REPAIR := *_ASAP7_75t_SL
 # Fill and GDS
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+level_gds = $(strip $(CELL_GDS) $(foreach f,$($(1).flavours),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds))
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := fake.*
