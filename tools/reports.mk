@@ -138,11 +138,11 @@ flat_env = env DESIGN=hrc_top BLOCK=hrc_match BLOCK_CLOCK_PINS=core_clk \
 	SDC_FILE=constraints/hrc_top.sdc \
 	SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	TECH_LEF=$(TECH_LEF) \
-	'CELL_LEFS=$(CELL_LEFS)' \
+	'CELL_LEFS=$(call level_lefs,hrc_top)' \
 	'FLAT_MACRO_LEFS=$(foreach m,$(hrc_top.macros),$(call MACRO_LEF,$(m)))' \
 	'FLAT_MACRO_LIBS=$(foreach m,$(hrc_top.macros),$(call MACRO_LIB,$(m)))' \
-	'LIBS_SS=$(LIBS_SS)' \
-	'LIBS_FF=$(LIBS_FF)' \
+	'LIBS_SS=$(call level_libs,hrc_top,SS)' \
+	'LIBS_FF=$(call level_libs,hrc_top,FF)' \
 	TOP_NETLIST=$(call routed,hrc_top,.v) \
 	TOP_SPEF=$(call routed,hrc_top,.spef) \
 	BLOCK_NETLIST=$(call routed,hrc_match,.v) \

@@ -11,7 +11,7 @@ SCAN_CASES = $(sort $(wildcard tests/cases/scan_shift_*.sed))
 # Cell models come from the Liberty functions, which are the same at every corner. The
 # netlists and the stitcher's chain tables are copied first, so that a flow run that rewrites
 # them cannot mix two versions.
-scan_trace = python3 scripts/scan_netlist.py --lib $(LIBS_TT) --macro $(SCAN_MACROS) \
+scan_trace = python3 scripts/scan_netlist.py --lib $(call level_libs,hrc_top,TT) --macro $(SCAN_MACROS) \
 	--netlist $(1)/hrc_top.v $(1)/hrc_match.v --top hrc_top --block hrc_match --chains 20 \
 	--stitched $(1)/hrc_top_chains.rpt $(1)/hrc_match_chains.rpt \
 	--models $(1)/cells.v --include $(1)/scan_chains.svh --report $(1)/chains.txt
