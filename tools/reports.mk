@@ -169,3 +169,45 @@ POWER_DEF ?= $(call routed,hrc_top,.def)
 
 power-sources:
 	python3 scripts/power_sources.py --def $(POWER_DEF) --output signoff/hrc_top.power.toml
+
+# Cells that hold repair put into the routed top, by the pin they delay
+# The scan chains and hold cells are those of the settings. The script reads the database only.
+hold_cells = env $(call level_env,hrc_top) $(hrc_top.global) $(hrc_top.hold) HOLD_DB=$(1) REPORT_FILE=$(2) \
+	$(REPORT_RUN) scripts/hold_cells.tcl
+
+.PHONY: hold-cells hold-cells-case
+hold-cells:
+	@mkdir -p $(REPORTS_DIR)/hold
+	@echo "hold repair cells of hrc_top"
+	@$(call hold_cells,$(call routed,hrc_top,.odb),$(REPORTS_DIR)/hold/hrc_top.txt) > $(REPORTS_DIR)/hold/hrc_top.log 2>&1 \
+		|| { tail -20 $(REPORTS_DIR)/hold/hrc_top.log; exit 1; }
+	@cat $(REPORTS_DIR)/hold/hrc_top.txt
+
+# Each case edits a copy of the routed DEF, which is read back into a database, and must
+# stop the count with the message given here
+HOLD_CELLS_CASES := hold_cells_dangling hold_cells_chain_break
+hold_cells_reason.hold_cells_dangling := input2 drives nothing
+hold_cells_reason.hold_cells_chain_break := chain 17 on core_clk: 0 scan pins follow
+
+define hold_case_rules
+.PHONY: hold-cells-case-$(1)
+hold-cells-case-$(1):
+	@mkdir -p $(REPORTS_DIR)/hold/$(1)
+	sed -f tests/cases/$(1).sed $(call routed,hrc_top,.def) > $(REPORTS_DIR)/hold/$(1)/hrc_top.def
+	@if cmp -s $(call routed,hrc_top,.def) $(REPORTS_DIR)/hold/$(1)/hrc_top.def; then \
+		echo "$(1).sed leaves the DEF unchanged"; exit 1; fi
+	@env $(call level_env,hrc_top) CASE_DEF=$(REPORTS_DIR)/hold/$(1)/hrc_top.def CASE_DB=$(REPORTS_DIR)/hold/$(1)/hrc_top.odb \
+		$(REPORT_RUN) scripts/def_to_odb.tcl > $(REPORTS_DIR)/hold/$(1)/read.log 2>&1 \
+		|| { tail -20 $(REPORTS_DIR)/hold/$(1)/read.log; exit 1; }
+	@if $(call hold_cells,$(REPORTS_DIR)/hold/$(1)/hrc_top.odb,$(REPORTS_DIR)/hold/$(1)/hrc_top.txt) \
+		> $(REPORTS_DIR)/hold/$(1)/count.log 2>&1; then \
+		echo "the hold cell count passed $(1)"; exit 1; fi
+	@grep -F "HOLD CELLS FAIL: $(hold_cells_reason.$(1))" $(REPORTS_DIR)/hold/$(1)/count.log \
+		|| { tail -20 $(REPORTS_DIR)/hold/$(1)/count.log; echo "the hold cell count failed on $(1) for another reason"; exit 1; }
+	@if [ -e $(REPORTS_DIR)/hold/$(1)/hrc_top.txt ]; then echo "the hold cell count wrote a table for $(1)"; exit 1; fi
+endef
+
+$(foreach case,$(HOLD_CELLS_CASES),$(eval $(call hold_case_rules,$(case))))
+
+hold-cells-case: $(foreach case,$(HOLD_CELLS_CASES),hold-cells-case-$(case))
+	@echo "the hold cell count rejects $(HOLD_CELLS_CASES) as expected"
