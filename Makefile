@@ -222,7 +222,7 @@ include handoff.mk
 # SIGNOFF_ARGS passes options such as --record or --release to both runs.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case \
+SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
 	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case
 
 .PHONY: signoff
