@@ -11,7 +11,7 @@ The count
 ---------
 
 ``scripts/hold_cells.tcl`` reads the routed top database and takes as hold-repair cells
-every instance that repair named (``hold<N>``) and every delay cell of ``HOLD_CELLS``
+every instance that repair named (``hold<N>``) and every one of the kit's delay cells
 (HB1xp67 to HB4xp67, any threshold flavour) under any name. It follows each cell forward
 through any hold cells behind it to the pins that the last of them drives, and classes the
 cell by those pins:

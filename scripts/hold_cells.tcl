@@ -39,8 +39,8 @@ proc area_of {inst} {
 
 # Hold cells
 # Repair names its own cells hold<N>. A port buffer that it resized keeps its name, so the
-# delay cells are also taken by master, in every threshold flavour of the settings' cells.
-set stems [lmap cell $::env(HOLD_CELLS) {regsub {_[A-Z]+$} $cell {}}]
+# kit's delay cells, which no other step may use, are also taken by master in any flavour.
+set stems $::env(DELAY_CELLS)
 proc is_delay {inst} {
     set master [[$inst getMaster] getName]
     foreach stem $::stems {
