@@ -171,8 +171,10 @@ power-sources:
 	python3 scripts/power_sources.py --def $(POWER_DEF) --output signoff/hrc_top.power.toml
 
 # Cells that hold repair put into the routed top, by the pin they delay
-# The scan chains and hold cells are those of the settings. The script reads the database only.
-hold_cells = env $(call level_env,hrc_top) $(hrc_top.global) $(hrc_top.hold) HOLD_DB=$(1) REPORT_FILE=$(2) \
+# The scan chains are those of the settings, and the delay cells the kit's. The script reads
+# the database only.
+hold_cells = env $(call level_env,hrc_top) $(hrc_top.global) 'DELAY_CELLS=HB1xp67 HB2xp67 HB3xp67 HB4xp67' \
+	HOLD_DB=$(1) REPORT_FILE=$(2) \
 	$(REPORT_RUN) scripts/hold_cells.tcl
 
 .PHONY: hold-cells hold-cells-case
