@@ -167,13 +167,17 @@ proc route_globally {args} {
 }
 
 # Hold at every corner. HOLD_CELLS names delay cells that the rest of the flow leaves out.
+# With them, repair may use no plain buffer: given both, it put a BUFx2 behind most delay
+# cells on the fabric scan links, where one delay cell alone left 30 ps over the margin.
 proc repair_hold {} {
     if {[llength $::env(HOLD_CELLS)]} {
+        set_dont_use [get_lib_cells */BUF*]
         unset_dont_use $::env(HOLD_CELLS)
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     if {[llength $::env(HOLD_CELLS)]} {
-        set_dont_use $::env(HOLD_CELLS)
+        unset_dont_use [get_lib_cells */BUF*]
+        set_dont_use $::env(DONT_USE)
     }
 }
 

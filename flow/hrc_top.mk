@@ -110,8 +110,16 @@ hrc_top.place := \
 # fab_clk carries 75 ps of hold uncertainty, so every register path in that domain, the scan
 # chain's included, needs about 60 ps of added delay at FF. Plain buffers ran out at 8,000
 # with 5,800 ends still failing; the delay cells HB1 to HB4 do it with fewer cells.
+# Hold margins
+# Per endpoint, detailed routing moved hold at FF by at most 5.3 ps from the global routes
+# (1% of endpoints by 1.9 ps or more), and the placement estimate after the tree was at most
+# 7.3 ps from the global routes (1% by 1.7 ps). Repair after the tree and on the global routes
+# aims 6 ps past zero, and on extracted wires 1 ps, for the difference to sign-off's extraction.
+HOLD_AIM_ROUTED := 6
+HOLD_AIM_EXTRACTED := 1
+
 hrc_top.hold := \
-	'HOLD_CELLS=HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
+	'HOLD_CELLS=HB1xp67_ASAP7_75t_$(SLOW_FLAVOUR) HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	HOLD_BUFFER_PERCENT=40
 
 # Clock tree and repair after it
@@ -127,7 +135,7 @@ hrc_top.cts := \
 	CLOCK_NDR=root_only \
 	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
 	'ASYNC_PORTS=core_rst_n fab_rst_n' \
-	SCAN_ORDER_STEP=3 \
+	SCAN_ORDER=tree \
 	BLOCK_CLOCK_OFFSET=10 \
 	BLOCK_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L \
 	CLOCK_LEAF_LAYERS=M2-M4 \
@@ -136,7 +144,7 @@ hrc_top.cts := \
 	CLOCK_SLEW_AIM=54 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
-	HOLD_SLACK_MARGIN=10 \
+	HOLD_SLACK_MARGIN=$(HOLD_AIM_ROUTED) \
 	$(hrc_top.hold) \
 	SLVT_LIMIT=25
 
@@ -146,7 +154,7 @@ hrc_top.groute := \
 	CLOCK_RC_LAYER=M6 \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	SETUP_MARGIN=0 \
-	HOLD_SLACK_MARGIN=10 \
+	HOLD_SLACK_MARGIN=$(HOLD_AIM_ROUTED) \
 	$(hrc_top.hold) \
 	SLVT_LIMIT=25
 
@@ -157,7 +165,7 @@ hrc_top.route := \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	ROUTE_SLACK_FLOOR=19 \
 	SETUP_MARGIN=0 \
-	HOLD_SLACK_MARGIN=5 \
+	HOLD_SLACK_MARGIN=$(HOLD_AIM_EXTRACTED) \
 	SLVT_LIMIT=25
 
 # Clock trunk nets off their layers routed again

@@ -2,9 +2,10 @@
 # The chains are stitched by location before the tree exists, so most links joined flops on
 # different leaf nets, and each such link needed a hold cell for the skew between them. Here
 # every chain keeps its flops and its two ends, and its units are grouped by the leaf net of
-# their clock. The groups follow each other from the latest clock arrival at FF to the
-# earliest, so that a link's capture clock comes no later than its launch clock, but for
-# groups within SCAN_ORDER_STEP ps of each other, which are taken by location.
+# their clock. The groups follow the tree's branches, so that two groups in a row share as
+# much of their clock path as they can: the on-chip variation of the part they do not share
+# counts against hold. Branches and groups under one net follow each other from the latest
+# clock arrival at FF to the earliest, so that a link's capture clock is not the later one.
 
 source flow/scan_units.tcl
 find_scan_domains $::env(ASYNC_PORTS)
@@ -79,6 +80,59 @@ proc walk {items places from} {
     list $order $from
 }
 
+# Clock nets from the root down to a leaf net, through buffers, inverters and clock gates
+proc clock_path {net} {
+    set path [list $net]
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $path
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $path
+        }
+        set net [$input getNet]
+        set path [linsert $path 0 $net]
+    }
+}
+
+proc mean_arrival {leaves} {
+    expr {[tcl::mathop::+ {*}[lmap leaf $leaves {dict get $::arrivals $leaf}]] / double([llength $leaves])}
+}
+
+# Leaf nets split by their clock net at a depth, the branches latest first, each in turn split
+# one level down
+proc branch_order {leaves depth} {
+    if {[llength $leaves] < 2} {
+        return $leaves
+    }
+    set branches [dict create]
+    foreach leaf $leaves {
+        set path [dict get $::clock_paths $leaf]
+        dict lappend branches [lindex $path [expr {min($depth, [llength $path] - 1)}]] $leaf
+    }
+    set keyed {}
+    dict for {net members} $branches {
+        lappend keyed [list [mean_arrival $members] $members]
+    }
+    set order {}
+    foreach item [lsort -real -decreasing -index 0 $keyed] {
+        lappend order {*}[branch_order [lindex $item 1] [expr {$depth + 1}]]
+    }
+    return $order
+}
+
+set clock_paths [dict create]
+
 # Chains as stitched
 set chains [dict create]
 foreach {root indices} $::env(SCAN_CHAINS) {
@@ -114,7 +168,6 @@ proc end_pin {sink} {
 }
 
 # New orders
-set step $::env(SCAN_ORDER_STEP)
 set table [open $stage_dir/scan_order.rpt w]
 puts $table "chain  clock     flops  groups  joins  latest capture ps  wire before um  after um"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -127,49 +180,35 @@ dict for {index chain} $chains {
 
     # Groups by leaf net, each with its arrival at FF
     set groups [dict create]
-    set arrivals [dict create]
+    set ::arrivals [dict create]
     set places [dict create]
     foreach unit $units {
         set leaf [[[lindex $unit end] findITerm CLK] getNet]
         dict lappend groups $leaf $unit
         dict set places $unit [unit_center $unit]
-        if {![dict exists $arrivals $leaf]} {
+        if {![dict exists $::arrivals $leaf]} {
             set pin [get_pins [[lindex $unit end] getName]/CLK]
             set at [rise_arrival $root $pin FF]
             if {$at eq ""} {
                 error "no arrival of $root at [get_full_name $pin]"
             }
-            dict set arrivals $leaf $at
+            dict set ::arrivals $leaf $at
+            dict set ::clock_paths $leaf [clock_path $leaf]
         }
     }
-    set latest [lsort -real -decreasing -stride 2 -index 1 $arrivals]
 
-    # Bins of groups within one step, latest first; in a bin and in a group, by location
+    # Groups in the order of the tree's branches; in a group, by location
     set from [unit_center [lindex $units 0]]
     set order {}
     set worst -Inf
     set previous {}
-    while {[llength $latest]} {
-        set top [lindex $latest 1]
-        set bin {}
-        while {[llength $latest] && [lindex $latest 1] >= $top - $step} {
-            lappend bin [lindex $latest 0]
-            set latest [lrange $latest 2 end]
+    foreach leaf [branch_order [dict keys $groups] 0] {
+        lassign [walk [dict get $groups $leaf] $places $from] walked from
+        if {$previous ne ""} {
+            set worst [expr {max($worst, [dict get $::arrivals $leaf] - [dict get $::arrivals $previous])}]
         }
-        set group_places [dict create]
-        foreach leaf $bin {
-            lassign [walk [dict get $groups $leaf] $places $from] walked
-            dict set group_places $leaf [dict get $places [lindex $walked 0]]
-        }
-        lassign [walk $bin $group_places $from] bin_order
-        foreach leaf $bin_order {
-            lassign [walk [dict get $groups $leaf] $places $from] walked from
-            if {$previous ne ""} {
-                set worst [expr {max($worst, [dict get $arrivals $leaf] - [dict get $arrivals $previous])}]
-            }
-            set previous $leaf
-            lappend order {*}$walked
-        }
+        set previous $leaf
+        lappend order {*}$walked
     }
 
     # Wire along the chain, from unit to unit

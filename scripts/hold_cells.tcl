@@ -142,9 +142,9 @@ foreach {clock indices} $::env(SCAN_CHAINS) {
                 fail "chain $index on $clock: [llength $next] scan pins follow net [$net getName]"
             }
             lassign [lindex $next 0] pin path
-            set delays [llength [lmap inst $path {if {![is_delay $inst]} continue; set inst}]]
+            set delays [llength [lmap inst $path {if {![dict exists $::hold $inst]} continue; set inst}]]
             foreach inst $path {
-                if {[is_delay $inst]} {
+                if {[dict exists $::hold $inst]} {
                     dict set link_cells $clock $inst 1
                 }
             }
@@ -290,10 +290,10 @@ lappend lines [format "%-44s %7d %10.2f" "all hold-repair cells" $total [tcl::ma
 lappend lines [format "%-44s %7d" "delay cells among them" $delay_cells]
 lappend lines [format "%-44s %7d" "placed cells (partitions, macros one each)" $placed]
 foreach {clock indices} $::env(SCAN_CHAINS) {
-    lappend lines [format "%-44s %7d" "delay cells on $clock chain links" [dict size [value_or $link_cells $clock {}]]]
+    lappend lines [format "%-44s %7d" "hold cells on $clock chain links" [dict size [value_or $link_cells $clock {}]]]
 }
 
-lappend lines "" [format "%-6s %-9s %8s %10s %11s %8s %8s" chain clock "SI links" "with delay" "delay cells" "per link" "SI cells"]
+lappend lines "" [format "%-6s %-9s %8s %10s %11s %8s %8s" chain clock "SI links" "with cells" "hold cells" "per link" "SI cells"]
 foreach {clock indices} $::env(SCAN_CHAINS) {
     foreach index $indices {
         set own [lmap link $links {if {[lindex $link 0] != $index} continue; lindex $link 2}]
