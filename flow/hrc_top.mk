@@ -7,7 +7,7 @@ hrc_top.blocks := hrc_match
 hrc_top.synth :=
 
 # Slow flavour for the fabric flops and the delay cells of hold repair
-SLOW_FLAVOUR ?= SRAM
+SLOW_FLAVOUR ?= R
 hrc_top.flavours := $(SLOW_FLAVOUR)
 
 # Routing layers for signals, clock trunks on M6 and M7
@@ -111,12 +111,15 @@ hrc_top.place := \
 # chain's included, needs about 60 ps of added delay at FF. Plain buffers ran out at 8,000
 # with 5,800 ends still failing; the delay cells HB1 to HB4 do it with fewer cells.
 # Hold margins
-# Per endpoint, detailed routing moved hold at FF by at most 5.3 ps from the global routes
-# (1% of endpoints by 1.9 ps or more), and the placement estimate after the tree was at most
-# 7.3 ps from the global routes (1% by 1.7 ps). Repair after the tree and on the global routes
-# aims 6 ps past zero, and on extracted wires 1 ps, for the difference to sign-off's extraction.
-HOLD_AIM_ROUTED := 6
-HOLD_AIM_EXTRACTED := 1
+# Per endpoint, global routing moved hold at FF by at most 7.3 ps from the placement estimate
+# (1% of endpoints by 1.7 ps or more), and detailed routing by at most 5.3 ps from the global
+# routes (1% by 1.9 ps). Repair on the global routes aims 4 ps past zero, and after the tree
+# 2 ps more, since with the same aim at both, half the cells padded after the tree fell just
+# under it on the global routes and took a second cell. On extracted wires repair aims 2 ps
+# past zero, for the difference to sign-off's extraction.
+HOLD_AIM_PLACED := 6
+HOLD_AIM_ROUTED := 4
+HOLD_AIM_EXTRACTED := 2
 
 hrc_top.hold := \
 	'HOLD_CELLS=HB1xp67_ASAP7_75t_$(SLOW_FLAVOUR) HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
@@ -144,7 +147,7 @@ hrc_top.cts := \
 	CLOCK_SLEW_AIM=54 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
-	HOLD_SLACK_MARGIN=$(HOLD_AIM_ROUTED) \
+	HOLD_SLACK_MARGIN=$(HOLD_AIM_PLACED) \
 	$(hrc_top.hold) \
 	SLVT_LIMIT=25
 
