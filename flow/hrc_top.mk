@@ -185,5 +185,5 @@ hrc_top.eco := \
 hrc_top.final := \
 	$(hrc_top.layers) \
 	CLOCK_RC_LAYER=M6 \
-	'FILL_CELLS=$(FILL_CELLS)' \
+	'FILL_CELLS=$(FILL_CELLS) FILLER_ASAP7_75t_$(SLOW_FLAVOUR) FILLERxp5_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	SLVT_LIMIT=25
