@@ -160,7 +160,7 @@ puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leav
 # Constraints again, now that the port budgets can follow the tree
 read_scenes
 estimate_parasitics -placement
-if {[info exists ::env(SCAN_ORDER)]} {
+if {[info exists ::env(SCAN_ORDER_OCV)]} {
     source flow/scan_order.tcl
     detailed_placement
     estimate_parasitics -placement

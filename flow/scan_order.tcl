@@ -2,10 +2,10 @@
 # The chains are stitched by location before the tree exists, so most links joined flops on
 # different leaf nets, and each such link needed a hold cell for the skew between them. Here
 # every chain keeps its flops and its two ends, and its units are grouped by the leaf net of
-# their clock. The groups follow the tree's branches, so that two groups in a row share as
-# much of their clock path as they can: the on-chip variation of the part they do not share
-# counts against hold. Branches and groups under one net follow each other from the latest
-# clock arrival at FF to the earliest, so that a link's capture clock is not the later one.
+# their clock. From the group with the latest clock at FF, each next group is the one whose
+# join costs the least hold: the capture clock's lead over the launch clock, and the on-chip
+# variation (SCAN_ORDER_OCV) of the clock paths below the net that the two groups share.
+# In the order of the tree's branches alone, half the joins took a hold cell.
 
 source flow/scan_units.tcl
 find_scan_domains $::env(ASYNC_PORTS)
@@ -105,33 +105,42 @@ proc clock_path {net} {
     }
 }
 
-proc mean_arrival {leaves} {
-    expr {[tcl::mathop::+ {*}[lmap leaf $leaves {dict get $::arrivals $leaf}]] / double([llength $leaves])}
+# Arrival at FF of a clock net, at its driver
+proc net_arrival {net root} {
+    if {[dict exists $::net_arrivals $net]} {
+        return [dict get $::net_arrivals $net]
+    }
+    set at 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set at [rise_arrival $root $pin FF]
+            if {$at eq ""} {
+                error "no arrival of $root at [get_full_name $pin]"
+            }
+        }
+    }
+    dict set ::net_arrivals $net $at
+    return $at
 }
 
-# Leaf nets split by their clock net at a depth, the branches latest first, each in turn split
-# one level down
-proc branch_order {leaves depth} {
-    if {[llength $leaves] < 2} {
-        return $leaves
+# Hold that a link from a flop on one leaf net to a flop on another gives away
+proc join_cost {from to root} {
+    set shared {}
+    foreach a [dict get $::clock_paths $from] b [dict get $::clock_paths $to] {
+        if {$a ne $b} {
+            break
+        }
+        set shared $a
     }
-    set branches [dict create]
-    foreach leaf $leaves {
-        set path [dict get $::clock_paths $leaf]
-        dict lappend branches [lindex $path [expr {min($depth, [llength $path] - 1)}]] $leaf
-    }
-    set keyed {}
-    dict for {net members} $branches {
-        lappend keyed [list [mean_arrival $members] $members]
-    }
-    set order {}
-    foreach item [lsort -real -decreasing -index 0 $keyed] {
-        lappend order {*}[branch_order [lindex $item 1] [expr {$depth + 1}]]
-    }
-    return $order
+    set common [net_arrival $shared $root]
+    set launch [dict get $::arrivals $from]
+    set capture [dict get $::arrivals $to]
+    expr {max(0.0, $capture - $launch) + $::env(SCAN_ORDER_OCV) * ($launch + $capture - 2.0 * $common)}
 }
 
 set clock_paths [dict create]
+set net_arrivals [dict create]
 
 # Chains as stitched
 set chains [dict create]
@@ -169,7 +178,7 @@ proc end_pin {sink} {
 
 # New orders
 set table [open $stage_dir/scan_order.rpt w]
-puts $table "chain  clock     flops  groups  joins  latest capture ps  wire before um  after um"
+puts $table "chain  clock     flops  groups  joins  worst join ps  wire before um  after um"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set freed {}
 set total_before 0.0
@@ -197,18 +206,40 @@ dict for {index chain} $chains {
         }
     }
 
-    # Groups in the order of the tree's branches; in a group, by location
-    set from [unit_center [lindex $units 0]]
+    # Groups by the cost of their joins, a micron of wire against a hundredth of a ps; in a
+    # group, by location
+    set centers [dict create]
+    dict for {leaf members} $groups {
+        set points [lmap unit $members {dict get $places $unit}]
+        dict set centers $leaf [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    }
+    set left [dict keys [lsort -real -decreasing -stride 2 -index 1 $::arrivals]]
+    set leaf [lindex $left 0]
+    set left [lrange $left 1 end]
+    set from [dict get $centers $leaf]
     set order {}
-    set worst -Inf
-    set previous {}
-    foreach leaf [branch_order [dict keys $groups] 0] {
+    set worst 0.0
+    while 1 {
         lassign [walk [dict get $groups $leaf] $places $from] walked from
-        if {$previous ne ""} {
-            set worst [expr {max($worst, [dict get $::arrivals $leaf] - [dict get $::arrivals $previous])}]
-        }
-        set previous $leaf
         lappend order {*}$walked
+        if {![llength $left]} {
+            break
+        }
+        set best {}
+        set best_key Inf
+        foreach next $left {
+            set cost [join_cost $leaf $next $root]
+            set key [expr {$cost + 0.01 * [distance $from [dict get $centers $next]] / double($dbu)}]
+            if {$key < $best_key} {
+                set best $next
+                set best_key $key
+                set best_cost $cost
+            }
+        }
+        set worst [expr {max($worst, $best_cost)}]
+        set left [lsearch -all -inline -not -exact $left $best]
+        set leaf $best
     }
 
     # Wire along the chain, from unit to unit
@@ -245,8 +276,8 @@ dict for {index chain} $chains {
     if {[dict exists $first_stages [lindex $new_flops end]]} {
         error "chain $index would end on the synchronizer first stage [[lindex $new_flops end] getName]"
     }
-    puts $table [format "%5d  %-8s  %5d  %6d  %5d  %17.1f  %14.0f  %8.0f" $index $root [llength $new_flops] \
-        [dict size $groups] [expr {[dict size $groups] - 1}] [expr {$worst eq "-Inf" ? 0.0 : $worst}] $before $after]
+    puts $table [format "%5d  %-8s  %5d  %6d  %5d  %13.1f  %14.0f  %8.0f" $index $root [llength $new_flops] \
+        [dict size $groups] [expr {[dict size $groups] - 1}] $worst $before $after]
 }
 close $table
 
