@@ -174,7 +174,11 @@ proc repair_hold {} {
         set_dont_use [get_lib_cells */BUF*]
         unset_dont_use $::env(HOLD_CELLS)
     }
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+        repair_missed_hold $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BUFFER_PERCENT)
+    } else {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    }
     if {[llength $::env(HOLD_CELLS)]} {
         unset_dont_use [get_lib_cells */BUF*]
         set_dont_use $::env(DONT_USE)

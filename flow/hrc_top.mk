@@ -123,6 +123,7 @@ HOLD_AIM_EXTRACTED := 2
 
 hrc_top.hold := \
 	'HOLD_CELLS=HB1xp67_ASAP7_75t_$(SLOW_FLAVOUR) HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
+	HOLD_MISSED_ONLY=1 \
 	HOLD_BUFFER_PERCENT=40
 
 # Clock tree and repair after it
