@@ -16,6 +16,13 @@ proc route_nets_on {layers nets} {
     set_net_routing -layers $layers $nets
 }
 
+# Hold repair of the ends under the margin alone
+# Without -hold_missed_only, laypnr also pads ends that meet the margin narrowly: on the top's
+# global routes one end was under a margin of 4 ps, and repair put in 663 cells.
+proc repair_missed_hold {margin buffer_percent} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
+}
+
 # Setup, hold and limits repaired on extracted wires, each round routed again
 proc repair_on_routes {setup_margin hold_margin drc_report} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
