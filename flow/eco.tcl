@@ -1,6 +1,7 @@
-# Clock trunk nets that left their layers, routed again on the routed database
-# The nets are found by the rule of the clock wire check. They lose their wires and are routed
-# again from new global routes, while every other net keeps its wires.
+# Clock buffers that break the slew limit, and clock trunk nets that left their layers, on the
+# routed database
+# The trunk nets are found by the rule of the clock wire check. They lose their wires and are
+# routed again from new global routes, while every other net keeps its wires.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -111,6 +112,95 @@ proc stray_trunk_nets {} {
         }
     }
     return $nets
+}
+
+# Clock slew on extracted wires
+# The tree is built to CLOCK_SLEW_AIM on placement estimates, which fall short on trunk nets
+# that end in many via stacks: one gated branch at the top read 50 ps there and 63 ps routed,
+# over the 60 ps limit. The driver of a clock net whose loads break a slew limit takes the
+# next buffer of CLOCK_BUFFER_SIZES. Its nets, and those of any cell that legalizing then
+# moves, are routed again, up to ECO_ROUNDS rounds.
+proc clock_slew_drivers {} {
+    set clock [dict create]
+    foreach name [concat {*}[clock_nets]] {
+        dict set clock $name 1
+    }
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+        set net_name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        if {![dict exists $clock $net_name]} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [[$::block findNet $net_name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            error "clock net $net_name breaks its slew limit at $pin, and its driver is no buffer"
+        }
+        if {$driver ni $drivers} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set_extraction_rules_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
+set sizes $::env(CLOCK_BUFFER_SIZES)
+set weak [clock_slew_drivers]
+puts "ECO: [llength $weak] clock buffers drive nets over their slew limit"
+for {set round 1} {[llength $weak] && $round <= $::env(ECO_ROUNDS)} {incr round} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places $inst [$inst getLocation]
+    }
+    set nets {}
+    foreach inst $weak {
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} {
+            error "[$inst getName] ([[$inst getMaster] getName]) has no stronger buffer in CLOCK_BUFFER_SIZES"
+        }
+        set master [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        puts "ECO: [$inst getName] from [[$inst getMaster] getName] to [$master getName] in round $round"
+        $inst swapMaster $master
+        lappend nets {*}[signal_nets $inst]
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getLocation] ne [dict get $places $inst]} {
+            lappend nets {*}[signal_nets $inst]
+        }
+    }
+    set nets [lsort -unique $nets]
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    puts "ECO: [llength $nets] nets routed again in round $round"
+    extract_for_timing $::env(RCX_RULES)
+    set weak [clock_slew_drivers]
+}
+if {[llength $weak]} {
+    error "[llength $weak] clock buffers still drive nets over their slew limit after $::env(ECO_ROUNDS) rounds, such as [lmap inst [lrange $weak 0 9] {$inst getName}]"
 }
 
 # Rounds of routing again

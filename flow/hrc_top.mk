@@ -172,14 +172,16 @@ hrc_top.route := \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_EXTRACTED) \
 	SLVT_LIMIT=25
 
-# Clock trunk nets off their layers routed again
-# The nets are found as the clock wire check finds them, with its pin access distance, and
-# a round is repeated for any neighbour that routing pushes off the trunk layers.
+# Clock buffers resized where their nets break the slew limit once extracted, and clock trunk
+# nets off their layers routed again
+# The trunk nets are found as the clock wire check finds them, with its pin access distance,
+# and a round is repeated for any neighbour that routing pushes off the trunk layers.
 hrc_top.eco := \
 	$(hrc_top.layers) \
 	CLOCK_RC_LAYER=M6 \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	PIN_ACCESS_UM=0.5 \
+	'CLOCK_BUFFER_SIZES=BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
 	ECO_ROUNDS=3
 
 # Fill, checks and parasitics
