@@ -170,6 +170,7 @@ hrc_top.route := \
 	ROUTE_SLACK_FLOOR=19 \
 	SETUP_MARGIN=0 \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_EXTRACTED) \
+	HOLD_MISSED_ONLY=1 \
 	SLVT_LIMIT=25
 
 # Clock buffers resized where their nets break the slew limit once extracted, and clock trunk

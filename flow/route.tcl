@@ -28,7 +28,8 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 
 # Setup, hold and limits on extracted wires; each round is routed again
 set_extraction_rules_file $::env(RCX_RULES)
-repair_on_routes $::env(SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $stage_dir/drc.rpt
+repair_on_routes $::env(SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $stage_dir/drc.rpt \
+    [expr {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)}]
 
 puts "Routing: [routing_violations $stage_dir/drc.rpt] violations left"
 
