@@ -23,10 +23,15 @@ proc repair_missed_hold {margin buffer_percent} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
 }
 
-# Setup, hold and limits repaired on extracted wires, each round routed again
-proc repair_on_routes {setup_margin hold_margin drc_report} {
+# Setup, hold and limits repaired on extracted wires, each round routed again, with hold
+# repair for the ends under the margin alone if missed_only is set
+proc repair_on_routes {setup_margin hold_margin drc_report {missed_only 0}} {
+    set hold_args {}
+    if {$missed_only} {
+        set hold_args -hold_missed_only
+    }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -route_args [list -output_drc $drc_report]
+        -hold_args $hold_args -route_args [list -output_drc $drc_report]
 }
 
 # The router's check of the wires as they stand, into a report
