@@ -133,6 +133,10 @@ hrc_top.hold := \
 # aim 10 ps late, to end near the top's registers. Only the root nets keep the tree builder's
 # rule of double spacing: on every level it left the trunk nets at the result FIFO's clock gates
 # short of M6 and M7 tracks.
+# The scan chains are ordered again along the tree (flow/scan_order.tcl). A join between leaf
+# groups pays the constraints' 5% early and late derates on the clock paths that the groups do
+# not share. A link within a group met hold at FF by about 16 ps with no cell, 10 ps over the
+# aim after the tree, and a join may spend 8 ps of that.
 hrc_top.cts := \
 	$(hrc_top.layers) \
 	$(hrc_top.halo) \
@@ -140,6 +144,7 @@ hrc_top.cts := \
 	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
 	'ASYNC_PORTS=core_rst_n fab_rst_n' \
 	SCAN_ORDER_OCV=0.05 \
+	SCAN_JOIN_BUDGET=8 \
 	BLOCK_CLOCK_OFFSET=10 \
 	BLOCK_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L \
 	CLOCK_LEAF_LAYERS=M2-M4 \

@@ -2,10 +2,12 @@
 # The chains are stitched by location before the tree exists, so most links joined flops on
 # different leaf nets, and each such link needed a hold cell for the skew between them. Here
 # every chain keeps its flops and its two ends, and its units are grouped by the leaf net of
-# their clock. From the group with the latest clock at FF, each next group is the one whose
-# join costs the least hold: the capture clock's lead over the launch clock, and the on-chip
-# variation (SCAN_ORDER_OCV) of the clock paths below the net that the two groups share.
-# In the order of the tree's branches alone, half the joins took a hold cell.
+# their clock. A join between groups costs hold: the capture clock's lead over the launch
+# clock, and the on-chip variation (SCAN_ORDER_OCV) of the clock paths below the net that
+# the two groups share. From the group with the latest clock at FF, each next group is the
+# nearest one whose join costs at most SCAN_JOIN_BUDGET, or else the cheapest. Ordered by
+# cost alone, the chains doubled their wire, and setup repair buffered 1,400 of the longer
+# links off the functional loads of their flops.
 
 source flow/scan_units.tcl
 find_scan_domains $::env(ASYNC_PORTS)
@@ -206,8 +208,7 @@ dict for {index chain} $chains {
         }
     }
 
-    # Groups by the cost of their joins, a micron of wire against a hundredth of a ps; in a
-    # group, by location
+    # Groups by the cost of their joins and by location; in a group, by location
     set centers [dict create]
     dict for {leaf members} $groups {
         set points [lmap unit $members {dict get $places $unit}]
@@ -227,11 +228,12 @@ dict for {index chain} $chains {
             break
         }
         set best {}
-        set best_key Inf
+        set best_key {Inf Inf}
         foreach next $left {
             set cost [join_cost $leaf $next $root]
-            set key [expr {$cost + 0.01 * [distance $from [dict get $centers $next]] / double($dbu)}]
-            if {$key < $best_key} {
+            set gap [distance $from [dict get $centers $next]]
+            set key [expr {$cost <= $::env(SCAN_JOIN_BUDGET) ? [list 0 $gap] : [list $cost $gap]}]
+            if {[lindex $key 0] < [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
                 set best $next
                 set best_key $key
                 set best_cost $cost
