@@ -23,6 +23,12 @@ proc repair_missed_hold {margin buffer_percent} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
 }
 
+# Setup repair that changes only the cells of failing paths
+# Before detailed routing laypnr otherwise sizes every cell together once any end fails.
+proc repair_failing_setup {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
+
 # Setup, hold and limits repaired on extracted wires, each round routed again, with hold
 # repair for the ends under the margin alone if missed_only is set
 proc repair_on_routes {setup_margin hold_margin drc_report {missed_only 0}} {
