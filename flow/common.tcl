@@ -166,6 +166,17 @@ proc route_globally {args} {
     list $overflow $short
 }
 
+# Setup at the slow corner. SETUP_FEW_CELLS keeps the repair to the cells of failing paths:
+# at the top a few scan enable paths into the fabric flops failed after the tree, and the
+# repair then sized the whole design together and put 1,600 buffers onto paths that met.
+proc repair_setup {margin} {
+    if {[info exists ::env(SETUP_FEW_CELLS)] && $::env(SETUP_FEW_CELLS)} {
+        repair_failing_setup $margin
+    } else {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
 # Hold at every corner. HOLD_CELLS names delay cells that the rest of the flow leaves out.
 # With them, repair may use no plain buffer: given both, it put a BUFx2 behind most delay
 # cells on the fabric scan links, where one delay cell alone left 30 ps over the margin.

@@ -174,7 +174,7 @@ report_clock_arrivals
 repair_design
 unset_dont_use $::env(DONT_USE_BEFORE_REPAIR)
 set_dont_use $::env(DONT_USE)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
 check_placement -verbose
