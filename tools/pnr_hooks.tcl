@@ -23,10 +23,9 @@ proc repair_missed_hold {margin buffer_percent} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
 }
 
-# Setup repair that changes only the cells of failing paths
-# Before detailed routing laypnr otherwise sizes every cell together once any end fails.
-proc repair_failing_setup {margin} {
-    repair_timing -setup -setup_margin $margin -few_cells
+# Setup repair with only the kinds of move given (laypnr's names: size, buffer, vt_swap, ...)
+proc repair_setup_with {margin moves} {
+    repair_timing -setup -setup_margin $margin -sequence $moves
 }
 
 # Setup, hold and limits repaired on extracted wires, each round routed again, with hold
