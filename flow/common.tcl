@@ -166,12 +166,12 @@ proc route_globally {args} {
     list $overflow $short
 }
 
-# Setup at the slow corner. SETUP_FEW_CELLS keeps the repair to the cells of failing paths:
-# at the top a few scan enable paths into the fabric flops failed after the tree, and the
-# repair then sized the whole design together and put 1,600 buffers onto paths that met.
+# Setup at the slow corner. SETUP_MOVES limits the kinds of change: at the top the scan enable
+# paths into the fabric flops failed after the tree, and the repair then buffered paths all
+# over the design, 1,600 buffers in all.
 proc repair_setup {margin} {
-    if {[info exists ::env(SETUP_FEW_CELLS)] && $::env(SETUP_FEW_CELLS)} {
-        repair_failing_setup $margin
+    if {[info exists ::env(SETUP_MOVES)] && [llength $::env(SETUP_MOVES)]} {
+        repair_setup_with $margin $::env(SETUP_MOVES)
     } else {
         repair_timing -setup -setup_margin $margin
     }

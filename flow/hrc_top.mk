@@ -124,7 +124,7 @@ HOLD_AIM_EXTRACTED := 2
 hrc_top.hold := \
 	'HOLD_CELLS=HB1xp67_ASAP7_75t_$(SLOW_FLAVOUR) HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	HOLD_MISSED_ONLY=1 \
-	HOLD_BUFFER_PERCENT=40
+	HOLD_BUFFER_PERCENT=10
 
 # Clock tree and repair after it
 # Trunk nets on M6 and M7, leaf nets on M2 to M4, and estimates at M6's resistance. The
@@ -153,7 +153,7 @@ hrc_top.cts := \
 	CLOCK_SLEW_AIM=54 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
-	SETUP_FEW_CELLS=1 \
+	'SETUP_MOVES=size vt_swap' \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_PLACED) \
 	$(hrc_top.hold) \
 	SLVT_LIMIT=25
@@ -164,7 +164,6 @@ hrc_top.groute := \
 	CLOCK_RC_LAYER=M6 \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	SETUP_MARGIN=0 \
-	SETUP_FEW_CELLS=1 \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_ROUTED) \
 	$(hrc_top.hold) \
 	SLVT_LIMIT=25
