@@ -166,17 +166,6 @@ proc route_globally {args} {
     list $overflow $short
 }
 
-# Setup at the slow corner. SETUP_MOVES limits the kinds of change: at the top the scan enable
-# paths into the fabric flops failed after the tree, and the repair then buffered paths all
-# over the design, 1,600 buffers in all.
-proc repair_setup {margin} {
-    if {[info exists ::env(SETUP_MOVES)] && [llength $::env(SETUP_MOVES)]} {
-        repair_setup_with $margin $::env(SETUP_MOVES)
-    } else {
-        repair_timing -setup -setup_margin $margin
-    }
-}
-
 # Hold at every corner. HOLD_CELLS names delay cells that the rest of the flow leaves out.
 # With them, repair may use no plain buffer: given both, it put a BUFx2 behind most delay
 # cells on the fabric scan links, where one delay cell alone left 30 ps over the margin.

@@ -160,6 +160,45 @@ puts "Clock: [llength $trunk] trunk nets on $::env(CLOCK_LAYERS), [llength $leav
 # Constraints again, now that the port budgets can follow the tree
 read_scenes
 estimate_parasitics -placement
+# Slow flops
+# fab_clk's hold uncertainty of 75 ps asks about 50 ps of delay at FF on every register path of
+# its domain, the scan links included. A slow flop gives much of that in its own clock to output,
+# and most of the domain has setup to spare at 2.5 ns. SLOW_FLOPS pairs a clock port with the
+# master that its flops take, and each flop takes it only where the setup slack at SS of its
+# inputs and of its output exceeds SLOW_FLOP_SLACK. RVT costs 15 ps more of SE setup and 43 ps
+# more of clock to output at SS than LVT, and taken on every fabric flop, it left the scan enable
+# paths into the fabric port 47 ps short.
+if {[info exists ::env(SLOW_FLOPS)]} {
+    source flow/scan_units.tcl
+    find_scan_domains $::env(ASYNC_PORTS)
+    lassign $::env(SLOW_FLOP_SLACK) input_floor output_floor
+    foreach {root name} $::env(SLOW_FLOPS) {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "no master $name for the flops on $root"
+        }
+        set slow {}
+        foreach inst [dict get $domains $root] {
+            set slacks {}
+            foreach pin {D SI SE QN} {
+                set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+                lappend slacks [expr {[string is double -strict $slack] ? $slack : Inf}]
+            }
+            if {[tcl::mathfunc::min {*}[lrange $slacks 0 2]] > $input_floor && [lindex $slacks 3] > $output_floor} {
+                lappend slow $inst
+            }
+        }
+        foreach inst $slow {
+            if {![$inst swapMaster $master]} {
+                error "[$inst getName] cannot take $name"
+            }
+        }
+        puts "Clock: [llength $slow] of [llength [dict get $domains $root]] flops on $root are $name"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 if {[info exists ::env(SCAN_ORDER_OCV)]} {
     source flow/scan_order.tcl
     detailed_placement
@@ -174,7 +213,7 @@ report_clock_arrivals
 repair_design
 unset_dont_use $::env(DONT_USE_BEFORE_REPAIR)
 set_dont_use $::env(DONT_USE)
-repair_setup $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
 check_placement -verbose

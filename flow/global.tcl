@@ -277,26 +277,6 @@ if {[llength $overlong]} {
     error "scan chains longer than planned:\n[join $overlong \n]"
 }
 
-# Slow flops
-# fab_clk's hold uncertainty of 75 ps asks about 50 ps of delay at FF on every register path of
-# its domain, the scan links included. A slow flop gives much of that in its own clock to output,
-# and the domain has setup to spare at 2.5 ns. SLOW_FLOPS pairs a clock port with the master
-# that its flops take.
-if {[info exists ::env(SLOW_FLOPS)]} {
-    foreach {root name} $::env(SLOW_FLOPS) {
-        set master [[ord::get_db] findMaster $name]
-        if {$master eq "NULL"} {
-            error "no master $name for the flops on $root"
-        }
-        foreach inst [dict get $domains $root] {
-            if {![$inst swapMaster $master]} {
-                error "[$inst getName] cannot take $name"
-            }
-        }
-        puts "Scan: [llength [dict get $domains $root]] flops on $root are $name"
-    }
-}
-
 # Place again with the chains in, and legalize before any repair
 global_placement -density $::env(PLACE_DENSITY) -incremental
 detailed_placement

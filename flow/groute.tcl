@@ -19,7 +19,7 @@ report_worst_slack -min >> $stage_dir/slack_before_repair.rpt
 # Repair on the routed estimates, then the routes of what changed
 global_route -start_incremental
 repair_design
-repair_setup $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
 route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt

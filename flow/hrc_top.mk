@@ -97,8 +97,7 @@ hrc_top.global := \
 	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
 	'SCAN_LENGTHS=core_clk 1000 fab_clk 1250' \
 	'BLOCK_SCAN_LENGTHS=hrc_match $(hrc_match.scan_length)' \
-	'ASYNC_PORTS=core_rst_n fab_rst_n' \
-	'SLOW_FLOPS=fab_clk SDFHx3_ASAP7_75t_$(SLOW_FLAVOUR)'
+	'ASYNC_PORTS=core_rst_n fab_rst_n'
 
 # Placement and repair
 hrc_top.place := \
@@ -143,6 +142,8 @@ hrc_top.cts := \
 	CLOCK_NDR=root_only \
 	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
 	'ASYNC_PORTS=core_rst_n fab_rst_n' \
+	'SLOW_FLOPS=fab_clk SDFHx3_ASAP7_75t_$(SLOW_FLAVOUR)' \
+	'SLOW_FLOP_SLACK=20 45' \
 	SCAN_ORDER_OCV=0.05 \
 	SCAN_JOIN_BUDGET=8 \
 	BLOCK_CLOCK_OFFSET=10 \
@@ -153,7 +154,6 @@ hrc_top.cts := \
 	CLOCK_SLEW_AIM=54 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
-	'SETUP_MOVES=size vt_swap' \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_PLACED) \
 	$(hrc_top.hold) \
 	SLVT_LIMIT=25
