@@ -23,11 +23,6 @@ proc repair_missed_hold {margin buffer_percent} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
 }
 
-# Setup repair with only the kinds of move given (laypnr's names: size, buffer, vt_swap, ...)
-proc repair_setup_with {margin moves} {
-    repair_timing -setup -setup_margin $margin -sequence $moves
-}
-
 # Setup, hold and limits repaired on extracted wires, each round routed again, with hold
 # repair for the ends under the margin alone if missed_only is set
 proc repair_on_routes {setup_margin hold_margin drc_report {missed_only 0}} {
