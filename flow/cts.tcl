@@ -164,10 +164,21 @@ estimate_parasitics -placement
 # fab_clk's hold uncertainty of 75 ps asks about 50 ps of delay at FF on every register path of
 # its domain, the scan links included. A slow flop gives much of that in its own clock to output,
 # and most of the domain has setup to spare at 2.5 ns. SLOW_FLOPS pairs a clock port with the
-# master that its flops take, and each flop takes it only where the setup slack at SS of its
-# inputs and of its output exceeds SLOW_FLOP_SLACK. RVT costs 15 ps more of SE setup and 43 ps
-# more of clock to output at SS than LVT, and taken on every fabric flop, it left the scan enable
-# paths into the fabric port 47 ps short.
+# master that its flops take. RVT costs SE setup and clock to output at SS, and taken on every
+# fabric flop, it left the scan enable paths into the fabric port 47 ps short after the tree.
+# So every flop of the domain takes the slow master, and those whose D, SI or SE, or whose
+# output, then have less setup slack at SS than SLOW_FLOP_SLACK go back, for up to three rounds.
+proc worst_setup {inst pins} {
+    set worst Inf
+    foreach pin $pins {
+        set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 if {[info exists ::env(SLOW_FLOPS)]} {
     source flow/scan_units.tcl
     find_scan_domains $::env(ASYNC_PORTS)
@@ -179,21 +190,28 @@ if {[info exists ::env(SLOW_FLOPS)]} {
         }
         set slow {}
         foreach inst [dict get $domains $root] {
-            set slacks {}
-            foreach pin {D SI SE QN} {
-                set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
-                lappend slacks [expr {[string is double -strict $slack] ? $slack : Inf}]
-            }
-            if {[tcl::mathfunc::min {*}[lrange $slacks 0 2]] > $input_floor && [lindex $slacks 3] > $output_floor} {
-                lappend slow $inst
-            }
-        }
-        foreach inst $slow {
+            dict set slow $inst [$inst getMaster]
             if {![$inst swapMaster $master]} {
                 error "[$inst getName] cannot take $name"
             }
         }
-        puts "Clock: [llength $slow] of [llength [dict get $domains $root]] flops on $root are $name"
+        for {set round 1} {$round <= 3} {incr round} {
+            set back {}
+            dict for {inst fast} $slow {
+                if {[worst_setup $inst {D SI SE}] < $input_floor || [worst_setup $inst QN] < $output_floor} {
+                    lappend back $inst
+                }
+            }
+            foreach inst $back {
+                $inst swapMaster [dict get $slow $inst]
+                dict unset slow $inst
+            }
+            puts "Clock: round $round, [llength $back] flops on $root back to their own master"
+            if {![llength $back]} {
+                break
+            }
+        }
+        puts "Clock: [dict size $slow] of [llength [dict get $domains $root]] flops on $root are $name"
     }
     detailed_placement
     estimate_parasitics -placement
