@@ -228,10 +228,14 @@ report_check_types -max_slew -violators >> $stage_dir/clock.rpt
 report_clock_arrivals
 
 # Setup at the slow corner with the aging derate, hold at every corner
+# SETUP_REPAIR_AFTER_TREE at 0 leaves setup to the global routes, where the estimates of long
+# nets are closer to the wires.
 repair_design
 unset_dont_use $::env(DONT_USE_BEFORE_REPAIR)
 set_dont_use $::env(DONT_USE)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {![info exists ::env(SETUP_REPAIR_AFTER_TREE)] || $::env(SETUP_REPAIR_AFTER_TREE)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -132,6 +132,9 @@ hrc_top.hold := \
 # aim 10 ps late, to end near the top's registers. Only the root nets keep the tree builder's
 # rule of double spacing: on every level it left the trunk nets at the result FIFO's clock gates
 # short of M6 and M7 tracks.
+# Setup waits for the global routes: the scan enable paths into the fabric port read 18 ps worse
+# on the placement estimates after the tree than on the global routes, and repair after the
+# tree put 1,400 buffers all over the design to close them.
 # The scan chains are ordered again along the tree (flow/scan_order.tcl). A join between leaf
 # groups pays the constraints' 5% early and late derates on the clock paths that the groups do
 # not share. A link within a group met hold at FF by about 16 ps with no cell, 10 ps over the
@@ -153,6 +156,7 @@ hrc_top.cts := \
 	CLOCK_SKEW=20 \
 	CLOCK_SLEW_AIM=54 \
 	GATE_BUFFER=BUFx12f_ASAP7_75t_L \
+	SETUP_REPAIR_AFTER_TREE=0 \
 	SETUP_MARGIN=0 \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_PLACED) \
 	$(hrc_top.hold) \
