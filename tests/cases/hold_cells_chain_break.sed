@@ -1,2 +1,2 @@
-# Scan chain 17 loses the SI pin of u_band.u_writer.delay_sof from the QN net ahead of it
-/^ *- _08475_ (/s/ ( u_band\.u_writer\.delay_sof\$_DFF_P_ SI )//
+# The first scan input in the nets section loses its net, which breaks its chain
+0,/^ *- .*( [^ ]* SI )/s/ ( [^ ]* SI )//

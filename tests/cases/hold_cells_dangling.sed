@@ -1,2 +1,2 @@
-# The port buffer input2, resized into a delay cell by hold repair, loses its only load
-/^ *- net2 ( input2 Y )/s/ ( hold9435 A )//
+# The first hold cell whose only load is a flop's D pin loses that load
+0,/^ *- [^ ]* ( hold[0-9]* Y ) ( [^ ]*\$_[A-Z0-9_]* D ) + USE SIGNAL$/s/^\( *- [^ ]* ( hold[0-9]* Y )\) ( [^ ]*\$_[A-Z0-9_]* D ) + USE SIGNAL$/\1 + USE SIGNAL/
