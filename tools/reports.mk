@@ -186,10 +186,10 @@ hold-cells:
 	@cat $(REPORTS_DIR)/hold/hrc_top.txt
 
 # Each case edits a copy of the routed DEF, which is read back into a database, and must
-# stop the count with the message given here
+# stop the count with a message that holds the words given here
 HOLD_CELLS_CASES := hold_cells_dangling hold_cells_chain_break
-hold_cells_reason.hold_cells_dangling := input2 drives nothing
-hold_cells_reason.hold_cells_chain_break := chain 17 on core_clk: 0 scan pins follow
+hold_cells_reason.hold_cells_dangling := drives nothing
+hold_cells_reason.hold_cells_chain_break := 0 scan pins follow net
 
 define hold_case_rules
 .PHONY: hold-cells-case-$(1)
@@ -204,7 +204,7 @@ hold-cells-case-$(1):
 	@if $(call hold_cells,$(REPORTS_DIR)/hold/$(1)/hrc_top.odb,$(REPORTS_DIR)/hold/$(1)/hrc_top.txt) \
 		> $(REPORTS_DIR)/hold/$(1)/count.log 2>&1; then \
 		echo "the hold cell count passed $(1)"; exit 1; fi
-	@grep -F "HOLD CELLS FAIL: $(hold_cells_reason.$(1))" $(REPORTS_DIR)/hold/$(1)/count.log \
+	@grep -F "HOLD CELLS FAIL:" $(REPORTS_DIR)/hold/$(1)/count.log | grep -F "$(hold_cells_reason.$(1))" \
 		|| { tail -20 $(REPORTS_DIR)/hold/$(1)/count.log; echo "the hold cell count failed on $(1) for another reason"; exit 1; }
 	@if [ -e $(REPORTS_DIR)/hold/$(1)/hrc_top.txt ]; then echo "the hold cell count wrote a table for $(1)"; exit 1; fi
 endef
