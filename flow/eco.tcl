@@ -203,6 +203,74 @@ if {[llength $weak]} {
     error "[llength $weak] clock buffers still drive nets over their slew limit after $::env(ECO_ROUNDS) rounds, such as [lmap inst [lrange $weak 0 9] {$inst getName}]"
 }
 
+# Threshold recovery
+# LVT and RVT cells differ only in their implant, so a cell can change flavour on the routed
+# database. Each logic cell outside the clock tree whose output has more than the first figure
+# of VT_RECOVERY_SLACK of setup slack at SS takes RVT, and those left with less than the second
+# go back, for up to three rounds. This cuts leakage and some internal power, and only slows
+# paths that have room.
+proc output_slack {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            return [expr {[string is double -strict $slack] ? $slack : Inf}]
+        }
+    }
+    return -Inf
+}
+
+if {[info exists ::env(VT_RECOVERY)]} {
+    lassign $::env(VT_RECOVERY) from to
+    lassign $::env(VT_RECOVERY_SLACK) take_floor keep_floor
+    set clock_net [dict create]
+    foreach name [concat {*}[clock_nets]] {
+        dict set clock_net $name 1
+    }
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_$from $name] || [$master findMTerm CLK] ne "NULL"} {
+            continue
+        }
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [dict exists $clock_net [[$iterm getNet] getName]]} {
+                set on_clock 1
+            }
+        }
+        if {$on_clock || [output_slack $inst] <= $take_floor} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster [regsub "_$from\$" $name "_$to"]]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        dict set swapped $inst $master
+    }
+    dict for {inst master} $swapped {
+        $inst swapMaster [[ord::get_db] findMaster [regsub "_$from\$" [$master getName] "_$to"]]
+    }
+    puts "ECO: [dict size $swapped] logic cells from $from to $to"
+    for {set round 1} {$round <= 3} {incr round} {
+        set back {}
+        dict for {inst master} $swapped {
+            if {[output_slack $inst] < $keep_floor} {
+                lappend back $inst
+            }
+        }
+        foreach inst $back {
+            $inst swapMaster [dict get $swapped $inst]
+            dict unset swapped $inst
+        }
+        puts "ECO: round $round, [llength $back] cells back to $from"
+        if {![llength $back]} {
+            break
+        }
+    }
+    puts "ECO: [dict size $swapped] logic cells keep $to"
+}
+
 # Rounds of routing again
 # Detailed routing of a trunk net can push a neighbouring trunk net off its layers, so each
 # round takes the nets that are still or newly off them, up to ECO_ROUNDS rounds.

@@ -183,8 +183,10 @@ hrc_top.route := \
 	HOLD_MISSED_ONLY=1 \
 	SLVT_LIMIT=25
 
-# Clock buffers resized where their nets break the slew limit once extracted, and clock trunk
-# nets off their layers routed again
+# Clock buffers resized where their nets break the slew limit once extracted, logic cells
+# with setup to spare in RVT, and clock trunk nets off their layers routed again
+# RVT cells are about a quarter slower than LVT at SS, so a cell needs 60 ps of slack to be
+# swapped, and any left under 20 ps after the swaps go back.
 # The trunk nets are found as the clock wire check finds them, with its pin access distance,
 # and a round is repeated for any neighbour that routing pushes off the trunk layers.
 hrc_top.eco := \
@@ -193,6 +195,8 @@ hrc_top.eco := \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	PIN_ACCESS_UM=0.5 \
 	'CLOCK_BUFFER_SIZES=BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+	'VT_RECOVERY=L R' \
+	'VT_RECOVERY_SLACK=60 20' \
 	ECO_ROUNDS=3
 
 # Fill, checks and parasitics
