@@ -208,7 +208,20 @@ if {[llength $weak]} {
 # database. Each logic cell outside the clock tree whose output has more than the first figure
 # of VT_RECOVERY_SLACK of setup slack at SS takes RVT, and those left with less than the second
 # go back, for up to three rounds. This cuts leakage and some internal power, and only slows
-# paths that have room.
+# paths that have room. A cell on a net that also feeds a register or macro input straight
+# keeps LVT: RVT inputs load that net less, so the path into the register got faster and a
+# scan link from such a net lost 4.3 ps of hold at SS.
+proc feeds_register {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 proc output_slack {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -233,13 +246,17 @@ if {[info exists ::env(VT_RECOVERY)]} {
         if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_$from $name] || [$master findMTerm CLK] ne "NULL"} {
             continue
         }
-        set on_clock 0
+        set keep 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [dict exists $clock_net [[$iterm getNet] getName]]} {
-                set on_clock 1
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[dict exists $clock_net [$net getName]] || ([$iterm isInputSignal] && [feeds_register $net])} {
+                set keep 1
             }
         }
-        if {$on_clock || [output_slack $inst] <= $take_floor} {
+        if {$keep || [output_slack $inst] <= $take_floor} {
             continue
         }
         set twin [[ord::get_db] findMaster [regsub "_$from\$" $name "_$to"]]
