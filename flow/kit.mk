@@ -25,13 +25,12 @@ SYNTH_LIBS := $(call kit_libs,LVT,SS) $(call driver_lib,SS)
 
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-# Flavours that a level adds for its slow flops and delay cells (LEVEL.flavours, by cell suffix).
-# They bring only buffers and flops, and every step but the one that places them keeps them out.
+# Flavours that a level adds (LEVEL.flavours, by cell suffix), for its slow flops, its delay
+# cells and the logic that the ECO stage moves to a higher threshold. Every step but those that
+# place them keeps them out.
 flavour_name.R := RVT
 flavour_name.SRAM := SRAM
-flavour_libs = $(filter-out $(LIBS_$(2)),$(foreach f,$($(1).flavours), \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour_name.$(f))_$(2)_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour_name.$(f))_$(2)_nldm_220123.lib))
+flavour_libs = $(filter-out $(LIBS_$(2)),$(foreach f,$($(1).flavours),$(call kit_libs,$(flavour_name.$(f)),$(2))))
 level_libs = $(strip $(LIBS_$(2)) $(call flavour_libs,$(1),$(2)))
 level_lefs = $(strip $(CELL_LEFS) $(foreach f,$($(1).flavours),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef))
 level_dont_use = $(strip $(DONT_USE) $(foreach f,$($(1).flavours),*_ASAP7_75t_$(f)))
