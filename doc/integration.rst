@@ -27,16 +27,16 @@ Clocks
      - 1.05 GHz (952 ps)
      - 100 MHz
      - 30 ps setup, 8 ps hold
-     - 269 to 331 ps
-     - 200 to 250 ps
-     - 160 to 205 ps
+     - 283 to 344 ps
+     - TT_CORE
+     - 166 to 212 ps
    * - ``fab_clk``
      - 400 MHz (2.5 ns)
      - 100 MHz
      - 75 ps
-     - 233 to 253 ps
-     - 174 to 189 ps
-     - 141 to 154 ps
+     - 211 to 233 ps
+     - TT_FAB
+     - 128 to 143 ps
 
 The insertion delay is the range from the clock pin to the block's registers
 that the block's timing view of each corner gives (its ``min_clock_tree_path``
@@ -162,7 +162,9 @@ Chains 0 to 15 start with a segment of top flops and go on through a partition
 chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
 an odd number of flops gives out the complement of what was shifted in. The
 lengths below are those of the release layouts, the same as on layout 5f2aa12
-(``runs/top_scan.rst``).
+(``runs/top_scan.rst``). Since release 1.1 the flops of each top chain follow
+the clock tree rather than their placement, so the order of a chain must be
+taken from the delivered netlist.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +404,7 @@ outside this budget.
      - figure
      - counted as
    * - whole block
-     - 143.7 mW
+     - 143.4 mW
      - the top's cells, the banks and the four partitions
    * - each partition
      - 24.3 mW
@@ -491,8 +493,8 @@ uncertainty is not in them, so the chip adds its own. The clock-to-output arcs
 are nominal delays, early and late, without derates, so the chip must derate
 them as the top's sign-off does with the partition's views. Their load axis
 counts the output pin's own capacitance in the view as well as the external
-load. At SS, sign-off's derated arrival at a top output is up to 89.1 ps later
-(max) and 36.5 ps earlier (min) than the view gives.
+load. At SS, sign-off's derated arrival at a top output is up to 100.7 ps later
+(max) and 41.3 ps earlier (min) than the view gives.
 
 The models do not carry the exceptions between the clocks or the bounds on the
 reset pins. The top's view therefore has setup and hold arcs from ``scan_en``
@@ -521,13 +523,13 @@ check rejects it. On the release layouts it gave:
    * - ``hrc_top``
      - SS
      - 484
-     - 1.21 ps (``res_data[32]``, late)
-     - up to 89.1 ps later, 36.5 ps earlier
+     - 2.19 ps (``clip_valid``, setup, within 2% of 442 ps)
+     - up to 100.7 ps later, 41.3 ps earlier
    * - ``hrc_top``
      - FF
      - 484
-     - 0.54 ps (``res_data[23]``, late)
-     - up to 20.6 ps later, 20.0 ps earlier
+     - 0.60 ps (``scan_out[14]``, late)
+     - up to 21.5 ps later, 21.0 ps earlier
    * - ``hrc_match``
      - SS
      - 458
@@ -539,8 +541,10 @@ check rejects it. On the release layouts it gave:
      - 0.20 ps (``scan_out[0]``, early)
      - up to 10.1 ps later, 9.5 ps earlier
 
-Every setup and hold arc agreed within 0.01 ps, and the rest of each
-difference comes from the tables' coarse load axis. The typical views are
+Apart from the top's ``clip_valid`` setup arc at SS, every setup and hold arc
+agreed within 0.01 ps, and the rest of each difference comes from the tables'
+coarse load axis. The cause of the ``clip_valid`` difference was not looked
+into. The typical views are
 written the same way and are not checked against the layouts, nor are the
 clock tree and pulse width arcs.
 

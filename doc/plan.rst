@@ -1149,6 +1149,152 @@ which was not in the path measured above. The next placement of the top
 measures these stages again.
 
 
+Hold
+====
+
+Hold is checked in both modes at every corner, and binds at FF. The core clock
+carries 8 ps of hold uncertainty and the fabric clock 75 ps, both the
+specification's. Hold repair at the top may use only the kit's delay cells
+``HB1xp67`` and ``HB4xp67`` in RVT, never a plain buffer, since with both on
+offer it put a buffer behind most delay cells where the delay cell alone was
+enough. By delay per area at FF, ``HB4xp67`` is the best of the four sizes in
+every flavour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - delay at FF (ps), slew 10 ps, load 0.4 fF
+     - LVT
+     - RVT
+     - SRAM
+     - area (um2)
+   * - ``HB1xp67``
+     - 11 to 12
+     - 13 to 14
+     - 16 to 17
+     - 0.058
+   * - ``HB4xp67``
+     - 30 to 35
+     - 35 to 43
+     - 44 to 51
+     - 0.102
+
+What a path needs
+-----------------
+
+A scan link is a flop's QN straight into the next flop's SI. With both flops
+on one leaf net the clock reconvergence credit removes the clock paths, and the
+link meets hold at FF when the clock to output beats the SI hold time and the
+uncertainty. In the core that leaves about 16 ps with no cell. A link between
+two leaf nets pays the capture clock's lead over the launch clock, and the
+5% early and late derates on the clock paths that the two flops do not share.
+Two leaf nets that part high in the tree differ by 10 ps or more this way.
+
+In the fabric domain every register path needs the 75 ps uncertainty and the
+hold time less the clock to output. ``SDFHx1`` in LVT gives 31 ps at FF, so a
+link needs about 50 ps of delay and the aim on top, two or three delay cells.
+``SDFHx3`` in RVT gives 49 to 51 ps, which leaves about 33 ps and the aim, one
+``HB4xp67``. No flop of the kit reaches the uncertainty on its own (the
+slowest, ``SDFHx3`` in the SRAM flavour, gives 59 to 66 ps), so every fabric
+link keeps at least one delay cell, which puts the floor of that class at its
+1,224 links. The fabric inputs (``clip_*``, ``res_ready``) have a minimum
+input delay of 0 at the registers' mean clock arrival and need about 65 ps,
+two ``HB4xp67`` each.
+
+RVT costs a fabric flop about 15 ps more SE setup and 43 ps more clock to
+output at SS. The scan enable paths into the fabric port registers are
+crossings under the one-period bound that ignores clock latency, and with RVT
+on every fabric flop before placement they came out 47 ps short after the
+tree. The clock tree stage therefore swaps the fabric flops on the placed
+design, and a flop goes back to ``SDFHx1`` in LVT where its D, SI or SE, or its
+output, then has less than 10 ps of setup slack at SS. On the release layout
+1,109 of the 1,224 fabric flops are RVT. A link into one of the other 115 takes
+two delay cells.
+
+Setup repair waits for the global routes at the top. The scan enable paths
+into the fabric port read about 18 ps worse on the placement estimates after
+the tree than on the global routes, and repair after the tree put in some
+1,400 buffers across the design to close them there.
+
+Scan order along the tree
+-------------------------
+
+The chains are stitched by location before the tree exists. After the tree the
+clock tree stage orders each chain again: it keeps the chain's flops, its ends
+and the synchronizer pairs, groups the units by leaf net, and walks the groups
+from the one with the latest clock at FF. Each next group is the nearest one
+whose join costs at most 8 ps of hold, or else the cheapest, and the flops of
+a group follow by location. A link within a group has about 10 ps over the
+aim after the tree, and the budget leaves 2 ps of that for routing.
+``scan_order.rpt`` in the stage's folder gives each chain's groups, its
+costliest join and its wire before and after.
+
+Budget
+------
+
+The count of ``make hold-cells`` splits the hold cells by the pin that they
+delay. Its classes and the budget of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - class
+     - release 1.0
+     - budget
+     - release 1.1
+     - what sets it
+   * - fabric scan links (chain 19)
+     - 3,281
+     - 1,500
+     - 1,455
+     - one cell a link (1,224), and a second on links into LVT flops
+   * - core scan links (chains 0 to 18)
+     - 4,965
+     - 200
+     - 149
+     - joins between leaf groups over the 8 ps budget
+   * - D of fabric flops
+     - 440
+     - 350
+     - 303
+     - the fabric inputs, about 65 ps each at 0 ps minimum input delay
+   * - D of core flops
+     - 1,024
+     - 400
+     - 186
+     - pixel inputs, partition outputs and gated against free branches
+   * - all others
+     - 428
+     - 200
+     - 44
+     - scan enable, bank inputs and gate inputs
+   * - all hold cells
+     - 10,138
+     - 2,650
+     - 2,137
+     - the specification's target is 4,000
+
+The fabric scan links are the floor: no cell choice brings them under one
+delay cell a link, and they are two thirds of what is left.
+
+Margins
+-------
+
+Repair aims past zero by what routing was seen to move. On the layouts of
+this work, per endpoint, global routing moved hold at FF by at most 7.3 ps
+from the placement estimate after the tree (1% of endpoints by 1.7 ps or
+more), and detailed routing moved it by at most 5.3 ps from the global routes
+(1% by 1.9 ps). Repair aims 6 ps after the tree, 4 ps on the global routes and
+2 ps on the extracted wires, and at each stage pads only the ends that miss
+its aim. With one aim of 6 ps at both stages, half of the ends padded after
+the tree fell just under it on the global routes and took a second cell, and
+the repair's default of also padding ends that meet the aim narrowly added 663
+cells on the global routes and 521 on the extracted wires. Hold repair may add
+at most 10% of the top's cells, about twice what the count needs.
+
+
 Power and IR drop
 =================
 
@@ -1166,6 +1312,14 @@ template macro, so that the least active one (0.13 mW in Liberty) reaches
 3 mW, and 2 mW per frame bank. Every other macro then counts above its
 estimate, which errs high. These figures rest on typical-only macro views
 and are estimates.
+
+At the top, the ECO stage moves logic cells outside the clock tree to RVT
+where their output has more than 60 ps of setup slack at SS, and moves back
+any that fall under 20 ps. RVT cells share the LVT cells' layout apart from
+the implant, so the swap needs no routing. A cell whose input net also feeds a
+register or macro input straight stays LVT, since an RVT input loads the net
+less and speeds the path into that register. Release 1.1 has about 17,600
+logic cells in RVT, which made up for the larger clock tree of its placement.
 
 The whole block comes to roughly 110 to 140 mW, 1.4 to 1.8 W/mm2, and the
 spine with its eight banks is the densest region. The partition grid has M1

@@ -34,3 +34,22 @@ top_gds8,2026-12-21,08a9a17,hrc_top,gds,49.9,0,9.0,3,0,46747,47.1,56.7,90.4,bala
 top_signoff5,2026-12-21,08a9a17 (RTL e93dc6a),hrc_top,signoff,50.9,0,8.6,3,0,47260,47.1,56.7,90.4,whole sign-off FAIL: equiv and rtl at the 16 rewired partition scan inputs; 27 checks pass; equiv rtl and gatesim pass with those pins held at 0 (top_signoff.rst)
 record1,2026-12-21,3b827e4 (RTL e93dc6a),both,make signoff --record (clean checkout),50.9,0,8.6,3,0,47260,47.1,56.7,90.4,SIGNOFF PASS at both levels with the lock judged and the record written; own checks failed: setup slack report on a new timer warning and the ECO case on a neighbouring trunk net (release_1_0.rst)
 release1,2026-12-21,a0da2cd (RTL e93dc6a),both,make signoff --release (clean checkout),50.9,0,8.6,3,0,47260,47.1,56.7,90.4,SIGNOFF PASS at both levels under the release bars with the lock goals and record judged; every own check passes; make handoff writes 26 files (release_1_0.rst)
+hold_count_1_0,2026-12-22,a0da2cd (count of 2e5e3fc),hrc_top,count on the release 1.0 layout,50.9,0,8.6,3,0,47272,47.1,56.7,90.4,10138 hold repair cells (10038 delay cells); 4946 on core chain links and 3243 on the fabric chain (top_hold_recovery.rst)
+top_hold_a,2026-12-22,c4dea8f (RTL e93dc6a),hrc_top,gds,68.0,0,9.7,6,0,42104,,,,SRAM flavour fabric flops and HB4 with plain buffers; chains in arrival bins after the tree; margins 10/10/5: 3817 hold cells of which 2368 plain buffers; partial sign-off of six checks passed with the SRAM flavour
+top_hold_b,2026-12-22,c4dea8f with SLOW_FLAVOUR=R,hrc_top,groute,,,10.0,7,,42039,,,,as top_hold_a in RVT: 3907 hold cells at global route
+top_hold_c,2026-12-22,2aee86c without the branch order,hrc_top,gds,50.9,0,8.5,,0,42141,,,,delay cells alone (HB1 and HB4 SRAM) and one 6 ps aim before routing: repair chose two HB1 on each fabric link and padded 910 ends again on the global routes; 3861 hold cells
+top_hold_d,2026-12-22,as top_hold_c in RVT,hrc_top,route (final failed),67.5,0,7.8,,0,,,,,final stage stopped: no filler cell for the RVT implant (DPL-0050); after the tree 2307 hold cells with one HB4 on most fabric links
+top_hold_e,2026-12-22,0e6fdc3 + 4d01995 (RTL e93dc6a),hrc_top,gds,46.4,0,7.8,7,0,41139,,54.6,,chains in the order of the tree's branches; aims 6/4/2: 2602 hold cells; 246 on core links; one gated branch at 63.4 ps of clock slew; top power 0.23 mW over release 1.0 (1675 rebuffer cells); flat timing passed
+top_hold_f,2026-12-22,ff90d93,hrc_top,gds,95.6,0,7.6,,0,40935,,,,chains by join cost alone: 2719 hold cells; 298 on core links; clock slew 62.1 ps on the same branch
+top_hold_g,2026-12-22,b29444d,hrc_top,gds,92.9,0,7.3,,0,40606,,,,hold repair of missed ends alone before routing: 1854 hold cells at global route but 2375 final; route stage repair added 521 plain buffers; clock slew 65.9 ps
+top_hold_h,2026-12-22,36f4f2b,hrc_top,gds,92.9,0,3.1,,0,40087,,,,missed ends alone on extracted wires too and the ECO's clock buffer resize (BUFx3 to BUFx4f on one branch): 1856 hold cells; 94 on core links; no limit violated
+top_hold_i,2026-12-22,a4ee619,hrc_top,gds,74.2,0,4.4,,0,39989,,,,nearest leaf group within an 8 ps join budget: 1947 hold cells; 113 on core links; still 1652 setup buffers after the tree for 83 scan enable ends into RVT fabric flops 47 ps short
+top_hold_j,2026-12-22,f8f162f,hrc_top,cts (stopped),,,,,,,,,,setup repair of failing paths alone after the tree changed nothing: scan enable ends stayed 47.5 ps short; run stopped
+top_hold_k,2026-12-22,d81a210,hrc_top,cts (stopped),,,,,,,,,,setup repair by sizing and threshold swaps alone after the tree: 85 ps short after sizing and undone to 47.5 ps; run stopped
+top_hold_l,2026-12-22,3c44f18,hrc_top,cts (stopped),,,,,,,,,,fabric flops chosen for RVT by their slack before the swap (1103 of 1224): scan enable ends still 24.9 ps short after the tree and 1435 setup buffers; run stopped
+top_hold_m,2026-12-22,2994bbf,hrc_top,cts,,,,,,,,,,RVT on every fabric flop and back where under 10 ps (1096 kept): the same 24.9 ps; a stage run without repair showed the scan enable ends 25.3 ps short right after the tree before any swap
+top_hold_n,2026-12-22,e1dfa7e,hrc_top,gds,10.4,0,2.4,,0,39286,,53.6,,setup left to the global routes (sized from -24.4 to +7.4 ps there): 2096 hold cells; 109 on core links; top power 14.01 mW against 14.04 on release 1.0; flat timing passed; sign-off slack electrical and lvs passed
+top_hold_o,2026-12-22,6e26158,hrc_top,eco,10.9,0,-1.9,,0,,,,,threshold recovery in the ECO stage: 25669 cells to RVT and none back; hold -1.9 ps at SS on a scan link whose QN net lost load; the RVT logic groups were not read so the recovered cells had no timing
+top_hold_o2,2026-12-22,77174b8,hrc_top,eco (failed),10.8,0,1.5,,0,,,,,cells on nets into a register kept LVT (17626 to RVT): the stage stopped on 4452 unconstrained endpoints through cells without timing
+top_hold_p,2026-12-22,6c9b0bf,hrc_top,gds,21.7,0,3.8,,0,39414,,,,all RVT Liberty groups: 17577 logic cells in RVT after 318 went back; 2137 hold cells; 149 on core links
+record11,2026-12-22,6c9b0bf (RTL e93dc6a),both,make signoff --record (clean checkout),37.4,0,3.8,,0,39402,47.1,53.4,89.7,SIGNOFF PASS at both levels with the lock judged and the record written; every own check passed; 2137 hold cells; workload power 143.356 mW (release_1_1.rst)

@@ -23,7 +23,8 @@ segments of the partition's root clock net (48.3 um) onto M3.
 Partition
 ---------
 
-On the release layout (built from a0da2cd, the same as 2cde3af) ``hrc_match`` passes: 15
+On the release layouts (release 1.1 from dde5495, the same file as release 1.0 from
+a0da2cd and as 2cde3af) ``hrc_match`` passes: 15
 trunk nets and 62 leaf nets, with 3.70 um of pin access on M2 to M4 and no other trunk wire
 off M5 and M6.
 
@@ -41,22 +42,26 @@ total  825.92      3.70             2800.96
 Top
 ---
 
-On the release layout (built from a0da2cd, the same as 08a9a17) ``hrc_top`` passes: 432
-trunk nets and 653 leaf nets, with 106.53 um of pin access on M2 to M5 and no other trunk
-wire off M6 and M7. The routed layout was already clean, and the ECO stage found no net to
-route again.
+On the release 1.1 layout (built from 6c9b0bf in the record run and dde5495 in the release
+run, the same routed file) ``hrc_top`` passes: 546 trunk nets and 761 leaf nets, with
+132.65 um of pin access on M2 to M5 and no other trunk wire off M6 and M7. The ECO stage
+found no trunk net to route again there.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     19.51       19.51            4066.91
-M3     22.49       22.49            6464.22
-M4     21.08       21.08            2682.38
-M5     43.46       43.46            0
-M6     3238.50                      0
-M7     4189.20                      0
-total  7534.23     106.53           13213.50
+M2     24.07       24.07            4254.55
+M3     30.59       30.59            6708.26
+M4     29.16       29.16            2679.54
+M5     48.82       48.82            0
+M6     3311.49                      0
+M7     4262.16                      0
+total  7706.29     132.65           13642.34
 =====  ==========  ===============  =========
+
+Release 1.0 (a0da2cd, the same as 08a9a17) had 432 trunk nets, 653 leaf nets, 7,534.23 um
+of trunk wire and 106.53 um of pin access. The tree of release 1.1 is larger because it was
+built on another placement of the top (``runs/top_hold_recovery.rst``).
 
 On the layout of 34b170e, before the balanced chains, the top had 418 trunk nets and
 121.75 um of pin access (``runs/top_clock_route.rst``).

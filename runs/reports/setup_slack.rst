@@ -15,12 +15,13 @@ layouts, rerun the command, replace the table under Results with
 ``build/reports/setup_slack.txt`` and change the commits in this table.
 
 =====================  ==============================================================
-layouts                the release layouts, built from commit a0da2cd (``hrc_match``
-                       as on 2cde3af, ``hrc_top`` as on 08a9a17), in
-                       ``build/LEVEL/final``
-command                ``make setup-slack REPORT_THREADS=4``, scripts at a0da2cd
-run time               about a minute for the 12 runs, 2 s a run for the partition,
-                       3.5 s for the top and 9.5 s flat
+layouts                the release 1.1 layouts, built from commit 6c9b0bf in the record
+                       run and dde5495 in the release run (the same routed files;
+                       ``hrc_match`` as on 2cde3af), in ``build/LEVEL/final``
+command                ``make setup-slack``, run by ``make signoff`` in the record run,
+                       scripts at 6c9b0bf
+run time               about a minute for the 12 runs on release 1.0, 2 s a run for the
+                       partition, 3.5 s for the top and 9.5 s flat (not timed again)
 tables                 ``build/reports/setup/LEVEL.txt`` for ``hrc_match``,
                        ``hrc_top`` and ``flat``, all three in
                        ``build/reports/setup_slack.txt``
@@ -65,22 +66,22 @@ All 24 rows pass, with no failing endpoint::
    hrc_match shift aged 1.070   3735.1       0.0     0  port       3735.1  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
    hrc_match shift ocv  1.000   3755.2       0.0     0  register   9265.1  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
    hrc_match shift ocv  1.000   3755.2       0.0     0  port       3755.2  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
-   hrc_top   func  aged 1.070     52.3       0.0     0  register    144.0  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
-   hrc_top   func  aged 1.070     52.3       0.0     0  port         52.3  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
-   hrc_top   func  ocv  1.000     89.7       0.0     0  register    204.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
-   hrc_top   func  ocv  1.000     89.7       0.0     0  port         89.7  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
-   hrc_top   shift aged 1.070    545.7       0.0     0  register    545.7  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
-   hrc_top   shift aged 1.070    545.7       0.0     0  port        557.8  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   hrc_top   shift ocv  1.000    570.5       0.0     0  register    570.5  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
-   hrc_top   shift ocv  1.000    570.5       0.0     0  port        578.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      func  aged 1.070     55.5       0.0     0  register    144.0  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
-   flat      func  aged 1.070     55.5       0.0     0  port         55.5  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
-   flat      func  ocv  1.000     94.2       0.0     0  register    204.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[2][4]$_DFFE_PP_/D
-   flat      func  ocv  1.000     94.2       0.0     0  port         94.2  scan_en -> u_clip_fifo.g_entry[9].word[26]$_DFF_P_/SE
-   flat      shift aged 1.070    545.7       0.0     0  register    545.7  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
-   flat      shift aged 1.070    545.7       0.0     0  port        561.0  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      shift ocv  1.000    570.5       0.0     0  register    570.5  u_result_fifo.g_entry[12].word[3]$_DFF_P_/QN -> u_result_port.res_data[3]$_DFFE_PP_/D
-   flat      shift ocv  1.000    570.5       0.0     0  port        583.2  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   func  aged 1.070     21.7       0.0     0  register     21.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
+   hrc_top   func  aged 1.070     21.7       0.0     0  port         57.8  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
+   hrc_top   func  ocv  1.000     86.9       0.0     0  register     86.9  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
+   hrc_top   func  ocv  1.000     86.9       0.0     0  port         95.5  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
+   hrc_top   shift aged 1.070    465.9       0.0     0  register    465.9  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
+   hrc_top   shift aged 1.070    465.9       0.0     0  port        536.8  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   shift ocv  1.000    496.0       0.0     0  register    496.0  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
+   hrc_top   shift ocv  1.000    496.0       0.0     0  port        560.4  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      func  aged 1.070     21.7       0.0     0  register     21.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
+   flat      func  aged 1.070     21.7       0.0     0  port         62.7  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
+   flat      func  ocv  1.000     86.9       0.0     0  register     86.9  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
+   flat      func  ocv  1.000     86.9       0.0     0  port         97.7  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
+   flat      shift aged 1.070    465.9       0.0     0  register    465.9  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
+   flat      shift aged 1.070    465.9       0.0     0  port        541.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      shift ocv  1.000    496.0       0.0     0  register    496.0  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
+   flat      shift ocv  1.000    496.0       0.0     0  port        562.6  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
 
 What the 7% costs, in ps, from the table:
 
@@ -89,30 +90,31 @@ table      mode   WNS       register path  port path
 =========  =====  ========  =============  =========
 hrc_match  func   27.2      47.2           27.2
 hrc_match  shift  20.1      47.2           20.1
-hrc_top    func   37.4      60.7           37.4
-hrc_top    shift  24.8      24.8           20.9
-flat       func   38.7      60.7           38.7
-flat       shift  24.8      24.8           22.2
+hrc_top    func   65.2      65.2           37.7
+hrc_top    shift  30.1      30.1           23.6
+flat       func   65.2      65.2           35.0
+flat       shift  30.1      30.1           20.9
 =========  =====  ========  =============  =========
 
 On the worst register path in func aging costs 5% of the 952 ps period in the partition
-and 6% at the top. Port paths lose less, because their input and output delays are not
+and 7% at the top. Port paths lose less, because their input and output delays are not
 derated.
 
 Reading the table
 -----------------
 
-In func the worst path of every table is a port path from ``scan_en``, which is timed
-outside shift as a slow input with a fifth of the core period. In the partition it ends at
-the write enable of template macro 3. At the top it ends at the scan enable of a clip FIFO
-word, a crossing into ``fab_clk`` under the 952 ps bound. The worst register paths are
-arithmetic, the normalizer's operand into its sum in the partition and the mapper's sum
-into its queue at the top.
+In func the partition's worst path is a port path from ``scan_en``, which is timed
+outside shift as a slow input with a fifth of the core period, into the write enable of
+template macro 3. At the top the worst path is now a register path, the mapper's sum into
+its queue, at +21.7 ps with aging. The ECO stage moved logic with over 60 ps of slack to
+RVT and moved back what fell under 20 ps, so many top paths now sit between 20 and 60 ps
+on these parasitics. The sign-off command reads the same path at +37.4 ps
+(``runs/release_1_1.rst``); the cause of the 16 ps between the two readings was not
+looked into. The top's worst port path ends at the scan enable of a clip FIFO word, a
+crossing into ``fab_clk`` under the 952 ps bound.
 
-The flat table shows the same worst paths as the top alone. Its WNS in func is 3.2 ps
-higher, because flat timing takes the mean clock arrival, which the port budgets count
-from, over the partitions' registers as well, and that moves the start of the ``scan_en``
-path. No path inside a partition or across its boundary is worse than those at the top.
+The flat table shows the same worst paths as the top alone. No path inside a partition or
+across its boundary is worse than those at the top.
 
 In shift both clocks have a 10 ns period, but the crossing and reset bounds stay at one
 core period. The top's worst paths are therefore a result FIFO word into the result port
