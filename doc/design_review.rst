@@ -197,7 +197,8 @@ what is left out.
        release layouts: 0.19% in the
        partition, 1.65% on VDD and 1.52% on
        VSS at the top
-       (``runs/release_1_0.rst``,
+       (``runs/release_1_0.rst`` and
+       ``runs/release_1_1.rst``,
        ``runs/top_ir.rst``).
    * - B2
      - A 36 um spine puts the gather region at 82 to 90% and has no room
@@ -214,7 +215,9 @@ what is left out.
        to the outline and the top's own
        utilization under 56% at global
        placement (47.1% on layout 7c75828,
-       56.7% after the final repair,
+       56.7% after the final repair; 53.4%
+       on release 1.1, with 2,137 hold cells
+       where release 1.0 had 10,138,
        ``runs/runs.csv``). The
        floorplan stage stops when the netlist
        no longer fits, which CI sees only at
@@ -232,13 +235,14 @@ what is left out.
        then buffers each pin until the partition's registers come at least
        10 ps after the top's mean arrival at SS on the placement estimates.
      - Flat timing (``make flat-timing``) on
-       the release layouts: hold +9.0 ps at
-       FF and a boundary skew of 18.7 ps at
-       SS and 13.4 ps at FF against 30 ps
-       (``runs/release_1_0.rst``). The sign-off
+       the release 1.1 layouts: hold +3.8 ps
+       at FF and a boundary skew of 25.0 ps
+       at SS and 17.3 ps at FF against 30 ps
+       (``runs/release_1_1.rst``; 18.7 ps and
+       13.4 ps on release 1.0). The sign-off
        slack check of the top times the
        partition pins through the timing
-       model, hold +8.6 ps at FF. The
+       model, hold +3.8 ps at FF. The
        sign-off clocks check counts only the
        top's own registers and does not judge
        the partition clock pins.

@@ -28,14 +28,14 @@ Clocks
      - 100 MHz
      - 30 ps setup, 8 ps hold
      - 283 to 344 ps
-     - TT_CORE
+     - 210 to 260 ps
      - 166 to 212 ps
    * - ``fab_clk``
      - 400 MHz (2.5 ns)
      - 100 MHz
      - 75 ps
      - 211 to 233 ps
-     - TT_FAB
+     - 158 to 176 ps
      - 128 to 143 ps
 
 The insertion delay is the range from the clock pin to the block's registers

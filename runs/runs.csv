@@ -53,3 +53,4 @@ top_hold_o,2026-12-22,6e26158,hrc_top,eco,10.9,0,-1.9,,0,,,,,threshold recovery 
 top_hold_o2,2026-12-22,77174b8,hrc_top,eco (failed),10.8,0,1.5,,0,,,,,cells on nets into a register kept LVT (17626 to RVT): the stage stopped on 4452 unconstrained endpoints through cells without timing
 top_hold_p,2026-12-22,6c9b0bf,hrc_top,gds,21.7,0,3.8,,0,39414,,,,all RVT Liberty groups: 17577 logic cells in RVT after 318 went back; 2137 hold cells; 149 on core links
 record11,2026-12-22,6c9b0bf (RTL e93dc6a),both,make signoff --record (clean checkout),37.4,0,3.8,,0,39402,47.1,53.4,89.7,SIGNOFF PASS at both levels with the lock judged and the record written; every own check passed; 2137 hold cells; workload power 143.356 mW (release_1_1.rst)
+release11,2026-12-22,dde5495 (RTL e93dc6a),both,make signoff --release (clean checkout),37.4,0,3.8,,0,39402,47.1,53.4,89.7,SIGNOFF PASS at both levels under the release bars with the lock goals and record judged; every own check passes; make handoff writes 26 files (release_1_1.rst)

@@ -36,24 +36,34 @@ cannot read, on a load pin of no known kind, on a hold cell that drives nothing,
 chain that does not lead from its ``scan_in`` port to its ``scan_out`` port through
 exactly one scan pin a link, and on class or chain counts that do not sum to the total.
 ``make hold-cells-case`` edits two copies of the routed DEF, reads each back into a
-database and passes only when the count stops on each for its planned reason:
+database and passes only when the count stops on each with a message that holds the words
+planned for it:
 
-====================================  ==============================================
-case                                  planned message
-====================================  ==============================================
-``hold_cells_dangling.sed``           ``input2 drives nothing``
-``hold_cells_chain_break.sed``        ``chain 17 on core_clk: 0 scan pins follow``
-====================================  ==============================================
+====================================  ==================================================
+case                                  edit, and planned words
+====================================  ==================================================
+``hold_cells_dangling.sed``           the first hold cell whose only load is a flop's D
+                                      pin loses that load; ``drives nothing``
+``hold_cells_chain_break.sed``        the first scan input in the nets section loses its
+                                      net; ``0 scan pins follow net``
+====================================  ==================================================
+
+The first versions of the two edits named a cell and a net of the release 1.0 layout
+(``input2``, ``_08475_``), which a new layout does not keep, so they now pick their target
+by pattern.
 
 How it was run
 --------------
 
-``make hold-cells`` ran on the copy of the release layout in the build folder
+``make hold-cells`` ran on the copy of the release 1.0 layout in the build folder
 (``build/hrc_top/final/hrc_top.odb``) in 0.8 s and wrote ``build/reports/hold/hrc_top.txt``.
-``make hold-cells-case`` took 2.8 s and passed, with::
+``make hold-cells-case`` passed there, with::
 
-   HOLD CELLS FAIL: input2 drives nothing
-   HOLD CELLS FAIL: chain 17 on core_clk: 0 scan pins follow net _08475_
+   HOLD CELLS FAIL: hold12623 drives nothing
+   HOLD CELLS FAIL: chain 16 on core_clk: 0 scan pins follow net _00066_
+
+Both targets also ran in the record and release runs of release 1.1, as part of ``make
+signoff``.
 
 The first version of the script stopped on the real layout at
 ``middle_held[4]$_DFF_P_/SE``, a pin of no known kind then. Hold repair had buffered the
