@@ -233,8 +233,8 @@ Changes
   one whose join costs at most 8 ps of hold (the capture clock's lead and 5% of the clock
   paths that the two groups do not share), or else the cheapest.
 * The fabric flops become ``SDFHx3`` in RVT on the placed design at the clock tree stage,
-  and go back to LVT where their input or output setup at SS falls under 10 ps (1,096 of
-  1,224 stay RVT). One ``HB4xp67`` in RVT then covers a fabric link.
+  and go back to LVT where their input or output setup at SS falls under 10 ps (1,109 of
+  1,224 stay RVT on the release layout). One ``HB4xp67`` in RVT then covers a fabric link.
 * Hold repair uses ``HB4xp67`` and ``HB1xp67`` in RVT and no plain buffer. By delay per
   area at FF, HB4xp67 is the best delay cell in every flavour.
 * Repair aims 6 ps past zero after the tree, 4 ps on the global routes and 2 ps on the
@@ -243,7 +243,8 @@ Changes
 * Setup repair at the top waits for the global routes.
 * The ECO stage gives a clock buffer the next size where its net breaks the 60 ps clock
   slew limit once extracted. One gated branch of the gather read 50 ps on the placement
-  estimates and 62 to 66 ps routed on every layout of this work.
+  estimates and 62 to 66 ps routed on the layouts of runs e to o. On the release layout no
+  clock net breaks the limit, and the step changes nothing.
 * The slow flavour needs its own filler cells for the final fill.
 * The ECO stage moves logic cells outside the clock tree with over 60 ps of setup slack at
   SS to RVT, and any left under 20 ps go back. Cells on a net that also feeds a register or
@@ -253,7 +254,7 @@ Changes
 
 Not changed: the ten scan segments that start 105 to 222 um from their scan inputs. After
 the new order, the first group of a chain is the one with the latest clock, wherever it
-lies, and those long first links carry no hold cell.
+lies. How far the first flops now lie from the scan inputs was not measured.
 
 Runs
 ----
