@@ -986,6 +986,10 @@ On layout 5f2aa12 (``runs/top_scan.rst``) the last flop of each segment lies 2.4
 northern partitions, start 105 to 222 um from their scan inputs at the south edge, where
 the RTL's direct wire to the pin was about 120 um. The stitching wires add up to about
 16,900 um against 16,200 um before, both as Manhattan distances at global placement.
+Since release 1.1 the clock tree stage orders each chain again along the tree (Hold
+below). A chain keeps its flops and ends, but its order no longer follows these sectors
+and rings. Measured from flop to flop within each chain, the wire grew from 14,524 um to
+23,351 um on the release 1.1 layout.
 
 Shift cycles
 ------------
