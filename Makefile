@@ -30,6 +30,7 @@ help:
 	@echo "make gds-LEVEL | views-LEVEL | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make handoff      GDS and views of both levels in $(BUILD)/handoff, with a manifest"
 	@echo "make model-check  the Liberty views of both levels against their layouts at SS and FF"
+	@echo "make constant-registers  the registers that can only hold or load a constant, by unit"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -212,6 +213,58 @@ eco-case:
 		tail -20 $$blocked/eco.log; echo "the ECO stage passed eco_trunk_blocked"; exit 1; fi
 	@echo "the ECO stage mends eco_trunk_low and fails on eco_trunk_blocked as expected"
 
+# Constant registers
+# Every register of a synthesized netlist whose next state can only be its own or one constant,
+# by unit, with the area and clock pin load that it costs at SS. CONSTANT_NETLIST.LEVEL reads
+# another netlist of that level, such as the one of a coming release.
+CONSTANT_DIR ?= $(BUILD)/reports/constant_registers
+CONSTANT_LEVELS := hrc_top hrc_match
+constant_netlist = $(or $(CONSTANT_NETLIST.$(1)),$(BUILD)/$(1)/synth/$(1).v)
+constant_run = python3 scripts/constant_registers.py --liberty $(call level_libs,$(1),SS) --block $($(1).blocks) $($(1).macros)
+
+define constant_rules
+.PHONY: constant-registers-$(1)
+constant-registers-$(1):
+	@mkdir -p $(CONSTANT_DIR)
+	$(call constant_run,$(1)) --netlist $(call constant_netlist,$(1)) --output $(CONSTANT_DIR)/$(1).rpt \
+		2>&1 | tee $(CONSTANT_DIR)/$(1).log
+endef
+
+$(foreach level,$(CONSTANT_LEVELS),$(eval $(call constant_rules,$(level))))
+
+.PHONY: constant-registers constant-registers-case
+constant-registers: $(addprefix constant-registers-,$(CONSTANT_LEVELS))
+
+# The partition netlist with an unknown cell type and without its endmodule must be rejected, and
+# the top's res_data[40] fed from its own output toggles, so the top must count one register less.
+CONSTANT_REJECT_CASES := constant_registers_unknown_cell constant_registers_truncated
+CONSTANT_CASE_DIR := $(CONSTANT_DIR)/cases
+
+constant-registers-case: constant-registers-hrc_top
+	@mkdir -p $(CONSTANT_CASE_DIR)
+	@for case in $(CONSTANT_REJECT_CASES); do \
+		sed -f tests/cases/$$case.sed $(call constant_netlist,hrc_match) > $(CONSTANT_CASE_DIR)/$$case.v; \
+		if cmp -s $(call constant_netlist,hrc_match) $(CONSTANT_CASE_DIR)/$$case.v; then echo "$$case.sed leaves the netlist unchanged"; exit 1; fi; \
+		if $(call constant_run,hrc_match) --netlist $(CONSTANT_CASE_DIR)/$$case.v --output $(CONSTANT_CASE_DIR)/$$case.rpt \
+			> $(CONSTANT_CASE_DIR)/$$case.log 2>&1; then \
+			echo "the constant register count accepted $$case"; exit 1; \
+		fi; \
+		grep "CONSTANT REGISTERS ERROR" $(CONSTANT_CASE_DIR)/$$case.log || { tail -5 $(CONSTANT_CASE_DIR)/$$case.log; exit 1; }; \
+	done
+	@sed -f tests/cases/constant_registers_toggle.sed $(call constant_netlist,hrc_top) > $(CONSTANT_CASE_DIR)/constant_registers_toggle.v
+	@if cmp -s $(call constant_netlist,hrc_top) $(CONSTANT_CASE_DIR)/constant_registers_toggle.v; then \
+		echo "constant_registers_toggle.sed leaves the netlist unchanged"; exit 1; fi
+	@$(call constant_run,hrc_top) --netlist $(CONSTANT_CASE_DIR)/constant_registers_toggle.v \
+		--output $(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt > $(CONSTANT_CASE_DIR)/constant_registers_toggle.log 2>&1 \
+		|| { tail -5 $(CONSTANT_CASE_DIR)/constant_registers_toggle.log; exit 1; }
+	@clean=$$(sed -n 's/^CONSTANT REGISTERS \([0-9]*\) flops$$/\1/p' $(CONSTANT_DIR)/hrc_top.rpt); \
+	edited=$$(sed -n 's/^CONSTANT REGISTERS \([0-9]*\) flops$$/\1/p' $(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt); \
+	if [ -z "$$clean" ] || [ -z "$$edited" ] || [ $$edited -ne $$(( clean - 1 )) ]; then \
+		echo "the toggling res_data[40] gives $$edited constant registers against $$clean"; exit 1; fi; \
+	if grep -qF 'u_result_port.res_data[40]$$' $(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt; then \
+		echo "res_data[40] is still counted"; exit 1; fi; \
+	echo "the count rejects both bad netlists and drops from $$clean to $$edited on the toggling res_data[40] as expected"
+
 include tools/checks.mk
 include ci.mk
 include tools/scan.mk
@@ -227,7 +280,8 @@ include handoff.mk
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
-	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case
+	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case \
+	constant-registers constant-registers-case
 
 .PHONY: signoff
 signoff:

@@ -1,0 +1,1 @@
+/^endmodule/d

@@ -1,0 +1,1 @@
+0,/^  AND2x2_ASAP7_75t_L /s//  AND2x9_ASAP7_75t_L /
