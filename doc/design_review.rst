@@ -8,7 +8,8 @@ through it and recomputed its budgets. Findings O1 to O7 concern ordinary
 operation, R1 to R8 limits, errors and mode changes, and B1 to B7 the
 budgets. A second review of the plan added cases S1 to S5. Each finding led
 to the fix shown, which the plan and the interface specification now
-contain. The last column names the testbench runs and checks that cover it,
+contain. N1 comes from the synthesized netlists and is left for a later
+release. The last column names the testbench runs and checks that cover it,
 as listed at the end. Where they cover a case only in part, the entry says
 what is left out.
 
@@ -357,6 +358,113 @@ what is left out.
        (``hrc_reset_sync``) and the interface specification.
      - ``+test=short_reset``,
        ``+test=core_reset``
+   * - N1
+     - No result sets bit 63 (status bit 2, since the four status codes
+       are 0 to 3) or bits 44:32, yet both are registered at all 18 stages
+       of the top's result path: the merge's ``result_data``, the 16 words of
+       the result FIFO and ``res_data`` of the result port. In the release
+       1.1 netlist they are 252 flops of 73.48 um2 with 116.2 fF of clock
+       pin load at SS, and 168 gates of 19.97 um2 feed nothing else. The
+       partition has one more, ``u_normalizer.front_square_carry[31]``.
+       Release 1.2 carries the partition index in bits 44:43 and leaves 216
+       flops at the top.
+     - low
+     - Not changed in this release. Removing them is a later release.
+     - Constant register count (``make constant-registers``) on the
+       synthesized netlists of both levels, with its cases (``make
+       constant-registers-case``). Figures by unit follow the table.
+
+Constant registers
+------------------
+
+The count finds a register whose next state is either its present state or
+one fixed constant for every value of its inputs and clock gate enables. A
+register that reads such registers counts as well when it passes the same
+test with them held at their constants, so the result FIFO and the result
+port follow the merge. Each of them holds its constant from its first load
+after those ahead of it have theirs. Clock pin load is the sum of the flops'
+clock pin capacitance at SS, and the gates are those whose every output ends
+at these flops alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 8 10 8 10
+
+   * - netlist
+     - unit
+     - registers (value held)
+     - flops
+     - flop area (um2)
+     - gates
+     - clock load (fF)
+   * - top 1.1
+     - ``u_band.u_merge``
+     - ``result_data[63,44:32]`` = 0
+     - 14
+     - 4.08
+     - 14
+     - 6.46
+   * - top 1.1
+     - ``u_result_fifo``
+     - ``g_entry[15:0].word[63,44:32]`` = 0
+     - 224
+     - 65.32
+     - 1
+     - 103.28
+   * - top 1.1
+     - ``u_result_port``
+     - ``res_data[63,44:32]`` = 0
+     - 14
+     - 4.08
+     - 140
+     - 6.46
+   * - top 1.1
+     - total
+     -
+     - 252
+     - 73.48
+     - 168 (19.97 um2)
+     - 116.19
+   * - top 1.2
+     - ``u_band.u_merge``
+     - ``result_data[63,42:32]`` = 0
+     - 12
+     - 3.50
+     - 12
+     - 5.53
+   * - top 1.2
+     - ``u_result_fifo``
+     - ``g_entry[15:0].word[63,42:32]`` = 0
+     - 192
+     - 55.99
+     - 0
+     - 88.53
+   * - top 1.2
+     - ``u_result_port``
+     - ``res_data[63,42:32]`` = 0
+     - 12
+     - 3.50
+     - 122
+     - 5.53
+   * - top 1.2
+     - total
+     -
+     - 216
+     - 62.99
+     - 146 (17.61 um2)
+     - 99.59
+   * - partition 1.1
+     - ``u_normalizer``
+     - ``front_square_carry[31]`` = 0
+     - 1
+     - 0.29
+     - 1 (0.09 um2)
+     - 0.46
+
+A gate that feeds the flops of two units counts only in the total, so the
+totals exceed the sum of the units. The partition figure applies to each of
+the four copies. The release 1.2 figures come from the netlist of the RTL
+change that fills bits 44:43, before its release run.
 
 Runs
 ====
@@ -480,3 +588,13 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        parasitics of the partition in every copy, setup and hold in both
        modes at SS and FF, and the skew at the partition boundary against
        30 ps.
+   * - constant register count
+     - ``make constant-registers``: the synthesized netlist of each level
+       with the cell functions of its Liberty files at SS. Random simulation
+       drops every register seen loading both values, and the SMT solver
+       decides the rest, where an unknown answer, an unknown cell or a
+       clock through logic stops the count. Tables by unit in
+       ``build/reports/constant_registers``. ``make
+       constant-registers-case`` must see a partition netlist with an
+       unknown cell type and one cut short rejected, and the top's count
+       fall by one when ``res_data[40]`` is fed from its own output.
