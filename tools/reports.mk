@@ -5,8 +5,11 @@ REPORT_THREADS ?= 4
 REPORT_RUN = $(PNR) -threads $(REPORT_THREADS) -no_splash -no_init -exit
 
 # A level's routed files; ROUTED.LEVEL names another folder, such as a copy taken while the
-# flow is rewriting them
+# flow is rewriting them. Timing reads the SPEF that sign-off's extractor gives the final DEF
+# (make rcx-LEVEL): laypnr's own reads the same wires with 9% more capacitance.
 routed = $(or $(ROUTED.$(1)),$(BUILD)/$(1)/final)/$(1)$(2)
+parasitics = $(or $(PARASITICS.$(1)),$(BUILD)/$(1)/rcx/$(1).spef)
+report_parasitics = $(foreach level,$(LEVELS),$(call parasitics,$(level)))
 
 .PHONY: reports setup-slack setup-slack-case clock-wires clock-wires-case flat-timing power-sources
 reports: setup-slack setup-slack-case clock-wires flat-timing
@@ -28,13 +31,13 @@ SETUP_CASE := tests/cases/setup_port_renamed.sed
 # together (STA-3792), and times each of them on its own.
 SETUP_ALLOWED_WARNINGS := STA-3793 STA-3792
 
-setup_env.hrc_match = $(call level_env,hrc_match) NETLIST=$(call routed,hrc_match,.v) SPEF=$(call routed,hrc_match,.spef)
-setup_env.hrc_top = $(call level_env,hrc_top) NETLIST=$(call routed,hrc_top,.v) SPEF=$(call routed,hrc_top,.spef)
+setup_env.hrc_match = $(call level_env,hrc_match) NETLIST=$(call routed,hrc_match,.v) SPEF=$(call parasitics,hrc_match)
+setup_env.hrc_top = $(call level_env,hrc_top) NETLIST=$(call routed,hrc_top,.v) SPEF=$(call parasitics,hrc_top)
 setup_env.flat = $(call level_env,hrc_top) \
 	'MACRO_LEFS=$(foreach m,$(hrc_top.macros),$(call MACRO_LEF,$(m)))' \
-	NETLIST=$(call routed,hrc_top,.v) SPEF=$(call routed,hrc_top,.spef) \
+	NETLIST=$(call routed,hrc_top,.v) SPEF=$(call parasitics,hrc_top) \
 	BLOCK=hrc_match 'BLOCK_MACROS=$(hrc_match.macros)' \
-	BLOCK_NETLIST=$(call routed,hrc_match,.v) BLOCK_SPEF=$(call routed,hrc_match,.spef)
+	BLOCK_NETLIST=$(call routed,hrc_match,.v) BLOCK_SPEF=$(call parasitics,hrc_match)
 
 # $(1) table, $(2) mode, $(3) derate, $(4) folder, $(5) further settings
 setup_run = env $(setup_env.$(1)) $(5) 'ALLOWED_WARNINGS=$(SETUP_ALLOWED_WARNINGS)' \
@@ -51,7 +54,7 @@ check_setup_rows = for row in $(1); do \
 	done
 
 define setup_rules
-$(REPORTS_DIR)/setup/$(1)/%.row: FORCE
+$(REPORTS_DIR)/setup/$(1)/%.row: $(report_parasitics) FORCE
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "setup slack of $(1), $$*"
@@ -74,7 +77,7 @@ setup-slack: $(foreach table,$(SETUP_TABLES),setup-slack-$(table))
 
 # The case renames a partition port in a copy of its routed netlist, so that the parasitics
 # and constraints name a port that is gone. The run must stop on it.
-setup-slack-case:
+setup-slack-case: $(report_parasitics)
 	@mkdir -p $(REPORTS_DIR)/setup/case
 	sed -f $(SETUP_CASE) $(call routed,hrc_match,.v) > $(REPORTS_DIR)/setup/case/hrc_match.v
 	@if cmp -s $(call routed,hrc_match,.v) $(REPORTS_DIR)/setup/case/hrc_match.v; then \
@@ -144,14 +147,14 @@ flat_env = env DESIGN=hrc_top BLOCK=hrc_match BLOCK_CLOCK_PINS=core_clk \
 	'LIBS_SS=$(call level_libs,hrc_top,SS)' \
 	'LIBS_FF=$(call level_libs,hrc_top,FF)' \
 	TOP_NETLIST=$(call routed,hrc_top,.v) \
-	TOP_SPEF=$(call routed,hrc_top,.spef) \
+	TOP_SPEF=$(call parasitics,hrc_top) \
 	BLOCK_NETLIST=$(call routed,hrc_match,.v) \
-	BLOCK_SPEF=$(call routed,hrc_match,.spef) \
+	BLOCK_SPEF=$(call parasitics,hrc_match) \
 	BOUNDARY_SKEW_PS=$(BOUNDARY_SKEW_PS) \
 	REPORT_DIR=$(REPORTS_DIR)/flat
 
 # Every run is made and reported before the target fails on any of them
-flat-timing:
+flat-timing: $(report_parasitics)
 	@mkdir -p $(REPORTS_DIR)/flat
 	@failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \

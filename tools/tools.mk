@@ -23,7 +23,7 @@ PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_splash -no_i
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_splash -no_init -exit
 
-# The final SPEF comes from OpenRCX, the extractor that sign-off runs. laypnr's own
+# The reports' SPEF comes from OpenRCX, the extractor that sign-off runs. laypnr's own
 # extraction of the release 1.1 top, with the same rules file and via resistances, gave 9%
 # more capacitance (22% on M2) and the worst setup path 16 ps less slack.
 RCX := openroad
