@@ -30,6 +30,7 @@ help:
 	@echo "make gds-LEVEL | views-LEVEL | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make handoff      GDS and views of both levels in $(BUILD)/handoff, with a manifest"
 	@echo "make model-check  the Liberty views of both levels against their layouts at SS and FF"
+	@echo "make rcx-LEVEL     the level's final DEF extracted by sign-off's extractor, for the reports"
 	@echo "make constant-registers  the registers that can only hold or load a constant, by unit"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -113,6 +114,26 @@ image-$(1): $(BUILD)/$(1)/$(IMAGE_STAGE)/$(1).odb
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
+
+# Parasitics for the reports
+# The project's timing reports read each level's final DEF extracted again by sign-off's
+# extractor with the same rules and via resistances. The place-and-route extraction, which the
+# flow's repair, stage reports and hand-off SPEF use, gives the same wires about 9% more
+# capacitance, and on release 1.1 it read the top's worst path 16 ps under sign-off.
+define rcx_rules
+$(BUILD)/$(1)/stamps/rcx.sha: $(BUILD)/$(1)/final/$(1).def flow/rcx.tcl FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/final/$(1).def flow/rcx.tcl,$(call level_env,$(1)))
+
+$(BUILD)/$(1)/rcx/$(1).spef: $(BUILD)/$(1)/stamps/rcx.sha
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	env $(call level_env,$(1)) RCX_DEF=$(BUILD)/$(1)/final/$(1).def RCX_SPEF=$$@ \
+		$(RCX_RUN) flow/rcx.tcl 2>&1 | tee $(BUILD)/$(1)/logs/rcx.log
+
+.PHONY: rcx-$(1)
+rcx-$(1): $(BUILD)/$(1)/rcx/$(1).spef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level))))
 
 # Scripts that a stage sources besides its own and the common one
 stage_sources.global := flow/scan_units.tcl
