@@ -109,8 +109,8 @@ template macro 3. At the top the worst path is now a register path, the mapper's
 its queue, at +21.7 ps with aging. The ECO stage moved logic with over 60 ps of slack to
 RVT and moved back what fell under 20 ps, so many top paths now sit between 20 and 60 ps
 on these parasitics. The sign-off command reads the same path at +37.4 ps
-(``runs/release_1_1.rst``); the cause of the 16 ps between the two readings was not
-looked into. The top's worst port path ends at the scan enable of a clip FIFO word, a
+(``runs/release_1_1.rst``). The 16 ps between the two readings come from the parasitics,
+as the next section shows. The top's worst port path ends at the scan enable of a clip FIFO word, a
 crossing into ``fab_clk`` under the 952 ps bound.
 
 The flat table shows the same worst paths as the top alone. No path inside a partition or
@@ -121,6 +121,95 @@ core period. The top's worst paths are therefore a result FIFO word into the res
 register and the reset pin into its synchronizer, both under that 952 ps bound. Note that
 the timer still checks the D pins against the shift clock with ``scan_en`` held at 1, so
 the partition's register row in shift is the func path at 10 ns.
+
+Parasitics against sign-off
+---------------------------
+
+On release 1.1 both readings of the top's worst path have the same cells, the same clock
+arrivals and the same reconvergence credit of 32 ps. Only the data arrival differs, by
+16.4 ps, and every net on the path carries 3 to 5% more load in this report. The SPEF that
+the report reads was written by the final stage from place and route's own extraction.
+Sign-off reads the final DEF into a new database and extracts it again with OpenRCX.
+
+We ruled out the usual suspects first. Both use the kit's ``rcx_patterns.rules``, which
+holds a single model, and neither scales it by corner. Both see the same via resistances
+(17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8, the values of the
+kit's ``setRC.tcl``). The final database and the final DEF give the same capacitance on
+every net when both are extracted by place and route, so the router's patches and the
+database against the DEF make no difference. Nor do the fillers, and the constraints add
+nothing to wires beyond the 1.05 late net derate that both readings apply. The settings of
+place and route's extraction that were tried are listed in ``tools/README.rst``. None of
+them came within 2% of sign-off's total unless it left neighbours out.
+
+What is left is the extractor itself. With the same layout, rules and vias, place and
+route's extraction reads 9.1% more capacitance over the whole top and 1.7% less
+resistance. Far more of it goes to ground and less is coupling, and the excess grows
+toward the lower layers:
+
+==========================  ===============  ==========  ==========
+nets of the top (40,345)    place and route  sign-off    difference
+==========================  ===============  ==========  ==========
+total wire capacitance      68.23 pF         62.56 pF    +9.1%
+of it to ground             46.39 pF         29.08 pF    +60%
+of it as coupling           21.84 pF         33.48 pF    -35%
+resistance (sum)                                         -1.7%
+==========================  ===============  ==========  ==========
+
+Fitted per micron of wire over all nets, the excess is 22% on M2, 11% on M3, 6% on M4,
+7% on M5, 3% on M6 and none on M7. On the path, the output of ``load_slew4267``
+(``net4263``, 21 um on M5, 9 um on M6, 8 um on M4, 7 um on M2 and 3 um on M3) has
+8.79 fF of wire against 7.83 fF at sign-off.
+
+Sign-off is the judge, so the margins of the release rest on its reading: +37.4 ps of
+setup and +3.8 ps of hold at the top. The heavier extraction made this report pessimistic
+for setup, by 16 ps on the worst path, but optimistic for hold, since extra load slows the
+short paths too. It also fed the partitions' timing models. What the report adds to
+sign-off is the run without aging, the split into register and port paths and the flat
+timing of the top with the partitions' netlists, and these are only as good as the SPEF
+that they read.
+
+The mend is in the flow. After the final stage, ``flow/rcx.tcl`` extracts the level's
+final DEF again with OpenRCX, the rules file and the via resistances of ``setRC.tcl``, and
+writes the level's SPEF (``make rcx-LEVEL`` does the same on a finished level). The final
+stage keeps its own extraction for its stage reports, in ``LEVEL.pnr.spef``. The route and
+ECO stages still repair on place and route's extraction, which errs on the safe side for
+setup. For hold, the 2 ps that the top's repair aims past zero on extracted wires covers
+the 0.4 to 0.8 ps that the flat hold figures lost here. On release 1.1 the new SPEF of both levels equals the one that sign-off wrote, net
+for net, apart from its date line.
+
+Before and after, on copies of the release 1.1 final files (setup in ps, aged, func or
+shift at SS):
+
+==============================  ==========  ==========  ==========
+reading                         before      after       sign-off
+==============================  ==========  ==========  ==========
+top, worst path (func)          +21.7       +37.5       +37.4
+its data arrival                1216.1      1199.6      1199.7
+load after ``load_slew4267``    18.6 fF     17.7 fF     17.7 fF
+load after ``_40781_``          6.9 fF      6.7 fF      6.7 fF
+top, func without aging (WNS)   +86.9       +96.4       (not run)
+top, shift                      +465.9      +473.3      +473.4
+flat, func                      +21.7       +37.5       (not run)
+partition, func (WNS)           +32.7       +34.9       +35.1
+partition, shift (WNS)          +3735.1     +3752.3     +3752.5
+flat hold, func at SS           +3.6        +3.2        (not run)
+flat hold, shift at SS          +4.4        +3.9        +3.9 (top)
+boundary skew, SS               25.0        22.7        (not run)
+==============================  ==========  ==========  ==========
+
+The worst register path of every table stays the same. The before figures are those of the
+release run, made again with ``make setup-slack flat-timing
+REPORTS_DIR=build/reports-before``. The after figures come from ``make rcx-hrc_top
+rcx-hrc_match`` (under a minute for both levels at 4 threads) and then
+``make setup-slack flat-timing`` and ``make setup-slack-case``, which still stops on the
+renamed port. ``make rcx-hrc_match RC_TCL=/dev/null`` was seen to stop on the missing via
+resistances before it wrote anything. The Results table above is still that of the
+release run.
+
+Not checked: the layouts were not rebuilt, so neither the partitions' timing models nor
+any repair step has seen the new SPEF, and a full build that does so may move the top's
+figures again. TT and FF were not compared against sign-off's corner files, and the
+place and route engine was not taken apart further than the per-layer fit.
 
 When a run fails
 ----------------
