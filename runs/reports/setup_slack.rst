@@ -168,14 +168,16 @@ sign-off is the run without aging, the split into register and port paths and th
 timing of the top with the partitions' netlists, and these are only as good as the SPEF
 that they read.
 
-The mend is in the flow. After the final stage, ``flow/rcx.tcl`` extracts the level's
-final DEF again with OpenRCX, the rules file and the via resistances of ``setRC.tcl``, and
-writes the level's SPEF (``make rcx-LEVEL`` does the same on a finished level). The final
-stage keeps its own extraction for its stage reports, in ``LEVEL.pnr.spef``. The route and
-ECO stages still repair on place and route's extraction, which errs on the safe side for
-setup. For hold, the 2 ps that the top's repair aims past zero on extracted wires covers
-the 0.4 to 0.8 ps that the flat hold figures lost here. On release 1.1 the new SPEF of both levels equals the one that sign-off wrote, net
-for net, apart from its date line.
+The mend is in the reports. ``make rcx-LEVEL`` extracts the level's final DEF again with
+OpenRCX, the rules file and the via resistances of ``setRC.tcl``, into
+``build/LEVEL/rcx/LEVEL.spef`` (``flow/rcx.tcl``), and the setup slack report and flat
+timing read that file. The flow's own extraction stays as it was: the route and ECO stages
+repair on it, which errs on the safe side for setup, and the final stage's SPEF, the
+partition's timing views and the hand-off SPEF come from it. For hold, the 2 ps that the
+top's repair aims past zero on extracted wires covers the 0.4 to 0.8 ps that the flat hold
+figures lost here. The flow was left alone because the partition of release 1.2 must keep
+the layout and views of release 1.1. On release 1.1 the new SPEF of both levels equals the
+one that sign-off wrote, net for net, apart from its date line.
 
 Before and after, on copies of the release 1.1 final files (setup in ps, aged, func or
 shift at SS):
@@ -206,9 +208,7 @@ renamed port. ``make rcx-hrc_match RC_TCL=/dev/null`` was seen to stop on the mi
 resistances before it wrote anything. The Results table above is still that of the
 release run.
 
-Not checked: the layouts were not rebuilt, so neither the partitions' timing models nor
-any repair step has seen the new SPEF, and a full build that does so may move the top's
-figures again. TT and FF were not compared against sign-off's corner files, and the
+Not checked: no repair step and no timing view reads the new SPEF. TT and FF were not compared against sign-off's corner files, and the
 place and route engine was not taken apart further than the per-layer fit.
 
 When a run fails
