@@ -212,8 +212,10 @@ package hrc_model_pkg;
 
   // Results
 
+  // The partition that scored a window depends on timing, so the caller gives it
   function automatic logic [63:0] result_word(input logic [2:0] status, input logic [8:0] tag,
-                                              input logic [4:0] class_id, input logic [34:0] score);
+                                              input logic [4:0] class_id, input logic [34:0] score,
+                                              input logic [1:0] partition);
     logic [63:0] word;
     word = '0;
     word[63:61] = status;
@@ -223,12 +225,14 @@ package hrc_model_pkg;
       word[46:45] = score[33:32];
       word[31:0] = score[31:0];
     end
+    if (status == STATUS_MATCHED || status == STATUS_FLAT)
+      word[44:43] = partition;
     return word;
   endfunction
 
   function automatic logic [63:0] window_result(input logic [8:0] tag, input logic [4:0] class_id,
-                                                input logic [34:0] score);
-    return result_word(score[34] ? STATUS_FLAT : STATUS_MATCHED, tag, class_id, score);
+                                                input logic [34:0] score, input logic [1:0] partition);
+    return result_word(score[34] ? STATUS_FLAT : STATUS_MATCHED, tag, class_id, score, partition);
   endfunction
 
   // Frame writer
