@@ -83,7 +83,8 @@
       "+test=fabric_reset",
       "+test=short_reset",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=template_error"
     ],
     "timescale": "1ns/1ps"
   },
