@@ -302,7 +302,10 @@ Results
      - ``failure_match`` (MATCHED only, else 0)
    * - 45
      - ``nominal_match`` (MATCHED only, else 0)
-   * - 44:32
+   * - 44:43
+     - index of the partition that scored the window, 0 to 3 for
+       ``u_match0`` to ``u_match3`` (MATCHED and FLAT only, else 0)
+   * - 42:32
      - zero
    * - 31:16
      - ``score_nominal``, signed Q1.15 (MATCHED only, else 0)
@@ -331,9 +334,17 @@ Results
        window was read.
 
 Status codes 4 to 7 are not used. The causes of each status are listed under
-Error outcomes in the design plan. For example, 0x0151E0007FFF6000 is a
-MATCHED result for tag 0x15, class 3, with both matches set, a nominal score
-of 0x7FFF and a failure score of 0x6000.
+Error outcomes in the design plan. For example, 0x0151F0007FFF6000 is a
+MATCHED result for tag 0x15, class 3, scored by ``u_match2``, with both
+matches set, a nominal score of 0x7FFF and a failure score of 0x6000.
+
+Each partition holds its own copy of the template library. The four copies
+are written together and cannot be read back, so a stored bit that flips in
+one copy shows only in the scores of the windows that this partition serves.
+Bits 44:43 let the host find that copy, because the results of a class that
+disagree with the rest all carry the same index. Which partition serves a
+window depends on timing, and the host cannot choose it. A host that ignores
+bits 44:43 sees the results of release 1.1.
 
 
 Partition ports
