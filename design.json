@@ -64,6 +64,7 @@
     "files": [
       "model/hrc_model_pkg.sv",
       "tb/hrc_tb_if.sv",
+      "tb/hrc_tb_probe.sv",
       "tb/hrc_tb_pkg.sv",
       "tb/hrc_tb.sv"
     ],
@@ -84,7 +85,7 @@
       "+test=short_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=template_error"
+      "+test=template_error +stored_bit_error=2,0,53,78"
     ],
     "timescale": "1ns/1ps"
   },

@@ -52,6 +52,7 @@
       "rtl/hrc_window_slot.sv",
       "model/hrc_model_pkg.sv",
       "tb/hrc_tb_if.sv",
+      "tb/hrc_tb_probe.sv",
       "tb/hrc_tb_pkg.sv",
       "tb/hrc_tb.sv"
     ],
