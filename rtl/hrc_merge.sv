@@ -152,6 +152,7 @@ module hrc_merge (
       if (pick[p]) begin
         merged[60:52] = queue_tag[p];
         merged[51:47] = queue_class[p];
+        merged[44:43] = 2'(p);
         if (queue_score[p][34])
           merged[63:61] = hrc_pkg::STATUS_FLAT;
         else begin
