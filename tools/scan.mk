@@ -3,7 +3,7 @@
 SCAN_DIR := $(BUILD)/scan
 SCAN_TOP_NETLIST ?= $(BUILD)/hrc_top/final/hrc_top.v
 SCAN_BLOCK_NETLIST ?= $(BUILD)/hrc_match/final/hrc_match.v
-SCAN_TOP_CHAINS ?= $(BUILD)/hrc_top/global/scan_chains.rpt
+SCAN_TOP_CHAINS ?= $(call placed_dir,hrc_top)/global/scan_chains.rpt
 SCAN_BLOCK_CHAINS ?= $(BUILD)/hrc_match/global/scan_chains.rpt
 SCAN_MACROS = $(sort $(wildcard macros/*.v))
 SCAN_CASES = $(sort $(wildcard tests/cases/scan_shift_*.sed))
@@ -55,12 +55,12 @@ scan-shift-case:
 # exceed, and the stage must stop on it
 SCAN_LENGTH_CASES = $(sort $(wildcard tests/cases/scan_length_*.env))
 
-scan-length-case: $(BUILD)/hrc_top/scan/hrc_top.odb $(call block_views,hrc_top)
+scan-length-case: $(call placed_dir,hrc_top)/scan/hrc_top.odb $(call block_views,hrc_top)
 	@for case in $(SCAN_LENGTH_CASES); do \
 		dir=$(SCAN_DIR)/$$(basename $$case .env); \
 		rm -rf $$dir && mkdir -p $$dir || exit 1; \
 		if env $(call level_env,hrc_top) $(hrc_top.global) "$$(grep -v '^#' $$case)" \
-			STAGE=global STAGE_IN=$(BUILD)/hrc_top/scan/hrc_top.odb STAGE_DIR=$$dir \
+			STAGE=global STAGE_IN=$(call placed_dir,hrc_top)/scan/hrc_top.odb STAGE_DIR=$$dir \
 			$(PNR_RUN) flow/global.tcl > $$dir/global.log 2>&1; then \
 			echo "the global stage passed with $$case"; exit 1; \
 		fi; \
