@@ -86,23 +86,25 @@ endef
 
 # One layout stage: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: flow/$(2).tcl flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
-	$$(call write_stamp,flow/$(2).tcl flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
+$(BUILD)/$(1)/stamps/$(2).sha: $(call stage_script,$(1),$(2)) flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
+	$$(call write_stamp,$(call stage_script,$(1),$(2)) flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	env $(call level_env,$(1)) $($(1).$(2)) STAGE=$(2) STAGE_IN=$(3) STAGE_DIR=$$(@D) \
-		$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+		$(PNR_RUN) $(call stage_script,$(1),$(2)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
 endef
 
 # Floorplan and scan check on the globally placed design
+placed_dir = $(or $(placed_dir.$(1)),$(BUILD)/$(1))
+
 define check_rules
 .PHONY: check-$(1) image-$(1) clean-$(1)
-check-$(1): $(BUILD)/$(1)/global/$(1).odb
-	env $(call level_env,$(1)) $($(1).floorplan) $($(1).global) 'CHECK_DEF=$(BUILD)/$(1)/global/$(1).def' \
+check-$(1): $(call placed_dir,$(1))/global/$(1).odb
+	env $(call level_env,$(1)) $($(1).floorplan) $($(1).global) 'CHECK_DEF=$(call placed_dir,$(1))/global/$(1).def' \
 		$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
 
 image-$(1): $(BUILD)/$(1)/$(IMAGE_STAGE)/$(1).odb
@@ -135,6 +137,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level))))
 
+# Close view of the top's ECO cells and nets
+.PHONY: image-eco-hrc_top
+image-eco-hrc_top: $(BUILD)/hrc_top/final/hrc_top.odb
+	@mkdir -p $(BUILD)/hrc_top/images
+	env $(call level_env,hrc_top) 'IMAGE_DEF=$(BUILD)/hrc_top/final/hrc_top.def' 'IMAGE_FILE=$(BUILD)/hrc_top/images/hrc_top_eco.png' \
+		'IMAGE_FOCUS=index_*' 'IMAGE_FOCUS_NETS=index_* _29443_ _15107_ _15073_' IMAGE_MARGIN=4 IMAGE_RESOLUTION=0.04 \
+		$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/hrc_top/logs/image_eco.log
+
 # Scripts that a stage sources besides its own and the common one
 stage_sources.global := flow/scan_units.tcl
 stage_sources.cts := flow/scan_units.tcl flow/scan_order.tcl
@@ -150,13 +160,34 @@ previous.groute := cts
 previous.route := groute
 previous.final := route
 previous.eco := route
-previous.hrc_top.final := eco
+previous.hrc_top.final := start
 previous_stage = $(or $(previous.$(1).$(2)),$(previous.$(2)))
+stage_script = $(or $(script.$(1).$(2)),flow/$(2).tcl)
 stage_input = $(if $(call previous_stage,$(1),$(2)),$(BUILD)/$(1)/$(call previous_stage,$(1),$(2))/$(1).odb,$(BUILD)/$(1)/synth/$(1).v)
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(stages.$(level)),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# Start of the top's ECO
+# The released top is rebuilt from its release commit's own tree in a folder of its own, and
+# its DEF must be the release run's, byte for byte. The tree's make call stands on a line of
+# its own, so that make -n passes -n down.
+$(BUILD)/hrc_top/stamps/start.sha: FORCE
+	$(call write_stamp,/dev/null,$(TOP_START) $(TOP_START_TREE) $(TOP_START_DEF_SHA256))
+
+$(TOP_START_DIR)/hrc_top.odb: $(BUILD)/hrc_top/stamps/start.sha
+	@test -n "$(TOP_START_TREE)" || { echo "commit $(TOP_START) is not in this checkout's history"; exit 1; }
+	rm -rf $(TOP_START_DIR) && mkdir -p $(TOP_START_DIR)/tree $(BUILD)/hrc_top/logs
+	git archive $(TOP_START) | tar -x -C $(TOP_START_DIR)/tree
+	if [ -d $(TOP_START_DIR)/tree ]; then $(MAKE) --no-print-directory -C $(TOP_START_DIR)/tree hrc_top BUILD=build; fi 2>&1 | tee $(BUILD)/hrc_top/logs/start.log
+	echo "$(TOP_START_DEF_SHA256)  $(TOP_START_BUILD)/hrc_top/final/hrc_top.def" | sha256sum --check --strict
+	cp $(foreach f,def v spef odb,$(TOP_START_BUILD)/hrc_top/final/hrc_top.$(f)) $(TOP_START_DIR)/
+
+$(TOP_START_BUILD)/%: $(TOP_START_DIR)/hrc_top.odb ;
+
+.PHONY: start-hrc_top
+start-hrc_top: $(TOP_START_DIR)/hrc_top.odb
 
 # GDS by KLayout: the final DEF with the kit's cell layouts, and a block's own GDS at the top.
 # The kit's macros have no layout.
@@ -182,6 +213,9 @@ $(1): gds-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# The ECO'd top is judged against the netlist of its own RTL
+hrc_top: synth-hrc_top
 
 # Continuous integration: the partition through global placement, its floorplan check,
 # the check seen failing on a known bad floorplan, and the floorplan stage seen stopping on
@@ -213,12 +247,12 @@ floorplan-case: $(BUILD)/hrc_match/synth/hrc_match.v
 ECO_CASES := eco_trunk_low eco_trunk_blocked
 
 .PHONY: eco-case
-eco-case:
+eco-case: $(TOP_START_BUILD)/hrc_top/route/hrc_top.def
 	@for case in $(ECO_CASES); do \
 		dir=$(BUILD)/hrc_top/eco_case/$$case; \
 		mkdir -p $$dir; \
-		sed -f tests/cases/$$case.sed $(BUILD)/hrc_top/route/hrc_top.def > $$dir/case.def; \
-		if cmp -s $(BUILD)/hrc_top/route/hrc_top.def $$dir/case.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
+		sed -f tests/cases/$$case.sed $(TOP_START_BUILD)/hrc_top/route/hrc_top.def > $$dir/case.def; \
+		if cmp -s $(TOP_START_BUILD)/hrc_top/route/hrc_top.def $$dir/case.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
 		env $(call level_env,hrc_top) CASE_DEF=$$dir/case.def CASE_DB=$$dir/route.odb \
 			$(PNR_RUN) scripts/def_to_odb.tcl > $$dir/read.log 2>&1 || { tail -20 $$dir/read.log; exit 1; }; \
 		env $(call level_env,hrc_top) $(hrc_top.eco) STAGE=eco STAGE_IN=$$dir/route.odb STAGE_DIR=$$dir \

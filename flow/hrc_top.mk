@@ -199,9 +199,32 @@ hrc_top.eco := \
 	'VT_RECOVERY_SLACK=60 20' \
 	ECO_ROUNDS=3
 
-# Fill, checks and parasitics
+# Release 1.2: a functional ECO on the release 1.1 layout
+# The start is the top of release 1.1 (commit dde5495), rebuilt from that commit's tree, and its
+# DEF must be the one of the release run (runs/release_1_1.rst). The stages above made it and
+# stay as they were; the final stage is the ECO (flow/eco_result_index.tcl), and the floorplan,
+# scan and ECO checks read the start's stages.
+TOP_START := dde5495
+TOP_START_TREE := $(shell git rev-parse --verify --quiet $(TOP_START)^{tree} 2>/dev/null)
+TOP_START_DEF_SHA256 := a4fbacb2e39e150f936b4d17b5c93c2eb36346941370feb8d028895e59a3bca2
+TOP_START_DIR = $(BUILD)/hrc_top/start
+TOP_START_BUILD = $(TOP_START_DIR)/tree/build
+placed_dir.hrc_top = $(TOP_START_BUILD)/hrc_top
+script.hrc_top.final := flow/eco_result_index.tcl
+
+# The partition does not change in release 1.2: its DEF is release 1.1's
+MATCH_RELEASE_DEF_SHA256 := 94bed0084f6fd8197d287d33dbfaa74346b585758a2210ca400bccc8c383b368
+
+# ECO, fill, checks and parasitics
+# The new gates take free sites within 20 um of their anchors, with room for their largest
+# size. The ECO's own margins are those of the route stage.
 hrc_top.final := \
 	$(hrc_top.layers) \
 	CLOCK_RC_LAYER=M6 \
+	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
+	ECO_FLAVOUR=L \
+	ECO_REACH=20 \
+	ECO_SETUP_MARGIN=0 \
+	ECO_HOLD_MARGIN=$(HOLD_AIM_EXTRACTED) \
 	'FILL_CELLS=$(FILL_CELLS) FILLER_ASAP7_75t_$(SLOW_FLAVOUR) FILLERxp5_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	SLVT_LIMIT=25
