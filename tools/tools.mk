@@ -22,6 +22,9 @@ PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_splash -no_i
 # Pictures and DEF reading stay with the open tools
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_splash -no_init -exit
+# Highlights need the viewer's window, drawn off screen
+VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -gui -no_splash -no_init -exit
+
 
 # The reports' SPEF comes from OpenRCX, the extractor that sign-off runs. laypnr's own
 # extraction of the release 1.1 top, with the same rules file and via resistances, gave 9%
