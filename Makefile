@@ -137,13 +137,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level))))
 
-# Close view of the top's ECO cells and nets
+# Close views of the top's ECO cells, highlighted with their nets: the grant terms beside the
+# merge's pointer, and the next-state gates beside the result registers
+ECO_IMAGE_GROUPS := grant next
+
 .PHONY: image-eco-hrc_top
 image-eco-hrc_top: $(BUILD)/hrc_top/final/hrc_top.odb
 	@mkdir -p $(BUILD)/hrc_top/images
-	env $(call level_env,hrc_top) 'IMAGE_DEF=$(BUILD)/hrc_top/final/hrc_top.def' 'IMAGE_FILE=$(BUILD)/hrc_top/images/hrc_top_eco.png' \
-		'IMAGE_FOCUS=index_*' 'IMAGE_FOCUS_NETS=index_* _29443_ _15107_ _15073_' IMAGE_MARGIN=4 IMAGE_RESOLUTION=0.04 \
-		$(VIEWER_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/hrc_top/logs/image_eco.log
+	for group in $(ECO_IMAGE_GROUPS); do \
+		env $(call level_env,hrc_top) 'IMAGE_DEF=$(BUILD)/hrc_top/final/hrc_top.def' IMAGE_FILE=$(BUILD)/hrc_top/images/hrc_top_eco_$$group.png \
+			"IMAGE_FOCUS=index_*$$group*" 'IMAGE_FOCUS_NETS=index_*' IMAGE_MARGIN=3 IMAGE_RESOLUTION=0.006 \
+			$(VIEWER_GUI_RUN) flow/image.tcl > $(BUILD)/hrc_top/logs/image_eco_$$group.log 2>&1 || exit 1; \
+	done
 
 # Scripts that a stage sources besides its own and the common one
 stage_sources.global := flow/scan_units.tcl
