@@ -191,8 +191,12 @@ $(TOP_START_DIR)/hrc_top.odb: $(BUILD)/hrc_top/stamps/start.sha
 
 $(TOP_START_BUILD)/%: $(TOP_START_DIR)/hrc_top.odb ;
 
-.PHONY: start-hrc_top
+.PHONY: start-hrc_top partition-unchanged
 start-hrc_top: $(TOP_START_DIR)/hrc_top.odb
+
+partition-unchanged: $(BUILD)/hrc_match/final/hrc_match.def $(call block_views,hrc_top)
+	@{ $(foreach entry,$(hrc_match.release),echo "$(lastword $(subst =, ,$(entry)))  $(BUILD)/hrc_match/$(firstword $(subst =, ,$(entry)))";) } \
+		| sha256sum --check --strict
 
 # GDS by KLayout: the final DEF with the kit's cell layouts, and a block's own GDS at the top.
 # The kit's macros have no layout.
@@ -340,7 +344,7 @@ include handoff.mk
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
-	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case \
+	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case partition-unchanged \
 	constant-registers constant-registers-case
 
 .PHONY: signoff

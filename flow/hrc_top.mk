@@ -212,9 +212,6 @@ TOP_START_BUILD = $(TOP_START_DIR)/tree/build
 placed_dir.hrc_top = $(TOP_START_BUILD)/hrc_top
 script.hrc_top.final := flow/eco_result_index.tcl
 
-# The partition does not change in release 1.2: its DEF is release 1.1's
-MATCH_RELEASE_DEF_SHA256 := 94bed0084f6fd8197d287d33dbfaa74346b585758a2210ca400bccc8c383b368
-
 # ECO, fill, checks and parasitics
 # The new gates take free sites within 20 um of their anchors, with room for their largest
 # size. The ECO's own margins are those of the route stage.
