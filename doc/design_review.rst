@@ -8,8 +8,9 @@ through it and recomputed its budgets. Findings O1 to O7 concern ordinary
 operation, R1 to R8 limits, errors and mode changes, and B1 to B7 the
 budgets. A second review of the plan added cases S1 to S5. Each finding led
 to the fix shown, which the plan and the interface specification now
-contain. N1 comes from the synthesized netlists and is left for a later
-release. The last column names the testbench runs and checks that cover it,
+contain. P1 is the reason for the one functional change after release 1.1,
+made by an ECO in release 1.2. N1 comes from the synthesized netlists and is
+left for a later release. The last column names the testbench runs and checks that cover it,
 as listed at the end. Where they cover a case only in part, the entry says
 what is left out.
 
@@ -329,7 +330,8 @@ what is left out.
        (``hrc_class_queue``, ``hrc_score_queue``).
      - ``+test=config``, ``+test=workload``,
        ``+test=backpressure``. A count of
-       the queue fill over the eleven runs
+       the queue fill over the eleven runs of
+       release 1.0
        (a monitor bound to the two queues
        outside the bench, RTL e93dc6a) read
        at most three descriptors in a
@@ -358,6 +360,29 @@ what is left out.
        (``hrc_reset_sync``) and the interface specification.
      - ``+test=short_reset``,
        ``+test=core_reset``
+   * - P1
+     - Each partition holds its own copy of the template library, written
+       into all four at once and never read back. A stored bit that flips in
+       one copy changes only the scores of the windows that this partition
+       serves, and a result does not say which partition that was. With bit
+       78 of word 53 of partition 2's first template macro flipped (nominal
+       row 5 of class 3), partition 2 returned score 0x0261 where the intact
+       template gives 0x0281, with bits 44:43 at zero as from every
+       partition.
+     - serious
+     - Result bits 44:43 carry the index of the partition that scored the
+       window, for MATCHED and FLAT results (RTL ``hrc_merge``, interface
+       specification, release 1.2). On release 1.1 the bench failed in all
+       12 runs on this check.
+     - ``+test=template_error``, and the index
+       check on every result of every run,
+       read by a probe bound into each
+       partition (``tb/hrc_tb_probe.sv``).
+       The flattened mutant and gate-level
+       builds of sign-off have no probes, so
+       there the index is judged only in
+       ``template_error``, and only as
+       partition 2 or another.
    * - N1
      - No result sets bit 63 (status bit 2, since the four status codes
        are 0 to 3) or bits 44:32, yet both are registered at all 18 stages
@@ -509,6 +534,13 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        passed, and this run now fails on two windows. The partition's
        mutants check on commit b8b65c2 then caught mutant 101 in this run,
        with 29 of 30 caught over all modules and 18 of 20 in control logic.
+   * - ``+test=template_error``
+     - A stored bit error in partition 2's copy of nominal row 5 of class 3,
+       set through the template macro model by ``+stored_bit_error``. Bursts
+       of windows of that class, each held behind a clip that waits two
+       lines, fill all four slots. The results that partition 2 scores must
+       carry index 2 and the flipped template's scores, and the other
+       partitions' results must match the reference model.
    * - ``+test=limits``
      - Rows and columns at and beyond the range limits, rounding ties, small
        ``swath_lines``, late clips, windows on both sides of the flat floor

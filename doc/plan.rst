@@ -305,6 +305,16 @@ completion order, not clip order. Discarded results are dropped here. When
 stop issue, the issue queue and mapper fill, the decoder stops, and finally
 ``clip_ready`` falls. Nothing is lost on the way.
 
+Each result that a partition scored carries that partition's index in bits
+44:43 (0 for ``u_match0`` to 3 for ``u_match3``), FLAT results included. The
+four partitions hold equal copies of the template library that nothing reads
+back, so a stored bit that flips in one copy shows only as scores that depend
+on the partition. With the index, a host can tell which copy gave a result
+that differs from its neighbours, and reload it. The index is the merge's
+grant, so it costs two OR gates and no flop: bits 44:43 were already carried,
+as zero, through the result FIFO to the port. Release 1.2 added it by an ECO
+on the routed release 1.1 top (runs/eco_partition_index.rst).
+
 Clock-domain crossing FIFOs
 ---------------------------
 
