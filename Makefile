@@ -139,14 +139,14 @@ $(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level))))
 
 # Close views of the top's ECO cells, highlighted with their nets: the grant terms beside the
 # merge's pointer, and the next-state gates beside the result registers
-ECO_IMAGE_GROUPS := grant next
+ECO_IMAGE_GROUPS := grant next_43 next_44
 
 .PHONY: image-eco-hrc_top
 image-eco-hrc_top: $(BUILD)/hrc_top/final/hrc_top.odb
 	@mkdir -p $(BUILD)/hrc_top/images
 	for group in $(ECO_IMAGE_GROUPS); do \
 		env $(call level_env,hrc_top) 'IMAGE_DEF=$(BUILD)/hrc_top/final/hrc_top.def' IMAGE_FILE=$(BUILD)/hrc_top/images/hrc_top_eco_$$group.png \
-			"IMAGE_FOCUS=index_*$$group*" 'IMAGE_FOCUS_NETS=index_*' IMAGE_MARGIN=3 IMAGE_RESOLUTION=0.006 \
+			"IMAGE_FOCUS=index_*$$group*" 'IMAGE_FOCUS_NETS=index_*' IMAGE_MARGIN=2 IMAGE_RESOLUTION=0.005 \
 			$(VIEWER_GUI_RUN) flow/image.tcl > $(BUILD)/hrc_top/logs/image_eco_$$group.log 2>&1 || exit 1; \
 	done
 
