@@ -247,22 +247,38 @@ proc route_changed {nets} {
 route_changed [lsort -unique $changed_nets]
 extract_for_timing $::env(RCX_RULES)
 
-# Setup and hold on the changed nets
-# Each new gate takes the next size of ECO_GATE_SIZES while a path through it misses setup by
-# ECO_SETUP_MARGIN at SS, and the wires of its nets are routed again.
+# Pins over their slew or capacitance limit, at SS
+proc limit_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {set pin}
+}
+proc over_limit {net} {
+    foreach pin [limit_violators] {
+        if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq [$net getName]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Setup, hold and limits on the changed nets
+# Each new gate takes the next size of its family while a path through it misses setup by
+# ECO_SETUP_MARGIN at SS or its output net breaks a slew or capacitance limit, and the wires of
+# its nets are routed again. The AO21 of the low grant drives 60 um of wire to its register,
+# and at its smallest size that net's slew was 135 ps at sign-off, over the 100 ps limit.
 report_changed routed
 for {set round 1} {$round <= 3} {incr round} {
     set resized {}
     foreach gate $new_cells {
         set out [pin_net $gate Y]
-        if {[worst_through $out max SS] >= $::env(ECO_SETUP_MARGIN)} {
+        if {[worst_through $out max SS] >= $::env(ECO_SETUP_MARGIN) && ![over_limit $out]} {
             continue
         }
         regexp {^(.*)x\d+_} [[$gate getMaster] getName] -> family
         set sizes [family_sizes $family]
         set size [lsearch -exact $sizes [$gate getMaster]]
         if {$size == [llength $sizes] - 1} {
-            error "[$gate getName] misses setup at its largest size"
+            error "[$gate getName] misses setup or a limit at its largest size"
         }
         lappend resized $gate [lindex $sizes [expr {$size + 1}]]
     }
@@ -286,6 +302,9 @@ for {set round 1} {$round <= 3} {incr round} {
     extract_for_timing $::env(RCX_RULES)
 }
 foreach net [lsort -unique $changed_nets] {
+    if {[over_limit $net]} {
+        error "[$net getName] still breaks a slew or capacitance limit"
+    }
     if {[worst_through $net max SS] < $::env(ECO_SETUP_MARGIN)} {
         error "a path through [$net getName] still misses setup by the $::env(ECO_SETUP_MARGIN) ps margin"
     }
