@@ -145,6 +145,20 @@ applied again and the templates reloaded, because the template macros'
 contents are undefined after a shift.
 
 
+Result format
+=============
+
+Release 1.2 adds the index of the partition that scored a window to its
+result: bits 44:43 of a MATCHED or FLAT result give 0 for ``u_match0`` to 3
+for ``u_match3``, and they are zero in OUT_OF_RANGE and LATE results. Bits
+42:32 stay zero, and nothing else at the ports changes, so a host that ignores
+bits 44:32 sees release 1.1. The four partitions hold equal copies of the
+template library that the block never reads back. A host can keep scores per
+partition and class, and a copy whose scores stand apart from the other three
+is likely to hold a flipped bit. Loading the template library again rewrites
+all four copies.
+
+
 Scan
 ====
 
@@ -475,7 +489,16 @@ folder checks a delivery. None of these files is committed.
        ``rcx_patterns.rules``.
 
 ASAP7 as installed here has one set of extraction rules and no extraction
-corners, so each level has one SPEF, and it serves every timing corner.
+corners, so each level has one SPEF, and it serves every timing corner. The
+SPEF and the timing models come from the place-and-route tool's extraction,
+which gives the same wires about 9% more capacitance than sign-off's
+extractor (``runs/reports/setup_slack.rst``). They read setup a little
+worse and hold slightly better than sign-off does: the top's worst path by
+16 ps and flat hold by 0.4 to 0.8 ps on release 1.1.
+
+In release 1.2 the partition's files are those of release 1.1, byte for byte
+apart from the date in its GDS (``make partition-unchanged``), and the top's
+come from its ECO'd layout.
 
 The kit has no layout for the template macro ``fakeram_256x128`` or the frame
 bank ``fakeregfile_128x64``, only their LEF, Liberty and models. Their 16 and
