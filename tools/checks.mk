@@ -66,3 +66,37 @@ reset-known-case:
 	fi
 	@grep "RESET KNOWN FAIL" $(RESET_KNOWN_DIR)/float.log
 	@echo "the reset check rejects the floating fabric reset pin as expected"
+
+# Partition index on every result
+# Each bench run of design.json again in the simulator, with a window monitor bound into each
+# partition (tb/hrc_tb_bind.sv), so that bits 44:43 of every result are checked against the
+# partition that received its window. Sign-off's bench may not reach inside the design, and
+# there the index is judged only where template_error's stored bit error shows the partition.
+# A run passes on BENCH PASS with all four monitors bound. The case flips the index's low bit
+# in a copy of the merge and must fail.
+INDEX_DIR := $(CHECKS_DIR)/index-monitor
+INDEX_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+INDEX_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', '@') for run in json.load(open('design.json'))['bench']['plusargs']))")
+INDEX_CASE := tests/cases/index_low_bit.sed
+index_sim = $(SIM) sim $(1) $(sort $(wildcard macros/*.v)) $(INDEX_BENCH) tb/hrc_tb_bind.sv -I tb --top hrc_tb \
+	--timescale 1ns/1ps --seed 1 --threads 1 --build-threads 4
+index_runs = failed=0; for run in $(INDEX_RUNS); do \
+		log=$(2)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+		$(call index_sim,$(1)) $$(echo $$run | tr '@' ' ') > $$log 2>&1; status=$$?; \
+		if [ $$status = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|no partition probes' $$log; then \
+			echo "PASS  $$run"; else echo "FAIL  $$run: $$(grep -m1 'ERROR\|BENCH FAIL\|no partition probes' $$log)"; failed=1; fi; \
+	done
+
+.PHONY: index-monitor index-monitor-case
+index-monitor:
+	@mkdir -p $(INDEX_DIR)
+	@$(call index_runs,$(RTL_FILES),$(INDEX_DIR)); \
+	if [ $$failed = 0 ]; then echo "INDEX MONITOR PASS"; else echo "INDEX MONITOR FAIL"; exit 1; fi
+
+index-monitor-case:
+	@mkdir -p $(INDEX_DIR)/case
+	sed -f $(INDEX_CASE) rtl/hrc_merge.sv > $(INDEX_DIR)/case/hrc_merge.sv
+	@if cmp -s rtl/hrc_merge.sv $(INDEX_DIR)/case/hrc_merge.sv; then echo "$(INDEX_CASE) leaves the merge unchanged"; exit 1; fi
+	@$(call index_runs,$(filter-out rtl/hrc_merge.sv,$(RTL_FILES)) $(INDEX_DIR)/case/hrc_merge.sv,$(INDEX_DIR)/case); \
+	if [ $$failed = 0 ]; then echo "the index monitor passed the merge with its low index bit flipped"; exit 1; fi
+	@echo "the index monitor rejects $(INDEX_CASE) as expected"
