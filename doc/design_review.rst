@@ -375,12 +375,15 @@ what is left out.
        specification, release 1.2). On release 1.1 the bench failed in all
        12 runs on this check.
      - ``+test=template_error``, and the index
-       check on every result of every run,
-       read by a probe bound into each
-       partition (``tb/hrc_tb_probe.sv``).
-       The flattened mutant and gate-level
-       builds of sign-off have no probes, so
-       there the index is judged only in
+       check on every result of every run in
+       ``make index-monitor``, which binds a
+       window monitor into each partition
+       (``tb/hrc_tb_bind.sv``) and must fail
+       on a merge with the index's low bit
+       flipped. Sign-off's bench may not
+       reach inside the design, so its runs,
+       and its mutant and gate-level builds,
+       judge the index only in
        ``template_error``, and only as
        partition 2 or another.
    * - N1

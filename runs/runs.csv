@@ -54,3 +54,8 @@ top_hold_o2,2026-12-22,77174b8,hrc_top,eco (failed),10.8,0,1.5,,0,,,,,cells on n
 top_hold_p,2026-12-22,6c9b0bf,hrc_top,gds,21.7,0,3.8,,0,39414,,,,all RVT Liberty groups: 17577 logic cells in RVT after 318 went back; 2137 hold cells; 149 on core links
 record11,2026-12-22,6c9b0bf (RTL e93dc6a),both,make signoff --record (clean checkout),37.4,0,3.8,,0,39402,47.1,53.4,89.7,SIGNOFF PASS at both levels with the lock judged and the record written; every own check passed; 2137 hold cells; workload power 143.356 mW (release_1_1.rst)
 release11,2026-12-22,dde5495 (RTL e93dc6a),both,make signoff --release (clean checkout),37.4,0,3.8,,0,39402,47.1,53.4,89.7,SIGNOFF PASS at both levels under the release bars with the lock goals and record judged; every own check passes; make handoff writes 26 files (release_1_1.rst)
+start12,2026-12-22,tree of dde5495 (make start-hrc_top),both,gds (start of the release 1.2 ECO),21.7,0,3.8,,0,39414,,,,release 1.1 rebuilt from its commit's tree in 14 minutes: top and partition DEFs equal to the release run's by SHA-256 (eco_partition_index.rst)
+eco12_a,2026-12-22,62a32dd + flow of 7fa32f9 (draft),hrc_top,final (failed),-17.2,,,,,,,,,one OR3 beside each result register: the grant nets took 50 um more wire and missed setup by up to 17.2 ps at SS; the stage stopped (eco_partition_index.rst)
+eco12_b,2026-12-22,62a32dd + flow of 7fa32f9 (draft),hrc_top,gds,21.7,0,3.8,,0,39418,,,,grant ORs beside the pointer: frozen passed; sign-off equiv and rtl failed on result_data[43] (the RTL's highest grant wins where the pointer is not one-hot)
+eco12_c,2026-12-22,7fa32f9,hrc_top,gds,21.7,0,3.8,,0,39419,,,,low grant by AO21 with grant 2 inverted: equiv rtl frozen (5 cells added 0 removed 10 nets rerouted) slack +37.4 and clocks passed; sign-off slew 135 ps at index_next_43_or/B against 100
+eco12_d,2026-12-22,296db4f,hrc_top,gds,21.7,0,3.8,,0,39419,,,,the stage sizes new gates on limits too (AO21x2): sign-off setup +37.4 ps hold +3.82 ps; electrical power and ir passed (development runs)
