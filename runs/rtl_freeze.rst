@@ -21,8 +21,8 @@ partition's index in the merge (``merged[44:43] = 2'(p)``, finding P1 of
 The freeze runs were repeated on the 1.2 RTL:
 
 * lint: ``verilator --lint-only -Wall`` on each level gives the same warnings as on the 1.1
-  RTL (175 at the top, 35 in the partition, most of them on the kit's clock gate model and
-  unused bits), and six more in the template macro model, all on the stored bit error hook
+  RTL (175 at the top, 135 of them the latch of the kit's clock gate model, and 35 in the
+  partition), and six more in the template macro model, all on the stored bit error hook
   of the bench;
 * coverage: 887 of 887 lines and 333 of 333 branches at the top;
 * mutants: 30 of 30 over all modules and 19 of 20 in control logic at the top, with the
