@@ -13,7 +13,7 @@ hrc_match,synth_cells,19083
 hrc_match,timed_endpoints,13750
 hrc_match,wire_length_um,112186
 hrc_top,bench_cycles_per_window,6.21
-hrc_top,cell_area_um2,6713.04
+hrc_top,cell_area_um2,6713.45
 hrc_top,core_area_um2,76726.3
 hrc_top,die_area_um2,76740.1
 hrc_top,excepted_endpoints,3116
@@ -21,8 +21,8 @@ hrc_top,exceptions,9
 hrc_top,hold_slack_ns,0.003821
 hrc_top,max_delays_ns,3.452
 hrc_top,period_ns,0.952
-hrc_top,power_mw,143.356
+hrc_top,power_mw,143.363
 hrc_top,setup_slack_ns,0.037416
-hrc_top,synth_cells,29475
+hrc_top,synth_cells,29900
 hrc_top,timed_endpoints,50056
-hrc_top,wire_length_um,364640
+hrc_top,wire_length_um,364801
