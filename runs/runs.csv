@@ -59,3 +59,5 @@ eco12_a,2026-12-22,62a32dd + flow of 7fa32f9 (draft),hrc_top,final (failed),-17.
 eco12_b,2026-12-22,62a32dd + flow of 7fa32f9 (draft),hrc_top,gds,21.7,0,3.8,,0,39418,,,,grant ORs beside the pointer: frozen passed; sign-off equiv and rtl failed on result_data[43] (the RTL's highest grant wins where the pointer is not one-hot)
 eco12_c,2026-12-22,7fa32f9,hrc_top,gds,21.7,0,3.8,,0,39419,,,,low grant by AO21 with grant 2 inverted: equiv rtl frozen (5 cells added 0 removed 10 nets rerouted) slack +37.4 and clocks passed; sign-off slew 135 ps at index_next_43_or/B against 100
 eco12_d,2026-12-22,296db4f,hrc_top,gds,21.7,0,3.8,,0,39419,,,,the stage sizes new gates on limits too (AO21x2): sign-off setup +37.4 ps hold +3.82 ps; electrical power and ir passed (development runs)
+record12,2026-12-22,e530db6 (RTL 4a89026),both,make signoff --record (clean checkout),37.4,0,3.8,,0,39419,47.1,53.4,89.7,SIGNOFF TARGET PASS with the record written; the log was lost with its machine and only runs/signoff.csv was kept (release_1_2.rst)
+release12,2026-12-22,fbe5f87 (RTL 4a89026),both,make signoff --release (clean checkout),37.4,0,3.8,,0,39419,47.1,53.4,89.7,SIGNOFF PASS at both levels under the release bars with frozen equiv rtl lock goals and record passed; every own check passes; 2137 hold cells; 143.363 mW; make handoff writes the manifest (release_1_2.rst)
