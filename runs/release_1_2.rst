@@ -87,3 +87,9 @@ Not done or weaker
   (``reports/setup_slack.rst``).
 * The sign-off bench, mutants and gate simulation judge the index only through the
   ``template_error`` run; the index on every result is checked by ``make index-monitor``.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of fbe5f87 gave CI PASS on all ten steps in
+5 minutes.
