@@ -33,7 +33,7 @@ module hrc_band (
 
   output logic                  result_valid,
   input  logic                  result_ready,
-  output logic [63:0]           result_data,
+  output logic [hrc_pkg::RESULT_BITS-1:0] result_data,
 
   output logic [3:0]            win_desc_valid,
   output logic [3:0][4:0]       win_class,

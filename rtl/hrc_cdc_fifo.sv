@@ -1,16 +1,18 @@
-// Asynchronous FIFO, 16 x 64, with Gray pointers and a reset handshake that empties it as a whole.
+// Asynchronous FIFO, 16 words of WIDTH bits, with Gray pointers and a reset handshake that empties it as a whole.
 // A reset on either side blocks that side at once and raises its request, once the acknowledge of
 // any earlier request has fallen. The other side then blocks too, clears its pointer and
 // acknowledges, and the requester clears its own pointer as it drops the request. We let a side run
 // again only after the other side's request and acknowledge have been low for three cycles, so both
 // synchronized pointers read zero and no stale entry can be seen.
-module hrc_cdc_fifo (
+module hrc_cdc_fifo #(
+  parameter int WIDTH = 64
+) (
   input  logic        scan_en,
 
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_valid,
-  input  logic [63:0] wr_data,
+  input  logic [WIDTH-1:0] wr_data,
   output logic        wr_full,
   output logic [4:0]  wr_used,
   output logic        wr_running,
@@ -19,7 +21,7 @@ module hrc_cdc_fifo (
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   output logic        rd_valid,
-  output logic [63:0] rd_data,
+  output logic [WIDTH-1:0] rd_data,
   input  logic        rd_ready,
   output logic        rd_running,
   output logic        rd_remote_reset
@@ -48,7 +50,7 @@ module hrc_cdc_fifo (
   logic rd_ack_synced;
   logic write;
   logic read;
-  logic [63:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry [DEPTH];
 
   // Handshake, one state machine per side
   hrc_cdc_reset u_wr_reset (
@@ -110,7 +112,7 @@ module hrc_cdc_fifo (
   // Storage, one clock gate per entry
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic entry_clk;
-    logic [63:0] word;
+    logic [WIDTH-1:0] word;
 
     hrc_clock_gate u_gate (
       .clk(wr_clk),

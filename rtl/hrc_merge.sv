@@ -23,7 +23,7 @@ module hrc_merge (
 
   output logic             result_valid,
   input  logic             result_ready,
-  output logic [63:0]      result_data
+  output logic [hrc_pkg::RESULT_BITS-1:0] result_data
 );
 
   localparam int LATE_DEPTH = 4;
@@ -175,9 +175,10 @@ module hrc_merge (
       result_valid <= output_load;
   end
 
+  // Only the bits that a result can set are registered (hrc_pkg::result_pack).
   always_ff @(posedge clk)
     if (output_load)
-      result_data <= merged;
+      result_data <= hrc_pkg::result_pack(merged);
 
   // Check guard
   // From a random start the reset chain can give a short false pulse before the real reset, so the
@@ -196,6 +197,7 @@ module hrc_merge (
     if (rst_n && checks_on) begin
       late_overflow: assert (!late_valid || late_count != 3'(LATE_DEPTH));
       pick_one_hot: assert ((pick & (pick - 5'd1)) == 5'd0);
+      result_unused_zero: assert (!output_load || (merged[63] == 1'b0 && merged[42:32] == 11'd0));
     end
 
 endmodule

@@ -89,11 +89,11 @@ module hrc_normalizer (
     .carry(square_carry)
   );
 
-  // Sum bit 1 and carry bits 7:1 and 9 stay zero and are not registered
+  // Sum bit 1 and carry bits 7:1, 9 and 31 stay zero and are not registered
   logic [3:0] front_valid;
   logic [31:2] front_square_sum;
   logic front_square_sum_low;
-  logic [31:10] front_square_carry;
+  logic [30:10] front_square_carry;
   logic front_square_carry_low;
   logic [23:0] front_sum_squares;
 
@@ -101,12 +101,12 @@ module hrc_normalizer (
     if (window_done) begin
       front_square_sum <= square_sum[31:2];
       front_square_sum_low <= square_sum[0];
-      front_square_carry <= square_carry[31:10];
+      front_square_carry <= square_carry[30:10];
       front_square_carry_low <= square_carry[8];
       front_sum_squares <= sum_squares;
     end
 
-  assert property (@(posedge clk) (|{square_sum[1], square_carry[7:1], square_carry[9]}) !== 1'b1);
+  assert property (@(posedge clk) (|{square_sum[1], square_carry[7:1], square_carry[9], square_carry[31]}) !== 1'b1);
 
   always_ff @(posedge clk)
     if (reset)
@@ -119,7 +119,7 @@ module hrc_normalizer (
 
   always_ff @(posedge clk)
     if (front_valid[0])
-      variance <= {front_sum_squares, 8'd0} - {front_square_sum, 1'b0, front_square_sum_low} - {front_square_carry, 1'b0, front_square_carry_low, 8'd0};
+      variance <= {front_sum_squares, 8'd0} - {front_square_sum, 1'b0, front_square_sum_low} - {1'b0, front_square_carry, 1'b0, front_square_carry_low, 8'd0};
 
   // Front stage 3: flat floor and even normalization shift
   logic [2:0] pair_shift;

@@ -35,6 +35,20 @@ package hrc_pkg;
   localparam int SWATH_BITS = 16;
   localparam int SCORE_BITS = 35;
 
+  // Result words inside the core
+  // No result sets bit 63 (the status codes reach 3) or bits 42:32 (no field lies there), so the
+  // merge, the result FIFO and the result port carry the other 52 bits, and the result port
+  // drives the zeros.
+  localparam int RESULT_BITS = 52;
+
+  function automatic logic [RESULT_BITS-1:0] result_pack(logic [63:0] result);
+    return {result[62:43], result[31:0]};
+  endfunction
+
+  function automatic logic [63:0] result_unpack(logic [RESULT_BITS-1:0] word);
+    return {1'b0, word[51:32], 11'd0, word[31:0]};
+  endfunction
+
   // Window bounds
   localparam int LAST_COL = 240;
   localparam int BAND_LINES = 32;

@@ -4,7 +4,7 @@ module hrc_result_port (
   input  logic        fab_rst_n,
 
   input  logic        fifo_valid,
-  input  logic [63:0] fifo_data,
+  input  logic [hrc_pkg::RESULT_BITS-1:0] fifo_data,
   output logic        fifo_ready,
   input  logic        fifo_running,
 
@@ -12,6 +12,11 @@ module hrc_result_port (
   input  logic        res_ready,
   output logic [63:0] res_data
 );
+
+  // The register holds the bits that a result can set, and the port drives the others at zero.
+  logic [hrc_pkg::RESULT_BITS-1:0] res_word;
+
+  assign res_data = hrc_pkg::result_unpack(res_word);
 
   // res_ready is the one port taken without a register, so a result leaves every cycle it is
   // taken and is never offered twice.
@@ -24,9 +29,9 @@ module hrc_result_port (
       res_valid <= fifo_valid;
 
     if (!fab_rst_n)
-      res_data <= '0;
+      res_word <= '0;
     else if (fifo_ready && fifo_valid)
-      res_data <= fifo_data;
+      res_word <= fifo_data;
   end
 
 endmodule

@@ -80,11 +80,11 @@ module hrc_top (
   // Result side
   logic        result_valid;
   logic        result_ready;
-  logic [63:0] result_data;
+  logic [hrc_pkg::RESULT_BITS-1:0] result_data;
   logic        result_fifo_full;
   logic        result_fifo_valid;
   logic        result_fifo_ready;
-  logic [63:0] result_fifo_data;
+  logic [hrc_pkg::RESULT_BITS-1:0] result_fifo_data;
   logic        result_fifo_running;
 
   // Window bus
@@ -356,7 +356,9 @@ module hrc_top (
   assign result_ready = !result_fifo_full;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  hrc_cdc_fifo u_result_fifo (
+  hrc_cdc_fifo #(
+    .WIDTH(hrc_pkg::RESULT_BITS)
+  ) u_result_fifo (
     .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_rst_n(core_reset_n),

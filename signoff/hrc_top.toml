@@ -92,7 +92,7 @@ reason = "clip FIFO words, written in fab_clk and read in core_clk only behind t
 [[crossing]]
 scheme = "qualified"
 from = ["u_result_fifo.g_entry[*].word"]
-to = ["u_result_port.res_data"]
+to = ["u_result_port.res_word"]
 reason = "result FIFO words, written in core_clk and read in fab_clk only behind the synchronized write pointer"
 
 [[crossing]]
