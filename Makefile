@@ -14,9 +14,9 @@ include flow/hrc_top.mk
 BUILD ?= build
 SIGNOFF_HELPER_DIR ?= /opt/signoff
 LEVELS := hrc_match hrc_top
-STAGES := floorplan pdn tap scan global place cts groute route final
+STAGES := floorplan pdn tap scan global place cts groute route hold final
 stages.hrc_match := $(STAGES)
-stages.hrc_top := floorplan pdn tap scan global place cts groute route eco final
+stages.hrc_top := floorplan pdn tap scan global place cts groute route eco hold final
 IMAGE_STAGE ?= final
 RTL_FILES ?= rtl/hrc_pkg.sv $(filter-out rtl/hrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -30,7 +30,7 @@ help:
 	@echo "make gds-LEVEL | views-LEVEL | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make handoff      GDS and views of both levels in $(BUILD)/handoff, with a manifest"
 	@echo "make model-check  the Liberty views of both levels against their layouts at SS and FF"
-	@echo "make rcx-LEVEL     the level's final DEF extracted by sign-off's extractor, for the reports"
+	@echo "make rcx-LEVEL     the level's final parasitics, from its DEF by sign-off's extractor"
 	@echo "make constant-registers  the registers that can only hold or load a constant, by unit"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -86,12 +86,12 @@ endef
 
 # One layout stage: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: $(call stage_script,$(1),$(2)) flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)) FORCE
-	$$(call write_stamp,$(call stage_script,$(1),$(2)) flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
+$(BUILD)/$(1)/stamps/$(2).sha: $(call stage_script,$(1),$(2)) flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call stage_spef,$(1),$(2)) $(call block_views,$(1)) FORCE
+	$$(call write_stamp,$(call stage_script,$(1),$(2)) flow/common.tcl $(stage_sources.$(2)) $(PNR_HOOKS) constraints/$(1).sdc $(3) $(call stage_spef,$(1),$(2)) $(call block_views,$(1)),$(call level_env,$(1)) $($(1).$(2)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	env $(call level_env,$(1)) $($(1).$(2)) STAGE=$(2) STAGE_IN=$(3) STAGE_DIR=$$(@D) \
+	env $(call level_env,$(1)) $($(1).$(2)) STAGE=$(2) STAGE_IN=$(3) STAGE_DIR=$$(@D) STAGE_SPEF=$(call stage_spef,$(1),$(2)) \
 		$(PNR_RUN) $(call stage_script,$(1),$(2)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 
 .PHONY: $(2)-$(1)
@@ -117,38 +117,23 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
-# Parasitics for the reports
-# The project's timing reports read each level's final DEF extracted again by sign-off's
-# extractor with the same rules and via resistances. The place-and-route extraction, which the
-# flow's repair, stage reports and hand-off SPEF use, gives the same wires about 9% more
-# capacitance, and on release 1.1 it read the top's worst path 16 ps under sign-off.
+# Parasitics by sign-off's extractor
+# The hold stage repairs on the routed DEF extracted by sign-off's extractor with the kit's rules
+# and via resistances, and the final DEF is extracted the same way for the hand-off, the views,
+# the model check and the reports. The router's own extraction, which its repair rounds use,
+# gives the same wires about 9% more capacitance and reads hold better than sign-off.
+# $(1) level, $(2) name, $(3) DEF, $(4) SPEF
 define rcx_rules
-$(BUILD)/$(1)/stamps/rcx.sha: $(BUILD)/$(1)/final/$(1).def flow/rcx.tcl FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/final/$(1).def flow/rcx.tcl,$(call level_env,$(1)))
+$(BUILD)/$(1)/stamps/rcx-$(2).sha: $(3) flow/rcx.tcl FORCE
+	$$(call write_stamp,$(3) flow/rcx.tcl,$(call level_env,$(1)))
 
-$(BUILD)/$(1)/rcx/$(1).spef: $(BUILD)/$(1)/stamps/rcx.sha
+$(4): $(BUILD)/$(1)/stamps/rcx-$(2).sha
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	env $(call level_env,$(1)) RCX_DEF=$(BUILD)/$(1)/final/$(1).def RCX_SPEF=$$@ \
-		$(RCX_RUN) flow/rcx.tcl 2>&1 | tee $(BUILD)/$(1)/logs/rcx.log
-
-.PHONY: rcx-$(1)
-rcx-$(1): $(BUILD)/$(1)/rcx/$(1).spef
+	env $(call level_env,$(1)) RCX_DEF=$(3) RCX_SPEF=$$@ \
+		$(RCX_RUN) flow/rcx.tcl 2>&1 | tee $(BUILD)/$(1)/logs/rcx-$(2).log
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level))))
-
-# Close views of the top's ECO cells, highlighted with their nets: the grant terms beside the
-# merge's pointer, and the next-state gates beside the result registers
-ECO_IMAGE_GROUPS := grant next_43 next_44
-
-.PHONY: image-eco-hrc_top
-image-eco-hrc_top: $(BUILD)/hrc_top/final/hrc_top.odb
-	@mkdir -p $(BUILD)/hrc_top/images
-	for group in $(ECO_IMAGE_GROUPS); do \
-		env $(call level_env,hrc_top) 'IMAGE_DEF=$(BUILD)/hrc_top/final/hrc_top.def' IMAGE_FILE=$(BUILD)/hrc_top/images/hrc_top_eco_$$group.png \
-			"IMAGE_FOCUS=index_*$$group*" 'IMAGE_FOCUS_NETS=index_*' IMAGE_MARGIN=2 IMAGE_RESOLUTION=0.005 \
-			$(VIEWER_GUI_RUN) flow/image.tcl > $(BUILD)/hrc_top/logs/image_eco_$$group.log 2>&1 || exit 1; \
-	done
+stage_spef = $(if $(filter hold,$(2)),$(BUILD)/$(1)/hold/routed.spef)
 
 # Scripts that a stage sources besides its own and the common one
 stage_sources.global := flow/scan_units.tcl
@@ -163,9 +148,10 @@ previous.place := global
 previous.cts := place
 previous.groute := cts
 previous.route := groute
-previous.final := route
+previous.hold := route
+previous.final := hold
 previous.eco := route
-previous.hrc_top.final := start
+previous.hrc_top.hold := eco
 previous_stage = $(or $(previous.$(1).$(2)),$(previous.$(2)))
 stage_script = $(or $(script.$(1).$(2)),flow/$(2).tcl)
 stage_input = $(if $(call previous_stage,$(1),$(2)),$(BUILD)/$(1)/$(call previous_stage,$(1),$(2))/$(1).odb,$(BUILD)/$(1)/synth/$(1).v)
@@ -174,29 +160,13 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(stages.$(level)),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-# Start of the top's ECO
-# The released top is rebuilt from its release commit's own tree in a folder of its own, and
-# its DEF must be the release run's, byte for byte. The tree's make call stands on a line of
-# its own, so that make -n passes -n down.
-$(BUILD)/hrc_top/stamps/start.sha: FORCE
-	$(call write_stamp,/dev/null,$(TOP_START) $(TOP_START_TREE) $(TOP_START_DEF_SHA256))
+routed_def = $(BUILD)/$(1)/$(call previous_stage,$(1),hold)/$(1).def
+$(foreach level,$(LEVELS),$(eval $(call routed_def,$(level)): $(BUILD)/$(level)/$(call previous_stage,$(level),hold)/$(level).odb ;))
+$(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level),routed,$(call routed_def,$(level)),$(BUILD)/$(level)/hold/routed.spef)))
+$(foreach level,$(LEVELS),$(eval $(call rcx_rules,$(level),final,$(BUILD)/$(level)/final/$(level).def,$(BUILD)/$(level)/final/$(level).spef)))
 
-$(TOP_START_DIR)/hrc_top.odb: $(BUILD)/hrc_top/stamps/start.sha
-	@test -n "$(TOP_START_TREE)" || { echo "commit $(TOP_START) is not in this checkout's history"; exit 1; }
-	rm -rf $(TOP_START_DIR) && mkdir -p $(TOP_START_DIR)/tree $(BUILD)/hrc_top/logs
-	git archive $(TOP_START) | tar -x -C $(TOP_START_DIR)/tree
-	if [ -d $(TOP_START_DIR)/tree ]; then $(MAKE) --no-print-directory -C $(TOP_START_DIR)/tree hrc_top BUILD=build; fi 2>&1 | tee $(BUILD)/hrc_top/logs/start.log
-	echo "$(TOP_START_DEF_SHA256)  $(TOP_START_BUILD)/hrc_top/final/hrc_top.def" | sha256sum --check --strict
-	cp $(foreach f,def v spef odb,$(TOP_START_BUILD)/hrc_top/final/hrc_top.$(f)) $(TOP_START_DIR)/
-
-$(TOP_START_BUILD)/%: $(TOP_START_DIR)/hrc_top.odb ;
-
-.PHONY: start-hrc_top partition-unchanged
-start-hrc_top: $(TOP_START_DIR)/hrc_top.odb
-
-partition-unchanged: $(BUILD)/hrc_match/final/hrc_match.def $(call block_views,hrc_top)
-	@{ $(foreach entry,$(hrc_match.release),echo "$(lastword $(subst =, ,$(entry)))  $(BUILD)/hrc_match/$(firstword $(subst =, ,$(entry)))";) } \
-		| sha256sum --check --strict
+.PHONY: $(addprefix rcx-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval rcx-$(level): $(BUILD)/$(level)/final/$(level).spef))
 
 # GDS by KLayout: the final DEF with the kit's cell layouts, and a block's own GDS at the top.
 # The kit's macros have no layout.
@@ -222,9 +192,6 @@ $(1): gds-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
-
-# The ECO'd top is judged against the netlist of its own RTL
-hrc_top: synth-hrc_top
 
 # Continuous integration: the partition through global placement, its floorplan check,
 # the check seen failing on a known bad floorplan, and the floorplan stage seen stopping on
@@ -256,12 +223,12 @@ floorplan-case: $(BUILD)/hrc_match/synth/hrc_match.v
 ECO_CASES := eco_trunk_low eco_trunk_blocked
 
 .PHONY: eco-case
-eco-case: $(TOP_START_BUILD)/hrc_top/route/hrc_top.def
+eco-case: $(BUILD)/hrc_top/route/hrc_top.odb
 	@for case in $(ECO_CASES); do \
 		dir=$(BUILD)/hrc_top/eco_case/$$case; \
 		mkdir -p $$dir; \
-		sed -f tests/cases/$$case.sed $(TOP_START_BUILD)/hrc_top/route/hrc_top.def > $$dir/case.def; \
-		if cmp -s $(TOP_START_BUILD)/hrc_top/route/hrc_top.def $$dir/case.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
+		sed -f tests/cases/$$case.sed $(BUILD)/hrc_top/route/hrc_top.def > $$dir/case.def; \
+		if cmp -s $(BUILD)/hrc_top/route/hrc_top.def $$dir/case.def; then echo "$$case.sed leaves the DEF unchanged"; exit 1; fi; \
 		env $(call level_env,hrc_top) CASE_DEF=$$dir/case.def CASE_DB=$$dir/route.odb \
 			$(PNR_RUN) scripts/def_to_odb.tcl > $$dir/read.log 2>&1 || { tail -20 $$dir/read.log; exit 1; }; \
 		env $(call level_env,hrc_top) $(hrc_top.eco) STAGE=eco STAGE_IN=$$dir/route.odb STAGE_DIR=$$dir \
@@ -279,32 +246,38 @@ eco-case: $(TOP_START_BUILD)/hrc_top/route/hrc_top.def
 
 # Constant registers
 # Every register of a synthesized netlist whose next state can only be its own or one constant,
-# by unit, with the area and clock pin load that it costs at SS. CONSTANT_NETLIST.LEVEL reads
-# another netlist of that level, such as the one of a coming release.
+# by unit, with the area and clock pin load that it costs at SS. A level passes with none.
+# CONSTANT_NETLIST.LEVEL reads another netlist of that level.
 CONSTANT_DIR ?= $(BUILD)/reports/constant_registers
 CONSTANT_LEVELS := hrc_top hrc_match
 constant_netlist = $(or $(CONSTANT_NETLIST.$(1)),$(BUILD)/$(1)/synth/$(1).v)
 constant_run = python3 scripts/constant_registers.py --liberty $(call level_libs,$(1),SS) --block $($(1).blocks) $($(1).macros)
+constant_count = $$(sed -n 's/^CONSTANT REGISTERS \([0-9]*\) flops/\1/p' $(1))
 
 define constant_rules
 .PHONY: constant-registers-$(1)
 constant-registers-$(1):
 	@mkdir -p $(CONSTANT_DIR)
-	$(call constant_run,$(1)) --netlist $(call constant_netlist,$(1)) --output $(CONSTANT_DIR)/$(1).rpt \
+	$(call constant_run,$(1)) --limit 0 --netlist $(call constant_netlist,$(1)) --output $(CONSTANT_DIR)/$(1).rpt \
 		2>&1 | tee $(CONSTANT_DIR)/$(1).log
 endef
 
 $(foreach level,$(CONSTANT_LEVELS),$(eval $(call constant_rules,$(level))))
 
 .PHONY: constant-registers constant-registers-case
-constant-registers: $(addprefix constant-registers-,$(CONSTANT_LEVELS))
+constant-registers:
+	@failed=0; for level in $(CONSTANT_LEVELS); do $(MAKE) --no-print-directory constant-registers-$$level || failed=1; done; exit $$failed
 
-# The partition netlist with an unknown cell type and without its endmodule must be rejected, and
-# the top's res_data[40] fed from its own output toggles, so the top must count one register less.
+# The partition netlist with an unknown cell type and without its endmodule must be rejected.
+# The top's merge register result_data[31] with its data input tied low must fail the check,
+# found with the 16 result FIFO words and the result port register that only copy it. With the
+# port register also fed from its own inverted output, that register toggles and drops out.
 CONSTANT_REJECT_CASES := constant_registers_unknown_cell constant_registers_truncated
 CONSTANT_CASE_DIR := $(CONSTANT_DIR)/cases
+CONSTANT_TIED := u_band.u_merge.result_data[31] u_result_port.res_word[31] \
+	$(foreach entry,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_result_fifo.g_entry[$(entry)].word[31])
 
-constant-registers-case: constant-registers-hrc_top
+constant-registers-case: $(call constant_netlist,hrc_match) $(call constant_netlist,hrc_top)
 	@mkdir -p $(CONSTANT_CASE_DIR)
 	@for case in $(CONSTANT_REJECT_CASES); do \
 		sed -f tests/cases/$$case.sed $(call constant_netlist,hrc_match) > $(CONSTANT_CASE_DIR)/$$case.v; \
@@ -315,19 +288,29 @@ constant-registers-case: constant-registers-hrc_top
 		fi; \
 		grep "CONSTANT REGISTERS ERROR" $(CONSTANT_CASE_DIR)/$$case.log || { tail -5 $(CONSTANT_CASE_DIR)/$$case.log; exit 1; }; \
 	done
-	@sed -f tests/cases/constant_registers_toggle.sed $(call constant_netlist,hrc_top) > $(CONSTANT_CASE_DIR)/constant_registers_toggle.v
-	@if cmp -s $(call constant_netlist,hrc_top) $(CONSTANT_CASE_DIR)/constant_registers_toggle.v; then \
+	@sed -f tests/cases/constant_registers_tie.sed $(call constant_netlist,hrc_top) > $(CONSTANT_CASE_DIR)/constant_registers_tie.v
+	@sed -f tests/cases/constant_registers_toggle.sed $(CONSTANT_CASE_DIR)/constant_registers_tie.v > $(CONSTANT_CASE_DIR)/constant_registers_toggle.v
+	@if cmp -s $(call constant_netlist,hrc_top) $(CONSTANT_CASE_DIR)/constant_registers_tie.v; then \
+		echo "constant_registers_tie.sed leaves the netlist unchanged"; exit 1; fi
+	@if cmp -s $(CONSTANT_CASE_DIR)/constant_registers_tie.v $(CONSTANT_CASE_DIR)/constant_registers_toggle.v; then \
 		echo "constant_registers_toggle.sed leaves the netlist unchanged"; exit 1; fi
-	@$(call constant_run,hrc_top) --netlist $(CONSTANT_CASE_DIR)/constant_registers_toggle.v \
-		--output $(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt > $(CONSTANT_CASE_DIR)/constant_registers_toggle.log 2>&1 \
-		|| { tail -5 $(CONSTANT_CASE_DIR)/constant_registers_toggle.log; exit 1; }
-	@clean=$$(sed -n 's/^CONSTANT REGISTERS \([0-9]*\) flops$$/\1/p' $(CONSTANT_DIR)/hrc_top.rpt); \
-	edited=$$(sed -n 's/^CONSTANT REGISTERS \([0-9]*\) flops$$/\1/p' $(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt); \
-	if [ -z "$$clean" ] || [ -z "$$edited" ] || [ $$edited -ne $$(( clean - 1 )) ]; then \
-		echo "the toggling res_data[40] gives $$edited constant registers against $$clean"; exit 1; fi; \
-	if grep -qF 'u_result_port.res_data[40]$$' $(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt; then \
-		echo "res_data[40] is still counted"; exit 1; fi; \
-	echo "the count rejects both bad netlists and drops from $$clean to $$edited on the toggling res_data[40] as expected"
+	@for case in tie toggle; do \
+		if $(call constant_run,hrc_top) --limit 0 --netlist $(CONSTANT_CASE_DIR)/constant_registers_$$case.v \
+			--output $(CONSTANT_CASE_DIR)/constant_registers_$$case.rpt > $(CONSTANT_CASE_DIR)/constant_registers_$$case.log 2>&1; then \
+			echo "the constant register check passed constant_registers_$$case"; exit 1; fi; \
+		grep "^CONSTANT REGISTERS FAIL" $(CONSTANT_CASE_DIR)/constant_registers_$$case.log \
+			|| { tail -5 $(CONSTANT_CASE_DIR)/constant_registers_$$case.log; exit 1; }; \
+	done
+	@tie=$(CONSTANT_CASE_DIR)/constant_registers_tie.rpt; toggle=$(CONSTANT_CASE_DIR)/constant_registers_toggle.rpt; \
+	for flop in $(CONSTANT_TIED); do \
+		grep -qF "$$flop" $$tie || { echo "the tied case misses $$flop"; exit 1; }; \
+	done; \
+	if [ "$(call constant_count,$$tie)" -ne $(words $(CONSTANT_TIED)) ]; then \
+		echo "the tied case counts $(call constant_count,$$tie) flops against $(words $(CONSTANT_TIED))"; exit 1; fi; \
+	if [ "$(call constant_count,$$toggle)" -ne $$(( $(words $(CONSTANT_TIED)) - 1 )) ]; then \
+		echo "the toggling case counts $(call constant_count,$$toggle) flops against $$(( $(words $(CONSTANT_TIED)) - 1 ))"; exit 1; fi; \
+	if grep -qF 'u_result_port.res_word[31]' $$toggle; then echo "the toggling res_word[31] is still counted"; exit 1; fi; \
+	echo "the count rejects both bad netlists, finds the $(words $(CONSTANT_TIED)) registers behind the tied result_data[31], and drops the toggling res_word[31] as expected"
 
 include tools/checks.mk
 include ci.mk
@@ -344,7 +327,7 @@ include handoff.mk
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
-	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case partition-unchanged \
+	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case \
 	constant-registers constant-registers-case index-monitor index-monitor-case
 
 .PHONY: signoff

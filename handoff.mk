@@ -38,7 +38,7 @@ $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/stamps/views.sha
 	$$(view_env.$(1)) VIEW=sdc VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_$$*.log
 
-$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/final/$(1).odb ;
+$(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb ;
 
 $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/views/%: $(BUILD)/$(1)/final/%
 	@mkdir -p $$(@D)

@@ -119,20 +119,22 @@ hrc_match.route := \
 	HOLD_SLACK_MARGIN=5 \
 	SLVT_LIMIT=25
 
-# Fill, checks and parasitics
+# Hold repair on sign-off's extraction
+# The route stage's margin again, since hold inside a partition reads a few picoseconds worse
+# in flat timing than alone. Only ends under it are padded.
+hrc_match.hold := \
+	$(hrc_match.layers) \
+	CLOCK_RC_LAYER=M5 \
+	'ROUTE_ADJUSTMENTS=M2-M6 0.25' \
+	HOLD_SLACK_MARGIN=5 \
+	HOLD_MISSED_ONLY=1 \
+	HOLD_CELLS= \
+	HOLD_BUFFER_PERCENT=20 \
+	SLVT_LIMIT=25
+
+# Fill, checks and netlist
 hrc_match.final := \
 	$(hrc_match.layers) \
 	CLOCK_RC_LAYER=M5 \
 	'FILL_CELLS=$(FILL_CELLS)' \
 	SLVT_LIMIT=25
-
-# Release 1.2 keeps the partition of release 1.1: its final files and views as the release run
-# of 1.1 wrote them (runs/release_1_1.rst), by SHA-256. Its GDS differs in the date alone.
-hrc_match.release := \
-	final/hrc_match.def=94bed0084f6fd8197d287d33dbfaa74346b585758a2210ca400bccc8c383b368 \
-	final/hrc_match.v=7e3de60ef883747b3f522415a9f1a25a6f31f9b3cb9f64f6c1e97f2b0affe565 \
-	final/hrc_match.spef=ab91d487eed73a37856eb6b70979a0be497f587a5d4bcd1d45e74c8cf4c44317 \
-	views/hrc_match.lef=e9017f21f6812a9f25c78289105b47d56bef0c48e7739a8b8a7d989b33235840 \
-	views/hrc_match_SS.lib=4660ee094937459777222fc3a37152e0bf6491eb1432769e4ba43c1c809481f1 \
-	views/hrc_match_TT.lib=093b21b582f679dd037730e0935b3ee4b32225eeafc0ac3ada28ea72694e6a7c \
-	views/hrc_match_FF.lib=a3e4e115131af4944f59e44b77be2947f7c2d29b1387cb3ba3012896c51b6de6

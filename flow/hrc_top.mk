@@ -120,7 +120,7 @@ HOLD_AIM_PLACED := 6
 HOLD_AIM_ROUTED := 4
 HOLD_AIM_EXTRACTED := 2
 
-hrc_top.hold := \
+hrc_top.hold_repair := \
 	'HOLD_CELLS=HB1xp67_ASAP7_75t_$(SLOW_FLAVOUR) HB4xp67_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	HOLD_MISSED_ONLY=1 \
 	HOLD_BUFFER_PERCENT=10
@@ -159,7 +159,7 @@ hrc_top.cts := \
 	SETUP_REPAIR_AFTER_TREE=0 \
 	SETUP_MARGIN=0 \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_PLACED) \
-	$(hrc_top.hold) \
+	$(hrc_top.hold_repair) \
 	SLVT_LIMIT=25
 
 # Global route and repair on its estimates
@@ -169,7 +169,7 @@ hrc_top.groute := \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
 	SETUP_MARGIN=0 \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_ROUTED) \
-	$(hrc_top.hold) \
+	$(hrc_top.hold_repair) \
 	SLVT_LIMIT=25
 
 # Detailed route and repair on extracted wires
@@ -199,29 +199,20 @@ hrc_top.eco := \
 	'VT_RECOVERY_SLACK=60 20' \
 	ECO_ROUNDS=3
 
-# Release 1.2: a functional ECO on the release 1.1 layout
-# The start is the top of release 1.1 (commit dde5495), rebuilt from that commit's tree, and its
-# DEF must be the one of the release run (runs/release_1_1.rst). The stages above made it and
-# stay as they were; the final stage is the ECO (flow/eco_result_index.tcl), and the floorplan,
-# scan and ECO checks read the start's stages.
-TOP_START := dde5495
-TOP_START_TREE := $(shell git rev-parse --verify --quiet $(TOP_START)^{tree} 2>/dev/null)
-TOP_START_DEF_SHA256 := a4fbacb2e39e150f936b4d17b5c93c2eb36346941370feb8d028895e59a3bca2
-TOP_START_DIR = $(BUILD)/hrc_top/start
-TOP_START_BUILD = $(TOP_START_DIR)/tree/build
-placed_dir.hrc_top = $(TOP_START_BUILD)/hrc_top
-script.hrc_top.final := flow/eco_result_index.tcl
-
-# ECO, fill, checks and parasitics
-# The new gates take free sites within 20 um of their anchors, with room for their largest
-# size. The ECO's own margins are those of the route stage.
-hrc_top.final := \
+# Hold repair on sign-off's extraction
+# The last repair reads the routed wires as sign-off extracts them, which read hold worse than
+# the router's own extraction, and pads only the ends under the aim of the extracted wires.
+hrc_top.hold := \
 	$(hrc_top.layers) \
 	CLOCK_RC_LAYER=M6 \
 	'ROUTE_ADJUSTMENTS=M2-M7 0.25' \
-	ECO_FLAVOUR=L \
-	ECO_REACH=20 \
-	ECO_SETUP_MARGIN=0 \
-	ECO_HOLD_MARGIN=$(HOLD_AIM_EXTRACTED) \
+	HOLD_SLACK_MARGIN=$(HOLD_AIM_EXTRACTED) \
+	$(hrc_top.hold_repair) \
+	SLVT_LIMIT=25
+
+# Fill, checks and netlist
+hrc_top.final := \
+	$(hrc_top.layers) \
+	CLOCK_RC_LAYER=M6 \
 	'FILL_CELLS=$(FILL_CELLS) FILLER_ASAP7_75t_$(SLOW_FLAVOUR) FILLERxp5_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	SLVT_LIMIT=25

@@ -850,6 +850,7 @@ def main():
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--timeout", type=int, default=1800, help="solver time limit, s")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--limit", type=int, help="fail when more flops than this are found")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -1028,6 +1029,10 @@ def main():
         report.write("\nCONSTANT REGISTERS %d flops\n" % len(counted))
     print("CONSTANT REGISTERS %s: %d flops of %d (%.1f s), report %s" % (
         top, len(counted), len(design.flops), time.time() - started, args.output))
+    if args.limit is not None:
+        if len(counted) > args.limit:
+            sys.exit("CONSTANT REGISTERS FAIL %s: %d flops, more than %d" % (top, len(counted), args.limit))
+        print("CONSTANT REGISTERS PASS %s: %d flops, at most %d" % (top, len(counted), args.limit))
 
 
 if __name__ == "__main__":

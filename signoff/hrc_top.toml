@@ -12,13 +12,6 @@ synth = "build/hrc_top/synth/hrc_top.v"
 def = "build/hrc_top/final/hrc_top.def"
 gds = "build/hrc_top/final/hrc_top.gds"
 
-# Release 1.2 is a functional ECO on the routed top of release 1.1, which make rebuilds from
-# that release's commit
-[frozen]
-start = "build/hrc_top/start/hrc_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds the scoring partition's index to the results by a scripted ECO on the release 1.1 layout"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/hrc_top.sdc"]
