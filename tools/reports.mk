@@ -5,10 +5,10 @@ REPORT_THREADS ?= 4
 REPORT_RUN = $(PNR) -threads $(REPORT_THREADS) -no_splash -no_init -exit
 
 # A level's routed files; ROUTED.LEVEL names another folder, such as a copy taken while the
-# flow is rewriting them. Timing reads the SPEF that sign-off's extractor gives the final DEF
+# flow is rewriting them. Timing reads the final SPEF, which sign-off's extractor gives the final DEF
 # (make rcx-LEVEL): laypnr's own reads the same wires with 9% more capacitance.
 routed = $(or $(ROUTED.$(1)),$(BUILD)/$(1)/final)/$(1)$(2)
-parasitics = $(or $(PARASITICS.$(1)),$(BUILD)/$(1)/rcx/$(1).spef)
+parasitics = $(or $(PARASITICS.$(1)),$(BUILD)/$(1)/final/$(1).spef)
 report_parasitics = $(foreach level,$(LEVELS),$(call parasitics,$(level)))
 
 .PHONY: reports setup-slack setup-slack-case clock-wires clock-wires-case flat-timing power-sources
