@@ -25,9 +25,9 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_splash -no_init
 # Highlights need the viewer's window, drawn off screen
 VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -gui -no_splash -no_init -exit
 
-# The reports' SPEF comes from OpenRCX, the extractor that sign-off runs. laypnr's own
-# extraction of the release 1.1 top, with the same rules file and via resistances, gave 9%
-# more capacitance (22% on M2) and the worst setup path 16 ps less slack.
+# The hold stage's and the final SPEF come from OpenRCX, the extractor that sign-off runs.
+# laypnr's own extraction of the release 1.1 top, with the same rules file and via resistances,
+# gave 9% more capacitance (22% on M2) and the worst setup path 16 ps less slack.
 RCX := openroad
 RCX_THREADS ?= 4
 RCX_RUN = $(RCX) -threads $(RCX_THREADS) -no_splash -no_init -exit
