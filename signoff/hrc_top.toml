@@ -70,6 +70,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# No result sets bit 63 or bits 42:32, so the result port drives them at zero and no flop
+# carries them
+[[allow]]
+what = "constant_output"
+names = ["res_data[63]", "res_data[42]", "res_data[41]", "res_data[40]", "res_data[39]", "res_data[38]", "res_data[37]", "res_data[36]", "res_data[35]", "res_data[34]", "res_data[33]", "res_data[32]"]
+reason = "result bit 63 (status codes reach 3) and bits 42:32 are zero in every result by the interface, and are tied at the port"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
