@@ -288,6 +288,71 @@ if {[info exists ::env(VT_RECOVERY)]} {
     puts "ECO: [dict size $swapped] logic cells keep $to"
 }
 
+# Shared tie cells
+# Placement gives every tied macro pin a tie cell of its own, 64 for each frame bank's write
+# mask, whose pins stand 0.144 um apart on one edge. Each run of up to TIE_GROUP such pins keeps
+# the first pin's tie cell, the other tie cells go, and the kept nets are routed again. A tie
+# cell has no timing arc and no capacitance limit. Taking them out after routing leaves every
+# other cell where it stands.
+proc share_ties {group} {
+    set block [ord::get_db_block]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    set kept {}
+    set removed 0
+    foreach inst $macros {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set tie [$other getInst]
+                if {$tie ne $inst && [string match TIE* [[$tie getMaster] getName]]} {
+                    lappend pins [list [[$iterm getBBox] yMin] [[$tie getMaster] getName] $iterm $tie]
+                }
+            }
+        }
+        set run {}
+        foreach pin [concat [lsort -integer -index 0 $pins] {{{} {} {} {}}}] {
+            lassign $pin y master
+            if {[llength $run] == $group || ([llength $run] && $master ne [lindex $run 0 1])} {
+                set kept_net [[lindex $run 0 2] getNet]
+                foreach member [lrange $run 1 end] {
+                    lassign $member - - iterm tie
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $kept_net
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $net
+                    incr removed
+                }
+                if {[llength $run] > 1} {
+                    lappend kept $kept_net
+                }
+                set run {}
+            }
+            if {$master ne ""} {
+                lappend run $pin
+            }
+        }
+    }
+    puts "ECO: $removed tie cells taken out, [llength $kept] tie nets serve their macro pins"
+    return $kept
+}
+
+if {[info exists ::env(TIE_GROUP)]} {
+    global_route -start_incremental
+    set nets [share_ties $::env(TIE_GROUP)]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+
 # Rounds of routing again
 # Detailed routing of a trunk net can push a neighbouring trunk net off its layers, so each
 # round takes the nets that are still or newly off them, up to ECO_ROUNDS rounds.

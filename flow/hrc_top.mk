@@ -184,7 +184,8 @@ hrc_top.route := \
 	SLVT_LIMIT=25
 
 # Clock buffers resized where their nets break the slew limit once extracted, logic cells
-# with setup to spare in RVT, and clock trunk nets off their layers routed again
+# with setup to spare in RVT, the frame banks' write masks on one tie cell each, and clock
+# trunk nets off their layers routed again
 # RVT cells are about a quarter slower than LVT at SS, so a cell needs 60 ps of slack to be
 # swapped, and any left under 20 ps after the swaps go back.
 # The trunk nets are found as the clock wire check finds them, with its pin access distance,
@@ -197,6 +198,7 @@ hrc_top.eco := \
 	'CLOCK_BUFFER_SIZES=BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
 	'VT_RECOVERY=L R' \
 	'VT_RECOVERY_SLACK=60 20' \
+	TIE_GROUP=64 \
 	ECO_ROUNDS=3
 
 # Hold repair on sign-off's extraction
