@@ -10,7 +10,7 @@ budgets. A second review of the plan added cases S1 to S5. Each finding led
 to the fix shown, which the plan and the interface specification now
 contain. P1 is the reason for the one functional change after release 1.1,
 made by an ECO in release 1.2. N1 comes from the synthesized netlists and is
-left for a later release. The last column names the testbench runs and checks that cover it,
+fixed in release 1.3. The last column names the testbench runs and checks that cover it,
 as listed at the end. Where they cover a case only in part, the entry says
 what is left out.
 
@@ -397,7 +397,10 @@ what is left out.
        Release 1.2 carries the partition index in bits 44:43 and leaves 216
        flops at the top.
      - low
-     - Not changed in this release. Removing them is a later release.
+     - Release 1.3 (RTL b98884e) registers only the 52 bits that a result
+       can set, at all 18 stages, and the result port drives bits 63 and
+       42:32 at zero. The partition no longer registers the normalizer's
+       ``front_square_carry[31]``.
      - Constant register count (``make constant-registers``) on the
        synthesized netlists of both levels, with its cases (``make
        constant-registers-case``). Figures by unit follow the table.
@@ -493,6 +496,14 @@ A gate that feeds the flops of two units counts only in the total, so the
 totals exceed the sum of the units. The partition figure applies to each of
 the four copies. The release 1.2 figures come from the netlist of the RTL
 change that fills bits 44:43, before its release run.
+
+On the release 1.3 netlists the count finds no register at either level
+(0 of 9,084 flops at the top and 0 of 2,621 in the partition), and ``make
+constant-registers`` now fails on any register found. Its case ties the
+data input of the merge's ``result_data[31]`` low, and the count must then
+find that flop, the 16 result FIFO words and the result port's
+``res_word[31]``, 18 flops behind it. With ``res_word[31]`` also fed from
+its own inverted output it must find 17 (``runs/area_recovery.rst``).
 
 Runs
 ====

@@ -158,6 +158,10 @@ partition and class, and a copy whose scores stand apart from the other three
 is likely to hold a flipped bit. Loading the template library again rewrites
 all four copies.
 
+In release 1.3 bits 63 and 42:32 of ``res_data`` come from one tie cell
+through their output buffers instead of from flops. Every value at the
+ports is the same as in release 1.2.
+
 
 Scan
 ====
@@ -485,20 +489,17 @@ folder checks a delivery. None of these files is committed.
    * - ``LEVEL.spef``
      - both
      - Parasitics of the final layout. The top's covers its own nets only.
-     - Copy of ``build/LEVEL/final/LEVEL.spef``, extracted with the kit's
-       ``rcx_patterns.rules``.
+     - Copy of ``build/LEVEL/final/LEVEL.spef``, extracted from the final
+       DEF by OpenRCX with the kit's ``rcx_patterns.rules``.
 
 ASAP7 as installed here has one set of extraction rules and no extraction
-corners, so each level has one SPEF, and it serves every timing corner. The
-SPEF and the timing models come from the place-and-route tool's extraction,
-which gives the same wires about 9% more capacitance than sign-off's
-extractor (``runs/reports/setup_slack.rst``). They read setup a little
-worse and hold slightly better than sign-off does: the top's worst path by
-16 ps and flat hold by 0.4 to 0.8 ps on release 1.1.
-
-In release 1.2 the partition's files are those of release 1.1, byte for byte
-apart from the date in its GDS (``make partition-unchanged``), and the top's
-come from its ECO'd layout.
+corners, so each level has one SPEF, and it serves every timing corner. From
+release 1.3 the SPEF comes from the extractor that sign-off runs (OpenRCX), on
+the final DEF with the kit's ``rcx_patterns.rules`` and the via resistances of
+its RC settings (``make rcx-LEVEL``). The timing models, the model check, the
+reports and flat timing read that same file. Up to release 1.2 the SPEF and
+the views came from the place-and-route tool's own extraction, which gives
+the same wires about 9% more capacitance.
 
 The kit has no layout for the template macro ``fakeram_256x128`` or the frame
 bank ``fakeregfile_128x64``, only their LEF, Liberty and models. Their 16 and

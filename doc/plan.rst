@@ -144,7 +144,9 @@ The first ``pix_sof`` after a core reset therefore starts swath 0. The writer
 uses only the write ports and does not wait for reads. Bank write clocks
 are gated by the write enable and read clocks by the read enable, both
 through ``hrc_clock_gate``. ``wmask_in`` is tied high, because the writer
-writes whole words.
+writes whole words. Placement repair gives each of the 64 mask pins of a bank
+a tie cell of its own, and the top's ECO stage then joins them on one tie
+cell a bank, since a tie cell has no timing arc and no capacitance limit.
 
 Issue
 -----
@@ -311,15 +313,21 @@ four partitions hold equal copies of the template library that nothing reads
 back, so a stored bit that flips in one copy shows only as scores that depend
 on the partition. With the index, a host can tell which copy gave a result
 that differs from its neighbours, and reload it. The index is the merge's
-grant, so it costs two OR gates and no flop: bits 44:43 were already carried,
-as zero, through the result FIFO to the port. Release 1.2 added it by an ECO
+grant, so it costs two OR gates and no flop. Release 1.2 added it by an ECO
 on the routed release 1.1 top (runs/eco_partition_index.rst).
+
+No result sets bit 63 (the status codes reach 3) or bits 42:32, so the merge's
+output register, the result FIFO and the result port hold only the other 52
+bits, and the result port drives the twelve others at zero
+(``hrc_pkg::result_pack`` and ``result_unpack``). Up to release 1.2 these bits
+were registered at all 18 stages of the path, 216 flops that could only hold
+zero (design review N1).
 
 Clock-domain crossing FIFOs
 ---------------------------
 
-The clip FIFO (fabric to core) and the result FIFO (core to fabric) are each
-16 entries of 64 bits. Pointers cross in Gray code through ``hrc_sync``
+The clip FIFO (fabric to core) holds 16 entries of 64 bits, and the result
+FIFO (core to fabric) 16 entries of 52 bits. Pointers cross in Gray code through ``hrc_sync``
 two-flop synchronizers. The storage is written in the write domain and read
 through a multiplexer whose select follows the synchronized pointer, which
 makes the data path a qualified crossing. ``clip_ready`` comes from a flop,
@@ -652,8 +660,8 @@ Most of the top is registers. They are spread over the units as follows:
 
    * - registers of ``hrc_top``
      - count
-   * - clip and result FIFO storage, 2 x 16 x 64
-     - 2,048
+   * - clip and result FIFO storage, 16 x 64 and 16 x 52
+     - 1,856
    * - FIFO pointers, synchronizers and reset handshakes
      - 133
    * - class thresholds, 32 x 32
@@ -672,7 +680,7 @@ Most of the top is registers. They are spread over the units as follows:
    * - merge score queues, 4 x 4 entries
      - 848
    * - merge score inputs (4 x 35), LATE queue and output register
-     - 285
+     - 273
    * - aligner capture register pairs, 4 x 256
      - 1,024
    * - row registers, 4 x 128
@@ -686,11 +694,11 @@ Most of the top is registers. They are spread over the units as follows:
    * - frame writer with the pixel port registers
      - 319
    * - clip and result port registers
-     - 131
+     - 119
    * - reset and flush synchronizers, band reset
      - 8
    * - total
-     - 9,300
+     - 9,084
 
 Grid
 ----
@@ -878,7 +886,7 @@ the M6 and the M7 supply straps, while the tree builder's rule of double
 spacing still covered every level of the tree and took two tracks for each
 trunk wire. The top therefore keeps that rule on the root nets only, and the
 partition on the upper half of its levels. The top's ECO stage, between
-detailed routing and the final stage, looks for trunk nets with wire off their
+detailed routing and the hold stage, looks for trunk nets with wire off their
 layers beyond pin access, by the rule of the clock wire check, routes them
 again and fails if any remain.
 
@@ -1307,6 +1315,20 @@ the tree fell just under it on the global routes and took a second cell, and
 the repair's default of also padding ends that meet the aim narrowly added 663
 cells on the global routes and 521 on the extracted wires. Hold repair may add
 at most 10% of the top's cells, about twice what the count needs.
+
+The last hold repair reads the wires as sign-off extracts them. The router's
+own extraction gives the same wires about 9% more capacitance, which slows the
+data paths more than the clock tree's trunk on M6 and M7, so it reads hold a
+little better than sign-off does. After detailed routing (and at the top after
+the ECO stage), the routed DEF is extracted by sign-off's extractor with the
+kit's rules and via resistances, and a hold stage pads only the ends that miss
+the aim of the extracted wires on that extraction: 2 ps at the top and 5 ps in
+the partition, whose hold reads a few picoseconds worse in flat timing than
+alone. The repair rounds of the routing stage keep the router's extraction,
+because each round routes again and extracts again in one session, and the
+sign-off extractor runs in another tool that reads the layout only as a DEF.
+The final DEF is extracted the same way, and that one SPEF is handed off and
+read by the partition's views, the model check, the reports and flat timing.
 
 
 Power and IR drop

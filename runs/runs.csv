@@ -61,3 +61,11 @@ eco12_c,2026-12-22,7fa32f9,hrc_top,gds,21.7,0,3.8,,0,39419,,,,low grant by AO21 
 eco12_d,2026-12-22,296db4f,hrc_top,gds,21.7,0,3.8,,0,39419,,,,the stage sizes new gates on limits too (AO21x2): sign-off setup +37.4 ps hold +3.82 ps; electrical power and ir passed (development runs)
 record12,2026-12-22,e530db6 (RTL 4a89026),both,make signoff --record (clean checkout),37.4,0,3.8,,0,39419,47.1,53.4,89.7,SIGNOFF TARGET PASS with the record written; the log was lost with its machine and only runs/signoff.csv was kept (release_1_2.rst)
 release12,2026-12-22,fbe5f87 (RTL 4a89026),both,make signoff --release (clean checkout),37.4,0,3.8,,0,39419,47.1,53.4,89.7,SIGNOFF PASS at both levels under the release bars with frozen equiv rtl lock goals and record passed; every own check passes; 2137 hold cells; 143.363 mW; make handoff writes the manifest (release_1_2.rst)
+dev13_a,2026-12-22,d369092 (RTL b98884e),both,make signoff (development build),29.4,0,3.9,,0,39423,,,,first layouts of the 1.3 RTL with the hold stage on sign-off's extraction: hrc_match SIGNOFF PASS; hrc_top failed structure (12 constant result outputs not allowed) and record (endpoint counts of 1.2); cell area 6692.44 um2; 143.041 mW; own checks failed only on the scan shift case with one FIFO entry gate (area_recovery.rst)
+area13_a,2026-12-22,d369092 + power recovery at global route,hrc_top,gds,33.5,0,3.3,,0,39426,,,,repair_timing -recover_power 100 after the global route repair: 3354 cells resized and 2056 of them up; cell area 6707.87 um2 (not taken)
+area13_b,2026-12-22,d369092 + setup slack spent on area,hrc_top,eco (failed),,,,,,,,,,set_opt_config -spend_slack 1 from placement: area after placement 1.0 um2 under d369092; the ECO stage stopped on the clock root's slew at its largest buffer
+area13_c,2026-12-22,d369092 + setup slack spent on area at 0.6% area per 1% period,hrc_top,eco (failed),,,,,,,,,,area after placement 1.6 um2 under d369092; the ECO stage stopped on a clock net off M6 and M7 after three rounds
+area13_d,2026-12-22,d369092 + tie cells shared at placement by 8,hrc_top,eco (failed),,,,,,,,,,448 tie cells taken out at placement; the ECO stage stopped on a clock trunk net off M6 and M7 after three rounds
+area13_e,2026-12-22,d369092 + tie cells shared at placement by 64,hrc_top,gds,20.2,0,3.2,,0,39435,,,,504 tie cells out but repair placed 384 more buffers and 138 more hold cells: cell area 6708.16 um2 (not taken)
+dev13_b,2026-12-22,ffbc7d9,hrc_top,gds and sign-off --only (development build),29.4,0,3.9,,0,38919,,,,504 tie cells out in the ECO stage with every other cell in place: cell area 6670.39 um2; 143.042 mW; structure equiv lvs routing electrical slack power clocks passed; 2042 hold cells and 62 on core links
+record13,2026-12-22,ffbc7d9 (RTL b98884e),both,make signoff --record (clean checkout),29.4,0,3.9,,0,38919,,,,SIGNOFF PASS at both levels with the lock judged and the record written; every own check passed (SIGNOFF TARGET PASS) in 64 minutes; DEFs equal to the development build by SHA-256 (release_1_3.rst)
