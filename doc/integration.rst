@@ -517,8 +517,8 @@ uncertainty is not in them, so the chip adds its own. The clock-to-output arcs
 are nominal delays, early and late, without derates, so the chip must derate
 them as the top's sign-off does with the partition's views. Their load axis
 counts the output pin's own capacitance in the view as well as the external
-load. At SS, sign-off's derated arrival at a top output is up to 100.7 ps later
-(max) and 41.3 ps earlier (min) than the view gives.
+load. At SS, sign-off's derated arrival at a top output is up to 91.2 ps later
+(max) and 37.4 ps earlier (min) than the view gives.
 
 The models do not carry the exceptions between the clocks or the bounds on the
 reset pins. The top's view therefore has setup and hold arcs from ``scan_en``
@@ -533,7 +533,7 @@ compares every port's arcs with the level's view of that corner. It fails on a
 difference beyond 2 ps or 2% of the layout's value, whichever is larger, and
 lists the arcs that the constraints time otherwise. ``make model-check-case``
 edits one setup arc in a copy of the top's SS view and passes only when the
-check rejects it. On the release layouts it gave:
+check rejects it. On the release 1.3 layouts it gave:
 
 .. list-table::
    :header-rows: 1
@@ -546,29 +546,29 @@ check rejects it. On the release layouts it gave:
      - derated clock-to-output against the view
    * - ``hrc_top``
      - SS
-     - 484
-     - 2.19 ps (``clip_valid``, setup, within 2% of 442 ps)
-     - up to 100.7 ps later, 41.3 ps earlier
+     - 460
+     - 1.35 ps (``scan_out[16]``, late)
+     - up to 91.2 ps later, 37.4 ps earlier
    * - ``hrc_top``
      - FF
-     - 484
-     - 0.60 ps (``scan_out[14]``, late)
-     - up to 21.5 ps later, 21.0 ps earlier
+     - 460
+     - 0.65 ps (``res_data[0]``, early)
+     - up to 20.4 ps later, 19.8 ps earlier
    * - ``hrc_match``
      - SS
      - 458
-     - 0.42 ps (``scan_out[0]``, early)
-     - up to 40.1 ps later, 16.2 ps earlier
+     - 0.50 ps (``score_data[0]``, early)
+     - up to 41.4 ps later, 17.0 ps earlier
    * - ``hrc_match``
      - FF
      - 458
-     - 0.20 ps (``scan_out[0]``, early)
-     - up to 10.1 ps later, 9.5 ps earlier
+     - 0.26 ps (``score_data[0]``, early)
+     - up to 10.4 ps later, 10.0 ps earlier
 
-Apart from the top's ``clip_valid`` setup arc at SS, every setup and hold arc
-agreed within 0.01 ps, and the rest of each difference comes from the tables'
-coarse load axis. The cause of the ``clip_valid`` difference was not looked
-into. The typical views are
+The top's view has 24 arcs fewer than in release 1.2, because the twelve
+constant bits of ``res_data`` now come from a tie cell and have no clock arcs.
+On release 1.2 the largest difference was 2.19 ps on the top's ``clip_valid``
+setup arc at SS, whose cause was not looked into. The typical views are
 written the same way and are not checked against the layouts, nor are the
 clock tree and pulse width arcs.
 

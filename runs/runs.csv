@@ -69,3 +69,4 @@ area13_d,2026-12-22,d369092 + tie cells shared at placement by 8,hrc_top,eco (fa
 area13_e,2026-12-22,d369092 + tie cells shared at placement by 64,hrc_top,gds,20.2,0,3.2,,0,39435,,,,504 tie cells out but repair placed 384 more buffers and 138 more hold cells: cell area 6708.16 um2 (not taken)
 dev13_b,2026-12-22,ffbc7d9,hrc_top,gds and sign-off --only (development build),29.4,0,3.9,,0,38919,,,,504 tie cells out in the ECO stage with every other cell in place: cell area 6670.39 um2; 143.042 mW; structure equiv lvs routing electrical slack power clocks passed; 2042 hold cells and 62 on core links
 record13,2026-12-22,ffbc7d9 (RTL b98884e),both,make signoff --record (clean checkout),29.4,0,3.9,,0,38919,,,,SIGNOFF PASS at both levels with the lock judged and the record written; every own check passed (SIGNOFF TARGET PASS) in 64 minutes; DEFs equal to the development build by SHA-256 (release_1_3.rst)
+release13,2026-12-22,762fd50 (RTL b98884e),both,make signoff --release (clean checkout),29.4,0,3.9,,0,38919,47.0,53.2,89.7,SIGNOFF PASS at both levels under the release bars with lock goals and record passed and the cell area row pending under an own key; every own check passes; 2042 hold cells; 143.042 mW; make handoff writes the manifest (release_1_3.rst)

@@ -23,41 +23,46 @@ segments of the partition's root clock net (48.3 um) onto M3.
 Partition
 ---------
 
-On the release layouts (release 1.1 from dde5495, the same file as release 1.0 from
-a0da2cd and as 2cde3af) ``hrc_match`` passes: 15
-trunk nets and 62 leaf nets, with 3.70 um of pin access on M2 to M4 and no other trunk wire
-off M5 and M6.
+On the release 1.3 layouts (built from ffbc7d9 in the record run and from the release commit
+in the release run, the same routed files) ``hrc_match`` passes: 14 trunk nets and 68 leaf
+nets, with 4.93 um of pin access on M2 to M4 and no other trunk wire off M5 and M6.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     1.13        1.13             795.23
-M3     0.43        0.43             1321.60
-M4     2.13        2.13             684.12
-M5     435.32                       0
-M6     386.90                       0
-total  825.92      3.70             2800.96
+M2     0.98        0.98             892.28
+M3     0.43        0.43             1274.77
+M4     3.52        3.52             551.61
+M5     404.41                       0
+M6     423.81                       0
+total  833.15      4.93             2718.66
 =====  ==========  ===============  =========
+
+Release 1.1 and 1.2 (dde5495) had 15 trunk nets and 62 leaf nets, 825.92 um of trunk wire
+and 3.70 um of pin access.
 
 Top
 ---
 
-On the release 1.1 layout (built from 6c9b0bf in the record run and dde5495 in the release
-run, the same routed file) ``hrc_top`` passes: 546 trunk nets and 761 leaf nets, with
-132.65 um of pin access on M2 to M5 and no other trunk wire off M6 and M7. The ECO stage
-found no trunk net to route again there.
+On the release 1.3 layout (the same runs) ``hrc_top`` passes: 404 trunk nets and 537 leaf
+nets, with 101.82 um of pin access on M2 to M5 and no other trunk wire off M6 and M7. The ECO
+stage found no trunk net to route again there.
 
 =====  ==========  ===============  =========
 layer  trunk (um)  pin access (um)  leaf (um)
 =====  ==========  ===============  =========
-M2     24.07       24.07            4254.55
-M3     30.59       30.59            6708.26
-M4     29.16       29.16            2679.54
-M5     48.82       48.82            0
-M6     3311.49                      0
-M7     4262.16                      0
-total  7706.29     132.65           13642.34
+M2     17.41       17.41            3829.57
+M3     21.24       21.24            6938.03
+M4     23.32       23.32            2902.34
+M5     39.85       39.85            0
+M6     2380.96                      0
+M7     3848.98                      0
+total  6331.76     101.82           13669.95
 =====  ==========  ===============  =========
+
+Releases 1.1 and 1.2 (dde5495) had 546 trunk nets, 761 leaf nets, 7,706.29 um of trunk wire
+and 132.65 um of pin access. The tree of release 1.3 has 366 fewer buffers on another
+placement of the top (``runs/area_recovery.rst``).
 
 Release 1.0 (a0da2cd, the same as 08a9a17) had 432 trunk nets, 653 leaf nets, 7,534.23 um
 of trunk wire and 106.53 um of pin access. The tree of release 1.1 is larger because it was
@@ -76,7 +81,7 @@ spacing, which then covered 402 of the 418 trunk nets, had left too few M6 and M
 around those gates (``runs/top_clock_route.rst``). Since dcbca1e only the root nets keep it.
 7c75828 had 150.37 um of pin access and passed after its ECO stage routed that net again.
 
-The top's ECO stage (``flow/eco.tcl``) runs between detailed routing and the final stage. It
+The top's ECO stage (``flow/eco.tcl``) runs between detailed routing and the hold stage. It
 finds the trunk nets with wire off their layers beyond 0.5 um of a pin, or without wire, by
 the rule of this check, prints their count and routes them again from new global routes. A
 round can push a neighbouring trunk net off its layers, so it repeats for the nets still or

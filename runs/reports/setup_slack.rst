@@ -15,13 +15,12 @@ layouts, rerun the command, replace the table under Results with
 ``build/reports/setup_slack.txt`` and change the commits in this table.
 
 =====================  ==============================================================
-layouts                the release 1.1 layouts, built from commit 6c9b0bf in the record
-                       run and dde5495 in the release run (the same routed files;
-                       ``hrc_match`` as on 2cde3af), in ``build/LEVEL/final``
-command                ``make setup-slack``, run by ``make signoff`` in the record run,
-                       scripts at 6c9b0bf
-run time               about a minute for the 12 runs on release 1.0, 2 s a run for the
-                       partition, 3.5 s for the top and 9.5 s flat (not timed again)
+layouts                the release 1.3 layouts, built from commit ffbc7d9 in the record
+                       run and from the release commit in the release run (the same
+                       routed files, equal by SHA-256), in ``build/LEVEL/final``
+parasitics             ``build/LEVEL/final/LEVEL.spef``, which sign-off's extractor
+                       gives the final DEF since release 1.3 (``make rcx-LEVEL``)
+command                ``make setup-slack``, run by ``make signoff`` in the record run
 tables                 ``build/reports/setup/LEVEL.txt`` for ``hrc_match``,
                        ``hrc_top`` and ``flat``, all three in
                        ``build/reports/setup_slack.txt``
@@ -58,42 +57,42 @@ Results
 All 24 rows pass, with no failing endpoint::
 
    table     mode  run  aging   WNS ps    TNS ps  ends  path     slack ps  start -> end
-   hrc_match func  aged 1.070     32.7       0.0     0  register    169.9  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
-   hrc_match func  aged 1.070     32.7       0.0     0  port         32.7  scan_en -> g_template[3].u_ram.u_ram/we_in
-   hrc_match func  ocv  1.000     59.9       0.0     0  register    217.1  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
-   hrc_match func  ocv  1.000     59.9       0.0     0  port         59.9  scan_en -> g_template[3].u_ram.u_ram/we_in
-   hrc_match shift aged 1.070   3735.1       0.0     0  register   9217.9  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
-   hrc_match shift aged 1.070   3735.1       0.0     0  port       3735.1  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
-   hrc_match shift ocv  1.000   3755.2       0.0     0  register   9265.1  u_normalizer.operand_y[3]$_DFF_P_/QN -> u_normalizer.stage_sum[26]$_DFF_P_/D
-   hrc_match shift ocv  1.000   3755.2       0.0     0  port       3755.2  g_two_arrays.u_failure_array.stage1_sum[35]$_DFF_P_/QN -> scan_out[0]
-   hrc_top   func  aged 1.070     21.7       0.0     0  register     21.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
-   hrc_top   func  aged 1.070     21.7       0.0     0  port         57.8  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
-   hrc_top   func  ocv  1.000     86.9       0.0     0  register     86.9  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
-   hrc_top   func  ocv  1.000     86.9       0.0     0  port         95.5  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
-   hrc_top   shift aged 1.070    465.9       0.0     0  register    465.9  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
-   hrc_top   shift aged 1.070    465.9       0.0     0  port        536.8  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   hrc_top   shift ocv  1.000    496.0       0.0     0  register    496.0  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
-   hrc_top   shift ocv  1.000    496.0       0.0     0  port        560.4  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      func  aged 1.070     21.7       0.0     0  register     21.7  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
-   flat      func  aged 1.070     21.7       0.0     0  port         62.7  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
-   flat      func  ocv  1.000     86.9       0.0     0  register     86.9  u_mapper.sum_info[18]$_DFFE_PP_/QN -> u_mapper.queue[0][24]$_DFFE_PP_/D
-   flat      func  ocv  1.000     86.9       0.0     0  port         97.7  scan_en -> u_clip_fifo.g_entry[6].word[26]$_DFF_P_/SE
-   flat      shift aged 1.070    465.9       0.0     0  register    465.9  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
-   flat      shift aged 1.070    465.9       0.0     0  port        541.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      shift ocv  1.000    496.0       0.0     0  register    496.0  u_result_fifo.g_entry[15].word[4]$_DFF_P_/QN -> u_result_port.res_data[4]$_DFFE_PP_/D
-   flat      shift ocv  1.000    496.0       0.0     0  port        562.6  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_match func  aged 1.070     39.3       0.0     0  register    177.3  u_control.first_row[0]$_DFF_P_/QN -> u_nominal_total.total[19]$_DFFE_PP_/D
+   hrc_match func  aged 1.070     39.3       0.0     0  port         39.3  scan_en -> g_template[1].u_ram.u_ram/ce_in
+   hrc_match func  ocv  1.000     65.2       0.0     0  register    228.6  u_normalizer.operand_y[6]$_DFF_P_/QN -> u_normalizer.stage_sum[31]$_DFF_P_/D
+   hrc_match func  ocv  1.000     65.2       0.0     0  port         65.2  scan_en -> g_template[1].u_ram.u_ram/ce_in
+   hrc_match shift aged 1.070   3727.1       0.0     0  register   9225.3  u_control.first_row[0]$_DFF_P_/QN -> u_nominal_total.total[19]$_DFFE_PP_/D
+   hrc_match shift aged 1.070   3727.1       0.0     0  port       3727.1  g_two_arrays.u_failure_array.weights[78]$_DFF_P_/QN -> scan_out[0]
+   hrc_match shift ocv  1.000   3757.5       0.0     0  register   9276.6  u_normalizer.operand_y[6]$_DFF_P_/QN -> u_normalizer.stage_sum[31]$_DFF_P_/D
+   hrc_match shift ocv  1.000   3757.5       0.0     0  port       3757.5  g_two_arrays.u_failure_array.weights[78]$_DFF_P_/QN -> scan_out[0]
+   hrc_top   func  aged 1.070     25.2       0.0     0  register     25.2  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   hrc_top   func  aged 1.070     25.2       0.0     0  port         37.0  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   hrc_top   func  ocv  1.000     74.1       0.0     0  register     92.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   hrc_top   func  ocv  1.000     74.1       0.0     0  port         74.1  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   hrc_top   shift aged 1.070    195.7       0.0     0  register    195.7  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
+   hrc_top   shift aged 1.070    195.7       0.0     0  port        446.5  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   shift ocv  1.000    241.9       0.0     0  register    241.9  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
+   hrc_top   shift ocv  1.000    241.9       0.0     0  port        473.0  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      func  aged 1.070     25.2       0.0     0  register     25.2  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   flat      func  aged 1.070     25.2       0.0     0  port         37.7  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   flat      func  ocv  1.000     75.8       0.0     0  register     92.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   flat      func  ocv  1.000     75.8       0.0     0  port         75.8  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   flat      shift aged 1.070    195.7       0.0     0  register    195.7  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
+   flat      shift aged 1.070    195.7       0.0     0  port        447.2  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      shift ocv  1.000    241.9       0.0     0  register    241.9  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
+   flat      shift ocv  1.000    241.9       0.0     0  port        474.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
 
 What the 7% costs, in ps, from the table:
 
 =========  =====  ========  =============  =========
 table      mode   WNS       register path  port path
 =========  =====  ========  =============  =========
-hrc_match  func   27.2      47.2           27.2
-hrc_match  shift  20.1      47.2           20.1
-hrc_top    func   65.2      65.2           37.7
-hrc_top    shift  30.1      30.1           23.6
-flat       func   65.2      65.2           35.0
-flat       shift  30.1      30.1           20.9
+hrc_match  func   25.9      51.3           25.9
+hrc_match  shift  30.4      51.3           30.4
+hrc_top    func   48.9      66.9           37.1
+hrc_top    shift  46.2      46.2           26.5
+flat       func   50.6      66.9           38.1
+flat       shift  46.2      46.2           27.5
 =========  =====  ========  =============  =========
 
 On the worst register path in func aging costs 5% of the 952 ps period in the partition
@@ -104,14 +103,13 @@ Reading the table
 -----------------
 
 In func the partition's worst path is a port path from ``scan_en``, which is timed
-outside shift as a slow input with a fifth of the core period, into the write enable of
-template macro 3. At the top the worst path is now a register path, the mapper's sum into
-its queue, at +21.7 ps with aging. The ECO stage moved logic with over 60 ps of slack to
-RVT and moved back what fell under 20 ps, so many top paths now sit between 20 and 60 ps
-on these parasitics. The sign-off command reads the same path at +37.4 ps
-(``runs/release_1_1.rst``). The 16 ps between the two readings come from the parasitics,
-as the next section shows. The top's worst port path ends at the scan enable of a clip FIFO word, a
-crossing into ``fab_clk`` under the 952 ps bound.
+outside shift as a slow input with a fifth of the core period, into the enable of template
+macro 1. At the top the worst path runs from a frame bank's read data into the aligner's
+byte register, at +25.2 ps with aging. The bank's view is typical only and carries the
+macro derates. The sign-off command reads the top's worst setup at +29.4 ps
+(``runs/release_1_3.rst``). Both now read the same parasitics, and the 4 ps between the two
+readings were not looked into. The top's worst port path ends at the scan enable of a clip
+port register, a crossing into ``fab_clk`` under the 952 ps bound.
 
 The flat table shows the same worst paths as the top alone. No path inside a partition or
 across its boundary is worse than those at the top.
@@ -124,6 +122,10 @@ the partition's register row in shift is the func path at 10 ns.
 
 Parasitics against sign-off
 ---------------------------
+
+Since release 1.3 the final SPEF of each level is the one that sign-off's extractor gives,
+so this report, the hand-off, the partition's views and the model check read the same
+parasitics as sign-off. The rest of this section is the study on release 1.1 that led there.
 
 On release 1.1 both readings of the top's worst path have the same cells, the same clock
 arrivals and the same reconvergence credit of 32 ps. Only the data arrival differs, by
@@ -168,10 +170,10 @@ sign-off is the run without aging, the split into register and port paths and th
 timing of the top with the partitions' netlists, and these are only as good as the SPEF
 that they read.
 
-The mend is in the reports. ``make rcx-LEVEL`` extracts the level's final DEF again with
-OpenRCX, the rules file and the via resistances of ``setRC.tcl``, into
+In release 1.2 the mend was in the reports. ``make rcx-LEVEL`` extracted the level's final
+DEF again with OpenRCX, the rules file and the via resistances of ``setRC.tcl``, into
 ``build/LEVEL/rcx/LEVEL.spef`` (``flow/rcx.tcl``), and the setup slack report and flat
-timing read that file. The flow's own extraction stays as it was: the route and ECO stages
+timing read that file. The flow's own extraction stayed as it was: the route and ECO stages
 repair on it, which errs on the safe side for setup, and the final stage's SPEF, the
 partition's timing views and the hand-off SPEF come from it. For hold, the 2 ps that the
 top's repair aims past zero on extracted wires covers the 0.4 to 0.8 ps that the flat hold
