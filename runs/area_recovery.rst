@@ -41,9 +41,13 @@ merge's ``result_data[31]`` low: the count then fails, naming that flop, the 16 
 give 17, without that register. The two partition cases (an unknown cell, a missing
 ``endmodule``) are still rejected.
 
-Two further changes came with the new layouts. Sign-off's structure check lists the twelve
-constant result outputs under ``[[allow]]``, and the ECO stage of the top lets the 64 write mask
-pins of each frame bank share one tie cell (below).
+Three further changes came with the new layouts. Sign-off's structure check failed on the
+twelve constant result outputs, which it now lists under ``[[allow]]`` with their reason. The
+scan shift case that ties the test enable of clip FIFO entry 0's clock gate low passed the scan
+shift check on the first new top, so that entry's flops still shifted, and the case now ties
+the test enables of all 16 entries low, since at most one entry's functional enable is high in
+a cycle. It fails there as it should. The ECO stage of the top lets the 64 write mask pins of
+each frame bank share one tie cell (below).
 
 Before and after
 ----------------

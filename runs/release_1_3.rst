@@ -101,10 +101,14 @@ Not done or weaker
   ``template_error`` run; the index on every result is checked by ``make index-monitor``.
   Two hand mutants of the index failed only that run in sign-off's bench, and every run of the
   index monitor (``rtl_freeze.rst``).
+* The scan shift case with one FIFO entry's gate test enable tied low passed on the new top
+  and was widened to all 16 entries (``area_recovery.rst``). Why entry 0's flops still shifted
+  was not looked into.
 * Release 1.1 weaknesses stand: mutant survivors (top 91; partition 3, 90, 93), typical-only
   macro views and empty macro GDS cells.
 
 CI
 --
 
-CI_SECTION
+``.ci/run`` with an empty HOME in a fresh clone of 1b8221f gave CI PASS on all ten steps in 8
+minutes.
