@@ -304,14 +304,25 @@ def write_models(cells, used, path):
         ports = ", ".join("%s %s" % ("output" if d == "output" else "input", p)
                           for p, d in cell.pins.items() if d in ("input", "output"))
         lines.append("module %s (%s);" % (name, ports))
-        # Non-blocking updates keep the shift order with clock buffers of no delay
+        # Non-blocking updates keep the shift order with clock buffers of no delay. Only a clean
+        # 0 to 1 edge loads the state. An edge through X, as from a clock gate with an unknown
+        # enable, makes the state X where the next state differs, since posedge alone would
+        # shift such flops as if clocked. The last clock value starts at 0 because a clock that
+        # is low from time 0 may give no event before its first edge.
         if cell.state:
             state, complement = cell.state["vars"]
             clock = to_verilog(parse_function(cell.state["clocked_on"]))
             next_state = to_verilog(parse_function(cell.state["next_state"]))
             lines.append("  reg %s;" % state)
+            lines.append("  reg last_clock = 1'b0;")
             lines.append("  wire %s = ~%s;" % (complement, state))
-            lines.append("  always @(posedge %s) %s <= %s;" % (clock, state, next_state))
+            lines.append("  always @(%s) begin" % clock)
+            lines.append("    if (last_clock === 1'b0 && %s === 1'b1)" % clock)
+            lines.append("      %s <= %s;" % (state, next_state))
+            lines.append("    else if (last_clock !== 1'b1 && %s !== 1'b0 && %s !== (%s))" % (clock, state, next_state))
+            lines.append("      %s <= 1'bx;" % state)
+            lines.append("    last_clock = %s;" % clock)
+            lines.append("  end")
         for pin, function in cell.functions.items():
             if cell.pins.get(pin) == "output":
                 lines.append("  assign %s = %s;" % (pin, to_verilog(parse_function(function))))
