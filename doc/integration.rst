@@ -144,6 +144,12 @@ template library before it sends clips. After a scan shift both resets are
 applied again and the templates reloaded, because the template macros'
 contents are undefined after a shift.
 
+Release 1.4 adds one configuration register, ``match_disable`` at address
+0x07, whose bit k takes ``u_match`` k out of service. It is zero after a
+core reset, so a host that never writes it sees release 1.3. The interface
+specification gives its rules under Partitions out of service, with an
+example.
+
 
 Result format
 =============
@@ -156,7 +162,9 @@ bits 44:32 sees release 1.1. The four partitions hold equal copies of the
 template library that the block never reads back. A host can keep scores per
 partition and class, and a copy whose scores stand apart from the other three
 is likely to hold a flipped bit. Loading the template library again rewrites
-all four copies.
+all four copies. From release 1.4 the host can take that partition out of
+service through the ``match_disable`` register given under Resets, reload
+the library while the other three go on scoring, and then put it back.
 
 In release 1.3 bits 63 and 42:32 of ``res_data`` come from one tie cell
 through their output buffers instead of from flops. Every value at the

@@ -239,6 +239,10 @@ and kept over a fabric reset. There is no read-back.
    * - 0x06
      - ``swath_lines``
      - data[15:0], unsigned, lines per swath
+   * - 0x07
+     - ``match_disable``
+     - data[3:0], bit k takes partition k (``u_match0`` to ``u_match3``)
+       out of service, as given under Partitions out of service
    * - 0x20 + k
      - thresholds of class k (k = 0 to 31)
      - data[15:0] ``thr_nominal``, data[31:16] ``thr_failure``, both signed
@@ -343,7 +347,8 @@ are written together and cannot be read back, so a stored bit that flips in
 one copy shows only in the scores of the windows that this partition serves.
 Bits 44:43 let the host find that copy, because the results of a class that
 disagree with the rest all carry the same index. Which partition serves a
-window depends on timing, and the host cannot choose it. A host that ignores
+window depends on timing, and the host cannot choose it, but it can take a
+partition out of service (see Partitions out of service). A host that ignores
 bits 44:43 sees the results of release 1.1.
 
 
@@ -559,6 +564,50 @@ order, and the later value stays.
 
 A SWATH_BASE record does not wait. It applies at once to all later clips, and
 earlier clips keep their swath numbers.
+
+Partitions out of service
+-------------------------
+
+While bit k of ``match_disable`` is set, the issue stage gives no window to
+slot k, and therefore none to partition k. Ready clips are issued to the
+other slots in the usual order, and the block scores them at a lower rate
+(see Throughput in the design plan). Template rows are still written into
+all four partitions, so a partition can be reloaded while it is out of
+service and then put back.
+
+The write of ``match_disable`` waits like any other CONFIG record, until no
+earlier clip is in the mapper, the issue queue or a window slot. A clip
+leaves its slot when the last read of its window is granted, and at that
+point the partition may still be working on it and on up to three windows
+before it. Those windows finish
+after the write and their results carry the partition's index. A MATCHED or
+FLAT result of a clip sent after the write does not name a partition that
+the write took out of service. A clip sent before the write may still be
+scored there.
+
+A value with all four bits set would leave no partition to score clips, and
+the write is ignored. The register keeps its value, so results keep coming.
+A core reset clears the register and puts all four partitions back in
+service, and a fabric reset leaves it as it was. A write that is under way
+when a fabric reset comes is lost if its record is still in the clip FIFO,
+and takes effect if the decoder already holds it, so the host cannot tell
+which value stands and should send the write again after the reset.
+
+For example, suppose that the MATCHED results of class 3 from ``u_match2``
+disagree with those of the other three partitions. The host can then:
+
+#. Send 0x3070000000000004, which sets ``match_disable`` to 0x4. Clips sent
+   after it are scored by ``u_match0``, ``u_match1`` and ``u_match3``.
+   Results of clips sent before it may still carry index 2.
+#. Send the template library again. Every row is written into all four
+   partitions, ``u_match2`` included, and the clips sent in between go on
+   being scored by the other three.
+#. Send 0x3070000000000000, which clears ``match_disable``. Clips sent after
+   it may be scored by any of the four partitions.
+
+A record 0x307000000000000F sent between steps 1 and 3 is ignored, and
+``match_disable`` stays 0x4. To leave only ``u_match0`` in service, the host
+sends 0x307000000000000E.
 
 Template writes against template reads
 --------------------------------------

@@ -77,6 +77,10 @@ all later clips. CONFIG records, template rows and FLUSH records each wait
 for a drain condition, and while one waits the records behind it wait too. The drain conditions are given in the interface specification
 under the ordering rules.
 
+``match_disable`` (address 0x07) is loaded through a data enable on the
+free-running core clock and needs no clock gate of its own, unlike the other
+registers.
+
 A template row arrives as three records (HEAD, DATA1, DATA2) and is assembled
 into a 128-bit word. When it is complete and drained, the write goes to
 ``hrc_band``, which puts it on all four window buses in one cycle as
@@ -170,12 +174,19 @@ rules are taken in this order:
    ``row + 16 > prev_lines``. Otherwise it returns LATE if
    ``prev_span + lines_cur - row > 28`` and is ready if not.
 #. A ready clip is issued to the lowest-numbered free slot whose partition
-   holds fewer than four outstanding windows. If there is none it waits.
+   holds fewer than four outstanding windows and whose bit of
+   ``match_disable`` is clear. If there is none it waits.
 
 A LATE or OUT_OF_RANGE result needs a free entry in the issue result queue
 (at least four entries), otherwise the head waits. An issued window's first running
 line is the running line of its swath's row 0 plus ``row``. The threshold
 values travel with the window from here.
+
+Release 1.4 adds ``match_disable`` by an ECO on the routed release 1.3 top.
+The register only masks the slot choice. A partition out of service
+finishes the windows it already holds, and its slot stays idle because it
+feeds no other partition. The template-write path is unchanged and still
+writes all four copies.
 
 The distance limit of 28 lines keeps a margin against overwriting. The band
 holds the line in progress and the 31 complete lines before it. A window
@@ -544,7 +555,8 @@ its pairing with the partitions.
    * - frame band and writer
      - empty, writer as after reset
      - kept, writing goes on
-   * - mapper coefficients, ``swath_lines``, thresholds, ``swath_hi``
+   * - mapper coefficients, ``swath_lines``, thresholds, ``match_disable``,
+       ``swath_hi``
      - zero
      - kept
    * - template macros
@@ -606,6 +618,20 @@ one, leaving out the first and last 20 results of the run. The run prints it
 as ``FIGURE cycles_per_window N``, and it also gives the switching activity
 for the power analysis. On the RTL it reads 6.21 cycles per window, with
 6.25 on random windows and 6.01 to 6.35 on the three arrays.
+
+With partitions out of service the gather has fewer slots to work with. A
+slot is held for at least 17 core cycles per window, the cycle in which it is
+loaded and the 16 rows, and longer when its reads meet bank conflicts. Three
+slots therefore cannot beat 17/3 = 5.67 cycles per window, two slots cannot
+beat 8.5, and one slot cannot beat 17. The workload runs with partitions out
+of service read 6.48 cycles per window with any one of the four out and 8.55
+with any two out (all six pairs), against 6.21 with all four in service.
+From these figures a slot is held 24.8 cycles per window with four slots
+(6.21 x 4), 19.4 with three and 17.1 with two, so fewer slots meet fewer
+bank conflicts, and with two out the rate sits at the slot floor. Three out
+of service was not measured. An ECO cannot change the gather, so these
+figures are stated and not bounded by a target. The 7.0 target applies with
+all four partitions in service.
 
 
 Floorplan
@@ -697,8 +723,12 @@ Most of the top is registers. They are spread over the units as follows:
      - 119
    * - reset and flush synchronizers, band reset
      - 8
-   * - total
+   * - total, release 1.3
      - 9,084
+   * - ``match_disable``, added by the release 1.4 ECO
+     - 4
+   * - total, release 1.4
+     - 9,088
 
 Grid
 ----
@@ -953,6 +983,10 @@ then gets (8,076 + 16 x 660) / 19 = 980.8 flops, which makes segments of 320 or 
 and chains 16 to 18 of 981. With the real partition chains, chains 0 to 15 come to 975 to
 977 flops. The longest core chain is 0.4% over the mean.
 
+The release 1.4 ECO stitches the four flops of ``match_disable`` into chain 16, between
+bits 51 and 52 of the decoder's record register, which share their clock leaf with the new
+flops. Chain 16 grows from 970 to 974 flops, within its plan of 1,000.
+
 Each level plans its chain length per clock in its global placement settings
 (``SCAN_LENGTHS``, with ``BLOCK_SCAN_LENGTHS`` at the top). The global placement stage
 fails when a chain comes out longer than planned. At the top it counts each partition
@@ -1040,7 +1074,10 @@ interface has one fabric chain, so the test time falls by a factor of 2.2 and no
 The scan shift simulation (``make scan-shift``) traces every chain through the flat
 netlist as its top segment and the partition chain it feeds, compares both with the chain
 tables that the stitcher writes (``scan_chains.rpt`` in each level's global placement
-folder), and shifts a pattern through all 20 chains at the stitched lengths.
+folder), and shifts a pattern through all 20 chains at the stitched lengths. Its flop
+models load on a clean rising clock edge only. A clock edge to or from X makes a flop X
+unless its next state equals its state, so the flops behind a clock gate whose enable is
+unknown during shift come out as mismatches and do not shift as if clocked.
 
 
 Timing budget
