@@ -52,16 +52,18 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # Hand-off
 # Every level's GDS and views in one folder, with a manifest of the commit and the files'
-# hashes. The top's GDS holds the partitions' own.
+# hashes. The top's GDS holds the partitions' own. Since release 1.4 the top is the one that
+# the partition disable ECO gives (eco.mk).
 HANDOFF_DIR := $(BUILD)/handoff
 handoff_files = $(addprefix $(1)/,$(1).gds $(call view_files,$(1)))
+released = $(if $(filter hrc_top,$(1)),$(BUILD)/hrc_top_eco,$(BUILD)/$(1))
 
 define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call released,$(1))/final/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/%: $(BUILD)/$(1)/views/%
+$(HANDOFF_DIR)/$(1)/%: $(call released,$(1))/views/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -92,19 +94,19 @@ MODEL_DIR = $(REPORTS_DIR)/model
 
 # $(1) level, $(2) corner, $(3) view, $(4) report
 model_check = env $(call level_env,$(1)) PORT_DRIVERS=0 CHECK_CORNER=$(2) MODEL_LIB=$(3) \
-	NETLIST=$(BUILD)/$(1)/final/$(1).v SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	NETLIST=$(call released,$(1))/final/$(1).v SPEF=$(call released,$(1))/final/$(1).spef \
 	LIMIT_PS=$(MODEL_LIMIT_PS) LIMIT_PERCENT=$(MODEL_LIMIT_PERCENT) REPORT_FILE=$(4) \
 	$(REPORT_RUN) scripts/model_check.tcl
 
 define model_rules
 .PHONY: model-check-$(1)
-model-check-$(1): $(foreach corner,$(MODEL_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+model-check-$(1): $(foreach corner,$(MODEL_CORNERS),$(call released,$(1))/views/$(1)_$(corner).lib)
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
 	for corner in $(MODEL_CORNERS); do \
 		echo "model check of $(1) at $$$$corner"; \
 		rm -f $(MODEL_DIR)/$(1)-$$$$corner.txt; \
-		$$(call model_check,$(1),$$$$corner,$(BUILD)/$(1)/views/$(1)_$$$$corner.lib,$(MODEL_DIR)/$(1)-$$$$corner.txt) \
+		$$(call model_check,$(1),$$$$corner,$(call released,$(1))/views/$(1)_$$$$corner.lib,$(MODEL_DIR)/$(1)-$$$$corner.txt) \
 			> $(MODEL_DIR)/$(1)-$$$$corner.log 2>&1 || failed=1; \
 		if [ -s $(MODEL_DIR)/$(1)-$$$$corner.txt ]; then \
 			grep -E " FAIL |^(Arcs|Largest|Clock-to|  |MODEL)" $(MODEL_DIR)/$(1)-$$$$corner.txt; \
@@ -120,7 +122,7 @@ $(foreach level,$(MODEL_LEVELS),$(eval $(call model_rules,$(level))))
 model-check:
 	@failed=0; for level in $(MODEL_LEVELS); do $(MAKE) --no-print-directory model-check-$$level || failed=1; done; exit $$failed
 
-model-check-case: $(BUILD)/hrc_top/views/hrc_top_SS.lib
+model-check-case: $(call released,hrc_top)/views/hrc_top_SS.lib
 	@mkdir -p $(MODEL_DIR)/case
 	sed -f $(MODEL_CASE) $< > $(MODEL_DIR)/case/hrc_top_SS.lib
 	@if cmp -s $< $(MODEL_DIR)/case/hrc_top_SS.lib; then echo "$(MODEL_CASE) leaves the view unchanged"; exit 1; fi
