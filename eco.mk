@@ -115,7 +115,7 @@ $(ECO_DIR)/final/hrc_top.v: $(ECO_DIR)/final/hrc_top.odb ;
 
 .PHONY: hrc_top_eco gds-hrc_top_eco
 gds-hrc_top_eco: $(ECO_DIR)/final/hrc_top.gds
-hrc_top_eco: gds-hrc_top_eco $(ECO_DIR)/final/hrc_top.spef
+hrc_top_eco: gds-hrc_top_eco $(ECO_DIR)/final/hrc_top.spef $(ECO_DIR)/synth/hrc_top.v
 
 # Views of the ECO top, as the top's
 eco_view_inputs := $(ECO_DIR)/final/hrc_top.odb $(ECO_DIR)/final/hrc_top.spef flow/views.tcl flow/common.tcl \

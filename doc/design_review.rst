@@ -10,7 +10,9 @@ budgets. A second review of the plan added cases S1 to S5. Each finding led
 to the fix shown, which the plan and the interface specification now
 contain. P1 is the reason for the one functional change after release 1.1,
 made by an ECO in release 1.2. N1 comes from the synthesized netlists and is
-fixed in release 1.3. The last column names the testbench runs and checks that cover it,
+fixed in release 1.3. D1 to D5 come from the review of the plan for release 1.4's
+partition disable register before it was filed, and E1 to E6 from a reviewer who had no part
+in that change and worked cases through its plan. The last column names the testbench runs and checks that cover it,
 as listed at the end. Where they cover a case only in part, the entry says
 what is left out.
 
@@ -404,6 +406,103 @@ what is left out.
      - Constant register count (``make constant-registers``) on the
        synthesized netlists of both levels, with its cases (``make
        constant-registers-case``). Figures by unit follow the table.
+   * - D1
+     - A disable is written while a partition still holds windows: the
+       CONFIG record waits only until the gather's slots are idle, so
+       results after the write can still name the partition.
+     - serious
+     - The interface rule judges each result by the value in force when
+       its clip was sent: a MATCHED or FLAT result of a clip sent after the
+       write never names a partition that the write disabled.
+     - ``+test=partition_reenable`` (clips of one class on both sides of
+       the write), and every new run, which judges each result at the ports
+       by the value sent before its clip
+   * - D2
+     - With partitions out, throughput is bounded by the slots (17 cycles a
+       window each), not by the partitions.
+     - minor
+     - The plan states the slot floors (5.67 and 8.5) and the measured
+       rates, 6.48 with one out and 8.55 with two.
+     - ``+test=partition_out +out=0`` to ``3`` and ``+out=1,2``, and the
+       combined ``+test=partition_disable``, which prints
+       ``FIGURE cycles_per_window_one_out`` and ``_two_out``
+   * - D3
+     - A new flop hooked to a gated clock leaf takes no clock on a write.
+     - serious
+     - The ECO's edit stage checks by query that only buffers and inverters
+       lie between the leaf and the clock port, and stops otherwise.
+     - ``make eco-disable-case``, which gives the stage the leaf of the
+       gated ``swath_lines`` register and must see it stop
+   * - D4
+     - The flow's hold repair legalizes and moves existing cells.
+     - serious
+     - The ECO's hold stage pads only the ECO's own pins, each delay cell in
+       a gap left by the fill, and stops if an endpoint of the release 1.3
+       logic falls under the aim.
+     - Sign-off's frozen check (placement kind, cells moved 0) and
+       ``make eco-disable-case``, which raises the aim to 10 ps and must
+       see the stage stop
+   * - D5
+     - A run of the all-ones value alone passes on release 1.3, and an index
+       check on every result fails on LATE and OUT_OF_RANGE results.
+     - minor
+     - The all-ones run first writes a single bit, and the index check
+       applies to MATCHED and FLAT results only.
+     - ``+test=partition_all_ones``, and ``make eco-bench-case``, in which
+       every new run must fail on the release 1.3 RTL
+   * - E1
+     - The ECO adds four flops to a routed top whose chains were stitched at
+       global placement. Left off a chain, or on one with the old chain
+       table, they break full scan or the scan shift check.
+     - serious
+     - The edit stage stitches the four scan flops into chain 16 between
+       two flops of their own leaf and writes the chain table with chain 16
+       at 974 flops. The plan gives the new flop count and chain length.
+     - ``make scan-shift`` on the ECO top, with its cases
+   * - E2
+     - The plan's first reasoning said that bank conflicts still decide the
+       rate with one partition out. With the four-slot figure of 6.21, a slot
+       is held 24.8 cycles a window, so the same stalls with three slots
+       would give 8.3, far from the expected figure. Three partitions out was
+       not covered.
+     - minor
+     - The plan derives the slot hold time from the measured rates (24.8,
+       19.4 and 17.1 cycles with four, three and two slots) and states the
+       floor of 17 cycles for one slot. Three out is not measured.
+     - The workload runs with partitions out of service, as for D2. Three
+       out of service is not run.
+   * - E3
+     - A write of ``match_disable`` under way when a fabric reset comes is
+       lost if its record is still in the clip FIFO and written if the
+       decoder holds it, and the host cannot tell which.
+     - minor
+     - The interface tells the host to send the write again after a fabric
+       reset.
+     - Not covered by a run. ``+test=partition_resets`` resets the fabric
+       with a partition disabled, but with no write in flight.
+   * - E4
+     - The all-ones rule, the reset behaviour and the slot masking were each
+       stated two or three times over the documents.
+     - minor
+     - Each rule now stands once, under Partitions out of service in the
+       interface specification, which the plan and integration notes cite.
+     - Documents only.
+   * - E5
+     - The first wording said that the write's drain covers only the window
+       slots, as if it differed from other CONFIG records. A bench written
+       from it could wait for the partitions to go idle.
+     - minor
+     - The interface now gives the same wait as for every CONFIG record.
+     - ``+test=partition_reenable``
+   * - E6
+     - Older than this change: read literally, "while it waits, no new window
+       is issued" lets a template row that waits stop an earlier ready clip,
+       which then returns LATE, or stalls the stream if pixels stop.
+     - minor
+     - None in this release. The RTL raises the row's write request only
+       after the band has drained, which the wording does not say.
+     - Not covered by a dedicated run (a ready clip followed by a template
+       row, expecting MATCHED). Listed as open.
 
 Constant registers
 ------------------
@@ -644,3 +743,44 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        constant-registers-case`` must see a partition netlist with an
        unknown cell type and one cut short rejected, and the top's count
        fall by one when ``res_data[40]`` is fed from its own output.
+   * - ``+test=partition_out +out=K``, ``+out=1,2``
+     - Release 1.4, in the ECO's bench (``eco/``). The workload's traffic
+       with partition K, or partitions 1 and 2, out of service: no MATCHED
+       or FLAT result of a clip sent after the write may name a disabled
+       partition, each partition in service must score windows, and the run
+       prints its cycles per window.
+   * - ``+test=partition_reenable``
+     - A disable and a re-enable between two bursts of clips of one class,
+       with the bursts on both sides of each write. The partition must score
+       again after the re-enable.
+   * - ``+test=partition_all_ones``
+     - A single bit written, then the all-ones value, which must leave the
+       first value in force, then a value with three bits set.
+   * - ``+test=partition_resets``
+     - A core reset with a partition disabled, after which all four must
+       score again, and a fabric reset, after which the partition must stay
+       out of service.
+   * - ``+test=partition_reload``
+     - The template library sent again while a partition is out of service,
+       then its re-enable, after which its results must match the model.
+   * - ``+test=partition_disable``
+     - All of the above in one run, in the ECO's sign-off bench, which takes
+       twelve runs: eleven of release 1.3's and this one. It prints
+       ``FIGURE cycles_per_window_one_out`` (the worst of the four) and
+       ``_two_out`` (partitions 1 and 2).
+   * - ECO bench checks
+     - ``make eco-bench`` runs every run of both benches, the twelve of
+       release 1.3 and the ten above, on the patched RTL with the partition
+       monitors bound. ``make eco-bench-case`` must see each new run fail on
+       the release 1.3 RTL for a result that names a partition out of
+       service, and ``make eco-mutants`` must see the combined run fail on
+       each of six hand mutants of the new logic in ``eco/mutants``. Sign-off
+       of ``hrc_top_eco`` runs its twelve runs on the patched RTL and at gate
+       level on the synthesized patched RTL and the ECO netlist, and proves
+       the ECO netlist equal to both. ``+test=mixed +seed=2`` runs on the
+       patched RTL only here, and on the netlists through that proof.
+   * - ECO stage cases
+     - ``make eco-disable-case``: the edit stage given the gated leaf of the
+       ``swath_lines`` register must stop before it hangs the new flops on
+       it, and the hold stage given a 10 ps aim must stop on the release 1.3
+       endpoints under it rather than pad them.
