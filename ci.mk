@@ -3,6 +3,7 @@
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 6
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_ECO_CHECKS := lock,design,bench
 
 # Steps
 # Two lanes run side by side: the function checks of both levels, and the partition's flow
@@ -55,7 +56,7 @@ ci-step-function-hrc_match: ci-step-function-hrc_top
 
 # The ECO top's RTL and bench, the patches in eco/ applied to a copy
 ci-step-function-hrc_top_eco: ci-step-function-hrc_match
-	$(call ci_step,function-hrc_top_eco,,$(MAKE) --no-print-directory eco-src && signoff run signoff/hrc_top_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/function-hrc_top_eco)
+	$(call ci_step,function-hrc_top_eco,,$(MAKE) --no-print-directory eco-src && signoff run signoff/hrc_top_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function-hrc_top_eco)
 
 # Partition index on every result, with its case that must fail
 ci-step-index-monitor: ci-step-function-hrc_top_eco

@@ -120,6 +120,51 @@ register and the reset pin into its synchronizer, both under that 952 ps bound. 
 the timer still checks the D pins against the shift clock with ``scan_en`` held at 1, so
 the partition's register row in shift is the func path at 10 ns.
 
+The fabric port path from ``res_ready``
+---------------------------------------
+
+Release 1.3's record gives the top's fabric port path as +49.6 ps at SS, func with aging,
+against 1,250 ps of input delay in the 2.5 ns period. We timed it again on the release 1.3
+routed top with its final SPEF, one corner a session as ``scripts/setup_slack.tcl`` does, and
+read the same +49.6 ps at ``u_result_port.res_word[42]``. The data path takes 1,048.9 ps: the
+port buffer and three slew buffers, 135 um west along the east channel and 45 um up the spine
+to the result FIFO's read enable (at x = 192.7 um), two fanout buffers, the read mux gate of bit
+42 (193.5, 198.6), four slew buffers back 80 um south and 93 um east, the register's load mux,
+and a 111 ps ``HB4xp67`` at its D pin. The register stands at (286.1, 118.4), 44 um from the
+east edge.
+
+The read logic stays in the spine because everything it drives is there: the read pointer,
+``res_valid``, the read mux and 23 of the register's load gates among the 16 FIFO entries,
+which the merge writes from (181, 160). The floorplan keeps the FIFO out of the east channel on
+purpose, since the FIFO in the channel once left 1,820 tracks of overflow
+(``runs/top_channel.rst``). The result register has no such anchor. Each bit takes D from the
+read mux in the spine and drives a ``res_data`` pin at the east edge, so global placement split
+the 52 bits: 26 in the spine, 14 in the channel mouth and 12 just west of it. Bit 42 already
+stood at its place after global placement, and the mouth was only 28% full, so crowding did
+not push it out. The 20 worst endpoints of this path are all among the 26 bits out of the
+spine. The spine bits keep about 195 ps on it.
+
+The ``HB4xp67`` repairs the register's own hold loop at FF: its inverted output through an
+inverter and the load mux back to D, a ``fab_clk`` path with 75 ps of hold uncertainty. With
+the cell it meets hold by +24.7 ps, and without it the path would read about -9.3 ps. An
+``HB1xp67`` in its place reads -5.0 ps, so the larger cell is needed. Every other start point
+through it keeps 181 ps or more, and the scan input has its own delay cells. The ECO stage's
+threshold recovery later moved 15 of the path's cells from LVT to RVT, which slowed it further.
+
+Release 1.2 did not have this path. Its register was ``res_data``, 64 bits, and all of it stood
+beside the result FIFO in the south spine, so the worst ``res_ready`` path ended there at
++223.0 ps (on the release 1.2 build, whose SPEF came from the router's extraction). Release 1.3
+replaced it with the 52-bit ``res_word`` (commit b98884e), and its new layout put the FIFO in the
+north spine and half of the register toward the pins.
+
+The cause is placement, so the release 1.4 ECO, which may move no cell and resize none, leaves
+the path as it is. A timing trial that put the 15 cells back to LVT in place read +204.9 ps,
+with +21.5 ps of hold kept at bit 42, but that is a resize and was not taken. A later layout
+should hold ``res_word`` and ``res_valid`` in a placement region beside the read mux in the
+spine, as in release 1.2, or make the channel's blockage hard for these cells, and keep the
+threshold recovery off this enable tree. The LVT trial was timing only, with no power,
+legality or DRC check, and the top was timed with the partitions' Liberty views, not flat.
+
 Parasitics against sign-off
 ---------------------------
 
