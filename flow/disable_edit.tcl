@@ -313,7 +313,7 @@ set chains_in [open $::env(SCAN_CHAINS_IN)]
 set chains_out [open $stage_dir/scan_chains.rpt w]
 while {[gets $chains_in line] >= 0} {
     if {[regexp {^\s*(\d+)\s+(\S+)\s+(\d+)\s+(\S+)} $line -> index clock length ending] && $index == $chain} {
-        set line [format "%5d  %-8s %5d  %s" $index $clock [expr {$length + [llength $flops]}] $ending]
+        set line [format "%5d  %-8s %6d  %s" $index $clock [expr {$length + [llength $flops]}] $ending]
     }
     puts $chains_out $line
 }
