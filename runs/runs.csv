@@ -70,8 +70,8 @@ area13_e,2026-12-22,d369092 + tie cells shared at placement by 64,hrc_top,gds,20
 dev13_b,2026-12-22,ffbc7d9,hrc_top,gds and sign-off --only (development build),29.4,0,3.9,,0,38919,,,,504 tie cells out in the ECO stage with every other cell in place: cell area 6670.39 um2; 143.042 mW; structure equiv lvs routing electrical slack power clocks passed; 2042 hold cells and 62 on core links
 record13,2026-12-22,ffbc7d9 (RTL b98884e),both,make signoff --record (clean checkout),29.4,0,3.9,,0,38919,,,,SIGNOFF PASS at both levels with the lock judged and the record written; every own check passed (SIGNOFF TARGET PASS) in 64 minutes; DEFs equal to the development build by SHA-256 (release_1_3.rst)
 release13,2026-12-22,762fd50 (RTL b98884e),both,make signoff --release (clean checkout),29.4,0,3.9,,0,38919,47.0,53.2,89.7,SIGNOFF PASS at both levels under the release bars with lock goals and record passed and the cell area row pending under an own key; every own check passes; 2042 hold cells; 143.042 mW; make handoff writes the manifest (release_1_3.rst)
-eco14_a,2026-12-23,fdf48eb flow with SDFHx1 flops and the slot inverters at the slots,hrc_top_eco,edit (not taken),12.0,0,4.9,,0,38940,,,,21 cells; each new flop drove 25 fF to the slot choice at 317 ps of slew and 212 ps clock-to-output (eco_partition_disable.rst)
-eco14_b,2026-12-23,fdf48eb flow with drivers beside the flops,hrc_top_eco,edit (not taken),20.0,0,4.9,,0,38942,,,,23 cells; the write enable drove 70 um at 171 ps and a NOR3 took a 67 um branch of record bit 52 at 199 ps
-eco14_c,2026-12-23,fdf48eb flow with the upper decode beside its bits and INVx8 drivers,hrc_top_eco,final (not taken),25.1,0,3.9,,0,38943,,,,24 cells; SDFHx1 outputs loaded by the INVx8 drivers at 123 ps of slew
+eco14_a,2026-12-23,fdf48eb flow with SDFHx1 flops and the slot inverters at the slots,hrc_top_eco,edit (not taken),12.0,0,4.9,,0,38940,,,,slack on the router's extraction at the edit stage; 21 cells; each new flop drove 25 fF to the slot choice at 317 ps of slew and 212 ps clock-to-output (eco_partition_disable.rst)
+eco14_b,2026-12-23,fdf48eb flow with drivers beside the flops,hrc_top_eco,edit (not taken),20.0,0,4.9,,0,38942,,,,slack on the router's extraction at the edit stage; 23 cells; the write enable drove 70 um at 171 ps and a NOR3 took a 67 um branch of record bit 52 at 199 ps
+eco14_c,2026-12-23,fdf48eb flow with the upper decode beside its bits and INVx8 drivers,hrc_top_eco,final (not taken),25.1,0,3.9,,0,38943,,,,slack on sign-off's extraction at the hold stage; 24 cells; SDFHx1 outputs loaded by the INVx8 drivers at 123 ps of slew
 eco14_dev,2026-12-23,dfca004,hrc_top_eco,gds and whole sign-off (development build),29.3,0,3.94,,0,38943,,,,24 cells added and none moved removed or resized; 49 nets routed again; 143.052 mW; 30 checks passed and record failed for want of its rows; every own check passed; the hold stage's aim had been scaled to seconds and judged only negative slack until eco-disable-case failed
-ci14_a,2026-12-23,1aa5d48,both,CI (empty HOME),,,,,,,,,,CI PASS in 15 minutes but the ECO step ran the lock check alone: commas in its check list split the step's arguments
+ci14_a,2026-12-23,1aa5d48,both,CI (empty HOME),,,,,,,,,,CI PASS but the ECO step ran the lock check alone: commas in its check list split the step's arguments
