@@ -26,3 +26,21 @@ hrc_top,setup_slack_ns,0.02941
 hrc_top,synth_cells,29668
 hrc_top,timed_endpoints,48952
 hrc_top,wire_length_um,371395
+hrc_top_eco,bench_cycles_per_window,6.21
+hrc_top_eco,bench_cycles_per_window_one_out,6.48
+hrc_top_eco,bench_cycles_per_window_two_out,8.56
+hrc_top_eco,cell_area_um2,6674.27
+hrc_top_eco,core_area_um2,76726.3
+hrc_top_eco,cycles_per_window_one_out,6.48
+hrc_top_eco,cycles_per_window_two_out,8.56
+hrc_top_eco,die_area_um2,76740.1
+hrc_top_eco,excepted_endpoints,3044
+hrc_top_eco,exceptions,9
+hrc_top_eco,hold_slack_ns,0.003944
+hrc_top_eco,max_delays_ns,3.452
+hrc_top_eco,period_ns,0.952
+hrc_top_eco,power_mw,143.052
+hrc_top_eco,setup_slack_ns,0.029343
+hrc_top_eco,synth_cells,29610
+hrc_top_eco,timed_endpoints,48972
+hrc_top_eco,wire_length_um,372457
