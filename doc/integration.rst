@@ -449,7 +449,10 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts into
 ``build/handoff/hrc_top/`` and ``build/handoff/hrc_match/``. Each level's views
 are first made in its own ``build/LEVEL/views/`` folder, where the top's flow
-reads the partition's abstract and Liberty, and are copied from there. The
+reads the partition's abstract and Liberty, and are copied from there. Since
+release 1.4 the top's files come from the top after the partition disable ECO,
+in ``build/hrc_top_eco/``, built from the routed release 1.3 top, so the
+hand-off holds that top's GDS and views with the partition's. The
 manifest ``build/handoff/MANIFEST`` names the commit that the files were built
 from and whether the work tree was clean, and gives each file's sha256 as
 ``sha256sum`` writes it. ``grep -v '^#' MANIFEST | sha256sum -c`` in that
