@@ -75,3 +75,6 @@ eco14_b,2026-12-23,fdf48eb flow with drivers beside the flops,hrc_top_eco,edit (
 eco14_c,2026-12-23,fdf48eb flow with the upper decode beside its bits and INVx8 drivers,hrc_top_eco,final (not taken),25.1,0,3.9,,0,38943,,,,slack on sign-off's extraction at the hold stage; 24 cells; SDFHx1 outputs loaded by the INVx8 drivers at 123 ps of slew
 eco14_dev,2026-12-23,dfca004,hrc_top_eco,gds and whole sign-off (development build),29.3,0,3.94,,0,38943,,,,24 cells added and none moved removed or resized; 49 nets routed again; 143.052 mW; 30 checks passed and record failed for want of its rows; every own check passed; the hold stage's aim had been scaled to seconds and judged only negative slack until eco-disable-case failed
 ci14_a,2026-12-23,1aa5d48,both,CI (empty HOME),,,,,,,,,,CI PASS but the ECO step ran the lock check alone: commas in its check list split the step's arguments
+record14,2026-12-23,dfca004 (RTL b98884e with eco/ patches),all three,make signoff --record (clean checkout),29.3,0,3.94,,0,38943,,,,SIGNOFF PASS for hrc_match hrc_top and hrc_top_eco with the record written; every own check passed (SIGNOFF TARGET PASS) in about 97 minutes; the ECO top's DEF equals the development build's (release_1_4.rst)
+ci14_b,2026-12-23,54d0d81,all three,CI (empty HOME),,,,,,,,,,CI PASS in about 12 minutes with the ECO step running lock design and bench of hrc_top_eco (67 s)
+release14,2026-12-23,54d0d81 (RTL b98884e with eco/ patches),all three,make signoff --release (clean checkout),29.3,0,3.94,,0,38943,,,,SIGNOFF PASS for hrc_match hrc_top and hrc_top_eco under the release bars with lock goals and record passed and both tops' cell area rows pending under own keys; 24 cells added and none moved removed or resized; 143.052 mW; every own check passed; make handoff wrote the 28-line manifest (release_1_4.rst)

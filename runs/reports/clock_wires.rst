@@ -60,6 +60,12 @@ M7     3848.98                      0
 total  6331.76     101.82           13669.95
 =====  ==========  ===============  =========
 
+The release 1.4 top, after the partition disable ECO (release run of 54d0d81,
+``build/hrc_top_eco/final``), also passes with the same 404 trunk nets and trunk wire. Its
+four new flops hang on an existing leaf net, which was routed again, and the leaf wire grows
+to 3,830.66 um on M2, 6,951.28 um on M3 and 2,907.49 um on M4, 13,689.43 um in all (19.48 um
+more).
+
 Releases 1.1 and 1.2 (dde5495) had 546 trunk nets, 761 leaf nets, 7,706.29 um of trunk wire
 and 132.65 um of pin access. The tree of release 1.3 has 366 fewer buffers on another
 placement of the top (``runs/area_recovery.rst``).

@@ -10,14 +10,15 @@ run.
 Layouts and run
 ---------------
 
-Every figure below comes from the one run listed here. To refresh the report on other
+Every figure below comes from the one run listed here, which reads the top that release 1.4 hands off. To refresh the report on other
 layouts, rerun the command, replace the table under Results with
 ``build/reports/setup_slack.txt`` and change the commits in this table.
 
 =====================  ==============================================================
-layouts                the release 1.3 layouts, built from commit ffbc7d9 in the record
-                       run and from the release commit in the release run (the same
-                       routed files, equal by SHA-256), in ``build/LEVEL/final``
+layouts                the partition of release 1.3 and the top after the release 1.4
+                       ECO, built from commit 54d0d81 in the release run of 1.4
+                       (``build/hrc_match/final`` and ``build/hrc_top_eco/final``,
+                       equal by SHA-256 to those of the record run)
 parasitics             ``build/LEVEL/final/LEVEL.spef``, which sign-off's extractor
                        gives the final DEF since release 1.3 (``make rcx-LEVEL``)
 command                ``make setup-slack``, run by ``make signoff`` in the record run
@@ -65,22 +66,22 @@ All 24 rows pass, with no failing endpoint::
    hrc_match shift aged 1.070   3727.1       0.0     0  port       3727.1  g_two_arrays.u_failure_array.weights[78]$_DFF_P_/QN -> scan_out[0]
    hrc_match shift ocv  1.000   3757.5       0.0     0  register   9276.6  u_normalizer.operand_y[6]$_DFF_P_/QN -> u_normalizer.stage_sum[31]$_DFF_P_/D
    hrc_match shift ocv  1.000   3757.5       0.0     0  port       3757.5  g_two_arrays.u_failure_array.weights[78]$_DFF_P_/QN -> scan_out[0]
-   hrc_top   func  aged 1.070     25.2       0.0     0  register     25.2  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
-   hrc_top   func  aged 1.070     25.2       0.0     0  port         37.0  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
-   hrc_top   func  ocv  1.000     74.1       0.0     0  register     92.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
-   hrc_top   func  ocv  1.000     74.1       0.0     0  port         74.1  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   hrc_top   func  aged 1.070     25.1       0.0     0  register     25.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   hrc_top   func  aged 1.070     25.1       0.0     0  port         36.3  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   hrc_top   func  ocv  1.000     74.3       0.0     0  register     92.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   hrc_top   func  ocv  1.000     74.3       0.0     0  port         74.3  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
    hrc_top   shift aged 1.070    195.7       0.0     0  register    195.7  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
-   hrc_top   shift aged 1.070    195.7       0.0     0  port        446.5  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   hrc_top   shift aged 1.070    195.7       0.0     0  port        445.8  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
    hrc_top   shift ocv  1.000    241.9       0.0     0  register    241.9  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
-   hrc_top   shift ocv  1.000    241.9       0.0     0  port        473.0  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
-   flat      func  aged 1.070     25.2       0.0     0  register     25.2  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
-   flat      func  aged 1.070     25.2       0.0     0  port         37.7  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
-   flat      func  ocv  1.000     75.8       0.0     0  register     92.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
-   flat      func  ocv  1.000     75.8       0.0     0  port         75.8  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   hrc_top   shift ocv  1.000    241.9       0.0     0  port        473.3  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      func  aged 1.070     25.1       0.0     0  register     25.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   flat      func  aged 1.070     25.1       0.0     0  port         38.2  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
+   flat      func  ocv  1.000     74.9       0.0     0  register     92.1  u_band.g_bank[7].u_bank.u_macro/rdata_out[55] -> u_band.u_gather.g_aligner[0].u_aligner.g_parity[1].g_byte[6].byte_held[7]$_DFF_P_/D
+   flat      func  ocv  1.000     74.9       0.0     0  port         74.9  scan_en -> u_clip_port.fifo_data[59]$_DFF_P_/SE
    flat      shift aged 1.070    195.7       0.0     0  register    195.7  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
-   flat      shift aged 1.070    195.7       0.0     0  port        447.2  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      shift aged 1.070    195.7       0.0     0  port        447.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
    flat      shift ocv  1.000    241.9       0.0     0  register    241.9  u_result_fifo.g_entry[0].word[17]$_DFF_P_/QN -> u_result_port.res_word[17]$_DFFE_PP_/D
-   flat      shift ocv  1.000    241.9       0.0     0  port        474.7  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
+   flat      shift ocv  1.000    241.9       0.0     0  port        473.8  core_rst_n -> u_core_reset_sync.first$_DFF_P_/D
 
 What the 7% costs, in ps, from the table:
 
@@ -89,10 +90,10 @@ table      mode   WNS       register path  port path
 =========  =====  ========  =============  =========
 hrc_match  func   25.9      51.3           25.9
 hrc_match  shift  30.4      51.3           30.4
-hrc_top    func   48.9      66.9           37.1
-hrc_top    shift  46.2      46.2           26.5
-flat       func   50.6      66.9           38.1
-flat       shift  46.2      46.2           27.5
+hrc_top    func   49.2      67.0           38.0
+hrc_top    shift  46.2      46.2           27.5
+flat       func   49.8      67.0           36.7
+flat       shift  46.2      46.2           26.1
 =========  =====  ========  =============  =========
 
 On the worst register path in func aging costs 5% of the 952 ps period in the partition
@@ -105,9 +106,9 @@ Reading the table
 In func the partition's worst path is a port path from ``scan_en``, which is timed
 outside shift as a slow input with a fifth of the core period, into the enable of template
 macro 1. At the top the worst path runs from a frame bank's read data into the aligner's
-byte register, at +25.2 ps with aging. The bank's view is typical only and carries the
-macro derates. The sign-off command reads the top's worst setup at +29.4 ps
-(``runs/release_1_3.rst``). Both now read the same parasitics, and the 4 ps between the two
+byte register, at +25.1 ps with aging, 0.1 ps less than on the release 1.3 top. The bank's view is typical only and carries the
+macro derates. The sign-off command reads the ECO top's worst setup at +29.3 ps
+(``runs/release_1_4.rst``). Both now read the same parasitics, and the 4 ps between the two
 readings were not looked into. The top's worst port path ends at the scan enable of a clip
 port register, a crossing into ``fab_clk`` under the 952 ps bound.
 
