@@ -13,14 +13,6 @@ include flow/hrc_top.mk
 
 BUILD ?= build
 
-# The reports and the own checks read the top that release 1.4 hands off, the routed ECO top,
-# and the constant register count its synthesized netlist
-ROUTED.hrc_top := $(BUILD)/hrc_top_eco/final
-PARASITICS.hrc_top := $(BUILD)/hrc_top_eco/final/hrc_top.spef
-SCAN_TOP_NETLIST := $(BUILD)/hrc_top_eco/final/hrc_top.v
-SCAN_TOP_CHAINS := $(BUILD)/hrc_top_eco/edit/scan_chains.rpt
-CONSTANT_NETLIST.hrc_top := $(BUILD)/hrc_top_eco/synth/hrc_top.v
-
 SIGNOFF_HELPER_DIR ?= /opt/signoff
 LEVELS := hrc_match hrc_top
 STAGES := floorplan pdn tap scan global place cts groute route hold final
@@ -36,7 +28,6 @@ help:
 	@echo "make LEVEL        the level to GDS (the top on the partition's routed views)"
 	@echo "make synth-LEVEL | floorplan-LEVEL | ... | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | final-LEVEL"
 	@echo "make eco-hrc_top   the router's fixes on the top's routed database, ahead of final"
-	@echo "make hrc_top_eco   the partition disable ECO on the routed top, to GDS (eco.mk)"
 	@echo "make gds-LEVEL | views-LEVEL | check-LEVEL | image-LEVEL | clean-LEVEL"
 	@echo "make handoff      GDS and views of both levels in $(BUILD)/handoff, with a manifest"
 	@echo "make model-check  the Liberty views of both levels against their layouts at SS and FF"
@@ -327,13 +318,11 @@ include ci.mk
 include tools/scan.mk
 include tools/reports.mk
 include handoff.mk
-include eco.mk
-include tools/eco_checks.mk
+include tools/bench_checks.mk
 
 # Sign-off of every level from the sources
 # Each level is built to GDS and judged by the sign-off command, the partition first, since the
-# top is built on its views, and the ECO top last, since it starts from the routed top. The
-# project's own checks follow. Every step runs, and the target
+# top is built on its views. The project's own checks follow. Every step runs, and the target
 # fails if any of them failed; only SIGNOFF PASS counts, not OPEN. Each make call stands on a
 # line of its own, so that make -n passes -n down and runs no sign-off.
 # SIGNOFF_ARGS passes options such as --record or --release to both runs.
@@ -341,8 +330,8 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
 	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case \
-	constant-registers constant-registers-case index-monitor index-monitor-case eco-disable-case \
-	eco-bench eco-bench-case eco-mutants
+	constant-registers constant-registers-case index-monitor index-monitor-case \
+	bench-all bench-new-case bench-mutants
 
 .PHONY: signoff
 signoff:
@@ -353,9 +342,6 @@ signoff:
 	$(MAKE) --no-print-directory hrc_top || echo hrc_top >> $(BUILD)/signoff.failed
 	-signoff run signoff/hrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-hrc_top.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-hrc_top.log || echo signoff-hrc_top >> $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory hrc_top_eco || echo hrc_top_eco >> $(BUILD)/signoff.failed
-	-signoff run signoff/hrc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff-hrc_top_eco.log
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-hrc_top_eco.log || echo signoff-hrc_top_eco >> $(BUILD)/signoff.failed
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; done
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "SIGNOFF TARGET FAIL: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 	@echo "SIGNOFF TARGET PASS"

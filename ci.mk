@@ -3,13 +3,12 @@
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 6
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ECO_CHECKS := lock,design,bench
 
 # Steps
 # Two lanes run side by side: the function checks of both levels, and the partition's flow
 # with the checks on its result, then the top's netlist.
 CI_STEPS := \
-	function-hrc_top function-hrc_match function-hrc_top_eco index-monitor \
+	function-hrc_top function-hrc_match index-monitor \
 	reset-known flow floorplan equiv-hrc_match early-hrc_match top-netlist early-hrc_top
 
 # One step: $(1) name, $(2) steps it needs, $(3) command.
@@ -54,12 +53,8 @@ ci-step-function-hrc_top:
 ci-step-function-hrc_match: ci-step-function-hrc_top
 	$(call ci_step,function-hrc_match,,signoff run signoff/hrc_match.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function-hrc_match)
 
-# The ECO top's RTL and bench, the patches in eco/ applied to a copy
-ci-step-function-hrc_top_eco: ci-step-function-hrc_match
-	$(call ci_step,function-hrc_top_eco,,$(MAKE) --no-print-directory eco-src && signoff run signoff/hrc_top_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function-hrc_top_eco)
-
 # Partition index on every result, with its case that must fail
-ci-step-index-monitor: ci-step-function-hrc_top_eco
+ci-step-index-monitor: ci-step-function-hrc_match
 	$(call ci_step,index-monitor,,$(MAKE) --no-print-directory index-monitor index-monitor-case)
 
 # Reset check, with its case that must fail

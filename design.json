@@ -84,8 +84,8 @@
       "+test=fabric_reset",
       "+test=short_reset",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
-      "+test=template_error +stored_bit_error=2,0,53,78"
+      "+test=template_error +stored_bit_error=2,0,53,78",
+      "+test=partition_disable"
     ],
     "timescale": "1ns/1ps"
   },

@@ -52,11 +52,10 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # Hand-off
 # Every level's GDS and views in one folder, with a manifest of the commit and the files'
-# hashes. The top's GDS holds the partitions' own. Since release 1.4 the top is the one that
-# the partition disable ECO gives (eco.mk).
+# hashes. The top's GDS holds the partitions' own.
 HANDOFF_DIR := $(BUILD)/handoff
 handoff_files = $(addprefix $(1)/,$(1).gds $(call view_files,$(1)))
-released = $(if $(filter hrc_top,$(1)),$(BUILD)/hrc_top_eco,$(BUILD)/$(1))
+released = $(BUILD)/$(1)
 
 define handoff_rules
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(call released,$(1))/final/$(1).gds

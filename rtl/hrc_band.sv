@@ -24,6 +24,7 @@ module hrc_band (
   input  logic                  flush_mark,
   input  logic                  flush_hold,
   input  logic                  discard_all,
+  input  logic [3:0]            match_disable,
 
   input  logic                  tmpl_valid,
   output logic                  tmpl_ready,
@@ -159,6 +160,7 @@ module hrc_band (
     .flush_mark(flush_mark),
     .flush_hold(flush_hold),
     .discard_all(discard_all),
+    .match_disable(match_disable),
     .template_hold(tmpl_valid),
     .queue_busy(queue_busy),
     .wr_swath(wr_swath),

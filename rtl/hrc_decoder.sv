@@ -41,6 +41,7 @@ module hrc_decoder
   output logic [31:0]  col_offset,
   output logic [31:0]  row_offset,
   output logic [15:0]  swath_lines,
+  output logic [3:0]   match_disable,
 
   input  logic [4:0]   thr_class,
   output logic [15:0]  thr_nominal,
@@ -216,6 +217,16 @@ module hrc_decoder
 
   always_ff @(posedge swath_lines_clk)
     swath_lines <= rst_n ? config_data[15:0] : '0;
+
+  // Partition disable
+  // Loaded through a data enable on the free clock, so that it needs no gate of its own. A value
+  // with all four bits set would leave no partition to score, so it is ignored.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      match_disable <= '0;
+    else if (config_write && config_address == CFG_MATCH_DISABLE && config_data[3:0] != 4'hF)
+      match_disable <= config_data[3:0];
+  end
 
   for (genvar k = 0; k < 32; k++) begin : g_threshold
     logic gated_clk;

@@ -1,7 +1,8 @@
 // Issue queue and issue stage.
 // Mapped clips wait in order in an eight-entry queue behind a head register. The head is checked
 // every cycle against the writer's swath and line counts: it is dropped, returned LATE or
-// OUT_OF_RANGE, held, or issued to the lowest free slot whose partition has a merge credit.
+// OUT_OF_RANGE, held, or issued to the lowest free slot whose partition has a merge credit and is
+// in service.
 // Row offsets are added when a clip enters the head, so the check itself is plain compares.
 module hrc_issue (
   input  logic        clk,
@@ -21,6 +22,7 @@ module hrc_issue (
   input  logic        flush_mark,
   input  logic        flush_hold,
   input  logic        discard_all,
+  input  logic [3:0]  match_disable,
   input  logic        template_hold,
   output logic        queue_busy,
 
@@ -245,7 +247,7 @@ module hrc_issue (
   end
 
   // Slot choice
-  assign free = ~slot_busy & credit;
+  assign free = ~slot_busy & credit & ~match_disable;
   assign lowest_free = free & ~(free - 4'd1);
 
   assign issue_go = head_valid & ready & ~template_hold & (free != 4'd0);

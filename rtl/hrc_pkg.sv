@@ -27,6 +27,7 @@ package hrc_pkg;
   localparam logic [7:0] CFG_COL_OFFSET = 8'h04;
   localparam logic [7:0] CFG_ROW_OFFSET = 8'h05;
   localparam logic [7:0] CFG_SWATH_LINES = 8'h06;
+  localparam logic [7:0] CFG_MATCH_DISABLE = 8'h07;
   localparam logic [7:0] CFG_THRESHOLD_BASE = 8'h20;
 
   // Widths

@@ -55,6 +55,7 @@ module hrc_top (
   logic [31:0] col_offset;
   logic [31:0] row_offset;
   logic [15:0] swath_lines;
+  logic [3:0]  match_disable;
   logic [4:0]  thr_class;
   logic [15:0] thr_nominal;
   logic [15:0] thr_failure;
@@ -186,6 +187,7 @@ module hrc_top (
     .col_offset(col_offset),
     .row_offset(row_offset),
     .swath_lines(swath_lines),
+    .match_disable(match_disable),
     .thr_class(thr_class),
     .thr_nominal(thr_nominal),
     .thr_failure(thr_failure)
@@ -246,6 +248,7 @@ module hrc_top (
     .flush_mark(flush_mark),
     .flush_hold(flush_hold),
     .discard_all(discard_all),
+    .match_disable(match_disable),
     .tmpl_valid(tmpl_valid),
     .tmpl_ready(tmpl_ready),
     .tmpl_addr(tmpl_addr),
