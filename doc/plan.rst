@@ -1368,6 +1368,161 @@ The final DEF is extracted the same way, and that one SPEF is handed off and
 read by the partition's views, the model check, the reports and flat timing.
 
 
+Spare cells
+===========
+
+From release 1.5 both levels carry spare cells, so that a later functional fix can
+be made in metal only. Such a fix must keep every cell of the base layers where it
+is, fill included, so every cell that it can need, hold padding too, has to be in
+the layout already. The spares are grouped in clusters, each with its own tie
+cells, and a fix rewires the nearest clusters.
+
+Contents
+--------
+
+A cluster holds the kinds of cell that the functional ECOs of releases 1.2 and 1.4
+used, at their drive or stronger, plus delay cells for hold and two scan flops.
+Every cluster is the same, 29 cells in 13.0 um of row (3.51 um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - cell
+     - count
+     - used by
+   * - ``SDFHx2``
+     - 2
+     - the four ``match_disable`` bits of release 1.4
+   * - ``NAND2x1``, ``NOR2x1``, ``OR2x2``
+     - 2 each
+     - load and hold selects, address decode, grant and free-term ORs (1.2, 1.4)
+   * - ``NAND3x1``, ``AND2x4``, ``AND3x1``, ``OR3x1``, ``OR4x1``
+     - 1 each
+     - address decode, write enable, ``data[3:0]`` not all ones (1.4); an ``AND2x4`` covers the ``AND2x2``
+   * - ``OAI22x1``
+     - 2
+     - next state of a register bit from its load and hold terms (1.4)
+   * - ``AOI22x1``, ``AO21x2``, ``XOR2x1``
+     - 1 each
+     - the low grant of 1.2, and a compare or a two-input choice
+   * - ``INVx1``
+     - 2
+     - an inverted grant (1.2)
+   * - ``INVx8``, ``BUFx6f``
+     - 2, 1
+     - drivers of the long nets to the slot choice (1.4)
+   * - ``HB1xp67``, ``HB4xp67``
+     - 2 each
+     - hold padding of a new path, in the level's delay cell flavour (RVT at the top)
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's constants
+
+Every gate input is tied to one of the cluster's two tie nets, alternating from
+cell to cell so that each tie cell drives about half of them, and every gate
+output is open. Gates and tie cells are dont-touch, so no repair resizes,
+buffers or removes them, and all spares are placed FIRM, so no later
+placement moves them.
+
+The spare flops stay free for the clock tree. A flop's D is tied low, its SE is on
+``scan_en``, and its clock pin is on the clock port's net when it is inserted, so
+the tree makes it a sink of an ungated leaf of that clock. Its clock is the one
+of most flops within 15 um of the cluster, which gives ``fab_clk`` flops to the
+clusters beside the top's fabric logic (clip port, result port, the FIFOs' fabric
+sides) and ``core_clk`` flops to all others. The flops are inserted before the
+chains are stitched, so the stitcher and the reordering along the tree treat them
+like any other flop, and their links get hold repair in the base.
+
+Placement
+---------
+
+Clusters are inserted in the global placement stage, after the first global
+placement and before the scan stitching, on a staggered grid of points. A point
+moves to the nearest row space within half its pitch that is free of fixed cells,
+and the cluster's cells are laid out from there in rows of up to 4.4 um, about
+three rows of 0.27 um. A point with no such space, or within 0.6 of a pitch of a
+cluster already placed, is dropped. The incremental placement then moves the
+placed cells out of the way.
+
+* At the partition the grid has a pitch of 27 um over the whole core.
+* At the top, a pitch of 20 um covers the boxes that hold the flops of the
+  decoder, the issue stage, the merge and the result port, and 60 um covers the
+  rest. On the release layouts those boxes span most of the spine, so the spine
+  gets the dense grid and the channels the sparse one.
+
+The pitches come from the area and from the fixes that the spares must carry. A
+cluster of 3.51 um2 at 1.5% of a level's standard-cell area gives about 14
+clusters for the partition (3,300 um2) and 28 for the top (6,650 um2). Release
+1.4's register group needs four flops, four ``OAI22x1`` and three ``INVx8``
+within 20 um of cells that lie in a 4 x 18 um strip, so three or more clusters
+must lie within 20 um of each of them. A staggered grid of pitch p puts
+3.6 x (20 / p)^2 clusters on average within 20 um of a point, 3.6 at 20 um and
+3.0 at 22 um. Trials on one global placement of the top put the dense grid at
+18, 20 and 22 um against the replay below: 18 and 20 um passed, 22 um left
+three to six cells of that group without a spare, and 20 um with one
+``INVx8`` a cluster left one ``INVx8``. The spine therefore takes 20 um and
+two ``INVx8`` a cluster.
+
+Chains
+------
+
+The spare flops lengthen the chains. The partition's planned chain length goes
+from 660 to 667, which holds 2,622 flops and up to 20 clusters in four balanced
+chains (664.5 at most), and the top counts each partition chain at 667. The top
+keeps its plan of 1,000 for the core chains and 1,250 for the fabric chain.
+
+Spare report and replay
+-----------------------
+
+``make spare-report`` lists each cluster with its contents and place, the count
+and area of the spares, and each level's cell area and placed cells without
+them. It replays the ECOs of releases 1.2 and 1.4 at the top: each cell that
+those ECOs added, at the place that its record gives, must get a spare of its own
+that implements its function (the same function, or one that covers it with
+inputs tied to non-controlling values) at the same drive or stronger, within
+20 um. The partition has no ECO record, so the replay there runs on a
+representative fix in the match control and the classifier
+(``scripts/spare_replay/hrc_match.csv``). The report fails on any cell left over,
+and on a spare area outside 1% to 2% of the level's standard-cell area.
+
+Checks that meet the spares
+---------------------------
+
+* ``make constant-registers`` stays on the synthesized netlists, which hold no
+  spares.
+* ``make spare-flops`` shows that the flops of a level's final netlist that its
+  synthesized netlist lacks are exactly the spare flops, each with D tied.
+* The hold cell count leaves the spares out.
+* ``make scan-shift`` shifts through every chain with the spare flops on them.
+
+Using a spare
+-------------
+
+A metal-only fix takes the spares nearest to the logic that it changes. A gate is
+used by moving its inputs from the tie net to the signals that it needs and
+giving its output a net, which first needs dont-touch cleared on the cell and on
+the tie net. A new state bit takes a spare flop: its D moves from the tie net to
+the new next-state logic and its QN feeds the fix, while its clock, SE and chain
+links stay as they are, so the chain and the clock tree are unchanged. A new path
+that misses hold at FF takes ``HB1xp67`` or ``HB4xp67`` cells from the same
+clusters. The example of release 1.4 (a four-bit register on a decoder address)
+uses four flops, four ``OAI22x1``, three ``INVx8``, a ``BUFx6f`` and nine gates from
+three or four clusters.
+
+Result port region
+------------------
+
+The result register ``u_result_port.res_word`` and ``res_valid`` take their data
+from the result FIFO's read mux, and the read enable from ``res_ready`` drives
+that mux. Release 1.3 left these flops free, and global placement put half of the
+register toward the ``res_data`` pins, so the ``res_ready`` path ran from the east
+edge to the spine and back and kept only 49.6 ps at SS. From release 1.5 the 53
+flops are held in an exclusive region at half utilization, centred on the FIFO's
+words where the read mux sits, and the threshold recovery of the ECO stage leaves
+every cell in the fanout of ``res_ready`` in LVT. The path's target is +150 ps at
+SS in sign-off.
+
 Power and IR drop
 =================
 

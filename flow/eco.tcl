@@ -239,11 +239,24 @@ if {[info exists ::env(VT_RECOVERY)]} {
     foreach name [concat {*}[clock_nets]] {
         dict set clock_net $name 1
     }
+
+    # Spare cells keep their flavour, and so does the fanout of each port in VT_RECOVERY_KEEP,
+    # whose path to the fabric registers has the least slack of that clock
+    set kept [dict create]
+    if {[info exists ::env(VT_RECOVERY_KEEP)]} {
+        foreach cell [all_fanout -from [get_ports $::env(VT_RECOVERY_KEEP)] -only_cells -flat] {
+            dict set kept [[sta::sta_to_db_inst $cell] getName] 1
+        }
+        puts "ECO: [dict size $kept] cells in the fanout of $::env(VT_RECOVERY_KEEP) keep their flavour"
+    }
     set swapped [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_$from $name] || [$master findMTerm CLK] ne "NULL"} {
+            continue
+        }
+        if {[$inst isDoNotTouch] || [dict exists $kept [$inst getName]]} {
             continue
         }
         set keep 0

@@ -11,6 +11,18 @@ global_placement -density $::env(PLACE_DENSITY)
 
 source flow/scan_units.tcl
 
+# Spare clusters
+if {$::env(SPARE_CELLS) ne ""} {
+    source flow/spares.tcl
+    insert_spares
+}
+
+# Placement region
+if {[info exists ::env(REGION_MEMBERS)]} {
+    source flow/region.tcl
+    hold_in_region $::env(REGION_NAME)
+}
+
 set async_ports {}
 if {[info exists ::env(ASYNC_PORTS)]} {
     set async_ports $::env(ASYNC_PORTS)

@@ -60,14 +60,26 @@ hrc_match.tap := \
 hrc_match.scan := \
 	SCAN_ENABLE=scan_en
 
+# Spare clusters
+# A staggered grid of 27 um over the whole core
+hrc_match.spares := \
+	'SPARE_CELLS=$(call spare_cells,L)' \
+	SPARE_PITCH=27 \
+	SPARE_DENSE_PITCH=27 \
+	SPARE_DENSE_UNITS= \
+	SPARE_ROW_WIDTH=4.4 \
+	SPARE_DOMAIN_RADIUS=15 \
+	SCAN_ENABLE=scan_en
+
 # Global placement and scan stitching
 # Four chains on core_clk; the partition has no synchronizer and no asynchronous port. The
 # stage fails on a chain longer than planned, and the top counts each partition chain at
 # that length.
-hrc_match.scan_length := 660
+hrc_match.scan_length := 667
 hrc_match.global := \
 	$(hrc_match.layers) \
 	PLACE_DENSITY=0.62 \
+	$(hrc_match.spares) \
 	'SCAN_CHAINS=core_clk {0 1 2 3}' \
 	'SCAN_LENGTHS=core_clk $(hrc_match.scan_length)' \
 	ASYNC_PORTS=

@@ -86,6 +86,32 @@ hrc_top.tap := \
 hrc_top.scan := \
 	SCAN_ENABLE=scan_en
 
+# Spare clusters
+# A staggered grid of 20 um over the boxes that hold the flops of the decoder, the issue stage,
+# the merge and the result port, and of 60 um elsewhere
+hrc_top.spares := \
+	'SPARE_CELLS=$(call spare_cells,$(SLOW_FLAVOUR))' \
+	SPARE_PITCH=60 \
+	SPARE_DENSE_PITCH=20 \
+	'SPARE_DENSE_UNITS=u_decoder. u_band.u_issue. u_band.u_merge. u_result_port.' \
+	SPARE_ROW_WIDTH=4.4 \
+	SPARE_DOMAIN_RADIUS=15 \
+	SCAN_ENABLE=scan_en
+
+# Result port region
+# The result register and res_valid take their data from the result FIFO's read mux, which
+# the read-enable tree from res_ready drives in the spine. Left free, global placement pulled
+# half of the register toward the res_data pins, and the res_ready path then crossed the east
+# channel twice. An exclusive region at half utilization holds the 53 flops at the centre of the
+# FIFO's words, where the read mux sits, west of the spine's east edge at 197.0 um less the
+# 2 um halo.
+hrc_top.region := \
+	REGION_NAME=result_port \
+	'REGION_MEMBERS=u_result_port.res_word u_result_port.res_valid' \
+	'REGION_ANCHOR=u_result_fifo.g_entry' \
+	REGION_UTILIZATION=0.5 \
+	REGION_EAST_LIMIT=195.0
+
 # Global placement and scan stitching
 # Chains 0 to 18 on core_clk and chain 19 on fab_clk. Chains 0 to 15 take a segment of top
 # flops ahead of their partition chain, sized so that all 19 core chains come out about as
@@ -94,6 +120,8 @@ hrc_top.scan := \
 hrc_top.global := \
 	$(hrc_top.layers) \
 	PLACE_DENSITY=0.62 \
+	$(hrc_top.spares) \
+	$(hrc_top.region) \
 	'SCAN_CHAINS=core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} fab_clk {19}' \
 	'SCAN_LENGTHS=core_clk 1000 fab_clk 1250' \
 	'BLOCK_SCAN_LENGTHS=hrc_match $(hrc_match.scan_length)' \
@@ -188,6 +216,8 @@ hrc_top.route := \
 # trunk nets off their layers routed again
 # RVT cells are about a quarter slower than LVT at SS, so a cell needs 60 ps of slack to be
 # swapped, and any left under 20 ps after the swaps go back.
+# The fanout of res_ready keeps LVT, since the port's path to the result register is the
+# tightest of fab_clk.
 # The trunk nets are found as the clock wire check finds them, with its pin access distance,
 # and a round is repeated for any neighbour that routing pushes off the trunk layers.
 hrc_top.eco := \
@@ -198,6 +228,7 @@ hrc_top.eco := \
 	'CLOCK_BUFFER_SIZES=BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
 	'VT_RECOVERY=L R' \
 	'VT_RECOVERY_SLACK=60 20' \
+	VT_RECOVERY_KEEP=res_ready \
 	TIE_GROUP=64 \
 	ECO_ROUNDS=3
 

@@ -50,6 +50,14 @@ DONT_USE := DFFHQx4_* SDF* ICG* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_
 # Timing repair may take SLVT, everything before it may not
 DONT_USE_BEFORE_REPAIR := *_ASAP7_75t_SL
 
+# Spare cluster contents, for a level's flavour of delay cells
+# A cluster holds what the functional ECOs of releases 1.2 and 1.4 used, with two scan flops,
+# delay cells for the hold of a metal-only fix, and its own tie cells.
+spare_cells = SDFHx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NAND3x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 2 \
+	AND2x4_ASAP7_75t_L 1 AND3x1_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 2 OR3x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 1 \
+	AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 2 AO21x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 \
+	INVx1_ASAP7_75t_L 2 INVx8_ASAP7_75t_L 2 BUFx6f_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_$(1) 2 HB4xp67_ASAP7_75t_$(1) 2
+
 # Fill and GDS
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -118,3 +118,18 @@ hold = { scan_en = 0, "u_match*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement, with a segment of top flops ahead of each partition scan input"
+
+# Workload power of the whole block with all partitions in service: release 1.4's 143.052 mW
+# and 0.75 mW for the spare cells, whose flops are clocked every cycle
+[[goal]]
+figure = "power_mw"
+max = 143.8
+
+# Rates with partitions out of service, recorded beside the slot floors of 5.67, 8.5 and 17
+[[goal]]
+figure = "cycles_per_window_one_out"
+value = "bench_cycles_per_window_one_out"
+
+[[goal]]
+figure = "cycles_per_window_two_out"
+value = "bench_cycles_per_window_two_out"
