@@ -190,6 +190,10 @@ if {[info exists ::env(SLOW_FLOPS)]} {
         }
         set slow {}
         foreach inst [dict get $domains $root] {
+            # Fixed flops, the spares, keep the master that they were placed with
+            if {[$inst isFixed]} {
+                continue
+            }
             dict set slow $inst [$inst getMaster]
             if {![$inst swapMaster $master]} {
                 error "[$inst getName] cannot take $name"

@@ -244,8 +244,11 @@ if {[info exists ::env(VT_RECOVERY)]} {
     # whose path to the fabric registers has the least slack of that clock
     set kept [dict create]
     if {[info exists ::env(VT_RECOVERY_KEEP)]} {
-        foreach cell [all_fanout -from [get_ports $::env(VT_RECOVERY_KEEP)] -only_cells -flat] {
-            dict set kept [[sta::sta_to_db_inst $cell] getName] 1
+        foreach cell [get_fanout -from [get_ports $::env(VT_RECOVERY_KEEP)] -only_cells -flat] {
+            set name [get_full_name $cell]
+            if {$name ne ""} {
+                dict set kept $name 1
+            }
         }
         puts "ECO: [dict size $kept] cells in the fanout of $::env(VT_RECOVERY_KEEP) keep their flavour"
     }

@@ -11,16 +11,16 @@ global_placement -density $::env(PLACE_DENSITY)
 
 source flow/scan_units.tcl
 
+# Placement region, ahead of the spares so that their clocks follow the region's flops
+if {[info exists ::env(REGION_MEMBERS)]} {
+    source flow/region.tcl
+    hold_in_region $::env(REGION_NAME)
+}
+
 # Spare clusters
 if {$::env(SPARE_CELLS) ne ""} {
     source flow/spares.tcl
     insert_spares
-}
-
-# Placement region
-if {[info exists ::env(REGION_MEMBERS)]} {
-    source flow/region.tcl
-    hold_in_region $::env(REGION_NAME)
 }
 
 set async_ports {}

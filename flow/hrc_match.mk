@@ -61,14 +61,17 @@ hrc_match.scan := \
 	SCAN_ENABLE=scan_en
 
 # Spare clusters
-# A staggered grid of 27 um over the whole core
+# A staggered grid of 20 um over the boxes that hold the flops of the match control, the
+# normalizer and the class queue, where a fix of the classification would go, and of 34 um
+# elsewhere
 hrc_match.spares := \
 	'SPARE_CELLS=$(call spare_cells,L)' \
-	SPARE_PITCH=27 \
-	SPARE_DENSE_PITCH=27 \
-	SPARE_DENSE_UNITS= \
+	SPARE_PITCH=34 \
+	SPARE_DENSE_PITCH=20 \
+	'SPARE_DENSE_UNITS=u_control. u_normalizer. u_class_queue.' \
 	SPARE_ROW_WIDTH=4.4 \
 	SPARE_DOMAIN_RADIUS=15 \
+	SPARE_DOMAIN_MIN=4 \
 	SCAN_ENABLE=scan_en
 
 # Global placement and scan stitching

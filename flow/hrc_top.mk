@@ -88,28 +88,31 @@ hrc_top.scan := \
 
 # Spare clusters
 # A staggered grid of 20 um over the boxes that hold the flops of the decoder, the issue stage,
-# the merge and the result port, and of 60 um elsewhere
+# the merge and the result port, and of 60 um elsewhere. Spare flops on fab_clk are the slow
+# flop of that domain, which the clock tree stage gives to the other fabric flops.
 hrc_top.spares := \
 	'SPARE_CELLS=$(call spare_cells,$(SLOW_FLAVOUR))' \
+	'SPARE_FLOPS=fab_clk SDFHx3_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	SPARE_PITCH=60 \
 	SPARE_DENSE_PITCH=20 \
 	'SPARE_DENSE_UNITS=u_decoder. u_band.u_issue. u_band.u_merge. u_result_port.' \
 	SPARE_ROW_WIDTH=4.4 \
 	SPARE_DOMAIN_RADIUS=15 \
+	SPARE_DOMAIN_MIN=4 \
 	SCAN_ENABLE=scan_en
 
 # Result port region
 # The result register and res_valid take their data from the result FIFO's read mux, which
 # the read-enable tree from res_ready drives in the spine. Left free, global placement pulled
 # half of the register toward the res_data pins, and the res_ready path then crossed the east
-# channel twice. An exclusive region at half utilization holds the 53 flops at the centre of the
+# channel twice. An exclusive region at 70% utilization holds the 53 flops at the centre of the
 # FIFO's words, where the read mux sits, west of the spine's east edge at 197.0 um less the
 # 2 um halo.
 hrc_top.region := \
 	REGION_NAME=result_port \
 	'REGION_MEMBERS=u_result_port.res_word u_result_port.res_valid' \
 	'REGION_ANCHOR=u_result_fifo.g_entry' \
-	REGION_UTILIZATION=0.5 \
+	REGION_UTILIZATION=0.7 \
 	REGION_EAST_LIMIT=195.0
 
 # Global placement and scan stitching

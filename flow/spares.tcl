@@ -49,6 +49,15 @@ proc insert_spares {} {
         }
     }
 
+    # Placement regions hold their own members only
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            for {set y [expr {[$box yMin] / $row_height * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+                dict lappend taken $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
     # The free span of a width in a row nearest to x, within reach, or {}
     proc free_span {rows taken y x width reach} {
         if {![dict exists $rows $y]} {
@@ -146,13 +155,34 @@ proc insert_spares {} {
     }
     set scan_enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 
+    # SPARE_FLOPS gives a clock's spare flops another master, such as the slow flop of its domain
+    set flop_masters [dict create]
+    if {[info exists ::env(SPARE_FLOPS)]} {
+        foreach {root name} $::env(SPARE_FLOPS) {
+            set master [$db findMaster $name]
+            if {$master eq "NULL"} {
+                error "spare flop master $name is not in the libraries"
+            }
+            dict set flop_masters $root $master
+        }
+    }
+
+    # Soft blockages keep logic out of the channels' interiors, and spares too
+    set soft {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
     # Clusters: each point moves to the nearest free space within half its pitch, and is dropped
     # if it lands within 0.6 of a pitch of a cluster already placed
     set placed {}
     set number 0
     set dropped 0
     set report [open $::stage_dir/spare_clusters.rpt w]
-    puts $report "cluster  x um     y um     clock     cells"
+    puts $report "cluster  x um     y um     clocks             cells"
     foreach point $points {
         lassign $point x y step
         set reach [expr {$step / 2}]
@@ -163,11 +193,16 @@ proc insert_spares {} {
             }
         }
         set anchor {}
-        foreach item [lsort -integer -index 0 $rows_near] {
+        set best Inf
+        foreach item $rows_near {
             set start [free_span $rows $taken [lindex $item 1] $x $row_width $reach]
-            if {$start ne {}} {
+            if {$start eq {}} {
+                continue
+            }
+            set gap [expr {hypot($start + $row_width / 2 - $x, [lindex $item 0])}]
+            if {$gap < $best} {
                 set anchor [list [expr {$start + $row_width / 2}] [lindex $item 1]]
-                break
+                set best $gap
             }
         }
         if {$anchor eq {}} {
@@ -176,6 +211,18 @@ proc insert_spares {} {
             continue
         }
         lassign $anchor x row_y
+        set blocked 0
+        foreach box $soft {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $row_y >= $y0 && $row_y <= $y1} {
+                set blocked 1
+            }
+        }
+        if {$blocked} {
+            puts $report [format "dropped  %7.2f  %7.2f  in a soft blockage" [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+            incr dropped
+            continue
+        }
         set near 0
         foreach other $placed {
             if {hypot([lindex $other 0] - $x, [lindex $other 1] - $row_y) < 0.6 * [lindex $other 2]} {
@@ -196,12 +243,15 @@ proc insert_spares {} {
                 dict incr votes $root
             }
         }
-        set root core_clk
-        set most 0
-        dict for {name count} $votes {
-            if {$count > $most} {
-                set root $name
-                set most $count
+        # The flops take the clock of most flops within the radius, and a cluster where a second
+        # clock has SPARE_DOMAIN_MIN flops or more gives one flop to each
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 [concat core_clk 0 $votes]]
+        set root [lindex $ranked 0]
+        set flop_roots [list $root $root]
+        foreach {name count} [lrange $ranked 2 end] {
+            if {$name ne $root && $count >= $::env(SPARE_DOMAIN_MIN)} {
+                set flop_roots [list $root $name]
+                break
             }
         }
 
@@ -211,7 +261,15 @@ proc insert_spares {} {
         set low [odb::dbNet_create $block ${prefix}_lo]
         set cells [list $tie(TIEHIx1) ${prefix}_tiehi $tie(TIELOx1) ${prefix}_tielo]
         set index 0
+        set flop_root [dict create]
         foreach master $contents {
+            if {[string match SDF* [$master getName]]} {
+                set flop_clock [lindex $flop_roots [expr {min([dict size $flop_root], [llength $flop_roots] - 1)}]]
+                dict set flop_root ${prefix}_$index $flop_clock
+                if {[dict exists $flop_masters $flop_clock]} {
+                    set master [dict get $flop_masters $flop_clock]
+                }
+            }
             lappend cells $master ${prefix}_$index
             incr index
         }
@@ -254,7 +312,7 @@ proc insert_spares {} {
                 } elseif {[string match SDF* $type]} {
                     [$inst findITerm D] connect $low
                     [$inst findITerm SE] connect $scan_enable
-                    [$inst findITerm CLK] connect [dict get $clock_nets $root]
+                    [$inst findITerm CLK] connect [dict get $clock_nets [dict get $flop_root $name]]
                     [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_qn]
                 } else {
                     # Inputs alternate between the two tie nets, so that each drives half the cluster
@@ -275,7 +333,7 @@ proc insert_spares {} {
         $high setDoNotTouch 1
         $low setDoNotTouch 1
         lappend placed [list $x $row_y $step]
-        puts $report [format "%7d  %7.2f  %7.2f  %-8s  %d" $number [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] $root [expr {[llength $contents] + 2}]]
+        puts $report [format "%7d  %7.2f  %7.2f  %-17s  %d" $number [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] [join [lsort -unique $flop_roots] ,] [expr {[llength $contents] + 2}]]
         incr number
     }
     close $report
