@@ -612,12 +612,28 @@ sends 0x307000000000000E.
 Template writes against template reads
 --------------------------------------
 
-A completed template row waits like a CONFIG record, and also until no window
-slot is busy and at least four cycles have passed since the last
-``win_ahead_valid`` to any partition. It is then written into all four
-partitions in one cycle. While it waits, no new window is issued. Clips sent
-before the packet are scored with the old row, and clips sent after it with
-the new row. A later packet for the same row replaces the earlier one.
+A completed template row waits in the decoder like a CONFIG record, until no
+clip sent before its packet is in the mapper, the issue queue or a window
+slot. It then waits until at least four cycles have passed since the last
+``win_ahead_valid`` to any partition, and is written into all four partitions
+in one cycle. No new window is issued during this last wait, which begins
+only when no earlier clip is left, and the records behind the packet stay in
+the decoder until the write.
+
+A clip that is ready ahead of the row (sent before the row's packet) is
+therefore issued first, by the issue rules alone, and the row never holds it
+back. The host gets its result as if the row had not been sent, so a MATCHED
+result carries the scores of the old row. Clips sent after the packet are
+scored with the new row. If an earlier clip waits for lines that do not come,
+the row waits with it as a CONFIG record does, and ``clip_ready`` falls once
+the clip FIFO is full. A later packet for the same row replaces the earlier
+one.
+
+For example, the host sends a clip of class 3 whose lines are complete while
+all four slots are busy, and then the three records of nominal row 5 of class
+3. The clip waits in the issue queue for a slot, and the row waits until the
+clip's window has been read. The clip is scored with the old row 5, and a
+clip of class 3 sent after the three records with the new one.
 
 Result order
 ------------
