@@ -624,14 +624,23 @@ slot is held for at least 17 core cycles per window, the cycle in which it is
 loaded and the 16 rows, and longer when its reads meet bank conflicts. Three
 slots therefore cannot beat 17/3 = 5.67 cycles per window, two slots cannot
 beat 8.5, and one slot cannot beat 17. The workload runs with partitions out
-of service read 6.48 cycles per window with any one of the four out and 8.55
-with any two out (all six pairs), against 6.21 with all four in service.
-From these figures a slot is held 24.8 cycles per window with four slots
-(6.21 x 4), 19.4 with three and 17.1 with two, so fewer slots meet fewer
-bank conflicts, and with two out the rate sits at the slot floor. Three out
-of service was not measured. An ECO cannot change the gather, so these
-figures are stated and not bounded by a target. The 7.0 target applies with
-all four partitions in service.
+of service read 6.48 cycles per window with any one of the four out, 8.55
+with any two out (all six pairs) and 17.04 with any three out (all four
+choices), against 6.21 with all four in service. From these figures a slot
+is held 24.8 cycles per window with four slots (6.21 x 4), 19.4 with three,
+17.1 with two and 17.0 with one, so fewer slots meet fewer bank conflicts,
+and with two or three out the rate sits at the slot floor. An ECO cannot
+change the gather, so these figures are stated and not bounded by a target.
+The 7.0 target applies with all four partitions in service.
+
+With three out, some clips wait for the one slot past the 28-line limit.
+The run picks each clip's row when it offers the clip, 16 to 21 lines behind
+the writer on random windows and 16 to 23 on the arrays, and 280 of its
+1,700 workload clips return LATE (13 of the 500 random ones). The combined
+run ``+test=partition_disable`` prints the three rates as ``FIGURE
+cycles_per_window_one_out`` (the worst of the four), ``_two_out``
+(partitions 1 and 2) and ``_three_out`` (partitions 1, 2 and 3, 17.05 in that
+run), which sign-off records as figures.
 
 
 Floorplan
