@@ -636,11 +636,14 @@ The 7.0 target applies with all four partitions in service.
 With three out, some clips wait for the one slot past the 28-line limit.
 The run picks each clip's row when it offers the clip, 16 to 21 lines behind
 the writer on random windows and 16 to 23 on the arrays, and 280 of its
-1,700 workload clips return LATE (13 of the 500 random ones). The combined
-run ``+test=partition_disable`` prints the three rates as ``FIGURE
-cycles_per_window_one_out`` (the worst of the four), ``_two_out``
-(partitions 1 and 2) and ``_three_out`` (partitions 1, 2 and 3, 17.05 in that
-run), which sign-off records as figures.
+1,700 workload clips return LATE (13 of the 500 random ones).
+
+The combined run ``+test=partition_disable`` prints the three rates as
+``FIGURE cycles_per_window_one_out`` (the worst of the four),
+``_two_out`` (partitions 1 and 2) and ``_three_out`` (partitions 1, 2 and 3),
+which sign-off records as figures. Its traffic differs slightly from the
+single runs, because it starts with a write of ``match_disable``, and it reads
+6.51, 8.56 and 17.05.
 
 
 Floorplan
