@@ -467,10 +467,12 @@ what is left out.
        not covered.
      - minor
      - The plan derives the slot hold time from the measured rates (24.8,
-       19.4 and 17.1 cycles with four, three and two slots) and states the
-       floor of 17 cycles for one slot. Three out is not measured.
-     - The workload runs with partitions out of service, as for D2. Three
-       out of service is not run.
+       19.4, 17.1 and 17.0 cycles with four, three, two and one slot) and
+       states the floor of 17 cycles for one slot, which three out meets at
+       17.04.
+     - The workload runs with partitions out of service, as for D2, with
+       three out in ``+test=partition_out +out=K,J,L`` (all four choices)
+       and in the combined run.
    * - E3
      - A write of ``match_disable`` under way when a fabric reset comes is
        lost if its record is still in the clip FIFO and written if the
@@ -478,8 +480,9 @@ what is left out.
      - minor
      - The interface tells the host to send the write again after a fabric
        reset.
-     - Not covered by a run. ``+test=partition_resets`` resets the fabric
-       with a partition disabled, but with no write in flight.
+     - ``+test=partition_fabric_reset`` and the combined run. The hand
+       mutant ``held_write_dropped``, which drops a held write on a fabric
+       reset, and the release 1.3 RTL fail them.
    * - E4
      - The all-ones rule, the reset behaviour and the slot masking were each
        stated two or three times over the documents.
@@ -499,10 +502,13 @@ what is left out.
        is issued" lets a template row that waits stop an earlier ready clip,
        which then returns LATE, or stalls the stream if pixels stop.
      - minor
-     - None in this release. The RTL raises the row's write request only
-       after the band has drained, which the wording does not say.
-     - Not covered by a dedicated run (a ready clip followed by a template
-       row, expecting MATCHED). Listed as open.
+     - The interface now says that the row waits for every earlier clip to
+       leave the mapper, the issue queue and the slots before it holds
+       issue, as the RTL does, so a ready clip ahead of it is issued first
+       and scored with the old row.
+     - ``+test=template_behind_clip``, which fails on a decoder that raises
+       the row's write request before the drain (``make
+       bench-template-case``).
 
 Constant registers
 ------------------
@@ -743,12 +749,12 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        constant-registers-case`` must see a partition netlist with an
        unknown cell type and one cut short rejected, and the top's count
        fall by one when ``res_data[40]`` is fed from its own output.
-   * - ``+test=partition_out +out=K``, ``+out=1,2``
-     - Release 1.4, in the ECO's bench (``eco/``). The workload's traffic
-       with partition K, or partitions 1 and 2, out of service: no MATCHED
-       or FLAT result of a clip sent after the write may name a disabled
-       partition, each partition in service must score windows, and the run
-       prints its cycles per window.
+   * - ``+test=partition_out +out=K``, ``+out=K,J``, ``+out=K,J,L``
+     - Release 1.4, in the ECO's bench (``eco/``), with three out added
+       since. The workload's traffic with one, two or three partitions out
+       of service: no MATCHED or FLAT result of a clip sent after the write
+       may name a disabled partition, each partition in service must score
+       windows, and the run prints its cycles per window.
    * - ``+test=partition_reenable``
      - A disable and a re-enable between two bursts of clips of one class,
        with the bursts on both sides of each write. The partition must score
@@ -763,11 +769,23 @@ partition's floorplan check and equivalence proof and the early sign-off, and
    * - ``+test=partition_reload``
      - The template library sent again while a partition is out of service,
        then its re-enable, after which its results must match the model.
+   * - ``+test=partition_fabric_reset``
+     - A ``match_disable`` write under way when a fabric reset comes. Held
+       by the decoder behind a waiting clip it must take effect, and still
+       in the clip FIFO behind another write it must be lost. With the
+       reset stepped across the point where the decoder takes the write,
+       one of the two values must stand for every later clip. After each
+       reset the write is sent again and its rule must hold.
+   * - ``+test=template_behind_clip``
+     - A template row sent while clips of its class wait in the issue
+       queue. They must return MATCHED with the old row, and the clips
+       behind the packet must be scored with the new one.
    * - ``+test=partition_disable``
-     - All of the above in one run, in the ECO's sign-off bench, which takes
-       twelve runs: eleven of release 1.3's and this one. It prints
-       ``FIGURE cycles_per_window_one_out`` (the worst of the four) and
-       ``_two_out`` (partitions 1 and 2).
+     - All of the partition runs above in one run, in sign-off's bench,
+       which takes twelve runs: eleven of release 1.3's and this one. It
+       prints ``FIGURE cycles_per_window_one_out`` (the worst of the four),
+       ``_two_out`` (partitions 1 and 2) and ``_three_out`` (partitions 1,
+       2 and 3).
    * - ECO bench checks
      - ``make eco-bench`` runs every run of both benches, the twelve of
        release 1.3 and the ten above, on the patched RTL with the partition
