@@ -54,6 +54,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # Every level's GDS and views in one folder, with a manifest of the commit and the files'
 # hashes. The top's GDS holds the partitions' own.
 HANDOFF_DIR := $(BUILD)/handoff
+RELEASE := 1.5
 handoff_files = $(addprefix $(1)/,$(1).gds $(call view_files,$(1)))
 released = $(BUILD)/$(1)
 
@@ -74,7 +75,7 @@ handoff_all := $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF_DIR)/,$(handoff_all))
 	@tree=clean; if [ -n "$$(git status --porcelain)" ]; then tree=modified; fi; \
-	{ echo "# Gaultheria-HRC hand-off, built from commit $$(git rev-parse HEAD) with a $$tree work tree"; \
+	{ echo "# Gaultheria-HRC release $(RELEASE) hand-off, built from commit $$(git rev-parse HEAD) with a $$tree work tree"; \
 	  echo "# sha256 and file, as sha256sum writes them, from $(HANDOFF_DIR)"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(handoff_all); } > $(HANDOFF_DIR)/MANIFEST.new
 	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST

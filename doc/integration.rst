@@ -449,10 +449,10 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts into
 ``build/handoff/hrc_top/`` and ``build/handoff/hrc_match/``. Each level's views
 are first made in its own ``build/LEVEL/views/`` folder, where the top's flow
-reads the partition's abstract and Liberty, and are copied from there. Since
-release 1.4 the top's files come from the top after the partition disable ECO,
-in ``build/hrc_top_eco/``, built from the routed release 1.3 top, so the
-hand-off holds that top's GDS and views with the partition's. The
+reads the partition's abstract and Liberty, and are copied from there. In
+release 1.4 the top's files came from the top after the partition disable ECO.
+From release 1.5 that register is in the RTL, and both levels come from their
+own layouts again. The
 manifest ``build/handoff/MANIFEST`` names the commit that the files were built
 from and whether the work tree was clean, and gives each file's sha256 as
 ``sha256sum`` writes it. ``grep -v '^#' MANIFEST | sha256sum -c`` in that
@@ -601,6 +601,54 @@ that rests on them is an estimate:
 * workload power and the static IR drop, which also rest on the macro power
   estimates above,
 * the partition's timing views, which carry its template macros' paths.
+
+
+Spare cells
+===========
+
+From release 1.5 both levels hold spare cells for a later metal-only fix. They
+sit in clusters of 29 cells (3.51 um2), each with its own tie cells:
+
+* two ``SDFHx2`` scan flops,
+* ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``OAI22x1``, ``INVx1`` and ``INVx8``, two of each,
+* ``NAND3x1``, ``AND2x4``, ``AND3x1``, ``OR3x1``, ``OR4x1``, ``AOI22x1``,
+  ``AO21x2``, ``XOR2x1`` and ``BUFx6f``, one of each,
+* ``HB1xp67`` and ``HB4xp67`` delay cells, two of each (RVT at the top, LVT in
+  the partition),
+* ``TIEHIx1`` and ``TIELOx1``.
+
+The partition has 17 clusters on a 27 um grid over its core. The top has a
+20 um grid over the spine, where the decoder, the issue stage, the merge and the
+result port sit, and a 60 um grid over the channels. ``make spare-report``
+lists every cluster with its place and contents (``build/reports/spares/``), and
+the spare instances are named ``spare_K_N`` for cluster K, with tie cells
+``spare_K_tiehi`` and ``spare_K_tielo`` and tie nets ``spare_K_hi`` and
+``spare_K_lo``.
+
+Every gate input is on a tie net and every gate output is open. Gates, tie
+cells and tie nets are dont-touch, and every spare is placed FIRM. A spare
+flop has D on the low tie net, SE on ``scan_en`` and its clock pin on an ungated
+leaf of its clock (``fab_clk`` in clusters beside the fabric logic, ``core_clk``
+elsewhere), and it is a link of a scan chain. The spares hold no state that
+anything reads, and no reset reaches them.
+
+A metal-only fix uses them as follows:
+
+#. Pick the clusters nearest to the logic that changes. The spare report's
+   replay shows that the fixes of releases 1.2 and 1.4 find every cell that
+   they used within 20 um of where those fixes placed them.
+#. Clear dont-touch on the cells and tie nets to be used. Move a gate's inputs
+   from its tie net to the signals, and give its output a new net.
+#. For a new state bit, move a spare flop's D from its tie net to the new
+   next-state logic. Its clock, SE and scan links stay as they are, so the
+   clock tree and the chains are unchanged.
+#. Pad new paths that miss hold at FF with the cluster's delay cells.
+#. Route only the changed nets, and check with sign-off's ``[frozen]`` kind
+   ``base_layers`` that every cell and the fill stayed in place, listing the
+   used spares under ``except`` if the check asks for it.
+
+The scan chains keep their lengths in a metal-only fix. Chain lengths in
+release 1.5 include the spare flops (see Scan).
 
 
 Open items

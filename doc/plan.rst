@@ -1439,10 +1439,13 @@ placement moves them.
 
 The spare flops stay free for the clock tree. A flop's D is tied low, its SE is on
 ``scan_en``, and its clock pin is on the clock port's net when it is inserted, so
-the tree makes it a sink of an ungated leaf of that clock. Its clock is the one
-of most flops within 15 um of the cluster, which gives ``fab_clk`` flops to the
-clusters beside the top's fabric logic (clip port, result port, the FIFOs' fabric
-sides) and ``core_clk`` flops to all others. The flops are inserted before the
+the tree makes it a sink of an ungated leaf of that clock. The flops take the clock
+of most flops within 15 um of the cluster, and where the other clock also has four
+flops or more within that radius, one flop takes each clock. Clusters beside the
+top's fabric logic (clip port, result port, the FIFOs' fabric sides) therefore get
+``fab_clk`` flops, and those among both kinds of logic get one of each. A fabric
+spare flop is ``SDFHx3`` in RVT, the slow flop that the clock tree stage gives the
+other fabric flops, and that stage leaves fixed flops as they were placed. The flops are inserted before the
 chains are stitched, so the stitcher and the reordering along the tree treat them
 like any other flop, and their links get hold repair in the base.
 
@@ -1451,37 +1454,44 @@ Placement
 
 Clusters are inserted in the global placement stage, after the first global
 placement and before the scan stitching, on a staggered grid of points. A point
-moves to the nearest row space within half its pitch that is free of fixed cells,
-and the cluster's cells are laid out from there in rows of up to 4.4 um, about
-three rows of 0.27 um. A point with no such space, or within 0.6 of a pitch of a
-cluster already placed, is dropped. The incremental placement then moves the
-placed cells out of the way.
+moves to the nearest row space within half its pitch that is free of fixed cells
+and placement regions, and the cluster's cells are laid out from there in rows of
+up to 4.4 um, about three rows of 0.27 um. A point with no such space, in a soft
+blockage (the channels' interiors, which carry only the buses' repeaters), or
+within 0.6 of a pitch of a cluster already placed, is dropped. The incremental
+placement then moves the placed cells out of the way.
 
-* At the partition the grid has a pitch of 27 um over the whole core.
+* At the partition a pitch of 20 um covers the boxes that hold the flops of the
+  match control, the normalizer and the class queue, where a fix of the
+  classification would go, and 34 um covers the rest.
 * At the top, a pitch of 20 um covers the boxes that hold the flops of the
   decoder, the issue stage, the merge and the result port, and 60 um covers the
-  rest. On the release layouts those boxes span most of the spine, so the spine
-  gets the dense grid and the channels the sparse one.
+  rest. On the layouts of release 1.5 those boxes span most of the spine, so the
+  spine gets the dense grid and the channel mouths the sparse one.
 
 The pitches come from the area and from the fixes that the spares must carry. A
 cluster of 3.51 um2 at 1.5% of a level's standard-cell area gives about 14
-clusters for the partition (3,300 um2) and 28 for the top (6,650 um2). Release
-1.4's register group needs four flops, four ``OAI22x1`` and three ``INVx8``
-within 20 um of cells that lie in a 4 x 18 um strip, so three or more clusters
-must lie within 20 um of each of them. A staggered grid of pitch p puts
+clusters for the partition (3,300 um2) and 28 for the top (6,650 um2), and the
+bound of 2% allows 18 and 37. Release 1.4's register group needs four flops, four
+``OAI22x1`` and three ``INVx8`` within 20 um of cells that lie in a 4 x 18 um
+strip, so three or more clusters must lie within 20 um of each of them. A staggered grid of pitch p puts
 3.6 x (20 / p)^2 clusters on average within 20 um of a point, 3.6 at 20 um and
 3.0 at 22 um. Trials on one global placement of the top put the dense grid at
 18, 20 and 22 um against the replay below: 18 and 20 um passed, 22 um left
 three to six cells of that group without a spare, and 20 um with one
 ``INVx8`` a cluster left one ``INVx8``. The spine therefore takes 20 um and
-two ``INVx8`` a cluster.
+two ``INVx8`` a cluster. A uniform grid at the partition's share would give
+each place about two clusters within 20 um (3.6 x (20 / 27)^2), which carries a
+fix of two flops, so the partition's grid is dense only where its control logic
+sits.
 
 Chains
 ------
 
 The spare flops lengthen the chains. The partition's planned chain length goes
 from 660 to 667, which holds 2,622 flops and up to 20 clusters in four balanced
-chains (664.5 at most), and the top counts each partition chain at 667. The top
+chains ((2,622 + 40) / 4 = 665.5, so at most 666), and the top counts each
+partition chain at 667. The top
 keeps its plan of 1,000 for the core chains and 1,250 for the fabric chain.
 
 Spare report and replay
@@ -1519,8 +1529,14 @@ the new next-state logic and its QN feeds the fix, while its clock, SE and chain
 links stay as they are, so the chain and the clock tree are unchanged. A new path
 that misses hold at FF takes ``HB1xp67`` or ``HB4xp67`` cells from the same
 clusters. The example of release 1.4 (a four-bit register on a decoder address)
-uses four flops, four ``OAI22x1``, three ``INVx8``, a ``BUFx6f`` and nine gates from
-three or four clusters.
+added 24 cells in three places about 60 um and 120 um apart: a register group of
+four flops, four ``OAI22x1``, three ``INVx8``, a ``BUFx6f`` and five gates, an
+address decode of three gates, and the four gates of the free terms. Rebuilt from
+spares it takes at least five clusters, two at the register group (two flops, two
+``OAI22x1`` and two ``INVx8`` each), one at the decode and two at the free terms
+(three ``OR2x2``). A new fabric state bit takes one of the ``fab_clk`` flops and
+both ``HB4xp67`` of its cluster, since a fabric path needs 50 to 65 ps of padding
+at FF.
 
 Result port region
 ------------------
@@ -1530,8 +1546,8 @@ from the result FIFO's read mux, and the read enable from ``res_ready`` drives
 that mux. Release 1.3 left these flops free, and global placement put half of the
 register toward the ``res_data`` pins, so the ``res_ready`` path ran from the east
 edge to the spine and back and kept only 49.6 ps at SS. From release 1.5 the 53
-flops are held in an exclusive region at half utilization, centred on the FIFO's
-words where the read mux sits, and the threshold recovery of the ECO stage leaves
+flops are held in an exclusive region at 70% utilization, centred on the FIFO's
+words where the read mux sits, and their repair cells stand around it, and the threshold recovery of the ECO stage leaves
 every cell in the fanout of ``res_ready`` in LVT. The path's target is +150 ps at
 SS in sign-off.
 

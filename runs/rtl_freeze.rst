@@ -175,3 +175,58 @@ What was not run
 Sign-off's lock item (see above), gate-level simulation and every check after synthesis
 were not run for this record. They ran in the layout runs of the same RTL, which also ran
 ``make index-monitor`` on it (``area_recovery.rst``).
+
+Release 1.5
+-----------
+
+Commit 311fac2 applies the two patches of release 1.4 to ``rtl/`` and ``tb/``, so the
+partition disable register is part of the mainline. Before the commit, ``diff -r`` of both
+folders against the patched copy that release 1.4's make had built (``build/hrc_top_eco/src``
+of the development build of 54d0d81) found no difference. ``tests/cases/release_1_3_rtl.patch``
+takes a copy of ``rtl/`` back to release 1.3, which ``make bench-new-case`` needs.
+
+Sign-off's bench takes twelve runs. ``design.json`` keeps the eleven of release 1.3 but
+``mixed +seed=2`` and adds ``partition_disable``, the run that holds every partition disable
+sequence. ``mixed +seed=2`` and the ten partition disable runs run in ``make bench-all``,
+which binds the partition monitors into the RTL as ``make index-monitor`` does.
+
+Both levels were run with ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 4`` on 311fac2, and every item passed. The lint
+command of release 1.3 was run on the release 1.3 RTL and on 311fac2 with today's
+Verilator (5.046). At the top both give the same 198 warnings, which differ from release
+1.3's 192 only through the newer Verilator. The partition gains one warning, the
+configuration address ``CFG_MATCH_DISABLE`` in the shared package, which only the top uses.
+
+==========================================  ==================  ==================
+Check                                       Release 1.3         Release 1.5
+==========================================  ==================  ==================
+Lint warnings at the top (Verilator 5.046)  198                 198
+Lint warnings in the partition              42                  43
+Lines covered at the top                    888 of 888          893 of 893
+Branches covered at the top                 333 of 333          336 of 336
+Lines covered in the partition              210 of 210          210 of 210
+Branches covered in the partition           83 of 83            83 of 83
+Mutants caught at the top                   30 of 30            30 of 30
+Control mutants caught at the top           19 of 20            19 of 20
+Mutants caught in the partition             29 of 30            29 of 30
+Control mutants caught in the partition     18 of 20            18 of 20
+==========================================  ==================  ==================
+
+The survivors are those of release 1.3: mutant 91 at the top (``hrc_window_slot.sv:111``,
+the aligner's reset held off), and mutants 3, 90 and 93 in the partition. The draw placed
+no mutant on the partition disable lines, so sign-off's mutants say nothing about them.
+
+The bench then gained the runs of release 1.5 (commits 84ac577 to 042950c): each random
+draw in a statement of its own, so that both simulators give the same stimulus,
+``partition_fabric_reset``, ``template_behind_clip`` and three partitions out of service. On
+e6642e4, with the RTL unchanged, the checks of release 1.4 and the new ones ran from the
+mainline (``tools/bench_checks.mk``)::
+
+   BENCH ALL PASS: 28 runs on the RTL
+   every partition disable run fails on the release 1.3 RTL as expected   (15 runs)
+   BENCH MUTANTS PASS: every hand mutant caught                           (7 mutants)
+
+``core_reset_kept`` is now caught at the ports: the combined run writes ``match_disable``
+first, so the mutant's register, which has no reset, holds a known value, and after a core
+reset with partition 0 out of service that partition scores no window. In release 1.4 it was
+caught only by an RTL assertion (``hrc_gather.sv:189``).

@@ -133,3 +133,7 @@ value = "bench_cycles_per_window_one_out"
 [[goal]]
 figure = "cycles_per_window_two_out"
 value = "bench_cycles_per_window_two_out"
+
+[[goal]]
+figure = "cycles_per_window_three_out"
+value = "bench_cycles_per_window_three_out"
