@@ -12,7 +12,10 @@ contain. P1 is the reason for the one functional change after release 1.1,
 made by an ECO in release 1.2. N1 comes from the synthesized netlists and is
 fixed in release 1.3. D1 to D5 come from the review of the plan for release 1.4's
 partition disable register before it was filed, and E1 to E6 from a reviewer who had no part
-in that change and worked cases through its plan. The last column names the testbench runs and checks that cover it,
+in that change and worked cases through its plan. V1 to V5 come from the review of the plan
+for release 1.5's spare cells (numbered S1 to S5 there), and W1 to W9 from a reviewer who
+worked mode changes, scan shift, resets, a later metal-only fix, the area and the result port
+region through that plan and its scripts before the layout. The last column names the testbench runs and checks that cover it,
 as listed at the end. Where they cover a case only in part, the entry says
 what is left out.
 
@@ -448,7 +451,7 @@ what is left out.
      - minor
      - The all-ones run first writes a single bit, and the index check
        applies to MATCHED and FLAT results only.
-     - ``+test=partition_all_ones``, and ``make eco-bench-case``, in which
+     - ``+test=partition_all_ones``, and ``make bench-new-case`` (``make eco-bench-case`` in release 1.4), in which
        every new run must fail on the release 1.3 RTL
    * - E1
      - The ECO adds four flops to a routed top whose chains were stitched at
@@ -509,6 +512,125 @@ what is left out.
      - ``+test=template_behind_clip``, which fails on a decoder that raises
        the row's write request before the drain (``make
        bench-template-case``).
+   * - V1
+     - Spare scan flops left off every chain, with SE and SI tied, are listed
+       by the scan trace as scan flops on no chain, and the floorplan check
+       fails on a flop on no chain.
+     - serious
+     - Each spare flop is inserted before the chains are stitched, with SE on
+       ``scan_en`` and D tied, so the stitcher puts it on a chain of its own
+       clock, and its links get hold repair in the base.
+     - ``make scan-shift`` and the floorplan check (``make check-LEVEL``) on
+       both levels with the spares.
+   * - V2
+     - The constant register count reads the synthesized netlists, which hold
+       no spares, so listing the spare flops there checks nothing. On the
+       final netlist the count goes blind, since SE and SI of every flop can
+       toggle.
+     - serious
+     - The count stays on the synthesized netlists. A check on the final
+       netlist shows that the flops that the synthesized netlist lacks are
+       exactly the spare flops, each with D tied.
+     - ``make constant-registers``, ``make spare-flops`` and its bad cases
+       (``make spare-flops-case``).
+   * - V3
+     - The top's cell area was 24 um2 over 6,650 um2 before any spare, and
+       39,150 placed cells left 207 of headroom over the release 1.4 top.
+     - serious
+     - Both figures are taken without spares (sign-off's figure less the
+       spare report's), with the spares' own count and area beside them.
+       The area stays listed unless the new layout meets it.
+     - The release run's figures and ``make spare-report``.
+   * - V4
+     - A metal-only fix cannot add a cell, and the first clusters held no
+       delay cell: a new state bit at the result port reads about -9 ps at
+       FF in its own load loop, and its fabric scan links need about 50 ps.
+     - serious
+     - Every cluster holds two ``HB1xp67`` and two ``HB4xp67``, clusters
+       beside the fabric logic hold ``fab_clk`` flops, and the hold cell
+       count leaves the spares out.
+     - The spare report's contents and replay, and ``make hold-cells``.
+   * - V5
+     - A largest-distance figure cannot show that a fix fits: one cluster of
+       too few flops can lie within 20 um of the release 1.4 register group,
+       and nine of its cells and release 1.2's OR gates were of no listed
+       type.
+     - serious
+     - Clusters hold those functions, and the spare report replays the ECOs
+       of releases 1.2 and 1.4, giving each recorded cell its own spare of
+       its function within 20 um of where the ECO placed it.
+     - ``make spare-report``, and ``make spare-report-case`` with the
+       clusters near the decoder removed.
+   * - W1
+     - The clock tree stage swaps every ``fab_clk`` flop to ``SDFHx3`` in
+       RVT, 0.054 um wider, and spare flops abut fixed cluster cells, so the
+       stage's placement check fails on overlaps (seen on the first top
+       layout: four overlaps in two clusters).
+     - serious
+     - Fabric spare flops are inserted as ``SDFHx3`` in RVT, and the stage
+       leaves fixed flops as they were placed.
+     - The top's layout (clock tree stage and sign-off placement).
+   * - W2
+     - The hold cell count takes every ``HB1xp67`` and ``HB4xp67`` as a
+       hold cell and stops on the spare delay cells, whose outputs are open,
+       and its placed count includes the spares.
+     - serious
+     - The count leaves out the spares and gives the placed cells with and
+       without them.
+     - ``make hold-cells`` and ``make hold-cells-case``.
+   * - W3
+     - At the partition the first rule took the first row with space and not
+       the nearest space, which dropped a grid point at the match control, and
+       a uniform 27 um grid leaves most places with about two clusters within
+       20 um, too few for a register of four bits.
+     - serious
+     - The nearest free space is taken by distance, and the partition's grid
+       is 20 um over its match control, normalizer and class queue and 34 um
+       elsewhere.
+     - The partition's replay of a representative fix
+       (``make spare-report``).
+   * - W4
+     - Spares were inserted before the result port region and took the clock
+       of most flops nearby, so clusters beside the region, among the result
+       FIFO's ``core_clk`` words, had no ``fab_clk`` flop for a fabric fix.
+     - serious
+     - The region comes first, and a cluster where a second clock has four
+       flops or more within 15 um gives one flop to each clock.
+     - The spare report's cluster table (clocks of the spare flops).
+   * - W5
+     - The plan counted 21 cells in release 1.4's ECO and three or four
+       clusters for it. The record has 24 cells in three places, which need
+       at least five clusters.
+     - minor
+     - The plan now gives the 24 cells and five clusters.
+     - Documents only.
+   * - W6
+     - The replay takes the places of the release 1.3 and 1.4 layouts, while
+       release 1.5 is placed anew, so the logic that those ECOs tapped may now
+       stand elsewhere.
+     - minor
+     - None. The replay places the cells where the records put them, and the
+       dense grid covers the spine, where all of that logic lies.
+     - Listed as a weakness of the replay.
+   * - W7
+     - Points of the sparse grid moved into the channels' soft-blocked
+       interiors, far from any logic.
+     - minor
+     - Points in a soft blockage are dropped.
+     - The spare report's cluster table.
+   * - W8
+     - The result port region at half utilization leaves half of its area
+       empty, since an exclusive region admits only its members.
+     - minor
+     - The region is sized at 70%. The flops' repair cells stand around it.
+     - The top's layout and the ``res_ready`` path in
+       ``runs/reports/setup_slack.rst``.
+   * - W9
+     - The plan's chain bound was miscounted (664.5 for 20 clusters, which is
+       665.5).
+     - minor
+     - Corrected. The plan of 667 holds.
+     - Documents only.
 
 Constant registers
 ------------------
@@ -750,8 +872,7 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        unknown cell type and one cut short rejected, and the top's count
        fall by one when ``res_data[40]`` is fed from its own output.
    * - ``+test=partition_out +out=K``, ``+out=K,J``, ``+out=K,J,L``
-     - Release 1.4, in the ECO's bench (``eco/``), with three out added
-       since. The workload's traffic with one, two or three partitions out
+     - Since release 1.4, with three out added in release 1.5. The workload's traffic with one, two or three partitions out
        of service: no MATCHED or FLAT result of a clip sent after the write
        may name a disabled partition, each partition in service must score
        windows, and the run prints its cycles per window.
@@ -786,19 +907,29 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        prints ``FIGURE cycles_per_window_one_out`` (the worst of the four),
        ``_two_out`` (partitions 1 and 2) and ``_three_out`` (partitions 1,
        2 and 3).
-   * - ECO bench checks
-     - ``make eco-bench`` runs every run of both benches, the twelve of
-       release 1.3 and the ten above, on the patched RTL with the partition
-       monitors bound. ``make eco-bench-case`` must see each new run fail on
-       the release 1.3 RTL for a result that names a partition out of
-       service, and ``make eco-mutants`` must see the combined run fail on
-       each of six hand mutants of the new logic in ``eco/mutants``. Sign-off
-       of ``hrc_top_eco`` runs its twelve runs on the patched RTL and at gate
-       level on the synthesized patched RTL and the ECO netlist, and proves
-       the ECO netlist equal to both. ``+test=mixed +seed=2`` runs on the
-       patched RTL only here, and on the netlists through that proof.
-   * - ECO stage cases
-     - ``make eco-disable-case``: the edit stage given the gated leaf of the
-       ``swath_lines`` register must stop before it hangs the new flops on
-       it, and the hold stage given a 10 ps aim must stop on the release 1.3
-       endpoints under it rather than pad them.
+   * - Bench checks beyond the twelve
+     - ``make bench-all`` runs the twelve runs of ``design.json``, ``+test=mixed
+       +seed=2`` and the partition runs above on the RTL with the partition
+       monitors bound. ``make bench-new-case`` must see each partition disable
+       run fail on the release 1.3 RTL (``tests/cases/release_1_3_rtl.patch``)
+       for a result that names a partition out of service, ``make
+       bench-mutants`` must see the combined run fail on each of seven hand
+       mutants in ``tests/cases/mutants``, and ``make bench-template-case``
+       must see ``template_behind_clip`` fail on a decoder that writes the row
+       before the drain. ``+test=mixed +seed=2`` runs only here, and on the
+       netlists through sign-off's equivalence proofs.
+   * - Release 1.4 ECO stage cases
+     - In release 1.4 only (``eco.mk``, since removed): the edit stage given
+       the gated leaf of the ``swath_lines`` register had to stop before it
+       hung the new flops on it, and the hold stage given a 10 ps aim had to
+       stop on the release 1.3 endpoints under it rather than pad them.
+   * - Spare checks
+     - ``make spare-report``: each level's clusters, the spares' count and
+       area against 1% to 2% of the standard-cell area, and the replay of the
+       ECOs of releases 1.2 and 1.4 at the top and of a representative fix at
+       the partition, which must find every cell its own spare within 20 um.
+       ``make spare-report-case`` must see the top's replay fail with the
+       clusters near the decoder removed. ``make spare-flops``: the flops of
+       each final netlist that its synthesized netlist lacks must be exactly
+       the spare flops, each with D tied, and ``make spare-flops-case`` must
+       see an extra flop and an untied spare fail.
