@@ -19,8 +19,14 @@ proc route_nets_on {layers nets} {
 # Hold repair of the ends under the margin alone
 # Without -hold_missed_only, laypnr also pads ends that meet the margin narrowly: on the top's
 # global routes one end was under a margin of 4 ps, and repair put in 663 cells.
-proc repair_missed_hold {margin buffer_percent} {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
+# With allow_setup set, laypnr keeps the hold cells even where setup repair cannot win back
+# the setup slack that they take (RSZ-9487), which it otherwise takes back.
+proc repair_missed_hold {margin buffer_percent {allow_setup 0}} {
+    set options {}
+    if {$allow_setup} {
+        set options -allow_setup_violations
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only {*}$options
 }
 
 # Setup, hold and limits repaired on extracted wires, each round routed again, with hold
