@@ -138,6 +138,7 @@ stage_spef = $(if $(filter hold,$(2)),$(BUILD)/$(1)/hold/routed.spef)
 
 # Scripts that a stage sources besides its own and the common one
 stage_sources.global := flow/scan_units.tcl flow/spares.tcl flow/region.tcl
+stage_sources.place := flow/scan_units.tcl
 stage_sources.cts := flow/scan_units.tcl flow/scan_order.tcl
 
 # Each stage reads the result of the one before it

@@ -175,7 +175,8 @@ proc repair_hold {} {
         unset_dont_use $::env(HOLD_CELLS)
     }
     if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
-        repair_missed_hold $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BUFFER_PERCENT)
+        set allow_setup [expr {[info exists ::env(HOLD_ALLOW_SETUP)] && $::env(HOLD_ALLOW_SETUP)}]
+        repair_missed_hold $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BUFFER_PERCENT) $allow_setup
     } else {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     }

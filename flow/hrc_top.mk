@@ -88,11 +88,9 @@ hrc_top.scan := \
 
 # Spare clusters
 # A staggered grid of 20 um over the boxes that hold the flops of the decoder, the issue stage,
-# the merge and the result port, and of 60 um elsewhere. Spare flops on fab_clk are the slow
-# flop of that domain, which the clock tree stage gives to the other fabric flops.
+# the merge and the result port, and of 60 um elsewhere.
 hrc_top.spares := \
 	'SPARE_CELLS=$(call spare_cells,$(SLOW_FLAVOUR))' \
-	'SPARE_FLOPS=fab_clk SDFHx3_ASAP7_75t_$(SLOW_FLAVOUR)' \
 	SPARE_PITCH=60 \
 	SPARE_DENSE_PITCH=20 \
 	'SPARE_DENSE_UNITS=u_decoder. u_band.u_issue. u_band.u_merge. u_result_port.' \
@@ -131,8 +129,12 @@ hrc_top.global := \
 	'ASYNC_PORTS=core_rst_n fab_rst_n'
 
 # Placement and repair
+# The scan enable tree of the fabric flops starts from a buffer of its own.
 hrc_top.place := \
 	$(hrc_top.layers) \
+	SCAN_ENABLE=scan_en \
+	SCAN_ENABLE_SPLIT=fab_clk \
+	SCAN_ENABLE_BUFFER=BUFx6f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
 	SLVT_LIMIT=25
 
@@ -163,6 +165,9 @@ hrc_top.hold_repair := \
 # aim 10 ps late, to end near the top's registers. Only the root nets keep the tree builder's
 # rule of double spacing: on every level it left the trunk nets at the result FIFO's clock gates
 # short of M6 and M7 tracks.
+# Hold repair after the tree keeps its cells where they take setup slack, since setup is
+# repaired on the global routes: held back by the scan enable paths into the fabric flops, it
+# left the clip FIFO's 1,021 scan links unpadded.
 # Setup waits for the global routes: the scan enable paths into the fabric port read 18 ps worse
 # on the placement estimates after the tree than on the global routes, and repair after the
 # tree put 1,400 buffers all over the design to close them.
@@ -190,6 +195,7 @@ hrc_top.cts := \
 	SETUP_REPAIR_AFTER_TREE=0 \
 	SETUP_MARGIN=0 \
 	HOLD_SLACK_MARGIN=$(HOLD_AIM_PLACED) \
+	HOLD_ALLOW_SETUP=1 \
 	$(hrc_top.hold_repair) \
 	SLVT_LIMIT=25
 
