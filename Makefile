@@ -33,6 +33,7 @@ help:
 	@echo "make model-check  the Liberty views of both levels against their layouts at SS and FF"
 	@echo "make rcx-LEVEL     the level's final parasitics, from its DEF by sign-off's extractor"
 	@echo "make constant-registers  the registers that can only hold or load a constant, by unit"
+	@echo "make spare-report | spare-flops | image-spares-LEVEL  the spare clusters, their flops and a picture"
 	@echo "make ci-flow      the partition through global placement, with the floorplan check"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -319,6 +320,7 @@ include tools/scan.mk
 include tools/reports.mk
 include handoff.mk
 include tools/bench_checks.mk
+include spares.mk
 
 # Sign-off of every level from the sources
 # Each level is built to GDS and judged by the sign-off command, the partition first, since the
