@@ -51,12 +51,19 @@ proc is_delay {inst} {
     return 0
 }
 
+# Spare cells wait unconnected for a later fix, so their delay cells are left out here and
+# counted apart.
 set hold [dict create]
 set placed 0
+set spares 0
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type ni {CORE_SPACER CORE_WELLTAP}} {
         incr placed
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
     }
     if {[regexp {^hold[0-9]+$} [$inst getName]] || [is_delay $inst]} {
         dict set hold $inst 1
@@ -289,6 +296,8 @@ foreach class [lsort -command class_rank [dict keys $count]] {
 lappend lines [format "%-44s %7d %10.2f" "all hold-repair cells" $total [tcl::mathop::+ {*}[dict values $area]]]
 lappend lines [format "%-44s %7d" "delay cells among them" $delay_cells]
 lappend lines [format "%-44s %7d" "placed cells (partitions, macros one each)" $placed]
+lappend lines [format "%-44s %7d" "spare cells among them" $spares]
+lappend lines [format "%-44s %7d" "placed cells without spares" [expr {$placed - $spares}]]
 foreach {clock indices} $::env(SCAN_CHAINS) {
     lappend lines [format "%-44s %7d" "hold cells on $clock chain links" [dict size [value_or $link_cells $clock {}]]]
 }
