@@ -177,7 +177,7 @@ def main():
         canvas.disc(x, y, radius, SPARE_FILL, SPARE_EDGE)
         canvas.centred_text(x, y, str(index), WHITE if len(str(index)) < 3 else SPARE_EDGE, size)
     for eco, x, y in eco_cells:
-        canvas.diamond(x, y, radius // 2, ECO_COLOURS.get(eco, (0, 0, 0)), (0, 0, 0))
+        canvas.diamond(x, y, radius // 3, ECO_COLOURS.get(eco, (0, 0, 0)), (0, 0, 0))
 
     # Key
     left, top = 3 * size, 3 * size
