@@ -19,6 +19,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc unit_of {inst} {
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        return spares
+    }
     if {[string first . $name] < 0} {
         return top
     }
