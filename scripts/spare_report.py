@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import os
@@ -93,6 +94,24 @@ def match(cells, candidates):
     for index in range(len(cells)):
         augment(index, set())
     return {index: spare for spare, index in owner.items()}
+
+
+# Sign-off's figures count only where its report lists this DEF among its inputs
+def signoff_figures(path, def_file):
+    if not path:
+        return None, "no sign-off report given"
+    with open(def_file, "rb") as data:
+        digest = hashlib.sha256(data.read()).hexdigest()
+    try:
+        report = json.load(open(path))
+        figures = report["figures"]
+        area, cells = float(figures["cell_area_um2"]), int(figures["placed_cells"])
+        inputs = report["inputs"].values()
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        return None, "sign-off report %s not read (%s)" % (path, error)
+    if digest not in inputs:
+        return None, "sign-off report %s was made on another DEF" % path
+    return (area, cells), None
 
 
 def number(value, digits=2):
@@ -239,22 +258,17 @@ def main():
                                       "{:,}".format(len(standard)), number(standard_area, 3)))
     lines.append("%-52s %10s %12s" % ("standard cells without spares", "{:,}".format(len(standard) - len(spares)),
                                       number(standard_area - spare_area, 3)))
-    if args.signoff_report:
-        try:
-            figures = json.load(open(args.signoff_report))["figures"]
-            signoff_area, signoff_cells = float(figures["cell_area_um2"]), int(figures["placed_cells"])
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            lines.append("sign-off report %s not read (%s), so its cell area is not compared"
-                         % (args.signoff_report, error))
-        else:
-            lines.append("%-52s %10s %12s" % ("sign-off cell_area_um2 and placed_cells",
-                                              "{:,}".format(signoff_cells), number(signoff_area, 3)))
-            lines.append("%-52s %10s %12s" % ("sign-off's figures less the spares", "{:,}".format(signoff_cells - len(spares)),
-                                              number(signoff_area - spare_area, 3)))
-            lines.append("this report's standard-cell area less sign-off's cell area (%s): %s um2"
-                         % (args.signoff_report, number(standard_area - signoff_area, 3)))
+    signoff, reason = signoff_figures(args.signoff_report, args.def_file)
+    if signoff is None:
+        lines.append("%s, so sign-off's cell area is not compared" % reason)
     else:
-        lines.append("no sign-off report given, so sign-off's cell area is not compared")
+        signoff_area, signoff_cells = signoff
+        lines.append("%-52s %10s %12s" % ("sign-off cell_area_um2 and placed_cells",
+                                          "{:,}".format(signoff_cells), number(signoff_area, 3)))
+        lines.append("%-52s %10s %12s" % ("sign-off's figures less the spares", "{:,}".format(signoff_cells - len(spares)),
+                                          number(signoff_area - spare_area, 3)))
+        lines.append("this report's standard-cell area less sign-off's cell area (%s): %s um2"
+                     % (args.signoff_report, number(standard_area - signoff_area, 3)))
     share_ok = args.share[0] <= share <= args.share[1]
     lines.append("spare share of the standard-cell area: %.2f%% (%s %g%% to %g%%)"
                  % (share, "within" if share_ok else "OUTSIDE", args.share[0], args.share[1]))
