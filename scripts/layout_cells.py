@@ -23,8 +23,12 @@ def read_lef_macros(paths):
             kind = re.search(r"^\s*CLASS\s+([^;]+?)\s*;", body, re.M)
             if size is None or kind is None:
                 raise LayoutError("%s: macro %s without SIZE or CLASS" % (path, name))
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin.group(2), re.M)
+                pins[pin.group(1)] = direction.group(1) if direction else None
             macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                            "class": " ".join(kind.group(1).split())}
+                            "class": " ".join(kind.group(1).split()), "pins": pins}
     if not macros:
         raise LayoutError("no macros in %s" % " ".join(paths))
     return macros
@@ -126,6 +130,72 @@ def read_def(path, lef):
     if layout.get("count") != len(layout["cells"]):
         raise LayoutError("%s declares %s components and lists %d" % (path, layout.get("count"), len(layout["cells"])))
     return layout
+
+
+def read_nets(path):
+    """Pins of every net of a DEF, as (instance, pin) pairs, with PIN for a port."""
+    nets = {}
+    section = False
+    name = None
+    collecting = False
+    try:
+        text = open(path)
+    except OSError as error:
+        raise LayoutError("cannot read DEF %s: %s" % (path, error.strerror))
+    pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with text:
+        for line in text:
+            stripped = line.strip()
+            if not section:
+                if stripped.startswith("NETS "):
+                    section = True
+                continue
+            if stripped == "END NETS":
+                return nets
+            if stripped.startswith("- "):
+                words = stripped.split(None, 2)
+                name = words[1].replace("\\", "")
+                nets[name] = []
+                collecting = True
+                stripped = words[2] if len(words) > 2 else ""
+            if collecting:
+                for instance, pin in pair.findall(stripped.split("+")[0]):
+                    nets[name].append((instance.replace("\\", ""), pin))
+                if "+" in stripped or ";" in stripped:
+                    collecting = False
+    raise LayoutError("%s has no complete NETS section" % path)
+
+
+def read_connections(path):
+    """Nets of a DEF by name, and the net of each (instance, pin)."""
+    nets = read_nets(path)
+    return {"nets": nets, "pins": {pin: net for net, pins in nets.items() for pin in pins}}
+
+
+# Clock of a flop, traced from its clock pin up through buffers, inverters and clock gates
+# to a port
+def clock_of(flop, cells, lef, nets):
+    """The port whose clock reaches a flop's CLK pin, or None and the reason."""
+    net_of = nets["pins"]
+    net = net_of.get((flop, "CLK"))
+    if net is None:
+        return None, "clock pin open"
+    for _ in range(100):
+        ports = [pin for instance, pin in nets["nets"][net] if instance == "PIN"]
+        if ports:
+            return ports[0], None
+        drivers = [(instance, pin) for instance, pin in nets["nets"][net]
+                   if instance in cells and lef[cells[instance]["master"]]["pins"].get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            return None, "clock net %s has %d drivers" % (net, len(drivers))
+        instance = drivers[0][0]
+        pins = lef[cells[instance]["master"]]["pins"]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        source = "CLK" if "CLK" in inputs else (inputs[0] if len(inputs) == 1 else None)
+        if source is None or (instance, source) not in net_of:
+            return None, "clock net %s comes from %s" % (net, instance)
+        net = net_of[(instance, source)]
+    return None, "clock of %s not traced in 100 steps" % flop
 
 
 def spare_key(name):

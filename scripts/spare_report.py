@@ -12,7 +12,8 @@ import sys
 from collections import Counter, defaultdict
 
 from constant_registers import CheckError, read_liberty
-from layout_cells import LayoutError, drive_strength, is_standard_cell, master_stem, read_def, read_lef_macros, spare_key
+from layout_cells import (LayoutError, clock_of, drive_strength, is_standard_cell, master_stem, read_connections,
+                          read_def, read_lef_macros, spare_key)
 from spare_functions import cell_model, covers
 
 
@@ -22,7 +23,8 @@ class ReportError(Exception):
 
 # Replay list
 # A line names its place either as x and y, the cell's centre in um, or as an anchor, a
-# regular expression on instance names whose matches' mean centre is the place.
+# regular expression on instance names whose matches' mean centre is the place. A flop may
+# name its clock port, and then takes only a spare flop of that clock.
 def read_replay(path):
     try:
         lines = open(path).read().splitlines()
@@ -45,7 +47,8 @@ def read_replay(path):
         if len(fields) != len(header) or any(not field.strip() for field in fields):
             raise ReportError("%s:%d: line not understood: %s" % (path, number, line))
         row = dict(zip(header, (field.strip() for field in fields)))
-        cell = {"eco": row["eco"], "instance": row["instance"], "master": row["master"], "line": number}
+        cell = {"eco": row["eco"], "instance": row["instance"], "master": row["master"], "line": number,
+                "clock": row.get("clock", "-").strip("-")}
         if by_place:
             try:
                 cell["x"], cell["y"] = float(row["x"]), float(row["y"])
@@ -137,6 +140,7 @@ def main():
     try:
         lef = read_lef_macros(args.lef)
         layout = read_def(args.def_file, lef)
+        nets = read_connections(args.def_file)
         replay = read_replay(args.replay)
         place_anchors(replay, layout)
         liberty = read_liberty(args.liberty)
@@ -164,6 +168,17 @@ def main():
             problems.append("%s is a %s of class %s" % (cell["name"], cell["master"], lef[cell["master"]]["class"]))
         if cell["master"] not in liberty:
             problems.append("%s is a %s, which no Liberty given defines" % (cell["name"], cell["master"]))
+    placed = {cell["name"]: cell for cell in layout["cells"]}
+    clocks = defaultdict(Counter)
+    spare_clock = {}
+    for cell in spares:
+        if cell["master"] in liberty and liberty[cell["master"]]["ff"]:
+            clock, reason = clock_of(cell["name"], placed, lef, nets)
+            if clock is None:
+                problems.append("spare flop %s: %s" % (cell["name"], reason))
+            else:
+                clocks[spare_key(cell["name"])[0]][clock] += 1
+                spare_clock[cell["name"]] = clock
     for index, members in sorted(clusters.items()):
         roles = [role for role, _ in members]
         for tie in ("tiehi", "tielo"):
@@ -203,6 +218,8 @@ def main():
                      % (args.level, cell["instance"], cell["master"], model_of(cell["master"])["reason"]))
         fitting = []
         for spare in pool:
+            if cell["clock"] and spare_clock.get(spare["name"]) != cell["clock"]:
+                continue
             pair = (spare["master"], cell["master"])
             if pair not in cover_cache:
                 cover = covers(model_of(spare["master"]), model_of(cell["master"]))
@@ -225,16 +242,18 @@ def main():
 
     # Report
     lines = ["Spare cells of %s (%s)" % (args.level, args.def_file), ""]
-    lines.append("%-8s %5s %9s %16s  %-33s" % ("cluster", "cells", "area um2", "centre (um)", "box (um)"))
+    lines.append("%-8s %5s %9s %16s  %-33s  %s" % ("cluster", "cells", "area um2", "centre (um)", "box (um)",
+                                                   "flops by clock"))
     for index, members in sorted(clusters.items()):
         cells = [cell for _, cell in members]
         centre_x = sum(cell["x"] for cell in cells) / len(cells)
         centre_y = sum(cell["y"] for cell in cells) / len(cells)
         box = (min(cell["box"][0] for cell in cells), min(cell["box"][1] for cell in cells),
                max(cell["box"][2] for cell in cells), max(cell["box"][3] for cell in cells))
-        lines.append("%-8d %5d %9.3f %16s  %-33s" % (
+        lines.append("%-8d %5d %9.3f %16s  %-33s  %s" % (
             index, len(cells), sum(cell["area"] for cell in cells), "%.2f, %.2f" % (centre_x, centre_y),
-            "%.2f, %.2f to %.2f, %.2f" % box))
+            "%.2f, %.2f to %.2f, %.2f" % box,
+            ", ".join("%s %d" % (clock, count) for clock, count in sorted(clocks[index].items())) or "none"))
     lines.append("")
     lines.append("Contents by master, cells in each cluster")
     contents = {index: Counter("%s_%s" % (master_stem(cell["master"]), cell["master"].rsplit("_", 1)[-1])
@@ -275,7 +294,7 @@ def main():
     lines.append("")
 
     lines.append("Replay of %s: each cell on a spare of its function or one covering it with inputs tied," % args.replay)
-    lines.append("at least its drive, within %g um of its place, each spare used once" % args.reach)
+    lines.append("at least its drive, a flop on its clock, within %g um of its place, each spare used once" % args.reach)
     lines.append("%-18s %-44s %-10s %16s  %-16s %-10s %8s" % ("eco", "cell", "master", "place (um)", "spare", "master",
                                                                "dist um"))
     left_over = 0
