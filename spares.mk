@@ -5,9 +5,11 @@ SPARE_LEVELS := hrc_match hrc_top
 SPARE_REACH ?= 20
 SPARE_SHARE ?= 1 2
 
-# Views of a level: cell and macro LEFs, a partition's own LEF at the top, and the slow Liberty
+# A level's final files, or those in ROUTED.LEVEL, and its synthesized netlist or SYNTH_NETLIST.LEVEL
 spare_def = $(call routed,$(1),.def)
 spare_synth = $(or $(SYNTH_NETLIST.$(1)),$(BUILD)/$(1)/synth/$(1).v)
+
+# Views of a level: cell and macro LEFs, a partition's own LEF at the top, and the slow Liberty
 spare_lefs = $(call level_lefs,$(1)) $(foreach m,$($(1).macros),$(call MACRO_LEF,$(m))) \
 	$(foreach b,$($(1).blocks),$(BUILD)/$(b)/views/$(b).lef)
 spare_signoff = $(wildcard $(BUILD)/signoff/$(1)/report.json)
