@@ -169,15 +169,16 @@ def main():
     shade = (0.6 * density)[:, :, None]
     canvas.pixels[:] = (canvas.pixels * (1 - shade) + CELL_BLUE * shade).astype(numpy.uint8)
 
-    # Clusters, then ECO places on top
+    # Clusters, ECO places over them, and the cluster numbers over both
     radius = max(12, args.width // 60)
-    for index, cells in sorted(clusters.items()):
-        x = sum(cell["x"] for cell in cells) / len(cells)
-        y = sum(cell["y"] for cell in cells) / len(cells)
+    centres = {index: (sum(cell["x"] for cell in cells) / len(cells), sum(cell["y"] for cell in cells) / len(cells))
+               for index, cells in clusters.items()}
+    for x, y in centres.values():
         canvas.disc(x, y, radius, SPARE_FILL, SPARE_EDGE)
-        canvas.centred_text(x, y, str(index), WHITE if len(str(index)) < 3 else SPARE_EDGE, size)
     for eco, x, y in eco_cells:
         canvas.diamond(x, y, radius // 3, ECO_COLOURS.get(eco, (0, 0, 0)), (0, 0, 0))
+    for index, (x, y) in sorted(centres.items()):
+        canvas.centred_text(x, y, str(index), WHITE, size)
 
     # Key
     left, top = 3 * size, 3 * size
