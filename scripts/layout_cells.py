@@ -35,7 +35,7 @@ def read_lef_macros(paths):
 
 
 def is_standard_cell(macro):
-    """Logic, buffers, flops and ties count; fill, decaps, taps, blocks and pads do not."""
+    """Logic, buffers, flops and ties count, and fill, decaps, taps, blocks and pads do not."""
     kind = macro["class"]
     return kind in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL")
 
@@ -199,7 +199,7 @@ def clock_of(flop, cells, lef, nets):
 
 
 def spare_key(name):
-    """(cluster, cell) of a spare name, None for other cells; other spare_ names raise."""
+    """(cluster, cell) of a spare name, or None for other cells. Other spare_ names raise."""
     if not name.startswith("spare_"):
         return None
     match = SPARE_CELL.match(name)

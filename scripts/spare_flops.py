@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flops that the layout added to a level: they must be exactly its spare flops, each with D tied."""
+"""Flops that the layout added to a level, which must be exactly its spare flops, each with D tied."""
 
 import argparse
 import os
