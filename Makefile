@@ -139,7 +139,6 @@ stage_spef = $(if $(filter hold,$(2)),$(BUILD)/$(1)/hold/routed.spef)
 
 # Scripts that a stage sources besides its own and the common one
 stage_sources.global := flow/scan_units.tcl flow/spares.tcl flow/region.tcl
-stage_sources.place := flow/scan_units.tcl
 stage_sources.cts := flow/scan_units.tcl flow/scan_order.tcl
 
 # Each stage reads the result of the one before it
@@ -334,7 +333,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
 	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case \
 	constant-registers constant-registers-case index-monitor index-monitor-case \
-	bench-all bench-new-case bench-mutants bench-template-case
+	bench-all bench-new-case bench-mutants bench-template-case \
+	spare-report spare-report-case spare-flops spare-flops-case
 
 .PHONY: signoff
 signoff:

@@ -622,8 +622,11 @@ what is left out.
      - The result port region at half utilization leaves half of its area
        empty, since an exclusive region admits only its members.
      - minor
-     - The region is sized at 70%. The flops' repair cells stand around it.
-     - The top's layout and the ``res_ready`` path in
+     - The region is sized at 70% and released after the placement stage,
+       so that the flops' hold cells may use its rows. Kept through the
+       later stages, it left hold at -54.7 ps at FF where no row near the
+       flops had room for a delay cell.
+     - The top's layout (hold stage) and the ``res_ready`` path in
        ``runs/reports/setup_slack.rst``.
    * - W9
      - The plan's chain bound was miscounted (664.5 for 20 clusters, which is

@@ -1283,6 +1283,11 @@ output, then has less than 10 ps of setup slack at SS. On the release layout
 1,109 of the 1,224 fabric flops are RVT. A link into one of the other 115 takes
 two delay cells.
 
+Hold repair after the tree at the top keeps its cells even where they take setup
+slack, since setup is repaired on the global routes. Held back by the scan enable
+paths into the fabric flops, which miss setup until then, it once left the clip
+FIFO's 1,021 scan links without a delay cell.
+
 Setup repair waits for the global routes at the top. The scan enable paths
 into the fabric port read about 18 ps worse on the placement estimates after
 the tree than on the global routes, and repair after the tree put in some
@@ -1439,13 +1444,13 @@ placement moves them.
 
 The spare flops stay free for the clock tree. A flop's D is tied low, its SE is on
 ``scan_en``, and its clock pin is on the clock port's net when it is inserted, so
-the tree makes it a sink of an ungated leaf of that clock. The flops take the clock
-of most flops within 15 um of the cluster, and where the other clock also has four
-flops or more within that radius, one flop takes each clock. Clusters beside the
-top's fabric logic (clip port, result port, the FIFOs' fabric sides) therefore get
-``fab_clk`` flops, and those among both kinds of logic get one of each. A fabric
-spare flop is ``SDFHx3`` in RVT, the slow flop that the clock tree stage gives the
-other fabric flops, and that stage leaves fixed flops as they were placed. The flops are inserted before the
+the tree makes it a sink of an ungated leaf of that clock. At the top the first
+flop of every cluster is on ``core_clk``, and the second goes to ``fab_clk`` where
+four fabric flops or more lie within 15 um of the cluster, so the clusters beside
+the fabric logic (clip port, result port, the FIFOs' fabric sides) have one flop of
+each clock and every cluster has a core flop. The clock tree stage gives the other
+fabric flops the slow flop where their setup allows, but leaves fixed flops as they
+were placed, so the spare flops stay ``SDFHx2`` in LVT. The flops are inserted before the
 chains are stitched, so the stitcher and the reordering along the tree treat them
 like any other flop, and their links get hold repair in the base.
 
@@ -1465,9 +1470,12 @@ placement then moves the placed cells out of the way.
   match control, the normalizer and the class queue, where a fix of the
   classification would go, and 34 um covers the rest.
 * At the top, a pitch of 20 um covers the boxes that hold the flops of the
-  decoder, the issue stage, the merge and the result port, and 60 um covers the
-  rest. On the layouts of release 1.5 those boxes span most of the spine, so the
-  spine gets the dense grid and the channel mouths the sparse one.
+  decoder, the issue stage, the merge, the result port and the two FIFOs, and
+  60 um covers the rest. Those boxes span the spine, so the spine gets the dense
+  grid and the channel mouths the sparse one. The places of this logic in the
+  spine differ from one placement to the next (the merge and the decoder traded
+  ends between two runs of release 1.5), and a grid over the whole spine keeps
+  the spares near it wherever it lands.
 
 The pitches come from the area and from the fixes that the spares must carry. A
 cluster of 3.51 um2 at 1.5% of a level's standard-cell area gives about 14
@@ -1547,7 +1555,10 @@ that mux. Release 1.3 left these flops free, and global placement put half of th
 register toward the ``res_data`` pins, so the ``res_ready`` path ran from the east
 edge to the spine and back and kept only 49.6 ps at SS. From release 1.5 the 53
 flops are held in an exclusive region at 70% utilization, centred on the FIFO's
-words where the read mux sits, and their repair cells stand around it, and the threshold recovery of the ECO stage leaves
+words where the read mux sits, through global and detailed placement. The region
+is released at the end of the placement stage, so that the hold cells that the
+later stages add for these flops may stand in its rows, and the flops stay where
+they were placed, and the threshold recovery of the ECO stage leaves
 every cell in the fanout of ``res_ready`` in LVT. The path's target is +150 ps at
 SS in sign-off.
 

@@ -88,12 +88,14 @@ hrc_top.scan := \
 
 # Spare clusters
 # A staggered grid of 20 um over the boxes that hold the flops of the decoder, the issue stage,
-# the merge and the result port, and of 60 um elsewhere.
+# the merge, the result port and the two FIFOs, and of 60 um elsewhere. Every cluster has a
+# core_clk flop, and its second flop is on fab_clk where four fabric flops lie within 15 um.
 hrc_top.spares := \
 	'SPARE_CELLS=$(call spare_cells,$(SLOW_FLAVOUR))' \
 	SPARE_PITCH=60 \
 	SPARE_DENSE_PITCH=20 \
-	'SPARE_DENSE_UNITS=u_decoder. u_band.u_issue. u_band.u_merge. u_result_port.' \
+	'SPARE_DENSE_UNITS=u_decoder. u_band.u_issue. u_band.u_merge. u_result_port. u_clip_fifo. u_result_fifo.' \
+	SPARE_FIRST_CLOCK=core_clk \
 	SPARE_ROW_WIDTH=4.4 \
 	SPARE_DOMAIN_RADIUS=15 \
 	SPARE_DOMAIN_MIN=4 \
@@ -129,12 +131,8 @@ hrc_top.global := \
 	'ASYNC_PORTS=core_rst_n fab_rst_n'
 
 # Placement and repair
-# The scan enable tree of the fabric flops starts from a buffer of its own.
 hrc_top.place := \
 	$(hrc_top.layers) \
-	SCAN_ENABLE=scan_en \
-	SCAN_ENABLE_SPLIT=fab_clk \
-	SCAN_ENABLE_BUFFER=BUFx6f_ASAP7_75t_L \
 	SETUP_MARGIN=0 \
 	SLVT_LIMIT=25
 

@@ -243,10 +243,13 @@ proc insert_spares {} {
                 dict incr votes $root
             }
         }
-        # The flops take the clock of most flops within the radius, and a cluster where a second
-        # clock has SPARE_DOMAIN_MIN flops or more gives one flop to each
+        # The flops take SPARE_FIRST_CLOCK or else the clock of most flops within the radius, and
+        # a cluster where another clock has SPARE_DOMAIN_MIN flops or more gives it the second
         set ranked [lsort -integer -decreasing -stride 2 -index 1 [concat core_clk 0 $votes]]
         set root [lindex $ranked 0]
+        if {[info exists ::env(SPARE_FIRST_CLOCK)]} {
+            set root $::env(SPARE_FIRST_CLOCK)
+        }
         set flop_roots [list $root $root]
         foreach {name count} [lrange $ranked 2 end] {
             if {$name ne $root && $count >= $::env(SPARE_DOMAIN_MIN)} {
