@@ -251,7 +251,7 @@ proc insert_spares {} {
             set root $::env(SPARE_FIRST_CLOCK)
         }
         set flop_roots [list $root $root]
-        foreach {name count} [lrange $ranked 2 end] {
+        foreach {name count} $ranked {
             if {$name ne $root && $count >= $::env(SPARE_DOMAIN_MIN)} {
                 set flop_roots [list $root $name]
                 break
