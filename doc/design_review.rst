@@ -629,8 +629,8 @@ what is left out.
      - The top's layout (hold stage) and the ``res_ready`` path in
        ``runs/reports/setup_slack.rst``.
    * - W9
-     - The plan's chain bound was miscounted (664.5 for 20 clusters, which is
-       665.5).
+     - The plan's chain bound was miscounted: 664.5 for 20 clusters, where
+       2,622 flops give 665.5 (and the partition's 2,621 give 665.25).
      - minor
      - Corrected. The plan of 667 holds.
      - Documents only.

@@ -187,8 +187,8 @@ within one core period. The chip's test controller must meet that or hold
 Chains 0 to 15 start with a segment of top flops and go on through a partition
 chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
 an odd number of flops gives out the complement of what was shifted in. The
-lengths below are those of the release layouts, the same as on layout 5f2aa12
-(``runs/top_scan.rst``). Since release 1.1 the flops of each top chain follow
+lengths below are those of the release 1.5 layouts, spare flops included (59
+at the top on chains 0 to 18, 9 on chain 19, and 30 in each partition). Since release 1.1 the flops of each top chain follow
 the clock tree rather than their placement, so the order of a chain must be
 taken from the delivered netlist.
 
@@ -204,126 +204,126 @@ taken from the delivered netlist.
      - ``scan_out`` inverted
    * - 0
      - ``core_clk``
-     - 320
-     - ``u_match0`` chain 0 (655)
-     - 975
-     - yes
+     - 312
+     - ``u_match0`` chain 0 (662)
+     - 974
+     - no
    * - 1
      - ``core_clk``
-     - 321
-     - ``u_match0`` chain 1 (656)
-     - 977
+     - 312
+     - ``u_match0`` chain 1 (663)
+     - 975
      - yes
    * - 2
      - ``core_clk``
-     - 321
-     - ``u_match0`` chain 2 (655)
-     - 976
-     - no
+     - 312
+     - ``u_match0`` chain 2 (663)
+     - 975
+     - yes
    * - 3
      - ``core_clk``
-     - 321
-     - ``u_match0`` chain 3 (656)
-     - 977
-     - yes
+     - 313
+     - ``u_match0`` chain 3 (663)
+     - 976
+     - no
    * - 4
      - ``core_clk``
-     - 321
-     - ``u_match1`` chain 0 (655)
-     - 976
+     - 312
+     - ``u_match1`` chain 0 (662)
+     - 974
      - no
    * - 5
      - ``core_clk``
-     - 321
-     - ``u_match1`` chain 1 (656)
-     - 977
+     - 312
+     - ``u_match1`` chain 1 (663)
+     - 975
      - yes
    * - 6
      - ``core_clk``
-     - 320
-     - ``u_match1`` chain 2 (655)
-     - 975
-     - yes
+     - 313
+     - ``u_match1`` chain 2 (663)
+     - 976
+     - no
    * - 7
      - ``core_clk``
-     - 321
-     - ``u_match1`` chain 3 (656)
-     - 977
+     - 312
+     - ``u_match1`` chain 3 (663)
+     - 975
      - yes
    * - 8
      - ``core_clk``
-     - 321
-     - ``u_match2`` chain 0 (655)
-     - 976
+     - 312
+     - ``u_match2`` chain 0 (662)
+     - 974
      - no
    * - 9
      - ``core_clk``
-     - 321
-     - ``u_match2`` chain 1 (656)
-     - 977
-     - yes
-   * - 10
-     - ``core_clk``
-     - 321
-     - ``u_match2`` chain 2 (655)
+     - 313
+     - ``u_match2`` chain 1 (663)
      - 976
      - no
+   * - 10
+     - ``core_clk``
+     - 312
+     - ``u_match2`` chain 2 (663)
+     - 975
+     - yes
    * - 11
      - ``core_clk``
-     - 321
-     - ``u_match2`` chain 3 (656)
-     - 977
+     - 312
+     - ``u_match2`` chain 3 (663)
+     - 975
      - yes
    * - 12
      - ``core_clk``
-     - 320
-     - ``u_match3`` chain 0 (655)
+     - 313
+     - ``u_match3`` chain 0 (662)
      - 975
      - yes
    * - 13
      - ``core_clk``
-     - 321
-     - ``u_match3`` chain 1 (656)
-     - 977
+     - 312
+     - ``u_match3`` chain 1 (663)
+     - 975
      - yes
    * - 14
      - ``core_clk``
-     - 321
-     - ``u_match3`` chain 2 (655)
-     - 976
-     - no
+     - 312
+     - ``u_match3`` chain 2 (663)
+     - 975
+     - yes
    * - 15
      - ``core_clk``
-     - 321
-     - ``u_match3`` chain 3 (656)
-     - 977
-     - yes
+     - 313
+     - ``u_match3`` chain 3 (663)
+     - 976
+     - no
    * - 16
      - ``core_clk``
-     - 981
+     - 979
      - none
-     - 981
+     - 979
      - yes
    * - 17
      - ``core_clk``
-     - 981
+     - 979
      - none
-     - 981
+     - 979
      - yes
    * - 18
      - ``core_clk``
-     - 981
+     - 980
      - none
-     - 981
-     - yes
+     - 980
+     - no
    * - 19
      - ``fab_clk``
-     - 1,224
+     - 1,221
      - none
-     - 1,224
-     - no
+     - 1,221
+     - yes
 
-A pattern takes 1,224 shift cycles, set by chain 19, and one capture cycle.
+A pattern takes 1,221 shift cycles, set by chain 19, and one capture cycle.
 
 
 Pin sides
@@ -617,9 +617,10 @@ sit in clusters of 29 cells (3.51 um2), each with its own tie cells:
   the partition),
 * ``TIEHIx1`` and ``TIELOx1``.
 
-The partition has 17 clusters on a 27 um grid over its core. The top has a
-20 um grid over the spine, where the decoder, the issue stage, the merge and the
-result port sit, and a 60 um grid over the channels. ``make spare-report``
+The partition has 15 clusters, on a 20 um grid over its match control,
+normalizer and class queue and a 34 um grid elsewhere. The top has 34, on a
+20 um grid over the spine, where the decoder, the issue stage, the merge, the
+result port and the two FIFOs sit, and a 60 um grid over the channel mouths. ``make spare-report``
 lists every cluster with its place and contents (``build/reports/spares/``), and
 the spare instances are named ``spare_K_N`` for cluster K, with tie cells
 ``spare_K_tiehi`` and ``spare_K_tielo`` and tie nets ``spare_K_hi`` and
@@ -628,8 +629,9 @@ the spare instances are named ``spare_K_N`` for cluster K, with tie cells
 Every gate input is on a tie net and every gate output is open. Gates, tie
 cells and tie nets are dont-touch, and every spare is placed FIRM. A spare
 flop has D on the low tie net, SE on ``scan_en`` and its clock pin on an ungated
-leaf of its clock (``fab_clk`` in clusters beside the fabric logic, ``core_clk``
-elsewhere), and it is a link of a scan chain. The spares hold no state that
+leaf of its clock, and it is a link of a scan chain. Every cluster at the top has
+a ``core_clk`` flop, and the nine beside the fabric logic have a ``fab_clk`` flop
+as their second. The spares hold no state that
 anything reads, and no reset reaches them.
 
 A metal-only fix uses them as follows:
@@ -661,6 +663,6 @@ Nothing is open at sign-off. The points that chip integration should know:
 * The timing views' clock-to-output arcs carry no derates, and the views
   leave out the exceptions between the clocks and the bounds on the reset
   pins, which the chip's constraints must repeat.
-* The fabric chain (1,224 flops) sets the shift cycles of a pattern. The
+* The fabric chain (1,221 flops) sets the shift cycles of a pattern. The
   core chains are balanced, and a chain may not cross a clock domain.
 

@@ -999,6 +999,13 @@ The release 1.4 ECO stitches the four flops of ``match_disable`` into chain 16, 
 bits 51 and 52 of the decoder's record register, which share their clock leaf with the new
 flops. Chain 16 grows from 970 to 974 flops, within its plan of 1,000.
 
+From release 1.5 the chains also hold the spare flops. The partition's 2,621 flops and 30
+spare flops make four chains of 662 and 663. At the top, 7,935 core flops (59 of them
+spares) and the 16 partition chains counted at 667 give (7,935 + 16 x 667) / 19 = 979.3
+flops a chain, which makes segments of 312 or 313 flops and chains 16 to 18 of 979 and
+980. With the real partition chains, chains 0 to 15 come to 974 to 976 flops. Chain 19
+holds the 1,212 fabric flops and 9 spare flops, 1,221 in all.
+
 Each level plans its chain length per clock in its global placement settings
 (``SCAN_LENGTHS``, with ``BLOCK_SCAN_LENGTHS`` at the top). The global placement stage
 fails when a chain comes out longer than planned. At the top it counts each partition
@@ -1012,14 +1019,15 @@ chain at the partition's planned length.
      - planned
      - derivation
    * - ``hrc_match``, ``core_clk``
-     - 660
-     - 2,622 / 4 = 655.5, so at most 656, and 4 flops of margin
+     - 667
+     - (2,621 + 40) / 4 = 665.25 with up to 20 spare clusters, so at most 666, and a
+       flop of margin (660 up to release 1.4)
    * - ``hrc_top``, ``core_clk``
      - 1,000
      - mean 977.1 and 2.3% of margin, within the bound of 10% over the mean (1,074)
    * - ``hrc_top``, ``fab_clk``
      - 1,250
-     - 1,224 and 2.1% of margin
+     - 1,224 and 2.1% of margin (1,221 with the spares in release 1.5)
 
 The margins let a later netlist add a few flops without a change of settings. A larger
 partition chain length moves flops from the segments to chains 16 to 18, so it must stay
@@ -1497,8 +1505,8 @@ Chains
 ------
 
 The spare flops lengthen the chains. The partition's planned chain length goes
-from 660 to 667, which holds 2,622 flops and up to 20 clusters in four balanced
-chains ((2,622 + 40) / 4 = 665.5, so at most 666), and the top counts each
+from 660 to 667, which holds 2,621 flops and up to 20 clusters in four balanced
+chains ((2,621 + 40) / 4 = 665.25, so at most 666), and the top counts each
 partition chain at 667. The top
 keeps its plan of 1,000 for the core chains and 1,250 for the fabric chain.
 
