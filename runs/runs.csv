@@ -78,3 +78,16 @@ ci14_a,2026-12-23,1aa5d48,both,CI (empty HOME),,,,,,,,,,CI PASS but the ECO step
 record14,2026-12-23,dfca004 (RTL b98884e with eco/ patches),all three,make signoff --record (clean checkout),29.3,0,3.94,,0,38943,,,,SIGNOFF PASS for hrc_match hrc_top and hrc_top_eco with the record written; every own check passed (SIGNOFF TARGET PASS) in about 97 minutes; the ECO top's DEF equals the development build's (release_1_4.rst)
 ci14_b,2026-12-23,54d0d81,all three,CI (empty HOME),,,,,,,,,,CI PASS in about 12 minutes with the ECO step running lock design and bench of hrc_top_eco (67 s)
 release14,2026-12-23,54d0d81 (RTL b98884e with eco/ patches),all three,make signoff --release (clean checkout),29.3,0,3.94,,0,38943,,,,SIGNOFF PASS for hrc_match hrc_top and hrc_top_eco under the release bars with lock goals and record passed and both tops' cell area rows pending under own keys; 24 cells added and none moved removed or resized; 143.052 mW; every own check passed; make handoff wrote the 28-line manifest (release_1_4.rst)
+freeze15,2026-12-23,311fac2,both,sign-off lock design bench coverage mutants (development build),,,,,,,,,,RTL with the partition disable register in the mainline: every item passed; mutants 100% and 95% at the top and 96.7% and 90% in the partition with the survivors of release 1.3 (rtl_freeze.rst)
+spare15_a,2026-12-23,60a9de0 (draft),hrc_match,global,,,,,,,,,,spares on a 25 um grid over the whole core: 24 clusters of 28 cells and 80.8 um2 (2.4%) and the first stitch stopped on a spare flop without a QN net (not taken)
+spare15_b,2026-12-23,60a9de0,hrc_match,gds,18.6,0,8.9,,0,,,,,spares on a 25 um grid: 18 clusters and 63 um2 (1.9%); flow slack on sign-off's extraction; sign-off of this layout passed structure equiv placement routing crossings bench gatesim power ir and failed only drc and lvs for want of its GDS (spare_cells.rst)
+spare15_c,2026-12-23,60a9de0 + draft settings,hrc_top,global (trials),,,,,,,,,,one global placement with the spares inserted again at dense pitches of 18 20 and 22 um and sparse pitches of 45 and 60 um: 20 and 60 um with two INVx8 a cluster placed all 29 replay cells at 1.7% (spare_cells.rst)
+top15_a,2026-12-23,60a9de0,hrc_top,cts (failed),,,,,,,,,,the clock tree stage swapped fabric spare flops to the wider SDFHx3 against fixed neighbours: four overlaps (design_review.rst W1)
+top15_b,2026-12-23,3e84742 (draft),hrc_top,hold (failed),58.7,0,-48.6,,49,,,,,after the review's changes: 930 fabric flops back to LVT because the scan enable tree to the clip FIFO went up the spine and back; hold repair after the tree was taken back for setup; 49 opens at the result port region after the hold stage
+top15_c,2026-12-23,3e84742 + enable buffers (draft),hrc_top,cts (not taken),,,-116.5,,,,,,,,a buffer for each 40 um square of scan enables: 1171 fabric flops in RVT but hold repair taken back with the clip inputs at -116.5 ps; a subtree for each clock kept 561 in RVT; one buffer for all fabric enables 1172 with the clip port's enables 50 ps short
+top15_d,2026-12-23,d98737d,hrc_top,gds (not taken),34.0,0,-54.7,,0,,,,,hold repair after the tree keeps cells that take setup slack and the dense grid covers the whole spine: GDS with hold -54.7 ps at FF where no row next to the result port region and the clip port had room for a delay cell
+top15_e,2026-12-23,d98737d + region release + fabric enable squares (draft),hrc_top,eco (failed),31.9,0,2.7,,0,,,,,region released after placement: hold +2.7 ps at route; one clock trunk net (seven leaf buffers within 3 um) stayed off M6-M7 after three rounds of the ECO stage and after its buffers' nets were routed again
+top15_f,2026-12-23,f78b8af,hrc_top,gds and whole sign-off (development build),30.8,0,3.6,,0,,,,,without the enable buffers: GDS at 6 and 8 threads with the same DEF; sign-off slack +32.0 ps and the res_ready path +342.3 ps at SS; every check that finished passed; its spare flops were all on core_clk by a fault of the clock rule (spare_cells.rst)
+top15_g,2026-12-23,8ae1248,hrc_top,gds (development build),34.0,0,3.3,,0,38752,,,,clock rule mended: 9 of 34 clusters with a fab_clk flop; spare report and spare flop check passed; 1923 hold cells and 38752 placed cells without spares; 6655.06 um2 of cells without spares
+ci15b,2026-12-23,b9c36a9,both,CI (empty HOME),,,,,,,,,,CI PASS in about 14 minutes
+record15,2026-12-23,b9c36a9,both,make signoff --record (clean checkout),,,,,,,,,,SIGNOFF PASS hrc_match; hrc_top failed electrical (18 frame bank wmask pins at up to 108.2 ps slew) and the own eco-case failed (its edited DEF sends the ECO stage into a clock buffer with no stronger size); SIGNOFF TARGET FAIL (spare_cells.rst)

@@ -19,7 +19,17 @@ tree builder makes them sinks of ungated leaves. The stitcher then puts the spar
 chains of their own clock like any other flop, and the tree stage orders them along the
 tree.
 
-@INSERTION_TABLE@
+On the layouts of commit 8ae1248 and the record run of b9c36a9 (``global/spare_clusters.rpt``):
+
+=========  ========  ==========  ===========  ==============================================
+level      clusters  spare area  share        points dropped
+=========  ========  ==========  ===========  ==============================================
+hrc_match  15        52.71 um2   1.59%        6 (no free row space)
+hrc_top    34        119.47 um2  1.76%        17 (15 no free row space, 2 in soft blockages)
+=========  ========  ==========  ===========  ==============================================
+
+At the top 9 clusters have one ``core_clk`` and one ``fab_clk`` flop and 25 have two
+``core_clk`` flops. Chain 19 holds 9 spare flops (1,221 flops), and chains 0 to 18 hold 59.
 
 Spare report
 ------------
@@ -39,13 +49,24 @@ the match control's ``window_done`` and ``pass_valid`` flops and at the classifi
 decision bits ``u_normalizer.score_data[34:32]``
 (``scripts/spare_replay/hrc_match.csv``).
 
-@REPORT_LINES@
+From ``make spare-report`` on the layouts of 8ae1248::
+
+   SPARE REPORT PASS hrc_match: 15 of 15 replay cells on spares, 435 spares in 15 clusters, 1.59% of the standard-cell area
+   SPARE REPORT PASS hrc_top: 29 of 29 replay cells on spares, 986 spares in 34 clusters, 1.76% of the standard-cell area
+
+The top has 6,774.52 um2 of standard cells, 6,655.06 um2 without spares, and 38,740 cells
+without spares. The partition has 3,322.64 um2, 3,269.93 um2 without spares. The farthest
+replayed cell of the top lies 19.42 um from its spare (``u_decoder.match_disable[1]$_SDFFE_PP0P_``, SDFHx2), close to
+the 20 um reach.
 
 ``make spare-report-case`` runs the top's report on a copy of its final DEF without the
 clusters within 25 um of release 1.4's register group, and on one without any spare. Both
 must fail, the first with all four ``match_disable`` bits left over.
 
-@CASE_LINES@
+Seen on the same layout::
+
+   SPARE REPORT FAIL hrc_top: build/reports/spares/cases/none.def holds no spare_ cells
+   the spare report fails on the top without the clusters at the decoder and without spares, as expected
 
 Checks that meet the spares
 ---------------------------
@@ -63,7 +84,15 @@ placed cells with and without them. Its delay cells would otherwise count as hol
 stop the count, since their outputs are open, which the count of release 1.4 did on the
 first top with spares (``HOLD CELLS FAIL: spare_0_23 drives nothing``).
 
-@CHECK_LINES@
+Seen on the same layout::
+
+   SPARE FLOPS PASS hrc_match: the 30 flops new in the final netlist are the DEF's spare flops, each with D tied
+   SPARE FLOPS PASS hrc_top: the 68 flops new in the final netlist are the DEF's spare flops, each with D tied
+   SPARE FLOPS FAIL hrc_top: case_extra_flop is new in the final netlist and no spare flop of the DEF
+   SPARE FLOPS FAIL hrc_top: spare_0_0 has its D on scan_en, driven by input port scan_en
+
+``make hold-cells`` counted 1,923 hold cells (145 on core chain links), and 38,752 placed
+cells without the 986 spares.
 
 Pictures
 --------
@@ -148,3 +177,23 @@ What failed or went unchecked
   1.4 failed on the first top with spares and the new count passed on the same layout.
 * A spare flop takes a clock by the flops near its cluster after the first global
   placement, not where they end up.
+
+Record run
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of b9c36a9 ended with SIGNOFF
+TARGET FAIL. The partition gave SIGNOFF PASS (setup +27.5 ps, hold +8.05 ps, 3,322.64 um2,
+24.187 mW). The top failed one check, and one own check failed::
+
+   FAIL  electrical   7 of 13 items passed
+     fail slew/func/SS: 18 pins over; worst u_band.g_bank[2].u_bank.u_macro/wmask_in[62] 0.1082 ns (at most 0.1)
+   SIGNOFF FAIL hrc_top (not signed off): 28 passed; failed: electrical
+   SIGNOFF TARGET FAIL: signoff-hrc_top eco-case
+
+The slew misses are on one frame bank's write mask pins, which the ECO stage gives one
+shared tie cell for each run of 64 pins. On the development layout of f78b8af, whose only
+difference is the clocks of the spare flops, electrical passed. ``eco-case`` fails because
+its edited DEF (the root trunk net moved to M5), written for the release 1.3 layout, now
+first sends the ECO stage into a clock buffer with no stronger size
+(``clkbuf_7_4__f_core_clk``), so the case no longer reaches the trunk check. Neither has been
+fixed, so release 1.5 is not signed off.

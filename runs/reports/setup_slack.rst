@@ -158,7 +158,26 @@ beside the result FIFO in the south spine, so the worst ``res_ready`` path ended
 replaced it with the 52-bit ``res_word`` (commit b98884e), and its new layout put the FIFO in the
 north spine and half of the register toward the pins.
 
-The cause is placement, so the release 1.4 ECO, which may move no cell and resize none, leaves
+Release 1.5 fixed the path at its cause (``doc/plan.rst``, Result port region). The 53
+flops of ``res_word`` and ``res_valid`` are held in an exclusive region at the centre of
+the result FIFO's words through placement, and the ECO stage's threshold recovery leaves
+the 288 cells in the fanout of ``res_ready`` in LVT. On the development layout of f78b8af
+sign-off's setup report at SS (func, with aging) gives the path +342.3 ps at
+``u_result_port.res_word[14]``, against +49.6 ps in release 1.3 and +49.8 ps in release 1.4.
+The data path now runs from the port buffer through five slew buffers along the east
+channel to the read enable (an ``OA21x2`` and an ``OR2x4``), three fanout buffers, the
+register's load logic and one ``HB4xp67``, all in the spine, and takes 756 ps against 1,049
+ps. The release run's figure is in ``runs/release_1_5.rst``.
+
+====================================  ============  ============  ============
+``res_ready`` to ``res_word`` at SS   release 1.3   release 1.4   release 1.5
+====================================  ============  ============  ============
+slack (sign-off, func with aging)     +49.6 ps      +49.8 ps      +342.3 ps
+data path                             1,048.9 ps    about 1,049   756.1 ps
+register bits outside the spine       26 of 52      26 of 52      0
+====================================  ============  ============  ============
+
+In release 1.4 the cause was placement, so its ECO, which may move no cell and resize none, left
 the path as it is. A timing trial that put the 15 cells back to LVT in place read +204.9 ps,
 with +21.5 ps of hold kept at bit 42, but that is a resize and was not taken. A later layout
 should hold ``res_word`` and ``res_valid`` in a placement region beside the read mux in the
