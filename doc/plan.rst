@@ -140,7 +140,11 @@ until the first ``pix_sof``. Then:
   was closed, increments ``wr_swath`` modulo 2^16 and clears ``lines_cur``.
   The word becomes word 0 of row 0 in a new running line.
 * A word without ``pix_sof`` is the next word of the current line. After word
-  31 the line is complete and ``lines_cur`` increments, saturating at 65535.
+  31 the line is complete and ``lines_cur`` increments, saturating at 2^17 - 1
+  (131,071). ``lines_cur`` and ``prev_lines`` have 17 bits and ``prev_span +
+  lines_cur`` 18, so every count that a rule compares for a row of at most
+  65,519 (up to 65,519 + 29 = 65,548) is exact, and once a count saturates,
+  every clip that it decides is LATE.
 * The running line advances with each completed line and with each partial
   close. Words of the line in progress are not read.
 

@@ -280,8 +280,9 @@ package hrc_model_pkg;
     next.word++;
     if (next.word == LINE_WORDS) begin
       next.word = 0;
-      if (next.lines_cur < 65535)
-        next.lines_cur++;
+      // The count does not saturate here. The RTL's count saturates at 2^17 - 1, above every
+      // count that a decision on a row of at most 65,519 compares, so both decide alike.
+      next.lines_cur++;
       next.running_line++;
     end
     return next;

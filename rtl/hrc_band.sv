@@ -57,9 +57,9 @@ module hrc_band (
   logic [63:0]           write_data;
   logic [15:0]           wr_swath;
   logic [15:0]           wr_swath_previous;
-  logic [15:0]           lines_cur;
-  logic [15:0]           prev_lines;
-  logic [16:0]           span_from_previous;
+  logic [16:0]           lines_cur;
+  logic [16:0]           prev_lines;
+  logic [17:0]           span_from_previous;
   logic [4:0]            start_current;
   logic [4:0]            start_previous;
   logic [2:0]            start_bank_current;

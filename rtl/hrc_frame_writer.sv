@@ -14,9 +14,9 @@ module hrc_frame_writer (
   output logic [63:0] write_data,
   output logic [15:0] wr_swath,
   output logic [15:0] wr_swath_previous,
-  output logic [15:0] lines_cur,
-  output logic [15:0] prev_lines,
-  output logic [16:0] span_from_previous,
+  output logic [16:0] lines_cur,
+  output logic [16:0] prev_lines,
+  output logic [17:0] span_from_previous,
   output logic [4:0]  start_current,
   output logic [4:0]  start_previous,
   output logic [2:0]  start_bank_current,
@@ -63,8 +63,9 @@ module hrc_frame_writer (
   assign target_word = delay_sof ? 5'd0 : word;
   assign target_bank = target_word[2:0] + {target_line[1:0], 1'b0} + target_line[2:0];
 
-  // lines_cur saturates at 65535
-  assign count_line = (lines_cur != 16'hFFFF);
+  // lines_cur saturates at 2^17 - 1. A clip's first row is at most 65,519, so every count that the
+  // issue checks compare (up to 65,519 + 29) is exact, and a saturated count reads every clip as LATE.
+  assign count_line = (lines_cur != 17'h1FFFF);
 
   // Bank write registers
   always_ff @(posedge clk) begin
@@ -103,7 +104,7 @@ module hrc_frame_writer (
       wr_swath_previous <= wr_swath;
       lines_cur <= '0;
       prev_lines <= lines_cur;
-      span_from_previous <= {1'b0, lines_cur} + {16'd0, partial};
+      span_from_previous <= {1'b0, lines_cur} + {17'd0, partial};
       start_current <= sof_line;
       start_previous <= start_current;
       start_bank_current <= {sof_line[1:0], 1'b0} + sof_line[2:0];
@@ -112,8 +113,8 @@ module hrc_frame_writer (
       word <= word + 5'd1;
       if (word == 5'd31) begin
         line <= line + 5'd1;
-        lines_cur <= lines_cur + {15'd0, count_line};
-        span_from_previous <= span_from_previous + {16'd0, count_line};
+        lines_cur <= lines_cur + {16'd0, count_line};
+        span_from_previous <= span_from_previous + {17'd0, count_line};
       end
     end
   end

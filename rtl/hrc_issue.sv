@@ -28,9 +28,9 @@ module hrc_issue (
 
   input  logic [15:0] wr_swath,
   input  logic [15:0] wr_swath_previous,
-  input  logic [15:0] lines_cur,
-  input  logic [15:0] prev_lines,
-  input  logic [16:0] span_from_previous,
+  input  logic [16:0] lines_cur,
+  input  logic [16:0] prev_lines,
+  input  logic [17:0] span_from_previous,
   input  logic [4:0]  start_current,
   input  logic [4:0]  start_previous,
   input  logic [2:0]  start_bank_current,
@@ -223,9 +223,9 @@ module hrc_issue (
   assign swath_future = (distance > 16'sd0);
 
   // Line checks
-  assign current_wait = ({1'b0, lines_cur} < head_row_plus_16);
-  assign current_late = ({1'b0, lines_cur} > head_row_plus_28);
-  assign previous_late = (head_row_plus_16 > {1'b0, prev_lines}) | (span_from_previous > head_row_plus_28);
+  assign current_wait = (lines_cur < head_row_plus_16);
+  assign current_late = (lines_cur > head_row_plus_28);
+  assign previous_late = (head_row_plus_16 > prev_lines) | (span_from_previous > {1'b0, head_row_plus_28});
 
   // Verdict in priority order
   always_comb begin
