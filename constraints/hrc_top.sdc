@@ -97,11 +97,12 @@ set_false_path -hold -from [get_ports fab_rst_n]
 # Scan ports
 # Chains 0 to 18 run on core_clk and chain 19 on fab_clk, each port against its own chain's
 # clock. Outside shift, scan_en is timed like a slow data input with a fifth of the core
-# period, against core_clk only. Its paths into the fabric registers are then crossings
-# under the bound of one core period, which is tighter than a fab_clk delay would be. A
-# second delay on fab_clk made every path into the core registers a crossing as well,
-# which flat timing missed by 75 ps at the partitions' macro enables, since that bound
-# ignores the clock tree's latency.
+# period against core_clk. Its setup into the fabric registers is then a crossing under the
+# bound of one core period, which is tighter than a fab_clk delay would be. That crossing has
+# no hold check, so scan_en also gets a minimum delay of 0 against fab_clk, which checks its
+# hold into the fabric flops and the clip FIFO entry gates. A maximum delay on fab_clk would
+# make every setup path into the core registers a crossing too, which ignores the clock
+# tree's latency and missed by 75 ps at the partitions' macro enables in flat timing.
 set scan_delay [expr {0.2 * $core_period}]
 set core_scan_in {}
 set core_scan_out {}
@@ -116,6 +117,9 @@ set_input_delay {*}$core_edge -max $scan_delay $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max $scan_delay $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
+if {$mode ne "shift"} {
+    set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports scan_en]
+}
 set_input_delay {*}$fab_edge -max $scan_delay [get_ports {scan_in[19]}]
 set_input_delay {*}$fab_edge -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fab_edge -max $scan_delay [get_ports {scan_out[19]}]

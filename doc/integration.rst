@@ -180,9 +180,10 @@ numbered as in the interface specification, each within one clock domain.
 high it selects shift, enables all clock gates and holds the macro enables
 off. A shift therefore cannot write the template macros or the frame banks.
 The constraints time ``scan_en`` outside shift as a slow input with 190 ps of
-input delay against ``core_clk``, and its paths into the ``fab_clk`` registers
-within one core period. The chip's test controller must meet that or hold
-``scan_en`` steady around every capture edge.
+input delay against ``core_clk``. Its setup into the ``fab_clk`` registers is
+bounded by one core period, and its hold into them is checked against
+``fab_clk`` with a minimum input delay of 0. The chip's test controller must
+meet that or hold ``scan_en`` steady around every capture edge.
 
 Chains 0 to 15 start with a segment of top flops and go on through a partition
 chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
@@ -532,11 +533,20 @@ load. At SS, sign-off's derated arrival at a top output is up to 91.2 ps later
 (max) and 37.4 ps earlier (min) than the view gives.
 
 The models do not carry the exceptions between the clocks or the bounds on the
-reset pins. The top's view therefore has setup and hold arcs from ``scan_en``
-to ``fab_clk``, where the constraints bound the crossing by one core period and
-check no hold, and plain setup arcs on ``core_rst_n`` and ``fab_rst_n``, which
-the constraints bound by one period of their clock ignoring latency. The
-chip's constraints must repeat these exceptions.
+reset pins. The top's view therefore has setup arcs from ``scan_en`` to
+``fab_clk``, where the constraints bound the crossing by one core period, and
+plain setup arcs on ``core_rst_n`` and ``fab_rst_n``, which the constraints
+bound by one period of their clock ignoring latency. The chip's constraints
+must repeat these exceptions:
+
+* setup between ``core_clk`` and ``fab_clk`` in either direction at most one
+  core period (952 ps), ignoring clock latency, and no hold check on those
+  paths,
+* a second input delay on ``scan_en`` outside shift, minimum 0 against
+  ``fab_clk`` with ``-add_delay``, so that its hold into the ``fab_clk`` flops
+  and the clip FIFO entry gates is checked as the view's hold arcs give it,
+* ``core_rst_n`` and ``fab_rst_n`` at most one period of their own clock,
+  ignoring latency, and no hold check.
 
 ``make model-check`` times each routed level at SS and FF with its SPEF (the
 top with the partitions by their Liberty), as each arc is defined above, and
