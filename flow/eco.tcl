@@ -308,8 +308,9 @@ if {[info exists ::env(VT_RECOVERY)]} {
 # Placement gives every tied macro pin a tie cell of its own, 64 for each frame bank's write
 # mask, whose pins stand 0.144 um apart on one edge. Each run of up to TIE_GROUP such pins keeps
 # the first pin's tie cell, the other tie cells go, and the kept nets are routed again. A tie
-# cell has no timing arc and no capacitance limit. Taking them out after routing leaves every
-# other cell where it stands.
+# cell has no timing arc and no capacitance limit, but sign-off reads the slew at the far pins of
+# the routed net, which passed 100 ps on one bank with 64 pins to a net, so a run holds 32.
+# Taking them out after routing leaves every other cell where it stands.
 proc share_ties {group} {
     set block [ord::get_db_block]
     set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]

@@ -219,7 +219,7 @@ hrc_top.route := \
 	SLVT_LIMIT=25
 
 # Clock buffers resized where their nets break the slew limit once extracted, logic cells
-# with setup to spare in RVT, the frame banks' write masks on one tie cell each, and clock
+# with setup to spare in RVT, each half of a frame bank's write mask on one tie cell, and clock
 # trunk nets off their layers routed again
 # RVT cells are about a quarter slower than LVT at SS, so a cell needs 60 ps of slack to be
 # swapped, and any left under 20 ps after the swaps go back.
@@ -236,7 +236,7 @@ hrc_top.eco := \
 	'VT_RECOVERY=L R' \
 	'VT_RECOVERY_SLACK=60 20' \
 	VT_RECOVERY_KEEP=res_ready \
-	TIE_GROUP=64 \
+	TIE_GROUP=32 \
 	ECO_ROUNDS=3
 
 # Hold repair on sign-off's extraction
