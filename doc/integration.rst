@@ -44,7 +44,10 @@ and ``max_clock_tree_path`` arcs, rising edge, at the table's smallest input
 transition). The two clocks have no phase relation, and all crossings between
 them are inside the block. Both clocks must run whenever either reset is
 asserted, because the clock-domain crossing FIFOs reset by a handshake between
-the two sides.
+the two sides. Outside reset either clock may pause and resume without loss.
+The function holds at any ratio of the two clocks up to their rated
+frequencies. The reset pulse and handshake times are given for the rated
+clocks.
 
 The chip's clock tree should deliver the block's ``core_clk`` and ``fab_clk``
 pins early by the block's insertion delay, which its timing view gives at each

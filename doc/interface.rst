@@ -249,7 +249,7 @@ and kept over a fabric reset. There is no read-back.
        Q1.15
    * - others
      - none
-     - The record is ignored.
+     - The record waits like any other CONFIG record and then has no effect.
 
 For example, 0x3230000040006000 sets the thresholds of class 3 to 0.75
 nominal (0x6000) and 0.5 failure (0x4000). 0x3000000010000000 sets ``map_a``
@@ -498,12 +498,11 @@ There are 20 chains at the top. No chain crosses a clock domain.
    * - 19
      - top chain in ``fab_clk``
 
-In the RTL the partition chains are wired straight through and the top chains
-16 to 19 are tied to zero. The flow stitches the top's flops, and puts a
-segment of them ahead of each partition chain so that the 19 ``core_clk``
-chains come out about equal in length. The integration notes give the
-lengths. In ``shift`` mode both clocks run at
-100 MHz with ``scan_en`` high, and the macros' enables are held off. After a
+In the RTL every ``scan_out`` bit is tied to zero, and the flow stitches the
+chains. It puts a segment of top flops ahead of each partition chain so that
+the 19 ``core_clk`` chains come out about equal in length. The integration
+notes give the lengths. In ``shift`` mode both clocks run at 100 MHz with
+``scan_en`` high, and the macros' enables are held off. After a
 shift both resets must be applied and the templates loaded again before
 functional use.
 
@@ -643,7 +642,9 @@ windows in the order they were issued to it, and LATE and OUT_OF_RANGE results
 leave the issue stage in queue order, but the merge serves these five sources
 in round-robin order. The order between clips is therefore free, and the host
 matches results by tag. An accepted clip gets one result, unless a reset
-removes it as described below.
+removes it as described below. The latency is not specified. At the rated
+clocks a ready clip on an idle block is answered about 74 core cycles (70 ns)
+after it is taken.
 
 If ``res_ready`` stays low, the result FIFO fills and the block stops issuing,
 mapping and decoding in turn until ``clip_ready`` falls. No clip or result is
@@ -655,8 +656,7 @@ Swath change
 A ``pix_sof`` closes the current swath and starts the next. With the distance
 ``d`` between a clip's swath and the writer's swath, as in the issue rules:
 
-* A clip of a later swath (``d > 0``) waits for its swath, however far ahead
-  it is.
+* A clip of a later swath (``d`` from 1 to 32,767) waits for its swath.
 * A clip of the previous swath (``d = -1``) is served only if its 16 rows are
   full lines of that swath and are still within the 28-line limit, and
   returns LATE otherwise.
@@ -682,8 +682,11 @@ release a stream that is stuck behind a waiting CONFIG or a full clip FIFO.
 While its synchronized copy in the core is high, each clip evaluated at the
 issue stage returns LATE, whether or not it is ready. A discarded clip is
 still dropped and an out-of-range clip still returns OUT_OF_RANGE. Windows already issued
-finish normally. For a clip evaluated within a few core cycles of a
-``clip_flush`` edge, either outcome is correct. To abort a scan, the host
+finish normally. The port registers ``clip_flush`` at a ``fab_clk`` edge, and
+a two-flop synchronizer takes it to the issue stage with no register between,
+so the issue stage sees a change from the second or third ``core_clk`` edge
+after the ``fab_clk`` edge that captured it. For a clip evaluated between the
+pin's change and that edge, either outcome is correct. To abort a scan, the host
 raises ``clip_flush``, waits for the results of all clips in flight, and
 lowers it.
 
@@ -708,9 +711,11 @@ When the two resets overlap, the effects of both apply.
 Fabric reset against traffic
 ----------------------------
 
-While ``fab_rst_n`` is low and until both FIFOs have finished their
-handshakes, ``clip_ready`` and ``res_valid`` are low, and a result offered on
-``res_*`` is withdrawn. Records in the clip FIFO and results in the result
+From at most three ``fab_clk`` cycles after ``fab_rst_n`` falls until both
+FIFOs have finished their handshakes, ``clip_ready`` and ``res_valid`` are
+low, and a result offered on ``res_*`` is withdrawn. A clip taken after
+``fab_rst_n`` falls gets no result, and another record taken then may or may
+not take effect. Results taken before ``res_valid`` fell stand. Records in the clip FIFO and results in the result
 FIFO are lost. No result is returned after the reset for any clip accepted
 before it, including clips whose windows are still in flight. The core keeps
 its configuration, ``swath_hi``, the frame band and the writer's state, and
@@ -736,7 +741,7 @@ offered in the first cycle after the reset thus starts swath 0. Words captured
 while ``core_rst_n`` is sampled low are ignored. Whether a word captured at E0
 itself is written is not specified, and the front end must not rely on it.
 
-In the first fabric cycle after either reset, ``clip_ready`` is still low and
-a record offered then is not taken. The host offers it again when
+At the first two ``fab_clk`` edges after either reset pin rises,
+``clip_ready`` is still low and a record offered then is not taken. The host offers it again when
 ``clip_ready`` is high. How long ``clip_ready`` stays low after a reset is not
 fixed, because the FIFO handshakes cross between the clocks.

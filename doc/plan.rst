@@ -604,7 +604,8 @@ partitions          4 (16 cycles per window each, four partitions)
 Bank conflicts between slots therefore set the rate. With older rows first
 and round robin among equal rows we expect about 6.3 cycles on random windows
 and at most 6.5 on regular hotspot arrays at pitches of 48, 68 and 128
-pixels. Plain round robin gives 7.1 to 7.4 on such arrays, which is why the
+pixels. An array at pitch P has clips at columns 0, P, 2P and so on up to 240
+along one row, then along the next row of the array. Plain round robin gives 7.1 to 7.4 on such arrays, which is why the
 arbiters rank by age.
 
 At ``NUM_PRODUCTS`` = 16 a partition needs 32 cycles per window, and four
