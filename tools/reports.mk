@@ -11,8 +11,8 @@ routed = $(or $(ROUTED.$(1)),$(BUILD)/$(1)/final)/$(1)$(2)
 parasitics = $(or $(PARASITICS.$(1)),$(BUILD)/$(1)/final/$(1).spef)
 report_parasitics = $(foreach level,$(LEVELS),$(call parasitics,$(level)))
 
-.PHONY: reports setup-slack setup-slack-case clock-wires clock-wires-case flat-timing power-sources
-reports: setup-slack setup-slack-case clock-wires flat-timing
+.PHONY: reports setup-slack setup-slack-case clock-wires clock-wires-case flat-timing power-sources scan-en-hold scan-en-hold-case
+reports: setup-slack setup-slack-case clock-wires flat-timing scan-en-hold scan-en-hold-case
 
 # Setup slack at SS with and without the aging derate
 # Each mode and derate is read in a session of its own, as at sign-off, and gives two rows,
@@ -166,6 +166,33 @@ flat-timing: $(report_parasitics)
 		if [ -s $$run.txt ]; then grep -E "^(setup|hold|Largest|FLAT)" $$run.txt; else tail -20 $$run.log; failed=1; fi; \
 	done; done; \
 	exit $$failed
+
+# Hold of scan_en at FF in func, by clock and endpoint kind
+# The case drops the constraints' minimum delay of scan_en against fab_clk, which leaves the
+# fabric flops with no hold check from scan_en, and must fail.
+SCAN_EN_HOLD_CASE := tests/cases/scan_en_hold_unchecked.sed
+
+scan_en_hold = env $(call level_env,hrc_top) 'BLOCK_LIBS_FF=$(foreach b,$(hrc_top.blocks),$(BUILD)/$(b)/views/$(b)_FF.lib)' \
+	NETLIST=$(call routed,hrc_top,.v) SPEF=$(call parasitics,hrc_top) $(1) \
+	$(REPORT_RUN) scripts/scan_en_hold.tcl
+
+scan-en-hold: $(call parasitics,hrc_top)
+	@mkdir -p $(REPORTS_DIR)/scan_en
+	@$(call scan_en_hold,REPORT_FILE=$(REPORTS_DIR)/scan_en/hrc_top.txt) > $(REPORTS_DIR)/scan_en/hrc_top.log 2>&1 \
+		|| { tail -20 $(REPORTS_DIR)/scan_en/hrc_top.log; exit 1; }
+	@cat $(REPORTS_DIR)/scan_en/hrc_top.txt
+
+scan-en-hold-case: $(call parasitics,hrc_top)
+	@mkdir -p $(REPORTS_DIR)/scan_en/case
+	sed -f $(SCAN_EN_HOLD_CASE) constraints/hrc_top.sdc > $(REPORTS_DIR)/scan_en/case/hrc_top.sdc
+	@if cmp -s constraints/hrc_top.sdc $(REPORTS_DIR)/scan_en/case/hrc_top.sdc; then \
+		echo "$(SCAN_EN_HOLD_CASE) leaves the constraints unchanged"; exit 1; fi
+	@if $(call scan_en_hold,SDC_FILE=$(REPORTS_DIR)/scan_en/case/hrc_top.sdc REPORT_FILE=$(REPORTS_DIR)/scan_en/case/hrc_top.txt) \
+		> $(REPORTS_DIR)/scan_en/case/hrc_top.log 2>&1; then \
+		echo "the scan_en hold report passed the constraints of $(SCAN_EN_HOLD_CASE)"; exit 1; fi
+	@grep -m1 "SCAN_EN HOLD FAIL.*fab_clk flops" $(REPORTS_DIR)/scan_en/case/hrc_top.log \
+		|| { tail -20 $(REPORTS_DIR)/scan_en/case/hrc_top.log; echo "the scan_en hold report failed for another reason"; exit 1; }
+	@echo "the scan_en hold report rejects $(SCAN_EN_HOLD_CASE) as expected"
 
 # Feed points for IR drop at the top's assumed bump pads
 POWER_DEF ?= $(call routed,hrc_top,.def)
