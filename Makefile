@@ -333,7 +333,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := reset-known reset-known-case scan-shift scan-shift-case reports clock-wires-case hold-cells hold-cells-case \
 	check-hrc_match check-hrc_top floorplan-case scan-length-case eco-case model-check model-check-case \
 	constant-registers constant-registers-case index-monitor index-monitor-case \
-	bench-all bench-new-case bench-mutants bench-template-case \
+	bench-all bench-new-case bench-mutants bench-template-case bench-line-count-case \
 	spare-report spare-report-case spare-flops spare-flops-case
 
 .PHONY: signoff
