@@ -15,7 +15,8 @@ partition disable register before it was filed, and E1 to E6 from a reviewer who
 in that change and worked cases through its plan. V1 to V5 come from the review of the plan
 for release 1.5's spare cells (numbered S1 to S5 there), and W1 to W9 from a reviewer who
 worked mode changes, scan shift, resets, a later metal-only fix, the area and the result port
-region through that plan and its scripts before the layout. The last column names the testbench runs and checks that cover it,
+region through that plan and its scripts before the layout. F1 and F2 are faults of the design
+found after the release 1.5 layout, one in the RTL and one in the top's constraints. The last column names the testbench runs and checks that cover it,
 as listed at the end. Where they cover a case only in part, the entry says
 what is left out.
 
@@ -634,6 +635,33 @@ what is left out.
      - minor
      - Corrected. The plan of 667 holds.
      - Documents only.
+   * - F1
+     - A swath of 65,575 lines with ``swath_lines`` 65,535: a clip at row
+       65,519 sent after the last line, 56 lines behind the writer, returns
+       MATCHED from lines that the band has overwritten, because
+       ``lines_cur`` stops at 65,535 and ``prev_lines`` and ``prev_span``
+       with it. A clip of the previous swath at row 65,515, 62 lines behind,
+       does the same.
+     - serious
+     - ``lines_cur`` and ``prev_lines`` have 17 bits and saturate at
+       2^17 - 1, ``prev_span + lines_cur`` has 18, so every count compared
+       for a row of at most 65,519 is exact. In the RTL
+       (``hrc_frame_writer``, ``hrc_issue``) and the reference model.
+     - ``+test=long_swath``, which fails on counts that saturate at 65,535
+       (``make bench-line-count-case``).
+   * - F2
+     - The hold false path from ``core_clk`` to ``fab_clk`` also took the
+       hold check off ``scan_en`` into every ``fab_clk`` flop's SE pin and
+       the clip FIFO entry gates, since ``scan_en`` had its input delay on
+       ``core_clk`` only. A ``scan_en`` rise at the fabric edge that ends a
+       capture could then load a fabric flop's scan input unseen.
+     - serious
+     - ``scan_en`` has a second input delay outside shift, minimum 0 against
+       ``fab_clk``, so func checks its hold into the fabric registers at FF,
+       and the integration notes list it among the exceptions for the chip.
+     - Sign-off's timing of the top, and ``make scan-en-hold``, which fails
+       unless every flop with an SE pin of each clock has a checked hold path
+       from ``scan_en`` (``make scan-en-hold-case`` without the delay).
 
 Constant registers
 ------------------
@@ -904,6 +932,11 @@ partition's floorplan check and equivalence proof and the early sign-off, and
      - A template row sent while clips of its class wait in the issue
        queue. They must return MATCHED with the old row, and the clips
        behind the packet must be scored with the new one.
+   * - ``+test=long_swath``
+     - One swath of 65,575 lines at full rate with ``swath_lines`` 65,535.
+       Two clips near the top of the row range, sent 16 and 20 lines behind
+       the writer, must be served, and two clips sent after the last line
+       and one sent from the next swath must return LATE.
    * - ``+test=partition_disable``
      - All of the partition runs above in one run, in sign-off's bench,
        which takes twelve runs: eleven of release 1.3's and this one. It
@@ -919,10 +952,14 @@ partition's floorplan check and equivalence proof and the early sign-off, and
        bench-mutants`` must see the combined run fail on each of seven hand
        mutants in ``tests/cases/mutants``, and ``make bench-template-case``
        must see ``template_behind_clip`` fail on a decoder that writes the row
-       before the drain. ``+test=mixed +seed=2`` runs only here, and on the
-       netlists through sign-off's equivalence proofs.
+       before the drain. ``make bench-line-count-case`` must see
+       ``long_swath`` fail on line counts that saturate at 65,535
+       (``tests/cases/line_count_saturation.patch``). ``+test=mixed +seed=2``
+       and ``+test=long_swath`` run only here, and on the netlists through
+       sign-off's equivalence proofs.
    * - Release 1.4 ECO stage cases
-     - In release 1.4 only (``eco.mk``, since removed): the edit stage given
+     - In release 1.4 only (``eco/release_1_4/eco.mk``, which runs at commit
+       54d0d81): the edit stage given
        the gated leaf of the ``swath_lines`` register had to stop before it
        hung the new flops on it, and the hold stage given a 10 ps aim had to
        stop on the release 1.3 endpoints under it rather than pad them.
