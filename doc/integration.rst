@@ -191,8 +191,8 @@ meet that or hold ``scan_en`` steady around every capture edge.
 Chains 0 to 15 start with a segment of top flops and go on through a partition
 chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
 an odd number of flops gives out the complement of what was shifted in. The
-lengths below are those of the release 1.5 layouts, spare flops included (59
-at the top on chains 0 to 18, 9 on chain 19, and 30 in each partition). Since release 1.1 the flops of each top chain follow
+lengths below are those of the present layouts, spare flops included (52
+at the top on chains 0 to 18, 12 on chain 19, and 30 in each partition). Since release 1.1 the flops of each top chain follow
 the clock tree rather than their placement, so the order of a chain must be
 taken from the delivered netlist.
 
@@ -226,10 +226,10 @@ taken from the delivered netlist.
      - yes
    * - 3
      - ``core_clk``
-     - 313
+     - 312
      - ``u_match0`` chain 3 (663)
-     - 976
-     - no
+     - 975
+     - yes
    * - 4
      - ``core_clk``
      - 312
@@ -244,10 +244,10 @@ taken from the delivered netlist.
      - yes
    * - 6
      - ``core_clk``
-     - 313
+     - 312
      - ``u_match1`` chain 2 (663)
-     - 976
-     - no
+     - 975
+     - yes
    * - 7
      - ``core_clk``
      - 312
@@ -280,10 +280,10 @@ taken from the delivered netlist.
      - yes
    * - 12
      - ``core_clk``
-     - 313
+     - 312
      - ``u_match3`` chain 0 (662)
-     - 975
-     - yes
+     - 974
+     - no
    * - 13
      - ``core_clk``
      - 312
@@ -298,10 +298,10 @@ taken from the delivered netlist.
      - yes
    * - 15
      - ``core_clk``
-     - 313
+     - 312
      - ``u_match3`` chain 3 (663)
-     - 976
-     - no
+     - 975
+     - yes
    * - 16
      - ``core_clk``
      - 979
@@ -322,12 +322,12 @@ taken from the delivered netlist.
      - no
    * - 19
      - ``fab_clk``
-     - 1,221
+     - 1,224
      - none
-     - 1,221
-     - yes
+     - 1,224
+     - no
 
-A pattern takes 1,221 shift cycles, set by chain 19, and one capture cycle.
+A pattern takes 1,224 shift cycles, set by chain 19, and one capture cycle.
 
 
 Pin sides
@@ -631,7 +631,7 @@ sit in clusters of 29 cells (3.51 um2), each with its own tie cells:
 * ``TIEHIx1`` and ``TIELOx1``.
 
 The partition has 15 clusters, on a 20 um grid over its match control,
-normalizer and class queue and a 34 um grid elsewhere. The top has 34, on a
+normalizer and class queue and a 34 um grid elsewhere. The top has 32, on a
 20 um grid over the spine, where the decoder, the issue stage, the merge, the
 result port and the two FIFOs sit, and a 60 um grid over the channel mouths. ``make spare-report``
 lists every cluster with its place and contents (``build/reports/spares/``), and
@@ -643,7 +643,7 @@ Every gate input is on a tie net and every gate output is open. Gates, tie
 cells and tie nets are dont-touch, and every spare is placed FIRM. A spare
 flop has D on the low tie net, SE on ``scan_en`` and its clock pin on an ungated
 leaf of its clock, and it is a link of a scan chain. Every cluster at the top has
-a ``core_clk`` flop, and the nine beside the fabric logic have a ``fab_clk`` flop
+a ``core_clk`` flop, and the 12 beside the fabric logic have a ``fab_clk`` flop
 as their second. The spares hold no state that
 anything reads, and no reset reaches them.
 
@@ -676,6 +676,6 @@ Nothing is open at sign-off. The points that chip integration should know:
 * The timing views' clock-to-output arcs carry no derates, and the views
   leave out the exceptions between the clocks and the bounds on the reset
   pins, which the chip's constraints must repeat.
-* The fabric chain (1,221 flops) sets the shift cycles of a pattern. The
+* The fabric chain (1,224 flops) sets the shift cycles of a pattern. The
   core chains are balanced, and a chain may not cross a clock domain.
 

@@ -1005,11 +1005,11 @@ bits 51 and 52 of the decoder's record register, which share their clock leaf wi
 flops. Chain 16 grows from 970 to 974 flops, within its plan of 1,000.
 
 From release 1.5 the chains also hold the spare flops. The partition's 2,621 flops and 30
-spare flops make four chains of 662 and 663. At the top, 7,935 core flops (59 of them
-spares) and the 16 partition chains counted at 667 give (7,935 + 16 x 667) / 19 = 979.3
+spare flops make four chains of 662 and 663. At the top, 7,931 core flops (52 of them
+spares) and the 16 partition chains counted at 667 give (7,931 + 16 x 667) / 19 = 979.1
 flops a chain, which makes segments of 312 or 313 flops and chains 16 to 18 of 979 and
 980. With the real partition chains, chains 0 to 15 come to 974 to 976 flops. Chain 19
-holds the 1,212 fabric flops and 9 spare flops, 1,221 in all.
+holds the 1,212 fabric flops and 12 spare flops, 1,224 in all.
 
 Each level plans its chain length per clock in its global placement settings
 (``SCAN_LENGTHS``, with ``BLOCK_SCAN_LENGTHS`` at the top). The global placement stage
@@ -1032,7 +1032,7 @@ chain at the partition's planned length.
      - mean 977.1 and 2.3% of margin, within the bound of 10% over the mean (1,074)
    * - ``hrc_top``, ``fab_clk``
      - 1,250
-     - 1,224 and 2.1% of margin (1,221 with the spares in release 1.5)
+     - 1,224 with the spares and 2.1% of margin
 
 The margins let a later netlist add a few flops without a change of settings. A larger
 partition chain length moves flops from the segments to chains 16 to 18, so it must stay
