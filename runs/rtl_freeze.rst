@@ -230,3 +230,28 @@ mainline (``tools/bench_checks.mk``)::
 first, so the mutant's register, which has no reset, holds a known value, and after a core
 reset with partition 0 out of service that partition scores no window. In release 1.4 it was
 caught only by an RTL assertion (``hrc_gather.sv:189``).
+
+Line counts past 65,535 lines
+-----------------------------
+
+Commit 05356f2 widens ``lines_cur`` and ``prev_lines`` to 17 bits and
+``span_from_previous`` to 18 (``hrc_frame_writer``, ``hrc_band``, ``hrc_issue``), and the
+reference model stops saturating its count (``runs/line_counts_scan_en.rst``). The lint
+command above gives the top the same 198 warnings on becc1ff and on 05356f2, line for line
+apart from line numbers. The record run of 56184a9 judged the RTL with sign-off's function
+checks:
+
+==========================================  ==================  ==================
+Check                                       Release 1.5 RTL     05356f2
+==========================================  ==================  ==================
+Lines covered at the top                    893 of 893          893 of 893
+Branches covered at the top                 336 of 336          336 of 336
+Mutants caught at the top                   30 of 30            30 of 30
+Control mutants caught at the top           19 of 20            19 of 20
+Mutants caught in the partition             29 of 30            29 of 30
+Control mutants caught in the partition     18 of 20            18 of 20
+==========================================  ==================  ==================
+
+The survivors are the same four (top 91, partition 3, 90 and 93). ``make bench-all`` passed
+its 29 runs, and ``+test=long_swath`` fails on the RTL before the commit (``make
+bench-line-count-case``).

@@ -91,3 +91,6 @@ top15_f,2026-12-23,f78b8af,hrc_top,gds and whole sign-off (development build),30
 top15_g,2026-12-23,8ae1248,hrc_top,gds (development build),34.0,0,3.3,,0,38752,,,,clock rule mended: 9 of 34 clusters with a fab_clk flop; spare report and spare flop check passed; 1923 hold cells and 38752 placed cells without spares; 6655.06 um2 of cells without spares
 ci15b,2026-12-23,b9c36a9,both,CI (empty HOME),,,,,,,,,,CI PASS in about 14 minutes
 record15,2026-12-23,b9c36a9,both,make signoff --record (clean checkout),,,,,,,,,,SIGNOFF PASS hrc_match; hrc_top failed electrical (18 frame bank wmask pins at up to 108.2 ps slew) and the own eco-case failed (its edited DEF sends the ECO stage into a clock buffer with no stronger size); SIGNOFF TARGET FAIL (spare_cells.rst)
+top30_a,2026-12-23,d7f1254,hrc_top,gds and sign-off of the top (development build),18.6,0,1.87,,0,40020,47.4,,,17-bit line counts; scan_en with a minimum delay against fab_clk; 32 write mask pins to a tie net: electrical passed (worst slew 93.9 ps); levels and record failed as expected in a build with no partition run; scan-en-hold 1224 of 1224 fabric flops checked (worst +8.2 ps); eco-case passed; 6690.95 um2 and 39104 placed cells without spares, 2025 hold cells (line_counts_scan_en.rst)
+ci30,2026-12-23,56184a9,both,CI (empty HOME),,,,,,,,,,CI PASS
+record30,2026-12-23,56184a9,both,make signoff --record (clean checkout),18.6,0,1.87,,0,40020,,,,SIGNOFF PASS hrc_match and hrc_top and every own check (SIGNOFF TARGET PASS); DEFs equal to top30_a's by SHA-256 (line_counts_scan_en.rst)
