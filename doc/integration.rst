@@ -191,10 +191,11 @@ meet that or hold ``scan_en`` steady around every capture edge.
 Chains 0 to 15 start with a segment of top flops and go on through a partition
 chain. Chains 16 to 18 hold top flops only. Each flop inverts, so a chain with
 an odd number of flops gives out the complement of what was shifted in. The
-lengths below are those of the present layouts, spare flops included (52
-at the top on chains 0 to 18, 12 on chain 19, and 30 in each partition). Since release 1.1 the flops of each top chain follow
-the clock tree rather than their placement, so the order of a chain must be
-taken from the delivered netlist.
+lengths below are those of the present layouts, spare flops included (52 at
+the top on chains 0 to 18, 12 on chain 19, and 30 in each partition). Since
+release 1.1 the flops of each top chain follow the clock tree rather than
+their placement, so the order of a chain must be taken from the delivered
+netlist.
 
 .. list-table::
    :header-rows: 1

@@ -681,14 +681,14 @@ The ``clip_flush`` port works outside the record stream. It can therefore
 release a stream that is stuck behind a waiting CONFIG or a full clip FIFO.
 While its synchronized copy in the core is high, each clip evaluated at the
 issue stage returns LATE, whether or not it is ready. A discarded clip is
-still dropped and an out-of-range clip still returns OUT_OF_RANGE. Windows already issued
-finish normally. The port registers ``clip_flush`` at a ``fab_clk`` edge, and
-a two-flop synchronizer takes it to the issue stage with no register between,
-so the issue stage sees a change from the second or third ``core_clk`` edge
-after the ``fab_clk`` edge that captured it. For a clip evaluated between the
-pin's change and that edge, either outcome is correct. To abort a scan, the host
-raises ``clip_flush``, waits for the results of all clips in flight, and
-lowers it.
+still dropped and an out-of-range clip still returns OUT_OF_RANGE. Windows
+already issued finish normally. The port registers ``clip_flush`` at a
+``fab_clk`` edge, and a two-flop synchronizer takes it to the issue stage with
+no register between, so the issue stage sees a change from the second or third
+``core_clk`` edge after the ``fab_clk`` edge that captured it. For a clip
+evaluated between the pin's change and that edge, either outcome is correct.
+To abort a scan, the host raises ``clip_flush``, waits for the results of all
+clips in flight, and lowers it.
 
 Core reset against traffic
 --------------------------
@@ -715,13 +715,13 @@ From at most three ``fab_clk`` cycles after ``fab_rst_n`` falls until both
 FIFOs have finished their handshakes, ``clip_ready`` and ``res_valid`` are
 low, and a result offered on ``res_*`` is withdrawn. A clip taken after
 ``fab_rst_n`` falls gets no result, and another record taken then may or may
-not take effect. Results taken before ``res_valid`` fell stand. Records in the clip FIFO and results in the result
-FIFO are lost. No result is returned after the reset for any clip accepted
-before it, including clips whose windows are still in flight. The core keeps
-its configuration, ``swath_hi``, the frame band and the writer's state, and
-pixel writing goes on. A partial template packet is dropped. A complete
-CONFIG record, or a complete template row, that the decoder already holds is
-still written.
+not take effect. Results taken before ``res_valid`` fell stand. Records in the
+clip FIFO and results in the result FIFO are lost. No result is returned after
+the reset for any clip accepted before it, including clips whose windows are
+still in flight. The core keeps its configuration, ``swath_hi``, the frame
+band and the writer's state, and pixel writing goes on. A partial template
+packet is dropped. A complete CONFIG record, or a complete template row, that
+the decoder already holds is still written.
 
 A clip that is waiting across two or more fabric resets is still discarded.
 Tags of discarded clips may be reused at once after ``clip_ready`` returns.
@@ -742,6 +742,7 @@ while ``core_rst_n`` is sampled low are ignored. Whether a word captured at E0
 itself is written is not specified, and the front end must not rely on it.
 
 At the first two ``fab_clk`` edges after either reset pin rises,
-``clip_ready`` is still low and a record offered then is not taken. The host offers it again when
-``clip_ready`` is high. How long ``clip_ready`` stays low after a reset is not
-fixed, because the FIFO handshakes cross between the clocks.
+``clip_ready`` is still low and a record offered then is not taken. The host
+offers it again when ``clip_ready`` is high. How long ``clip_ready`` stays low
+after a reset is not fixed, because the FIFO handshakes cross between the
+clocks.
