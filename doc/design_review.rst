@@ -2,23 +2,21 @@
 Gaultheria-HRC design review
 =============================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. They worked concrete cases
-through it and recomputed its budgets. Findings O1 to O7 concern ordinary
-operation, R1 to R8 limits, errors and mode changes, and B1 to B7 the
-budgets. A second review of the plan added cases S1 to S5. Each finding led
-to the fix shown, which the plan and the interface specification now
-contain. P1 is the reason for the one functional change after release 1.1,
-made by an ECO in release 1.2. N1 comes from the synthesized netlists and is
-fixed in release 1.3. D1 to D5 come from the review of the plan for release 1.4's
-partition disable register before it was filed, and E1 to E6 from a reviewer who had no part
-in that change and worked cases through its plan. V1 to V5 come from the review of the plan
-for release 1.5's spare cells (numbered S1 to S5 there), and W1 to W9 from a reviewer who
-worked mode changes, scan shift, resets, a later metal-only fix, the area and the result port
-region through that plan and its scripts before the layout. F1 and F2 are faults of the design
-found after the release 1.5 layout, one in the RTL and one in the top's constraints. The last column names the testbench runs and checks that cover it,
-as listed at the end. Where they cover a case only in part, the entry says
-what is left out.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the
+requirements and the plan. They worked concrete cases through it and recomputed its budgets.
+Findings O1 to O7 concern ordinary operation, R1 to R8 limits, errors and mode changes, and B1
+to B7 the budgets. A second review of the plan added cases S1 to S5. Each finding led to the
+fix shown, which the plan and the interface specification now contain. P1 is the reason for the
+one functional change after release 1.1, made by an ECO in release 1.2. N1 comes from the
+synthesized netlists and is fixed in release 1.3. D1 to D5 come from the review of the plan for
+release 1.4's partition disable register before it was filed, and E1 to E6 from a reviewer who
+had no part in that change and worked cases through its plan. V1 to V5 come from the review of
+the plan for release 1.5's spare cells (numbered S1 to S5 there), and W1 to W9 from a reviewer
+who worked mode changes, scan shift, resets, a later metal-only fix, the area and the result
+port region through that plan and its scripts before the layout. F1 and F2 are faults of the
+design found after the release 1.5 layout, one in the RTL and one in the top's constraints. The
+last column names the testbench runs and checks that cover it, as listed at the end. Where they
+cover a case only in part, the entry says what is left out.
 
 .. list-table::
    :header-rows: 1
