@@ -130,6 +130,10 @@ against 620 in the earlier draw. The sign-off run of both levels::
    SIGNOFF PASS hrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF TARGET PASS
 
+A plain ``make signoff`` in a fresh clone of c4ca0d9, which adds the record and documents,
+gave SIGNOFF PASS at both levels again, the top's record check included, and every own check
+passed.
+
 From the project's setup slack report and flat timing in that run::
 
    hrc_top   func  aged 1.070     19.2       0.0     0  register     33.5  u_band.band_rst_n$_DFF_P_/QN -> u_band.u_writer.line[4]$_SDFFE_PP0P_/D

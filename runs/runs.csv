@@ -94,3 +94,4 @@ record15,2026-12-23,b9c36a9,both,make signoff --record (clean checkout),,,,,,,,,
 top30_a,2026-12-23,d7f1254,hrc_top,gds and sign-off of the top (development build),18.6,0,1.87,,0,40020,47.4,,,17-bit line counts; scan_en with a minimum delay against fab_clk; 32 write mask pins to a tie net: electrical passed (worst slew 93.9 ps); levels and record failed as expected in a build with no partition run; scan-en-hold 1224 of 1224 fabric flops checked (worst +8.2 ps); eco-case passed; 6690.95 um2 and 39104 placed cells without spares, 2025 hold cells (line_counts_scan_en.rst)
 ci30,2026-12-23,56184a9,both,CI (empty HOME),,,,,,,,,,CI PASS
 record30,2026-12-23,56184a9,both,make signoff --record (clean checkout),18.6,0,1.87,,0,40020,,,,SIGNOFF PASS hrc_match and hrc_top and every own check (SIGNOFF TARGET PASS); DEFs equal to top30_a's by SHA-256 (line_counts_scan_en.rst)
+final30,2026-12-23,c4ca0d9,both,make signoff (clean checkout),18.6,0,1.87,,0,40020,,,,SIGNOFF PASS hrc_match (29) and hrc_top (30 with the record check against 56184a9) and every own check (SIGNOFF TARGET PASS)
