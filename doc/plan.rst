@@ -153,8 +153,9 @@ uses only the write ports and does not wait for reads. Bank write clocks
 are gated by the write enable and read clocks by the read enable, both
 through ``hrc_clock_gate``. ``wmask_in`` is tied high, because the writer
 writes whole words. Placement repair gives each of the 64 mask pins of a bank
-a tie cell of its own, and the top's ECO stage then joins them on one tie
-cell a bank, since a tie cell has no timing arc and no capacitance limit.
+a tie cell of its own, and the top's ECO stage then joins each run of 32 of
+them on one tie cell, two a bank. A tie cell has no timing arc and no
+capacitance limit, but the slew at the far pins of a 64-pin net passed 100 ps.
 
 Issue
 -----
