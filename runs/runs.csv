@@ -96,3 +96,4 @@ ci30,2026-12-23,56184a9,both,CI (empty HOME),,,,,,,,,,CI PASS
 record30,2026-12-23,56184a9,both,make signoff --record (clean checkout),18.6,0,1.87,,0,40020,,,,SIGNOFF PASS hrc_match and hrc_top and every own check (SIGNOFF TARGET PASS); DEFs equal to top30_a's by SHA-256 (line_counts_scan_en.rst)
 final30,2026-12-23,c4ca0d9,both,make signoff (clean checkout),18.6,0,1.87,,0,40020,,,,SIGNOFF PASS hrc_match (29) and hrc_top (30 with the record check against 56184a9) and every own check (SIGNOFF TARGET PASS)
 ci30c,2026-12-24,adf3d78,both,CI (empty HOME),,,,,,,,,,CI PASS
+ci34,2026-12-24,388f319,both,CI (empty HOME),,,,,,,,,,CI PASS
